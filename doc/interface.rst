@@ -1,0 +1,323 @@
+Fretsaw-DTLB interface specification
+====================================
+
+Fretsaw-DTLB is the device TLB of one CXL x16 port. It takes virtual-address requests from the accelerator on two
+request ports, translates them through a 2,048-entry array, fetches missing translations from the host with PCIe ATS,
+and returns each translated request on one of two response ports in PCIe producer-consumer order for each of sixteen
+streams. It also carries the link layer's 512-bit read-data bus from the west edge to the east edge through two
+register stages. This document gives what is seen at the ports and registers, fully enough to verify the block from.
+The microarchitecture document gives how the RTL does it.
+
+Two revisions share the ports and the outline: the base revision ``dtlb`` and the final revision ``dtlb_final``, which
+adds sequential prefetch. Everything here holds for both unless the section on prefetch says otherwise.
+
+Clocks and transfers
+--------------------
+
+``clk`` (1.0 GHz) clocks every port except the ring, which runs on ``ring_clk`` (200 MHz, asynchronous to ``clk``).
+A transfer on a valid/ready port takes place in a cycle in which valid and ready are both high at the rising edge of
+``clk``. The sender holds valid and the payload unchanged until the transfer. The block's ready outputs come from
+registers and never depend combinationally on an input of the same cycle. No combinational path runs from an input to
+an output. Every input is registered before use.
+
+Ports
+-----
+
+Request ports (east edge, inputs unless marked)
+
+==================== ======= ==========================================================
+signal               width   meaning
+==================== ======= ==========================================================
+``reqN_valid``       1       request present, N = 0 or 1
+``reqN_ready``       1       output, the block accepts the request in this cycle
+``reqN_va``          64      virtual address
+``reqN_pasid``       20      process address space ID
+``reqN_stream``      4       ordering stream
+``reqN_tag``         10      requester's tag, returned with the response
+``reqN_write``       1       posted write (1) or read (0)
+``reqN_relaxed``     1       relaxed ordering, acts only on writes
+``reqN_privileged``  1       privileged mode
+``reqN_execute``     1       instruction fetch, needs execute permission
+==================== ======= ==========================================================
+
+Response ports (east edge, outputs unless marked)
+
+==================== ======= ==========================================================
+signal               width   meaning
+==================== ======= ==========================================================
+``rspN_valid``       1       response present
+``rspN_ready``       1       input, the accelerator takes the response
+``rspN_pa``          52      ``{physical page, va[11:0]}`` when status is 0, else zero
+``rspN_stream``      4       the request's stream
+``rspN_tag``         10      the request's tag
+``rspN_write``       1       the request's write bit
+``rspN_status``      2       0 translated, 1 permission denied, 2 translation failed,
+                             3 payload parity error
+==================== ======= ==========================================================
+
+A request whose ``va[12]`` is ``b`` is answered on ``rsp<b>``, whichever request port carried it.
+
+ATS ports (west edge)
+
+========================== ======= ===============================================================
+signal                     width   meaning
+========================== ======= ===============================================================
+``ats_req_valid``          1       output, translation request present
+``ats_req_ready``          1       input
+``ats_req_va``             52      ``va[63:12]``, the 4 KB page asked for
+``ats_req_pasid``          20      PASID
+``ats_req_tag``            6       miss-file entry index, below ``MISS_DEPTH``
+``ats_req_no_write``       1       write permission not needed
+``ats_req_privileged``     1       privileged mode asked for
+``ats_req_execute``        1       execute permission asked for
+``ats_cpl_valid``          1       input, translation completion present
+``ats_cpl_ready``          1       output
+``ats_cpl_tag``            6       tag of the request it answers
+``ats_cpl_status``         2       0 success, 1 unsupported request, 2 completer abort,
+                                   3 reserved (taken as completer abort)
+``ats_cpl_pa``             40      ``pa[51:12]``, physical address of the requested 4 KB page
+``ats_cpl_size``           6       base-2 log of the translation's size in 4 KB pages
+``ats_cpl_read``           1       read permission
+``ats_cpl_write``          1       write permission
+``ats_cpl_execute``        1       execute permission
+``ats_cpl_privileged``     1       the privilege mode that the permissions apply to
+========================== ======= ===============================================================
+
+Invalidation ports (west edge)
+
+========================== ======= ===============================================================
+signal                     width   meaning
+========================== ======= ===============================================================
+``inv_req_valid``          1       input, invalidation present
+``inv_req_ready``          1       output
+``inv_req_pasid``          20      PASID whose translations are cleared
+``inv_req_va``             52      ``va[63:12]`` of the range, aligned by the link side
+``inv_req_size``           6       base-2 log of the range in 4 KB pages
+``inv_req_itag``           5       invalidation tag, returned with the completion
+``inv_cpl_valid``          1       output, invalidation completed
+``inv_cpl_ready``          1       input
+``inv_cpl_itag``           5       tag of the completed invalidation
+========================== ======= ===============================================================
+
+Bus, ring, clocks and test (west, east and north edges)
+
+======================== ======= ======= ==============================================================
+signal                   width   edge    meaning
+======================== ======= ======= ==============================================================
+``bus_in_data``          512     west    input, link read data
+``bus_in_ctrl``          32      west    input, link control
+``bus_out_data``         512     east    output, ``bus_in_data`` two ``clk`` cycles later
+``bus_out_ctrl``         32      east    output, ``bus_in_ctrl`` two ``clk`` cycles later
+``ring_in_valid``        1       north   input, ring word present
+``ring_in_data``         32      north   input, ring word
+``ring_out_valid``       1       north   output
+``ring_out_data``        32      north   output
+``clk``                  1       north   main clock
+``ring_clk``             1       north   ring clock
+``rst_n``                1       north   main domain reset, active low, asynchronous assertion
+``ring_rst_n``           1       north   ring domain reset, active low, asynchronous assertion
+``scan_en``              1       north   scan shift enable
+``test_mode``            1       north   test mode, bypasses the reset synchronizers
+``scan_in``              8       north   scan chain inputs
+``scan_out``             8       north   scan chain outputs
+======================== ======= ======= ==============================================================
+
+In the functional mode ``scan_en`` and ``test_mode`` are low and ``scan_in`` is ignored.
+
+Translation
+-----------
+
+A translation is looked up by the key (PASID, page ``va[63:12]``, privileged). A translation fetched for one privilege
+mode never serves the other mode, so a privileged and a non-privileged request to one page are two lookups, two misses
+and two ATS requests. The array keeps, with each translation, the permissions granted (read, write, execute), the
+translation's size, and the permissions that its ATS request asked for (write when ``no_write`` was low, execute).
+
+A request needs read permission if it is a read, write permission if it is a write, and in addition execute permission
+if ``execute`` is set. The outcome of a lookup that finds the key:
+
+===================================================== ==============================================
+translation held                                      outcome
+===================================================== ==============================================
+every needed permission granted                       status 0 with the translation
+write needed, not granted, not asked for              upgrade miss asking for write
+execute needed, not granted, not asked for            upgrade miss asking for execute
+a needed permission not granted although asked for    status 1, no miss
+read needed and not granted                           status 1, no miss
+===================================================== ==============================================
+
+An upgrade miss also asks for every permission that the held translation had asked for, and its fill replaces the held
+translation. A lookup that does not find the key is a miss.
+
+A miss merges into an outstanding miss entry with the same key that is not stale and whose ATS request asked for at
+least the permissions that the new request needs (write, execute). Otherwise it allocates a free entry and the block
+sends one ATS request with ``no_write`` low if the request is a write, ``execute`` as the request's, ``privileged`` as
+the request's and ``tag`` the entry index. Requests that merge share that ATS request. When no entry is free, or the
+number of entries in use has reached ``MISS_LIMIT``, the request is replayed: it re-enters lookup later and is then
+treated as a new lookup. Outstanding ATS requests never exceed ``MISS_DEPTH`` entries and each tag is in use by one
+entry at a time.
+
+A completion answers the entry named by its tag. Its outcome for each waiting request:
+
+=================================================================== ============================================
+completion                                                          outcome for each waiter
+=================================================================== ============================================
+status 0, ``privileged`` equal to the mode asked, permissions held  status 0 with the completion's address
+status 0, ``privileged`` equal, a needed permission missing         status 1
+status 0, ``privileged`` differs from the mode asked                status 1, nothing is stored
+status 1, 2 or 3                                                    status 2, nothing is stored
+=================================================================== ============================================
+
+A completion with status 0 and a matching mode is stored in the array, and later lookups of its key hit it, until it is
+replaced or invalidated. A completion whose tag names no entry that waits for one is accepted and discarded.
+``ats_cpl_ready`` can be low for any number of cycles. Completions can arrive in any order.
+
+Translations larger than 4 KB are stored as the 4 KB page that was asked for, with their size kept for invalidation.
+Lookups of other pages of a large translation miss and are fetched again.
+
+Array rows and payload rows carry parity. A parity error in an array row is handled as a miss and clears that row. A
+parity error in a payload row gives status 3 on that response. Neither can occur in normal operation, because every row
+is written before it is read.
+
+Ordering
+--------
+
+Requests are ordered by their acceptance: in one cycle, port 0's request is older than port 1's. Within a stream, a
+response is held while an older request of the stream that is a write has not yet completed its response handshake,
+unless the held request is itself a write with ``relaxed`` set. Reads never hold other requests. A request counts as
+unreleased until its response handshake, faults included. Among requests that are not held the order of responses is
+free, so reads pass reads, writes and relaxed writes pass reads, and relaxed writes pass writes. Streams never hold each
+other. No numbering limits how far a stream's requests may pass an older write or how long a write may wait.
+
+Latency and throughput
+----------------------
+
+Cycle 0 is the cycle in which ``reqN_valid`` and ``reqN_ready`` are both high. A hit that no older write holds has
+``rspN_valid`` high in cycle 6 when nothing waits, and in cycle 8 at the latest while every ``rspN_ready`` is high.
+
+============ ========== ===============================================================================
+cycle        stage      bound on waiting
+============ ========== ===============================================================================
+0            accept     none
+1 to 2       I1         at most one cycle, behind an older request of the same bank
+2 to 3       L1         none
+3 to 4       L2         none
+4 to 6       R1         at most one cycle, behind another response of the same bank selected earlier
+5 to 7       R2         none
+6 to 8       output     ``rspN_valid`` high
+============ ========== ===============================================================================
+
+An accepted request takes the lookup lane of its bank before fills, replays and wake-ups, which use only cycles that
+requests leave free (or a cycle after waiting 32). When both ports present requests of one bank, ingress lowers both
+ready outputs for one cycle after the conflict, so same-bank traffic runs at one request per cycle. A hit that no write
+holds wins release selection over every other response of its bank. Responses that became ready otherwise (woken
+waiters, requests whose hold ended, replays) are selected round robin, and if one of them has waited 32 cycles, ingress
+takes no request for one cycle. Hits to alternating banks from both ports are accepted at two a cycle.
+
+Invalidation
+------------
+
+The block accepts one invalidation at a time, with ``inv_req_ready`` low until ``inv_cpl`` has been taken. An
+invalidation clears every translation of its PASID whose range overlaps the invalidation's range, each translation by
+its own size, in both privilege modes. Outstanding misses of that PASID whose 4 KB page lies in the range become stale:
+their completions are taken and discarded, and their waiting requests are replayed. Requests that hold a translation
+from before the invalidation and have not been selected for response are replayed too. ``inv_cpl`` is sent when the
+array and every request have been cleared, every replay has re-entered lookup, and every response selected before the
+invalidation began has completed its handshake. No request is accepted between the invalidation's acceptance and its
+completion.
+
+The link side changes the host's mapping before it sends the invalidation. Responses that complete their handshake
+before ``inv_cpl`` may carry the old or the new translation. No response after the ``inv_cpl`` handshake carries a
+translation that the invalidation covered. A full invalidation takes about 800 cycles.
+
+Where requests meet
+-------------------
+
+===================================================================== ============================================================
+case                                                                  outcome
+===================================================================== ============================================================
+two misses to one key in consecutive cycles                           one ATS request, both served by its completion
+a miss to a key in the cycle its completion arrives                   served by that completion, no second ATS request
+a read miss, then a write to the page                                 two ATS requests, the second with ``no_write`` low
+privileged and non-privileged requests to one page                    separate ATS requests and translations
+a lookup while a fill of its key is in progress                       either a hit or a merge, with the same translation
+two ways of one set holding one key after such a race                 both hold the same translation, the lowest way is used
+a completion for a stale entry                                        discarded, its waiters replayed
+requests of one bank on both ports in one cycle                       port 0 is looked up first
+two responses ready in one bank                                       one per cycle, an unheld hit first, otherwise order free
+an invalidation and a request in one cycle                            the request is looked up before the invalidation starts
+an ATS completion and an invalidation of its page                     the entry is stale, so the completion is discarded
+two invalidations                                                     the second waits for the first's completion
+===================================================================== ============================================================
+
+Ring node and registers
+-----------------------
+
+The configuration registers and counters are reached over the chip's register ring on ``ring_clk``. The ring carries
+one 32-bit word a cycle with no back-pressure, and the block's ring output is registered, so each word passes the
+block in one ``ring_clk`` cycle. A packet is two words on consecutive cycles: a header, then a data word.
+
+======= ============= ===================================================================
+bits    field         meaning
+======= ============= ===================================================================
+31      response      set by the node that served the packet
+30      write         write (1) or read (0)
+29:24   hop count     nodes to pass before the one addressed
+23      error         set with response when the address is not mapped
+22:16   zero
+15:0    address       byte address, a multiple of 4
+======= ============= ===================================================================
+
+A node serves a packet whose header has response clear and hop count zero. For a write it stores the data word, for a
+read it replaces the data word with the register's value (zero for an unmapped address), and it sets response in the
+header it forwards. A node that sees response clear and a hop count above zero decrements the hop count and forwards
+the packet. Packets with response set pass unchanged.
+
+============ =============== ====== =========== ==================================================================
+address      register        access reset       fields
+============ =============== ====== =========== ==================================================================
+0x000        ID              ro     0xD71B0001  revision in bits 7:0 (1 base, 2 final)
+0x004        CONTROL         rw     0x1         bit 0 counter enable
+0x008        MISS_LIMIT      rw     MISS_DEPTH  bits 5:0, entries usable for misses; 0 acts as 1, values above
+                                                ``MISS_DEPTH`` act as ``MISS_DEPTH``
+0x010        STATUS          ro                 bit 0 main domain ready, bit 1 configuration transfer in progress,
+                                                bit 2 snapshot in progress
+0x014        SNAPSHOT        wo                 writing bit 0 as 1 copies every counter into its snapshot register
+0x020        LOOKUPS         ro     0           requests accepted
+0x024        HITS            ro     0           requests whose first lookup hit with every permission granted
+0x028        MISSES          ro     0           lookups that allocated or merged, upgrades included
+0x02C        MERGES          ro     0           misses merged into an outstanding entry
+0x030        ATS_REQUESTS    ro     0           ATS requests sent
+0x034        FAULTS          ro     0           responses with nonzero status
+0x038        INVALIDATIONS   ro     0           invalidations completed
+0x03C        REPLAYS         ro     0           requests sent to replay
+============ =============== ====== =========== ==================================================================
+
+Counters are 32 bits wide, wrap, count on ``clk`` while CONTROL bit 0 is set, and read as their snapshot. A read
+returns the snapshot taken by the last completed SNAPSHOT write, so software writes SNAPSHOT, waits for STATUS bit 2 to
+clear and then reads. Counter reads return zero while the main domain is in reset or in its clear walk (STATUS bit 0
+low). Configuration written over the ring reaches the main domain within the bound that the ring node section gives.
+
+Resets
+------
+
+Each reset is asserted asynchronously and released through its own synchronizer.
+
+``rst_n`` resets the whole main clock domain, which it shares with the link layer and the accelerator logic on ``clk``.
+Translations, miss entries, requests, responses, the invalidation in progress and counters are lost, and ATS requests
+and invalidations in flight are abandoned on both sides, so no completion for a tag from before the reset arrives after
+it. After the release the block clears the array in a walk of 256 cycles. Every ready output of the main domain is low
+from the reset's assertion until the walk ends, and ``reqN_ready`` rises at the earliest in the cycle after. The ring
+node keeps running and its configuration registers keep their values, which the main domain takes again after the
+reset. The bus pass-through is not reset.
+
+``ring_rst_n`` resets the ring domain alone. The ring output is idle and ring words are dropped while it is asserted.
+Configuration registers return to their reset values, which the main domain takes as a configuration change while it
+keeps translating. Counters keep counting.
+
+A request presented in the first cycle in which ``reqN_ready`` is high after either reset is accepted and served.
+
+Bus pass-through
+----------------
+
+``bus_out_data`` and ``bus_out_ctrl`` equal ``bus_in_data`` and ``bus_in_ctrl`` of exactly two ``clk`` cycles earlier,
+in every mode but scan shift. The stages have no reset and no enable.
