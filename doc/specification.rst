@@ -1,0 +1,192 @@
+Fretsaw-DTLB specification
+==========================
+
+Fretsaw-DTLB is the device TLB of one CXL x16 port of an inference accelerator. It translates the accelerator's
+virtual addresses through a 2,048-entry set-associative array, requests missing translations from the host with PCIe
+ATS, releases translated requests in PCIe producer-consumer order for each of sixteen streams, and carries the link
+layer's 512-bit read-data bus across the block. It is one flat hard block in ASAP7 at 1.0 GHz, about 50,000 cell
+instances and twelve SRAM macros. The accelerator carries two copies, one for each port.
+
+The ports, registers and the behaviour seen at them are given in the Fretsaw-DTLB interface specification. This
+document gives the plan: units, pipeline, memories, clocks, floorplan and the budgets behind them.
+
+Names
+-----
+
+=================================== ================================================================
+item                                name
+=================================== ================================================================
+top module and sign-off level       ``dtlb``
+final revision (prefetch)           ``dtlb_final``, the same level with the same limits
+main clock, 1.0 GHz                 port and constraint clock ``clk``
+ring clock, 200 MHz, asynchronous   port and constraint clock ``ring_clk``
+resets, active low                  ``rst_n`` (main domain), ``ring_rst_n`` (ring domain)
+modes                               ``func``, ``shift`` (scan shift, both clocks at 100 MHz)
+=================================== ================================================================
+
+The final revision is a change on the frozen base. Its RTL difference is a patch that the build applies to a copy, and
+it is implemented from the base floorplan database, so its outline and pins equal the base's.
+
+Units
+-----
+
+=================== =================================================================================================
+unit                contents
+=================== =================================================================================================
+ingress             two port register sets with two-entry skid buffers, release-position allocation at acceptance
+                    (port 0 first), bank steering by ``va[12]``, oldest-first lane arbitration between accepted
+                    requests, replays and fills
+lookup lanes        one per array bank: address register, four-way read, key, size and parity compare, lowest hitting
+                    way, permission check
+translation array   two banks of four ways, each way one ``fakeram_256x128``, 256 sets a bank
+miss file           ``MISS_DEPTH`` entries, CAM on the key and asked permissions, merge and allocate, ATS request
+                    issue, completion capture, fill request, waiter wake-up
+release queues      256 positions shared by sixteen streams, one payload row each, predecessor-write links, payload in
+                    four ``fakeregfile_128x64``, ordering hold, two releases a cycle
+invalidation engine range match against the miss file, array walk, position walk, replay, completion
+ring node           ring protocol and configuration registers on ``ring_clk``, configuration and snapshot handshakes
+counters            event counters on ``clk``, read through snapshot registers
+bus pipeline        two register stages from ``bus_in_*`` to ``bus_out_*``, no logic
+=================== =================================================================================================
+
+Pipeline
+--------
+
+Cycle 0 is the cycle of the request handshake.
+
+======= ======= ===================================================================================================
+cycle   stage   work
+======= ======= ===================================================================================================
+0       accept  allocate a release position in the payload bank of the request's array bank, link it to the
+                youngest unreleased write of its stream, register the request
+1       I1      lane arbitration, array address to the bank's four macros, miss-file key registered in the west
+                region
+2       L1      four-way read and compare, lowest hitting way, permission check, CAM of the key against the miss
+                file
+3       L2      hit: physical address formed, payload row written, position ready. Miss: merge or allocate,
+                position waiting, payload row written without its physical page
+4       R1      release arbiter of each payload bank selects at most one eligible position, payload read address
+5       R2      payload read, response register loaded
+6       output  ``rspN_valid`` high
+======= ======= ===================================================================================================
+
+The miss-file decision in L2 is a one-cycle loop. The CAM runs in L1 on the key registered in the west region, so only
+the lane's hit bit and way cross the die in L2. An allocation in cycle t is compared with the key of the request one
+cycle behind in a bypass, so back-to-back misses to one page merge. A page lies in one bank, so the two lanes never
+miss on the same key in one cycle. The count of free entries and the limit flag are computed from registered state.
+
+A completion writes the array (the way chosen at allocation, or the way that hit for an upgrade), then writes the
+physical page into the payload row of every waiting position, with the payload macro's write mask, and the granted
+permissions into its position registers, one row per payload bank a cycle, in cycles that the lane leaves free, or
+after a wait of 32 cycles by stalling the lane for a cycle. Each position becomes ready or faulted as its row is
+written. The entry is freed when no waiting position refers to it, so a merge in the completion cycle is still served.
+Miss entries therefore never wait for release order.
+
+Ordering
+--------
+
+Each release position holds a link to the youngest write of its stream that was unreleased when the position was
+accepted. The writes of a stream form a list through these links, with the stream's youngest unreleased write as its
+tail. A position is held while its link is valid, unless it is a relaxed write. At a write's response handshake, every
+position linked to that write takes the write's own link, and the tail moves back if the write was the tail. Two
+chained writes released in one cycle are resolved through both links. So a position is held exactly while an older
+unreleased write of its stream exists, with no sequence number that could wrap, whatever the time that a write waits
+for its translation. The links cost nine bits a position and two 8-bit comparisons a position a cycle.
+
+Release selection in each payload bank gives priority to unheld hits, which are marked urgent as L2 writes them, and
+takes other eligible positions round robin. A bank counter of the cycles in which a non-urgent eligible position waited
+pauses ingress for a cycle when it reaches 32.
+
+Memories
+--------
+
+=================== ====================== ======= ============= ===================================================
+use                 macro                  count   size (um)     organisation
+=================== ====================== ======= ============= ===================================================
+translation array   ``fakeram_256x128``    8       16.72 x 84.0  bank b way w, row = set ``va[20:13]``
+release payload     ``fakeregfile_128x64`` 4       8.36 x 33.6   two banks of 128 rows, two macros wide
+=================== ====================== ======= ============= ===================================================
+
+=============================== ======== =====================================================================
+array row field                 bits     note
+=============================== ======== =====================================================================
+valid                           1        cleared by the reset walk and by invalidation
+tag                             43       ``va[63:21]``
+PASID                           20
+privileged                      1        the mode that the translation serves
+physical page                   40       ``pa[51:12]``
+read, write, execute            3        granted
+asked write, asked execute      2        what the filling ATS request asked for
+size                            6        base-2 log in 4 KB pages
+parity                          2
+=============================== ======== =====================================================================
+
+A payload row holds ``va[63:12]``, ``va[11:0]``, the PASID, the physical page and four parity bits (128 bits). The
+physical page and its parity bit are written again by the wake-up with the write mask. Tag, attributes, link, state and
+the miss entry are registers of the position.
+
+Both macro types have typical-only views, so every figure that rests on them is an estimate, and timing derates them by
+10%. Each is instantiated through a wrapper, with a behavioural model of its own, because the kit ships none with
+matching pins.
+
+Clocks, resets and crossings
+----------------------------
+
+``clk`` runs everything except the ring node. Configuration crosses to ``clk`` through a request and acknowledge
+handshake with two-stage synchronizers, and counters are read through snapshot registers that the main domain loads on
+a request from the ring node. Each reset has its own synchronizer, and a reset of one domain alone leaves the other
+running. The interface specification gives what each reset does at the ports.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop is a scan flip-flop except the reset synchronizers. ASAP7 scan flip-flops have no asynchronous reset,
+so all other registers reset synchronously. Eight chains are stitched by placement, seven in the ``clk`` domain and one
+in the ``ring_clk`` domain, so no chain crosses a domain and none ends on a synchronizer's first stage. Clock gates come
+from one wrapper around ``ICGx1_ASAP7_75t_R`` with its test enable on ``scan_en``, on the miss-file entries, the release
+positions and the counters.
+
+Timing budget
+-------------
+
+Each figure includes clock to output (about 90 ps for a scan flip-flop at SS), 5% OCV, 30 ps setup uncertainty and
+setup time.
+
+========================================================================================= ============
+path                                                                                      at SS (ps)
+========================================================================================= ============
+array read: macro clock to output 218 x 1.1, wire 60, compare 150, way select 60, setup     570
+miss-file CAM in L1: registered key against every entry, match register                    500
+miss-file loop in L2: hit bit across 40 to 90 um, merge, allocate, bypass, write enables    850
+release: state from L2, hold and urgency, round robin, payload address, macro setup 50      650
+bus segment of 95 um with repeaters                                                         300
+========================================================================================= ============
+
+The loop row leaves little for the prefetch allocation of the final revision and for a depth of 48, so free entries
+and the four-free flag are precomputed from registered state.
+
+Area and outline
+----------------
+
+================================================================ ======== ==============
+item                                                             count    area (um2)
+================================================================ ======== ==============
+``fakeram_256x128``                                              8        11,236
+``fakeregfile_128x64``                                           4        1,124
+standard cells (15,000 scan flip-flops at 0.36, 35,000 at 0.09)  50,000   8,550
+hold buffers on macro inputs, not in the utilisation             4,000    300
+core for 48% utilisation                                                  30,400
+================================================================ ======== ==============
+
+Utilisation is the standard-cell area of the scan-inserted netlist, taps included, over the core area less the macros.
+The core of about 153 x 199 um follows from 8,550 / 0.48 + 12,360 and an aspect of 1.3. It is fixed at RTL freeze from
+the measured scan-inserted area, and the final revision's 4,000 further cells then come near 52%. The floorplan, pin
+placement, power grid and clock tree are given in the Fretsaw-DTLB floorplan document.
+
+Final revision
+--------------
+
+When a stream misses on two consecutive pages and the stream's prefetch is enabled from the ring, a prefetch probe for
+the next page enters lookup through the replay port. It is dropped on a hit, merges on a miss-file match, and
+allocates only while at least four entries are free. It has no release position and no pins, and adds about 4,000
+cells.
