@@ -60,3 +60,37 @@ S3   serious   a new unheld hit waited behind 60 eligible reads of    unheld hit
                its stream because each stream offered only its        taken round robin with the 32-cycle valve           reads released at once, then a new hit)
                oldest position
 ==== ========= ====================================================== ================================================== ==========================================
+
+Review of the changed plan
+--------------------------
+
+The plan's ordering mechanism, privilege-mode key and release arbitration changed after the second review, and the
+changed plan was reviewed the same way.
+
+==== ========= ====================================================== ================================================== ==========================================
+id   severity  failing case                                           fix                                                test or run
+==== ========= ====================================================== ================================================== ==========================================
+F1   serious   a write accepted in the cycle of its stream's only     link to the tail as it stands after the cycle's    bench ``ordering``, pipeline model
+               write's handshake linked to the freed position and     releases; port 1 sees port 0's write
+               later deadlocked with its reuse
+F2   serious   a stale entry freed with its ATS request outstanding   free an entry only after its completion arrived    bench ``invalidate``, message model
+               was reallocated with the same tag and took the old
+               completion
+F3   serious   a response selected during an invalidation left        no release selection from the invalidation's       bench ``invalidate``
+               after ``inv_cpl`` with the old address                 acceptance to its completion
+F4   serious   two forced fills under sustained same-bank hits made   a forced lane cycle lowers both request readies    bench ``latency``
+               a hit wait three cycles for its lane                   the cycle before
+F5   moderate  ordered writes of one stream released one per three    a write selected unheld on the same port no        workload and bench ``ordering``
+               cycles and filled the positions                        longer holds its successors on that port
+F6   moderate  ready inputs seen only through a register halved the   ready inputs drive register enables directly       bench protocol assertions on every port
+               response rate or let a request in after an
+               invalidation's acceptance
+F7   moderate  two lanes allocated past ``MISS_LIMIT`` or shared the  registered room-for-one and room-for-two flags    bench ``deadlock`` with ``MISS_LIMIT``
+               last free tag                                          and two free indices
+F8   moderate  a completion taken before an invalidation filled     completions taken but not stored become stale      bench ``invalidate``
+               after the array walk
+F9   moderate  a replay waiting for a payload read starved under     a waiting replay counts in the valve               bench ``latency``
+               sustained hits
+F10  moderate  a ring reset released mid-packet decoded a data word   forwarding register without reset, serve only     bench ``ring_reset``
+               as a header                                            after an idle cycle
+==== ========= ====================================================== ================================================== ==========================================
