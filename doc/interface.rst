@@ -17,8 +17,8 @@ Clocks and transfers
 ``clk`` (1.0 GHz) clocks every port except the ring, which runs on ``ring_clk`` (200 MHz, asynchronous to ``clk``).
 A transfer on a valid/ready port takes place in a cycle in which valid and ready are both high at the rising edge of
 ``clk``. The sender holds valid and the payload unchanged until the transfer. The block's ready outputs come from
-registers and never depend combinationally on an input of the same cycle. No combinational path runs from an input to
-an output. Every input is registered before use.
+registers. Ready inputs (``rspN_ready``, ``ats_req_ready``, ``inv_cpl_ready``) drive register enables directly, and
+every other input is registered at the port. No combinational path runs from an input to an output.
 
 Ports
 -----
@@ -207,23 +207,32 @@ cycle        stage      bound on waiting
 ============ ========== ===============================================================================
 
 An accepted request takes the lookup lane of its bank before fills, replays and wake-ups, which use only cycles that
-requests leave free (or a cycle after waiting 32). When both ports present requests of one bank, ingress lowers both
+requests leave free. One that has waited 32 cycles takes a lane cycle by force, and ingress takes no request in the
+cycle before, so an accepted request still waits at most one cycle for its lane. When both ports present requests of one bank, ingress lowers both
 ready outputs for one cycle after the conflict, so same-bank traffic runs at one request per cycle. A hit that no write
 holds wins release selection over every other response of its bank. Responses that became ready otherwise (woken
 waiters, requests whose hold ended, replays) are selected round robin, and if one of them has waited 32 cycles, ingress
-takes no request for one cycle. Hits to alternating banks from both ports are accepted at two a cycle.
+takes no request for one cycle. A replay that waits for its payload read counts in that valve too. Hits to
+alternating banks from both ports are accepted at two a cycle.
+
+Writes of one stream that go to one bank are released one a cycle: a request whose only hold is an older write already
+selected on the same response port, while that write was not held itself, counts as not held, because the port keeps
+their order.
 
 Invalidation
 ------------
 
-The block accepts one invalidation at a time, with ``inv_req_ready`` low until ``inv_cpl`` has been taken. An
+The block accepts one invalidation at a time, with ``inv_req_ready`` low until ``inv_cpl`` has been taken. From the
+invalidation's acceptance to its completion no response is selected for release and no request is accepted, except
+that requests accepted in the acceptance cycle and the cycle after it are older than the invalidation. An
 invalidation clears every translation of its PASID whose range overlaps the invalidation's range, each translation by
-its own size, in both privilege modes. Outstanding misses of that PASID whose 4 KB page lies in the range become stale:
-their completions are taken and discarded, and their waiting requests are replayed. Requests that hold a translation
+its own size, in both privilege modes. Outstanding misses of that PASID whose 4 KB page lies in the range become stale,
+including those whose completion has been taken but not yet stored: their completions are discarded, and their
+waiting requests are replayed. A miss entry and its ATS tag are freed only after its completion has arrived, so a tag
+is never reused while the host may still answer it. Requests that hold a translation
 from before the invalidation and have not been selected for response are replayed too. ``inv_cpl`` is sent when the
 array and every request have been cleared, every replay has re-entered lookup, and every response selected before the
-invalidation began has completed its handshake. No request is accepted between the invalidation's acceptance and its
-completion.
+invalidation began has completed its handshake.
 
 The link side changes the host's mapping before it sends the invalidation. Responses that complete their handshake
 before ``inv_cpl`` may carry the old or the new translation. No response after the ``inv_cpl`` handshake carries a
@@ -310,8 +319,9 @@ from the reset's assertion until the walk ends, and ``reqN_ready`` rises at the 
 node keeps running and its configuration registers keep their values, which the main domain takes again after the
 reset. The bus pass-through is not reset.
 
-``ring_rst_n`` resets the ring domain alone. The ring output is idle and ring words are dropped while it is asserted.
-Configuration registers return to their reset values, which the main domain takes as a configuration change while it
+``ring_rst_n`` resets the ring domain alone. Ring words pass the block unchanged while it is asserted, because the
+forwarding register has no reset, and after the release the node serves no packet until it has seen a cycle with
+``ring_in_valid`` low, so a packet cut by the reset is never misread. Configuration registers return to their reset values, which the main domain takes as a configuration change while it
 keeps translating. Counters keep counting.
 
 A request presented in the first cycle in which ``reqN_ready`` is high after either reset is accepted and served.

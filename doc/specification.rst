@@ -79,15 +79,19 @@ A completion writes the array (the way chosen at allocation, or the way that hit
 physical page into the payload row of every waiting position, with the payload macro's write mask, and the granted
 permissions into its position registers, one row per payload bank a cycle, in cycles that the lane leaves free, or
 after a wait of 32 cycles by stalling the lane for a cycle. Each position becomes ready or faulted as its row is
-written. The entry is freed when no waiting position refers to it, so a merge in the completion cycle is still served.
-Miss entries therefore never wait for release order.
+written. The entry is freed when its completion has arrived and no waiting position refers to it, so a merge in the
+completion cycle is still served and a tag is never reused while the host may answer it. Miss entries never wait for
+release order. The free count, "room for one" and "room for two" flags and the two lowest free indices are registered,
+so two lanes that allocate in one cycle never exceed ``MISS_LIMIT`` or share a tag.
 
 Ordering
 --------
 
 Each release position holds a link to the youngest write of its stream that was unreleased when the position was
 accepted. The writes of a stream form a list through these links, with the stream's youngest unreleased write as its
-tail. A position is held while its link is valid, unless it is a relaxed write. At a write's response handshake, every
+tail. A position is held while its link is valid, unless it is a relaxed write. A request accepted in the cycle of a
+write's handshake links to the tail as it stands after that cycle's releases, and port 1's request links to port 0's
+write of the same cycle. At a write's response handshake, every
 position linked to that write takes the write's own link, and the tail moves back if the write was the tail. Two
 chained writes released in one cycle are resolved through both links. So a position is held exactly while an older
 unreleased write of its stream exists, with no sequence number that could wrap, whatever the time that a write waits
