@@ -152,7 +152,8 @@ A miss merges into an outstanding miss entry with the same key that is not stale
 least the permissions that the new request needs (write, execute). Otherwise it allocates a free entry and the block
 sends one ATS request with ``no_write`` low if the request is a write, ``execute`` as the request's, ``privileged`` as
 the request's and ``tag`` the entry index. Requests that merge share that ATS request. When no entry is free, or the
-number of entries in use has reached ``MISS_LIMIT``, the request is replayed: it re-enters lookup later and is then
+number of entries in use has reached ``MISS_LIMIT``, the request is replayed (when both lanes allocate in one
+cycle, lane 1 replays unless there is room for two): it re-enters lookup later and is then
 treated as a new lookup. Outstanding ATS requests never exceed ``MISS_DEPTH`` entries and each tag is in use by one
 entry at a time.
 
