@@ -1,0 +1,57 @@
+# region guides
+# the placer closes a region to every cell outside its group, clock and repair buffers included, so only the
+# bus columns and the lanes are fenced; the west and east units follow their pins and macros, and the floorplan
+# check holds them to their regions
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc guide {name members boxes} {
+    set region [odb::dbRegion_create [ord::get_db_block] $name]
+    $region setRegionType INCLUSIVE
+    foreach box $boxes {
+        lassign [lmap value $box { expr {round($value * $::dbu)} }] left bottom right top
+        odb::dbBox_create $region $left $bottom $right $top
+    }
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    if {![llength $members]} { error "guide $name has no member" }
+    puts "guide $name: [llength $members] instances"
+}
+
+proc instances_named {pattern} {
+    lmap inst [[ord::get_db_block] getInsts] { if {[regexp $pattern [$inst getName]]} { set inst } else continue }
+}
+
+# a bus column: its registers and the inverters that only they drive
+proc bus_column {stage} {
+    set members [instances_named "^u_bus_pipeline\\.stage${stage}_"]
+    set column $members
+    foreach inst $column {
+        foreach sink [[[$inst findITerm QN] getNet] getITerms] {
+            set reader [$sink getInst]
+            if {$reader ne $inst && [regexp {^u_bus_pipeline\._} [$reader getName]]} { lappend members $reader }
+        }
+    }
+    return $members
+}
+
+set array_top [expr {[lindex $bank_bottom 0] + 84.0}]
+set bus_column_width 3.5
+
+# bus stage 1 at the east side of the west region, stage 2 at the west side of the east region
+guide bus_stage1 [bus_column 1] \
+    [list [list [expr {$field_left - 1 - $bus_column_width}] $core_bottom [expr {$field_left - 1}] $array_top]]
+guide bus_stage2 [bus_column 2] \
+    [list [list [expr {$field_right + 1}] $core_bottom [expr {$field_right + 1 + $bus_column_width}] $array_top]]
+
+# lanes in the compare channels of their bank's row
+foreach bank {0 1} {
+    set bottom [lindex $bank_bottom $bank]
+    set boxes {}
+    foreach pair {0 2} {
+        set left [expr {[lindex $way_left $pair] + $macro_width + 1}]
+        set right [expr {[lindex $way_left [expr {$pair + 1}]] - 1}]
+        lappend boxes [list $left $bottom $right [expr {$bottom + 84.0}]]
+    }
+    guide lane$bank [instances_named "^u_lane$bank\\."] $boxes
+}
