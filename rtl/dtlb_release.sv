@@ -1,0 +1,807 @@
+module dtlb_release (
+  input  logic              clk,
+  input  logic              reset_n,
+  input  logic              scan_en,
+
+  // links of new positions, one per payload bank
+  input  logic [1:0]        alloc_valid,
+  input  logic [1:0][6:0]   alloc_row,
+  input  logic [1:0]        alloc_link_valid,
+  input  logic [1:0][7:0]   alloc_link,
+
+  // response handshakes of the previous cycle, links resolved
+  output logic [1:0]        release_valid,
+  output logic [1:0][7:0]   release_position,
+  output logic [1:0]        release_write,
+  output logic [1:0]        release_link_valid,
+  output logic [1:0][7:0]   release_link,
+
+  // lookup results in L2, one per bank
+  input  logic [1:0]        lookup_valid,
+  input  logic [1:0][6:0]   lookup_row,
+  input  logic [1:0]        lookup_first,
+  input  logic [1:0]        lookup_done,
+  input  logic [1:0]        lookup_miss,
+  input  logic [1:0][3:0]   lookup_stream,
+  input  logic [1:0][9:0]   lookup_tag,
+  input  logic [1:0]        lookup_write,
+  input  logic [1:0]        lookup_relaxed,
+  input  logic [1:0]        lookup_privileged,
+  input  logic [1:0]        lookup_execute,
+  input  logic [1:0][127:0] lookup_payload,
+
+  // miss-file decision for the lookup of the previous cycle
+  input  logic [1:0]        decision_valid,
+  input  logic [1:0]        decision_replay,
+  input  logic [1:0][5:0]   decision_entry,
+
+  // waiter wake-up
+  input  logic [1:0]        wake_valid,
+  input  logic [1:0][5:0]   wake_entry,
+  input  logic [1:0]        wake_replay,
+  input  logic [1:0]        wake_fault,
+  input  logic [1:0][1:0]   wake_status,
+  input  logic [1:0][39:0]  wake_page,
+  input  logic [1:0]        wake_read,
+  input  logic [1:0]        wake_write,
+  input  logic [1:0]        wake_execute,
+  output logic [1:0]        waiters_present,
+  output logic [1:0]        wake_waiting,
+
+  // replays back to lookup
+  output logic [1:0]        replay_valid,
+  output logic [1:0][6:0]   replay_row,
+  output logic [1:0][63:0]  replay_va,
+  output logic [1:0][19:0]  replay_pasid,
+  output logic [1:0]        replay_write,
+  output logic [1:0]        replay_privileged,
+  output logic [1:0]        replay_execute,
+  output logic [1:0]        replay_parity_error,
+  input  logic [1:0]        replay_taken,
+
+  // responses
+  output logic              rsp0_valid,
+  output logic [51:0]       rsp0_pa,
+  output logic [3:0]        rsp0_stream,
+  output logic [9:0]        rsp0_tag,
+  output logic              rsp0_write,
+  output logic [1:0]        rsp0_status,
+  input  logic              rsp0_ready,
+  output logic              rsp1_valid,
+  output logic [51:0]       rsp1_pa,
+  output logic [3:0]        rsp1_stream,
+  output logic [9:0]        rsp1_tag,
+  output logic              rsp1_write,
+  output logic [1:0]        rsp1_status,
+  input  logic              rsp1_ready,
+
+  // invalidation
+  input  logic              selection_stall,
+  input  logic              walk_start,
+  input  logic [19:0]       walk_pasid,
+  input  logic [51:0]       walk_page,
+  input  logic [51:0]       walk_mask,
+  output logic              walk_busy,
+  output logic              replays_pending,
+  output logic              selected_pending,
+
+  // starvation valve and events
+  output logic              starved,
+  output logic [1:0]        fault_event
+);
+
+  // response handshakes, processed in the cycle after
+  logic [1:0]      hs_valid;
+  logic [1:0][7:0] hs_position;
+  logic [1:0]      hs_write;
+  logic [1:0]      hs_link_valid;
+  logic [1:0][7:0] hs_link;
+  logic [1:0]      hs_fault;
+  logic [1:0]      unlink;
+  logic [1:0][8:0] effective;
+
+  assign unlink = hs_valid & hs_write;
+
+  // two chained writes released together resolve through both links
+  for (genvar b = 0; b < 2; b++) begin : g_effective
+    assign effective[b] = (hs_link_valid[b] & unlink[1-b] & (hs_link[b] == hs_position[1-b]))
+                        ? {hs_link_valid[1-b], hs_link[1-b]} : {hs_link_valid[b], hs_link[b]};
+  end
+
+  assign release_valid = hs_valid;
+  assign release_position = hs_position;
+  assign release_write = hs_write;
+
+  for (genvar b = 0; b < 2; b++) begin : g_release
+    assign release_link_valid[b] = effective[b][8];
+    assign release_link[b] = effective[b][7:0];
+  end
+
+  function automatic logic [8:0] resolve(input logic [8:0] link);
+    if (link[8] & unlink[0] & (link[7:0] == hs_position[0])) begin
+      return effective[0];
+    end
+    else if (link[8] & unlink[1] & (link[7:0] == hs_position[1])) begin
+      return effective[1];
+    end
+    else begin
+      return link;
+    end
+  endfunction
+
+  // miss decisions apply to the lookup of the previous cycle
+  logic [1:0]      pending_valid;
+  logic [1:0][6:0] pending_row;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      pending_valid <= '0;
+    end
+    else begin
+      pending_valid <= lookup_valid & lookup_miss;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_row <= lookup_row;
+  end
+
+  // walk of both banks, paused while a response waits in R2 on the payload read data
+  logic       walking;
+  logic       walk_read;
+  logic       walk_compare;
+  logic [6:0] walk_row;
+  logic [6:0] walk_compare_row;
+  logic [1:0] r2_busy;
+
+  assign walk_read = walking & (r2_busy == 2'd0);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      walking <= 1'b0;
+      walk_compare <= 1'b0;
+      walk_row <= '0;
+    end
+    else begin
+      walk_compare <= walk_read;
+      if (walk_start) begin
+        walking <= 1'b1;
+        walk_row <= '0;
+      end
+      else if (walk_read) begin
+        walk_row <= walk_row + 7'd1;
+        if (walk_row == 7'd127) begin
+          walking <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    walk_compare_row <= walk_row;
+  end
+
+  assign walk_busy = walking | walk_compare | walk_start;
+
+  logic [1:0]        payload_read_enable;
+  logic [1:0][6:0]   payload_read_address;
+  logic [1:0][127:0] payload_read_data;
+  logic [1:0]        payload_write_enable;
+  logic [1:0][6:0]   payload_write_address;
+  logic [1:0][127:0] payload_write_data;
+  logic [1:0][127:0] payload_write_mask;
+  logic [1:0]        starved_bank;
+  logic [1:0]        replay_pending_bank;
+  logic [1:0] selected_pending_bank;
+  logic [1:0] rsp_ready;
+  logic [1:0] rsp_valid;
+
+  assign rsp_ready = {rsp1_ready, rsp0_ready};
+
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    // position registers
+    logic [127:0] state_wait;
+    logic [127:0] state_ready;
+    logic [127:0] state_replay;
+    logic [127:0] state_selected;
+    logic [127:0] urgent;
+    logic [127:0] link_valid;
+    logic [7:0]   link [128];
+    logic [5:0]   entry [128];
+    logic [3:0]   stream [128];
+    logic [9:0]   tag [128];
+    logic [127:0] write;
+    logic [127:0] relaxed;
+    logic [127:0] privileged;
+    logic [127:0] execute;
+
+    // row events, one-hot
+    logic [127:0] lookup_here;
+    logic [127:0] alloc_here;
+    logic [127:0] decision_here;
+    logic [127:0] wake_here;
+    logic [127:0] select_here;
+    logic [127:0] release_here;
+    logic [127:0] walk_here;
+    logic [127:0] replay_here;
+
+    // payload ports
+    logic         read_enable;
+    logic [6:0]   read_address;
+    logic [127:0] read_data;
+    logic         write_enable;
+    logic [6:0]   write_address;
+    logic [127:0] write_data;
+    logic [127:0] write_mask;
+
+    // wake-up, one waiter a cycle
+    logic [127:0] waiting;
+    logic         waiting_found;
+    logic [6:0]   waiting_row;
+    logic         wake_go;
+    logic         waiter_write;
+    logic         waiter_execute;
+    logic         waiter_granted;
+    logic [1:0]   waiter_status;
+
+    for (genvar r = 0; r < 128; r++) begin : g_waiting
+      assign waiting[r] = state_wait[r] & (entry[r] == wake_entry[b]);
+    end
+
+    dtlb_priority_encoder #(
+      .WIDTH (128)
+    ) u_waiting (
+      .request (waiting),
+      .found   (waiting_found),
+      .index   (waiting_row)
+    );
+
+    always_comb begin
+      waiter_write = 1'b0;
+      waiter_execute = 1'b0;
+      for (int r = 0; r < 128; r++) begin
+        if (waiting_row == 7'(r)) begin
+          waiter_write = waiter_write | write[r];
+          waiter_execute = waiter_execute | execute[r];
+        end
+      end
+    end
+
+    // every wake-up but a replay writes the page and status into the payload row
+    assign wake_go = wake_valid[b] & waiting_found & (wake_replay[b] | !lookup_valid[b]);
+    assign waiter_granted = (waiter_write ? wake_write[b] : wake_read[b]) & (!waiter_execute | wake_execute[b]);
+
+    always_comb begin
+      if (wake_fault[b]) begin
+        waiter_status = wake_status[b];
+      end
+      else if (waiter_granted) begin
+        waiter_status = 2'd0;
+      end
+      else begin
+        waiter_status = 2'd1;
+      end
+    end
+
+    assign wake_waiting[b] = wake_valid[b] & waiting_found & !wake_replay[b];
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        waiters_present[b] <= 1'b0;
+      end
+      else begin
+        waiters_present[b] <= waiting_found;
+      end
+    end
+
+    // release selection in R1
+    logic [127:0] eligible;
+    logic [127:0] eligible_urgent;
+    logic [127:0] eligible_normal;
+    logic [255:0] normal_rotated;
+    logic [6:0]   pointer;
+    logic [127:0] pointer_mask;
+    logic         urgent_found;
+    logic [6:0]   urgent_row;
+    logic         normal_found;
+    logic [6:0]   normal_index;
+    logic         replay_found;
+    logic [6:0]   replay_candidate;
+    logic         out_free;
+    logic         read_free;
+    logic         select_valid;
+    logic [6:0]   select_row;
+    logic         select_normal;
+    logic         replay_read;
+    logic         replay_data;
+    logic         replay_buffer_valid;
+
+    for (genvar r = 0; r < 128; r++) begin : g_eligible
+      assign eligible[r] = state_ready[r] & !(link_valid[r] & !(write[r] & relaxed[r]));
+    end
+
+    assign pointer_mask = ~((128'd1 << pointer) - 128'd1);
+    assign eligible_urgent = eligible & urgent;
+    assign eligible_normal = eligible & ~urgent;
+
+    // round robin: rows from the pointer up, then all rows
+    assign normal_rotated = {eligible_normal, eligible_normal & pointer_mask};
+
+    dtlb_priority_encoder #(
+      .WIDTH (128)
+    ) u_urgent (
+      .request (eligible_urgent),
+      .found   (urgent_found),
+      .index   (urgent_row)
+    );
+
+    dtlb_priority_encoder #(
+      .WIDTH       (256),
+      .INDEX_WIDTH (7)
+    ) u_normal (
+      .request (normal_rotated),
+      .found   (normal_found),
+      .index   (normal_index)
+    );
+
+    dtlb_priority_encoder #(
+      .WIDTH (128)
+    ) u_replay (
+      .request (state_replay),
+      .found   (replay_found),
+      .index   (replay_candidate)
+    );
+
+    // R2 and the response register form a two-deep queue
+    logic       r2_valid;
+    logic [6:0] r2_row;
+    logic [3:0] r2_stream;
+    logic [9:0] r2_tag;
+    logic       r2_write;
+    logic [8:0] r2_link;
+
+    assign out_free = !rsp_valid[b] | rsp_ready[b];
+    assign read_free = !r2_valid | out_free;
+    assign r2_busy[b] = r2_valid;
+
+    always_comb begin
+      select_valid = 1'b0;
+      select_row = urgent_row;
+      select_normal = 1'b0;
+      replay_read = 1'b0;
+      if (!walking & read_free) begin
+        if (!selection_stall & urgent_found) begin
+          select_valid = 1'b1;
+        end
+        else if (replay_found & !replay_buffer_valid & !replay_data) begin
+          replay_read = 1'b1;
+        end
+        else if (!selection_stall & normal_found) begin
+          select_valid = 1'b1;
+          select_normal = 1'b1;
+          select_row = normal_index;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        pointer <= '0;
+      end
+      else if (select_normal) begin
+        pointer <= select_row + 7'd1;
+      end
+    end
+
+    // starvation: a non-urgent position or a replay passed over for 32 cycles
+    logic [4:0] starve_count;
+    logic       passed_over;
+
+    assign passed_over = (normal_found | replay_found) & !select_normal & !replay_read;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        starve_count <= '0;
+        starved_bank[b] <= 1'b0;
+      end
+      else begin
+        starved_bank[b] <= passed_over & (starve_count == 5'd31);
+        if (passed_over) begin
+          starve_count <= starve_count + 5'd1;
+        end
+        else begin
+          starve_count <= '0;
+        end
+      end
+    end
+
+    // payload read port: walk, selection or replay
+    assign read_enable = walk_read | select_valid | replay_read;
+    assign read_address = walking ? walk_row : (replay_read ? replay_candidate : select_row);
+
+    for (genvar r = 0; r < 128; r++) begin : g_events
+      assign lookup_here[r] = lookup_valid[b] & (lookup_row[b] == 7'(r));
+      assign alloc_here[r] = alloc_valid[b] & (alloc_row[b] == 7'(r));
+      assign decision_here[r] = decision_valid[b] & pending_valid[b] & (pending_row[b] == 7'(r));
+      assign wake_here[r] = wake_go & (waiting_row == 7'(r));
+      assign select_here[r] = select_valid & (select_row == 7'(r));
+      assign release_here[r] = hs_valid[b] & (hs_position[b][6:0] == 7'(r));
+      assign walk_here[r] = walk_compare & (walk_compare_row == 7'(r));
+      assign replay_here[r] = replay_read & (replay_candidate == 7'(r));
+    end
+
+    // fields of the row being read
+    logic [3:0] read_stream;
+    logic [9:0] read_tag;
+    logic       read_write;
+    logic [8:0] read_link;
+    logic       read_privileged;
+    logic       read_execute;
+
+    always_comb begin
+      read_stream = '0;
+      read_tag = '0;
+      read_write = 1'b0;
+      read_link = '0;
+      read_privileged = 1'b0;
+      read_execute = 1'b0;
+      for (int r = 0; r < 128; r++) begin
+        if (read_address == 7'(r)) begin
+          read_stream = read_stream | stream[r];
+          read_tag = read_tag | tag[r];
+          read_write = read_write | write[r];
+          read_link = read_link | {link_valid[r], link[r]};
+          read_privileged = read_privileged | privileged[r];
+          read_execute = read_execute | execute[r];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        r2_valid <= 1'b0;
+      end
+      else if (read_free) begin
+        r2_valid <= select_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (select_valid) begin
+        r2_row <= select_row;
+        r2_stream <= read_stream;
+        r2_tag <= read_tag;
+        r2_write <= read_write;
+        r2_link <= resolve(read_link);
+      end
+      else begin
+        r2_link <= resolve(r2_link);
+      end
+    end
+
+    // response register
+    logic        parity_good;
+    logic        out_load;
+    logic [6:0]  out_row;
+    logic [8:0]  out_link;
+    logic        out_write;
+    logic [3:0]  out_stream;
+    logic [9:0]  out_tag;
+    logic [1:0]  out_status;
+    logic [51:0] out_pa;
+
+    assign parity_good = (^read_data[83:0] == read_data[126]) & (^read_data[125:84] == read_data[127]);
+    assign out_load = r2_valid & out_free;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        rsp_valid[b] <= 1'b0;
+      end
+      else if (out_free) begin
+        rsp_valid[b] <= r2_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (out_load) begin
+        out_row <= r2_row;
+        out_write <= r2_write;
+        out_stream <= r2_stream;
+        out_tag <= r2_tag;
+        out_link <= resolve(r2_link);
+        if (!parity_good) begin
+          out_status <= 2'd3;
+          out_pa <= '0;
+        end
+        else if (read_data[125:124] != 2'd0) begin
+          out_status <= read_data[125:124];
+          out_pa <= '0;
+        end
+        else begin
+          out_status <= 2'd0;
+          out_pa <= {read_data[123:84], read_data[63:52]};
+        end
+      end
+      else begin
+        out_link <= resolve(out_link);
+      end
+    end
+
+    if (b == 0) begin : g_port0
+      assign rsp0_valid = rsp_valid[0];
+      assign rsp0_pa = out_pa;
+      assign rsp0_stream = out_stream;
+      assign rsp0_tag = out_tag;
+      assign rsp0_write = out_write;
+      assign rsp0_status = out_status;
+    end
+    else begin : g_port1
+      assign rsp1_valid = rsp_valid[1];
+      assign rsp1_pa = out_pa;
+      assign rsp1_stream = out_stream;
+      assign rsp1_tag = out_tag;
+      assign rsp1_write = out_write;
+      assign rsp1_status = out_status;
+    end
+
+    // handshake
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        hs_valid[b] <= 1'b0;
+        hs_fault[b] <= 1'b0;
+      end
+      else begin
+        hs_valid[b] <= rsp_valid[b] & rsp_ready[b];
+        hs_fault[b] <= rsp_valid[b] & rsp_ready[b] & (out_status != 2'd0);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      hs_position[b] <= {1'(b), out_row};
+      hs_write[b] <= out_write;
+      {hs_link_valid[b], hs_link[b]} <= resolve(out_link);
+    end
+
+    assign fault_event[b] = hs_fault[b];
+
+    // replay buffer: payload row read in one cycle, captured in the next
+    logic [6:0] replay_data_row;
+    logic       replay_data_write;
+    logic       replay_data_privileged;
+    logic       replay_data_execute;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        replay_data <= 1'b0;
+        replay_buffer_valid <= 1'b0;
+      end
+      else begin
+        replay_data <= replay_read;
+        if (replay_data) begin
+          replay_buffer_valid <= 1'b1;
+        end
+        else if (replay_taken[b]) begin
+          replay_buffer_valid <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (replay_read) begin
+        replay_data_row <= replay_candidate;
+        replay_data_write <= read_write;
+        replay_data_privileged <= read_privileged;
+        replay_data_execute <= read_execute;
+      end
+      if (replay_data) begin
+        replay_row[b] <= replay_data_row;
+        replay_write[b] <= replay_data_write;
+        replay_privileged[b] <= replay_data_privileged;
+        replay_execute[b] <= replay_data_execute;
+        replay_va[b] <= {read_data[51:0], read_data[63:52]};
+        replay_pasid[b] <= read_data[83:64];
+        replay_parity_error[b] <= ^read_data[83:0] != read_data[126];
+      end
+    end
+
+    assign replay_valid[b] = replay_buffer_valid;
+    assign replay_pending_bank[b] = |state_replay | replay_read | replay_data | replay_buffer_valid;
+    assign selected_pending_bank[b] = |state_selected;
+
+    // invalidation walk: a ready row holding a translation in the range goes back to lookup
+    logic walk_match;
+
+    assign walk_match = walk_compare & (read_data[125:124] == 2'd0) & (read_data[83:64] == walk_pasid)
+                      & (((read_data[51:0] ^ walk_page) & ~walk_mask) == 52'd0);
+
+    // payload write port: lookup rows in L2, wake-up pages in free cycles
+    assign write_enable = lookup_valid[b] | (wake_go & !wake_replay[b]);
+    assign write_address = lookup_valid[b] ? lookup_row[b] : waiting_row;
+
+    always_comb begin
+      if (lookup_valid[b]) begin
+        write_data = lookup_payload[b];
+        write_mask = '1;
+      end
+      else begin
+        write_data = '0;
+        if (waiter_status == 2'd0) begin
+          write_data[123:84] = wake_page[b];
+        end
+        write_data[125:124] = waiter_status;
+        write_data[127] = ^write_data[125:84];
+        write_mask = '0;
+        write_mask[125:84] = '1;
+        write_mask[127] = 1'b1;
+      end
+    end
+
+    assign payload_read_enable[b] = read_enable;
+    assign payload_read_address[b] = read_address;
+    assign read_data = payload_read_data[b];
+    assign payload_write_enable[b] = write_enable;
+    assign payload_write_address[b] = write_address;
+    assign payload_write_data[b] = write_data;
+    assign payload_write_mask[b] = write_mask;
+
+    // per-position registers
+    for (genvar r = 0; r < 128; r++) begin : g_position
+      logic       unlink0;
+      logic       unlink1;
+      logic       link_enable;
+      logic       link_clk;
+      logic       static_clk;
+      logic       entry_clk;
+      logic [8:0] link_q;
+      logic [5:0] entry_q;
+      logic [3:0] stream_q;
+      logic [9:0] tag_q;
+      logic       write_q;
+      logic       relaxed_q;
+      logic       privileged_q;
+      logic       execute_q;
+
+      // link: written at allocation, moved back at each release of the write that it names
+      assign unlink0 = link_q[8] & unlink[0] & (link_q[7:0] == hs_position[0]);
+      assign unlink1 = link_q[8] & unlink[1] & (link_q[7:0] == hs_position[1]);
+      assign link_enable = alloc_here[r] | unlink0 | unlink1 | !reset_n;
+
+      dtlb_clock_gate u_link_clock_gate (
+        .clk       (clk),
+        .enable    (link_enable),
+        .scan_en   (scan_en),
+        .gated_clk (link_clk)
+      );
+
+      always_ff @(posedge link_clk) begin
+        link_q <= ({9{alloc_here[r]}} & {alloc_link_valid[b], alloc_link[b]}) | ({9{unlink0}} & effective[0])
+                | ({9{unlink1}} & effective[1]);
+      end
+
+      assign link_valid[r] = link_q[8];
+      assign link[r] = link_q[7:0];
+
+      // request attributes, written by the first lookup
+      dtlb_clock_gate u_static_clock_gate (
+        .clk       (clk),
+        .enable    (lookup_here[r] & lookup_first[b]),
+        .scan_en   (scan_en),
+        .gated_clk (static_clk)
+      );
+
+      always_ff @(posedge static_clk) begin
+        stream_q <= lookup_stream[b];
+        tag_q <= lookup_tag[b];
+        write_q <= lookup_write[b];
+        relaxed_q <= lookup_relaxed[b];
+        privileged_q <= lookup_privileged[b];
+        execute_q <= lookup_execute[b];
+      end
+
+      assign stream[r] = stream_q;
+      assign tag[r] = tag_q;
+      assign write[r] = write_q;
+      assign relaxed[r] = relaxed_q;
+      assign privileged[r] = privileged_q;
+      assign execute[r] = execute_q;
+
+      // miss entry waited on
+      dtlb_clock_gate u_entry_clock_gate (
+        .clk       (clk),
+        .enable    (decision_here[r]),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_q <= decision_entry[b];
+      end
+
+      assign entry[r] = entry_q;
+
+      // state
+      logic leave_ready;
+      logic unheld;
+
+      assign leave_ready = select_here[r] | (walk_here[r] & walk_match & state_ready[r]);
+      assign unheld = !link_q[8] | (lookup_write[b] & lookup_relaxed[b]);
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          state_wait[r] <= 1'b0;
+          state_ready[r] <= 1'b0;
+          state_replay[r] <= 1'b0;
+          state_selected[r] <= 1'b0;
+          urgent[r] <= 1'b0;
+        end
+        else begin
+          state_ready[r] <= (state_ready[r] & !leave_ready) | (lookup_here[r] & lookup_done[b])
+                          | (wake_here[r] & !wake_replay[b]);
+          urgent[r] <= (urgent[r] & !leave_ready) | (lookup_here[r] & lookup_done[b] & lookup_first[b] & unheld);
+          state_wait[r] <= (state_wait[r] & !wake_here[r]) | (decision_here[r] & !decision_replay[b]);
+          state_replay[r] <= (state_replay[r] & !replay_here[r]) | (decision_here[r] & decision_replay[b])
+                           | (walk_here[r] & walk_match & state_ready[r]) | (wake_here[r] & wake_replay[b]);
+          state_selected[r] <= (state_selected[r] & !release_here[r]) | select_here[r];
+        end
+      end
+    end
+  end
+
+  // payload macros, bank b half h holds row bits 64h+63 to 64h
+  dtlb_payload_half u_payload_b0_h0 (
+    .clk           (clk),
+    .read_enable   (payload_read_enable[0]),
+    .read_address  (payload_read_address[0]),
+    .read_data     (payload_read_data[0][63:0]),
+    .write_enable  (payload_write_enable[0]),
+    .write_address (payload_write_address[0]),
+    .write_data    (payload_write_data[0][63:0]),
+    .write_mask    (payload_write_mask[0][63:0])
+  );
+
+  dtlb_payload_half u_payload_b0_h1 (
+    .clk           (clk),
+    .read_enable   (payload_read_enable[0]),
+    .read_address  (payload_read_address[0]),
+    .read_data     (payload_read_data[0][127:64]),
+    .write_enable  (payload_write_enable[0]),
+    .write_address (payload_write_address[0]),
+    .write_data    (payload_write_data[0][127:64]),
+    .write_mask    (payload_write_mask[0][127:64])
+  );
+
+  dtlb_payload_half u_payload_b1_h0 (
+    .clk           (clk),
+    .read_enable   (payload_read_enable[1]),
+    .read_address  (payload_read_address[1]),
+    .read_data     (payload_read_data[1][63:0]),
+    .write_enable  (payload_write_enable[1]),
+    .write_address (payload_write_address[1]),
+    .write_data    (payload_write_data[1][63:0]),
+    .write_mask    (payload_write_mask[1][63:0])
+  );
+
+  dtlb_payload_half u_payload_b1_h1 (
+    .clk           (clk),
+    .read_enable   (payload_read_enable[1]),
+    .read_address  (payload_read_address[1]),
+    .read_data     (payload_read_data[1][127:64]),
+    .write_enable  (payload_write_enable[1]),
+    .write_address (payload_write_address[1]),
+    .write_data    (payload_write_data[1][127:64]),
+    .write_mask    (payload_write_mask[1][127:64])
+  );
+
+  assign replays_pending = |replay_pending_bank;
+  assign selected_pending = |selected_pending_bank;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      starved <= 1'b0;
+    end
+    else begin
+      starved <= |starved_bank;
+    end
+  end
+
+endmodule
