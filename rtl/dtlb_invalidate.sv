@@ -1,0 +1,152 @@
+module dtlb_invalidate (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        ports_enabled,
+
+  // invalidation ports
+  input  logic        inv_req_valid,
+  input  logic [19:0] inv_req_pasid,
+  input  logic [51:0] inv_req_va,
+  input  logic [5:0]  inv_req_size,
+  input  logic [4:0]  inv_req_itag,
+  output logic        inv_req_ready,
+  output logic        inv_cpl_valid,
+  output logic [4:0]  inv_cpl_itag,
+  input  logic        inv_cpl_ready,
+
+  // range to clear
+  output logic [19:0] range_pasid,
+  output logic [51:0] range_page,
+  output logic [51:0] range_mask,
+
+  // ingress
+  output logic        accept_hold,
+  output logic        issue_hold,
+  input  logic        buffers_empty,
+
+  // miss file
+  output logic        mark_start,
+  input  logic        mark_busy,
+
+  // array walks in both lanes, position walk in the release unit
+  output logic        walk_start,
+  input  logic [1:0]  lane_walk_busy,
+  input  logic        position_walk_busy,
+  output logic        selection_stall,
+  input  logic        replays_pending,
+  input  logic        selected_pending,
+
+  output logic        invalidation_event
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    DRAIN,
+    STOP,
+    MARK,
+    WALK,
+    SETTLE,
+    COMPLETE
+  } state_t;
+
+  state_t     state;
+  logic       ready_q;
+  logic       accept;
+  logic [1:0] stop_count;
+  logic       marking;
+  logic       walking;
+
+  assign inv_req_ready = ready_q & reset_n;
+  assign accept = inv_req_valid & inv_req_ready;
+
+  // ingress takes no request from the cycle after the acceptance
+  assign accept_hold = accept | (state != IDLE);
+  assign issue_hold = (state == STOP) | (state == MARK) | (state == WALK);
+  assign selection_stall = state != IDLE;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      state <= IDLE;
+      ready_q <= 1'b0;
+      stop_count <= '0;
+      mark_start <= 1'b0;
+      walk_start <= 1'b0;
+      marking <= 1'b0;
+      walking <= 1'b0;
+      inv_cpl_valid <= 1'b0;
+      invalidation_event <= 1'b0;
+    end
+    else begin
+      mark_start <= 1'b0;
+      walk_start <= 1'b0;
+      invalidation_event <= inv_cpl_valid & inv_cpl_ready;
+      ready_q <= ports_enabled & (state == IDLE) & !accept;
+      case (state)
+        IDLE: begin
+          if (accept) begin
+            state <= DRAIN;
+          end
+        end
+        // requests accepted up to the invalidation's cycle are looked up first
+        DRAIN: begin
+          if (buffers_empty) begin
+            state <= STOP;
+            stop_count <= '0;
+          end
+        end
+        // lanes, miss decisions and position updates settle in four cycles
+        STOP: begin
+          stop_count <= stop_count + 2'd1;
+          if (stop_count == 2'd3) begin
+            state <= MARK;
+            mark_start <= 1'b1;
+            marking <= 1'b1;
+          end
+        end
+        MARK: begin
+          if (marking) begin
+            marking <= 1'b0;
+          end
+          else if (!mark_busy) begin
+            state <= WALK;
+            walk_start <= 1'b1;
+            walking <= 1'b1;
+          end
+        end
+        WALK: begin
+          if (walking) begin
+            walking <= 1'b0;
+          end
+          else if ((lane_walk_busy == 2'd0) & !position_walk_busy) begin
+            state <= SETTLE;
+          end
+        end
+        SETTLE: begin
+          if (!replays_pending & !selected_pending) begin
+            state <= COMPLETE;
+            inv_cpl_valid <= 1'b1;
+          end
+        end
+        default: begin
+          if (inv_cpl_ready) begin
+            inv_cpl_valid <= 1'b0;
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  // range registers, the mask covers the page bits below the range size
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      range_pasid <= inv_req_pasid;
+      range_page <= inv_req_va;
+      inv_cpl_itag <= inv_req_itag;
+      for (int i = 0; i < 52; i++) begin
+        range_mask[i] <= inv_req_size > 6'(i);
+      end
+    end
+  end
+
+endmodule
