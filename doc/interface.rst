@@ -304,8 +304,8 @@ address      register        access reset       fields
 
 Counters are 32 bits wide, wrap, count on ``clk`` while CONTROL bit 0 is set, and read as their snapshot. A read
 returns the snapshot taken by the last completed SNAPSHOT write, so software writes SNAPSHOT, waits for STATUS bit 2 to
-clear and then reads. Counter reads return zero while the main domain is in reset or in its clear walk (STATUS bit 0
-low). Configuration written over the ring reaches the main domain within the bound that the ring node section gives.
+clear and then reads. Counter reads return zero while a snapshot is in progress (STATUS bit 2 high) and while the main domain is in reset
+or in its clear walk (STATUS bit 0 low). Configuration written over the ring reaches the main domain within the bound that the ring node section gives.
 
 Resets
 ------
