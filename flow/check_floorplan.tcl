@@ -150,7 +150,7 @@ set plain_flops {}
 foreach cell $cells {
     set master [[$cell getMaster] getName]
     if {[string match SDF* $master]} { incr scan_flops }
-    if {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp {rst_sync\.} [$cell getName]]} { lappend plain_flops [$cell getName] }
+    if {[regexp {^(DFF|DHL|DLL)} $master] && ![regexp {reset_synchronizer\.} [$cell getName]]} { lappend plain_flops [$cell getName] }
 }
 result "scan flip-flops" $scan_flops "> 0" [expr {$scan_flops > 0}]
 result "plain flip-flops outside reset synchronizers" [llength $plain_flops] 0 [expr {![llength $plain_flops]}]

@@ -2,18 +2,23 @@ source flow/libraries.tcl
 read_verilog build/dtlb/synth/dtlb.v
 link_design dtlb
 
-# die and core, on a grid of 2.16 um (40 sites, 8 rows, 45 M4 tracks)
+# die and core on a grid of 2.16 um (40 sites, 8 rows, 45 M4 tracks), with a margin of one grid step;
+# FLOORPLAN_CORE gives another core (width and height in um) for a trial netlist that outgrows the outline
 set grid 2.16
-set core {2.16 2.16 155.088 200.88}
-initialize_floorplan -site asap7sc7p5t -die_area {0 0 157.248 203.04} -core_area $core
+lassign {152.928 198.72} core_width core_height
+if {[info exists ::env(FLOORPLAN_CORE)]} { lassign $::env(FLOORPLAN_CORE) core_width core_height }
+lassign [list $grid $grid [expr {$grid + $core_width}] [expr {$grid + $core_height}]] core_left core_bottom core_right core_top
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 [expr {$core_right + $grid}] [expr {$core_top + $grid}]] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 source flow/timing_setup.tcl
-lassign $core core_left core_bottom core_right core_top
 
-# array field: per row two pairs whose pins face a compare channel, backs abutting, shifted west
+# array field: per row two pairs whose pins face a compare channel, backs abutting, shifted west so that
+# the west and east regions share the width left over as 25 to 37; the rows keep a 15 um channel between them
 set macro_width 16.72
 set channel_width 12.0
-set field_left [expr {$core_left + 25.056}]
+set field_width [expr {4 * $macro_width + 2 * $channel_width}]
+set field_left [expr {$core_left + 0.432 * round(($core_width - $field_width) * 25.0 / 62.0 / 0.432)}]
 set way_left [list \
     $field_left \
     [expr {$field_left + $macro_width + $channel_width}] \
@@ -21,6 +26,7 @@ set way_left [list \
     [expr {$field_left + 3 * $macro_width + 2 * $channel_width}]]
 set way_orientation {MY R0 MY R0}
 set bank_bottom [list [expr {$core_bottom + 99.36}] $core_bottom]
+set array_top [expr {[lindex $bank_bottom 0] + 84.0}]
 set field_right [expr {[lindex $way_left 3] + $macro_width}]
 
 foreach inst [[ord::get_db_block] getInsts] {
@@ -32,8 +38,10 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # payload column near the east edge, pins facing the release logic, bank 0 north
-set payload_left 140.724
-set payload_bottom {{108.0 144.72} {10.8 47.52}}
+set payload_left [expr {$core_right - 14.364}]
+set payload_bottom [list \
+    [list [expr {[lindex $bank_bottom 0] + 6.48}] [expr {[lindex $bank_bottom 0] + 43.2}]] \
+    [list [expr {$core_bottom + 8.64}] [expr {$core_bottom + 45.36}]]]
 foreach inst [[ord::get_db_block] getInsts] {
     set name [$inst getName]
     if {[[$inst getMaster] getName] ne "fakeregfile_128x64"} continue

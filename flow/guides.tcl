@@ -35,7 +35,6 @@ proc bus_column {stage} {
     return $members
 }
 
-set array_top [expr {[lindex $bank_bottom 0] + 84.0}]
 set bus_column_width 3.5
 
 # bus stage 1 at the east side of the west region, stage 2 at the west side of the east region
