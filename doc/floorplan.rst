@@ -1,0 +1,144 @@
+Fretsaw-DTLB floorplan
+======================
+
+The floorplan follows the data flow. Link-side traffic enters on the west edge, the read-data bus crosses the block
+west to east, and accelerator requests and responses use the east edge. The eight array ways stand in two rows of
+four in the middle, bank 0 north and bank 1 south, and each bank's lane logic sits in the two compare channels that
+its ways' pins face. The miss file, the ATS interface and the invalidation engine fill the west region. Ingress, the
+release positions and the four payload macros fill the east region. The ring node has the strip along the north
+edge. The scripts are in ``flow/``, and ``make synth floorplan place`` builds each stage from the saved database of
+the one before.
+
+Outline
+-------
+
+=========================================== ==============
+item                                        value
+=========================================== ==============
+standard cells of the plan (um2)            8,550
+macros (um2)                                12,359
+core for 48% (um2)                          30,172
+aspect                                      1.3
+site, row (um)                              0.054, 0.27
+grid of the outline (um)                    2.16
+core (um)                                   152.928 x 198.72
+core area (um2)                             30,390
+die, one grid step of margin (um)           157.248 x 203.04
+=========================================== ==============
+
+The grid of 2.16 um is 40 sites, 8 rows and 45 M4 tracks, so macro pins on M4 fall on tracks when a macro stands on
+it vertically. The core width and height are one setting (``FLOORPLAN_CORE``), from which the field, the payload
+column, the pins and the regions are placed.
+
+Macros and regions
+------------------
+
+Each row holds two pairs of ways. A pair's pin edges face a compare channel of 12 um, and the backs of the two pairs
+abut. The field is 4 x 16.72 + 2 x 12 = 90.88 um wide and is shifted west, so that the width left over is shared 25
+to 37 between the west and east regions. The south row stands on the core's bottom edge, the north row 15.36 um above
+it, and the strip above the north row holds the ring node. Ways 0 and 2 are mirrored (MY) and ways 1 and 3 are not
+(R0). The payload macros stand in a column 6 um inside the east edge, bank 0 beside the north row and bank 1 beside
+the south row, in R0 so that their pins face the release logic. Every macro is fixed, and rows stop 1 um from it.
+
+================= ================================== ============== ===============
+region            contents                           size (um)      planned cells
+================= ================================== ============== ===============
+west              miss file, ATS, invalidation,      25 x 199       2,900 um2
+                  bus stage 1 at its east side
+compare channels  lane of the row's bank             4 x 10 x 84    lane logic
+middle channel    fill and address wires, counters   91 x 15        --
+north strip       ring node                          91 x 15        small
+east              ingress, release, payload macros,  37 x 199       3,700 um2
+                  bus stage 2 at its west side
+================= ================================== ============== ===============
+
+Each region is to stay at or under 65% density before timing repair. The placer closes a region to every cell outside
+its group, clock and repair buffers included. Only the two bus columns (3.5 um wide, 544 registers each with the
+inverters they alone drive) and the lanes (their compare channels) are therefore fenced. The west and east units
+follow their pins and macros, and the floorplan check holds them to their regions.
+
+Pins
+----
+
+======= ====== ========================================================= =====================================
+edge    layer  ports                                                     order
+======= ====== ========================================================= =====================================
+west    M6     ``bus_in_data``, ``bus_in_ctrl``                          bit order, south to north, over the
+                                                                         array rows
+west    M4     ``inv_*``, ``ats_*``                                      port by port, south to north
+east    M6     ``bus_out_data``, ``bus_out_ctrl``                        each bit at the height of its input
+east    M4     ``rsp1_*``, ``req1_*``, ``req0_*``, ``rsp0_*``            south to north, bank 1 response
+                                                                         south
+north   M5     ring ports over the field, ``clk`` and ``ring_clk`` at    west to east
+               the centre, resets, ``test_mode`` and scan beside them
+======= ====== ========================================================= =====================================
+
+The bus therefore runs straight across on M6 from the B1 column to the B2 column.
+
+Power grid
+----------
+
+========== ============ ============ ===================================================
+layer      width (um)   pitch (um)   use
+========== ============ ============ ===================================================
+M1, M2     0.018        0.54         rails
+M5         0.12         5.4          straps over logic
+M6         0.288        5.4          straps over logic and over the payload macros
+M5         0.12         2.7          straps over every macro, across its M4 supply pins
+M6         0.16         5.4          straps over the array ways, narrowed for the bus
+M7         0.544        10.8         mesh
+M8, M9     1.6          21.6         mesh, supply pins of the block on M9
+========== ============ ============ ===================================================
+
+The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, since the default arrays break
+the V6 and V8 spacing rules. Signal and clock routing uses M2 to M7, M1 holding the cells' pins and rails.
+
+Scan
+----
+
+Synthesis maps flip-flops only to ``DFFHQNx1`` to ``x3``. After the floorplan each becomes its scan twin ``SDFHx1``
+to ``x3`` in place, with its scan enable on ``scan_en``. Until the chains are stitched after placement, a scan input
+reads the flip-flop's own output, which loads it as a chain will. The reset synchronizers keep their asynchronous
+flip-flops.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` runs ``flow/check_floorplan.tcl`` on the floorplan database for the utilisation, as the
+specification defines it, and on the placed database for the rest: macro count, orientation, rows and pin faces, the
+1 um keep-outs, pin sides and bus bit order, the top routing layer, scan flip-flops, and the density of each region
+with the share of its units' cell area inside it. ``make check-floorplan-bad`` turns one way to R180
+(``tests/cases/floorplan_macro_r180.tcl``) and passes only if the check then fails, which it does on orientation,
+row grid, row, pin face and keep-out.
+
+Trial netlist
+-------------
+
+The first synthesis of the RTL (commit 0d3676e with a change of the release unit then in progress) was placed with
+the flow at commit 3e54c93. Its standard cells take half again the area table of the plan, so on the planned core it leaves too
+few rows outside the fences and global placement stops. It was therefore placed on a core sized for 48% from its own
+area, 174.528 x 226.8 um (``FLOORPLAN_CORE``), with the same field, pins and grid. Timing is at SS with ideal clocks
+and placement parasitics, after repair.
+
+============================================ ===================
+figure                                       value
+============================================ ===================
+cells after synthesis                        76,971
+registers                                    17,142
+standard cells and taps, scan inserted       13,104 um2
+utilisation on the 153 x 199 core            72.5%
+utilisation on the trial core                48.1%
+placed WNS, func, SS                         -272 ps
+placed TNS, func, SS                         -39.8 ns
+miss-file loop, lanes to miss file           +201 ps
+miss file to miss file                       -179 ps
+global-route overflow after placement        0 (M6 39% used)
+synthesis, floorplan, placement              53 s, 5 s, 57 s
+peak memory (placement)                      1.1 GB
+============================================ ===================
+
+The worst path runs from ``rsp1_ready`` (400 ps budget) to the release unit's ``r2_link`` registers, and the worst
+miss-file path from its skid head to the entry stale bits. On the trial core the west region is 61% dense with 93% of
+its units inside. The east units (ingress and release) take 7,958 um2 against the 3,700 planned, and only 62% of them
+lie in the east region, so the check fails there, and on the ring node, which does not stay in the north strip.
+Depth 48 of the miss file, the shift mode, the clock tree and hold were not run.
