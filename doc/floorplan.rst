@@ -142,3 +142,12 @@ miss-file path from its skid head to the entry stale bits. On the trial core the
 its units inside. The east units (ingress and release) take 7,958 um2 against the 3,700 planned, and only 62% of them
 lie in the east region, so the check fails there, and on the ring node, which does not stay in the north strip.
 Depth 48 of the miss file, the shift mode, the clock tree and hold were not run.
+
+.. figure:: images/dtlb_place.png
+
+   The trial netlist placed on the trial core, written by ``make pictures``.
+
+.. figure:: images/dtlb_place_density.png
+
+   Standard-cell density of the same placement in bins of 4.32 um (black empty, green 45%, red 65%, white 80% and
+   over), written by ``make pictures``.

@@ -14,7 +14,7 @@ file mkdir $folder
 foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
     gui::set_display_controls "Layers/$layer" visible false
 }
-save_image -resolution 0.1 $folder/dtlb_$stage.png
+save_image -resolution 0.25 $folder/dtlb_$stage.png
 
 # standard-cell area in square bins of 4.32 um, over the core
 set block [ord::get_db_block]
