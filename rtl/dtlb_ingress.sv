@@ -125,25 +125,33 @@ module dtlb_ingress (
   assign accept = port_valid & ready_q & {2{reset_n}};
   assign accept_bank = {port_va[1][12], port_va[0][12]};
 
-  // free positions of each payload bank, lowest and highest
+  // free positions of each payload bank, lowest and highest; the previous cycle's allocations are masked here
   logic [255:0]    free;
+  logic [255:0]    free_now;
+  logic [1:0]      accepted_q;
+  logic [1:0][7:0] accepted_position_q;
   logic [1:0][6:0] lowest_row;
   logic [1:0][6:0] highest_reversed;
   logic [1:0][6:0] highest_row;
   logic [1:0][7:0] free_count;
+
+  for (genvar p = 0; p < 256; p++) begin : g_free_now
+    assign free_now[p] = free[p] & !(accepted_q[0] & (accepted_position_q[0] == 8'(p)))
+                       & !(accepted_q[1] & (accepted_position_q[1] == 8'(p)));
+  end
 
   for (genvar b = 0; b < 2; b++) begin : g_free
     logic [127:0] reversed;
     logic [1:0]   found_unused;
 
     for (genvar r = 0; r < 128; r++) begin : g_reverse
-      assign reversed[r] = free[128*b + 127 - r];
+      assign reversed[r] = free_now[128*b + 127 - r];
     end
 
     dtlb_priority_encoder #(
       .WIDTH (128)
     ) u_lowest (
-      .request (free[128*b +: 128]),
+      .request (free_now[128*b +: 128]),
       .found   (found_unused[0]),
       .index   (lowest_row[b])
     );
@@ -201,30 +209,63 @@ module dtlb_ingress (
     end
   end
 
-  // free vector and counts
+  // free vector, a cycle behind the acceptances
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      accepted_q <= '0;
+    end
+    else begin
+      accepted_q <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accepted_position_q <= accept_position;
+  end
+
+  logic [255:0] release_decoded;
+
+  for (genvar p = 0; p < 256; p++) begin : g_release
+    assign release_decoded[p] = release_valid[p / 128] & (release_position[p / 128][6:0] == 7'(p % 128));
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       free <= '1;
     end
     else begin
-      for (int p = 0; p < 256; p++) begin
-        if ((accept[0] & (accept_position[0] == 8'(p))) | (accept[1] & (accept_position[1] == 8'(p)))) begin
-          free[p] <= 1'b0;
-        end
-        else if ((release_valid[0] & (release_position[0] == 8'(p)))
-               | (release_valid[1] & (release_position[1] == 8'(p)))) begin
-          free[p] <= 1'b1;
-        end
-      end
+      free <= free_now | release_decoded;
     end
   end
 
+  // free counts: the acceptances of this cycle select among sums formed from registered state
+  logic [1:0][1:0] taken;
   logic [1:0][7:0] free_count_next;
+  logic [1:0]      bank_ok;
 
   for (genvar b = 0; b < 2; b++) begin : g_count
+    logic [7:0] after_release;
+
     // a bank's handshakes are on its own response port
-    assign free_count_next[b] = free_count[b] - 8'(accept[0] & (accept_bank[0] == 1'(b)))
-                              - 8'(accept[1] & (accept_bank[1] == 1'(b))) + 8'(release_valid[b]);
+    assign after_release = free_count[b] + 8'(release_valid[b]);
+    assign taken[b] = 2'(accept[0] & (accept_bank[0] == 1'(b))) + 2'(accept[1] & (accept_bank[1] == 1'(b)));
+
+    always_comb begin
+      case (taken[b])
+        2'd0: begin
+          free_count_next[b] = after_release;
+          bank_ok[b] = after_release >= 8'd2;
+        end
+        2'd1: begin
+          free_count_next[b] = after_release - 8'd1;
+          bank_ok[b] = after_release >= 8'd3;
+        end
+        default: begin
+          free_count_next[b] = after_release - 8'd2;
+          bank_ok[b] = after_release >= 8'd4;
+        end
+      endcase
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -441,7 +482,7 @@ module dtlb_ingress (
   logic positions_ok;
   logic hold_next;
 
-  assign positions_ok = (free_count_next[0] >= 8'd2) & (free_count_next[1] >= 8'd2);
+  assign positions_ok = bank_ok[0] & bank_ok[1];
   assign hold_next = !lanes_ready | accept_hold | same_bank | pause
                    | release_starved | (lane_starved != 2'd0) | !positions_ok;
 

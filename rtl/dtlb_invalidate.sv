@@ -137,14 +137,19 @@ module dtlb_invalidate (
     end
   end
 
-  // range registers, the mask covers the page bits below the range size
+  // range registers, the mask covers the page bits below the range size and is ready in DRAIN
+  logic [5:0] range_size;
+
   always_ff @(posedge clk) begin
     if (accept) begin
       range_pasid <= inv_req_pasid;
       range_page <= inv_req_va;
+      range_size <= inv_req_size;
       inv_cpl_itag <= inv_req_itag;
+    end
+    if (state == DRAIN) begin
       for (int i = 0; i < 52; i++) begin
-        range_mask[i] <= inv_req_size > 6'(i);
+        range_mask[i] <= range_size > 6'(i);
       end
     end
   end

@@ -380,19 +380,43 @@ module dtlb_miss_file #(
   logic                  marking;
   logic                  capture;
 
+  // the next entry to issue is chosen a cycle ahead, passing over the one offered in this cycle
+  logic                  next_found;
+  logic [EW-1:0]         next_entry;
+  logic [MISS_DEPTH-1:0] issue_onehot;
+  logic                  issue_offered;
+
+  for (genvar e = 0; e < MISS_DEPTH; e++) begin : g_issue_onehot
+    assign issue_onehot[e] = issue_entry == EW'(e);
+  end
+
   assign unrequested = entry_valid & ~entry_requested;
+  assign issue_offered = issue_found & |(unrequested & issue_onehot);
 
   dtlb_priority_encoder #(
     .WIDTH       (MISS_DEPTH),
     .INDEX_WIDTH (EW)
   ) u_issue_entry (
-    .request (unrequested),
-    .found   (issue_found),
-    .index   (issue_entry)
+    .request (unrequested & ~(issue_onehot & {MISS_DEPTH{issue_found}})),
+    .found   (next_found),
+    .index   (next_entry)
   );
 
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      issue_found <= 1'b0;
+    end
+    else begin
+      issue_found <= next_found;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_entry <= next_entry;
+  end
+
   // the entry read port serves completion capture first
-  assign issue_load = issue_found & (!ats_req_valid | ats_req_ready) & !capture & !marking;
+  assign issue_load = issue_offered & (!ats_req_valid | ats_req_ready) & !capture & !marking;
 
   for (genvar e = 0; e < MISS_DEPTH; e++) begin : g_request
     assign request_here[e] = issue_load & (issue_entry == EW'(e));
@@ -562,32 +586,48 @@ module dtlb_miss_file #(
     end
   end
 
-  // stale marking, one entry a cycle
-  logic mark_match;
-
-  assign mark_match = read_valid & (read_pasid == mark_pasid) & (((read_page ^ mark_page) & ~mark_mask) == 52'd0);
+  // stale marking, one entry a cycle, compared a cycle after its read
+  logic          mark_compare;
+  logic [EW-1:0] mark_compare_index;
+  logic          mark_compare_valid;
+  logic [51:0]   mark_compare_page;
+  logic [19:0]   mark_compare_pasid;
+  logic          mark_match;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       marking <= 1'b0;
       mark_index <= '0;
+      mark_compare <= 1'b0;
     end
-    else if (mark_start) begin
-      marking <= 1'b1;
-      mark_index <= '0;
-    end
-    else if (marking) begin
-      mark_index <= mark_index + 6'd1;
-      if (mark_index == EW'(MISS_DEPTH - 1)) begin
-        marking <= 1'b0;
+    else begin
+      mark_compare <= marking;
+      if (mark_start) begin
+        marking <= 1'b1;
+        mark_index <= '0;
+      end
+      else if (marking) begin
+        mark_index <= mark_index + 6'd1;
+        if (mark_index == EW'(MISS_DEPTH - 1)) begin
+          marking <= 1'b0;
+        end
       end
     end
   end
 
-  assign mark_busy = marking | mark_start;
+  always_ff @(posedge clk) begin
+    mark_compare_index <= mark_index;
+    mark_compare_valid <= read_valid;
+    mark_compare_page <= read_page;
+    mark_compare_pasid <= read_pasid;
+  end
+
+  assign mark_match = mark_compare & mark_compare_valid & (mark_compare_pasid == mark_pasid)
+                    & (((mark_compare_page ^ mark_page) & ~mark_mask) == 52'd0);
+  assign mark_busy = marking | mark_start | mark_compare;
 
   for (genvar e = 0; e < MISS_DEPTH; e++) begin : g_stale
-    assign stale_here[e] = marking & mark_match & (mark_index == EW'(e));
+    assign stale_here[e] = mark_match & (mark_compare_index == EW'(e));
   end
 
   // completion capture into the bank's active record
@@ -617,8 +657,7 @@ module dtlb_miss_file #(
   logic [1:0]         active_free;
   logic [1:0]         settled;
   logic [1:0]         match_active;
-  logic [1:0]         recent_merge;
-  logic [1:0]         recent_merge_q;
+  logic [1:0][1:0]    match_active_q;
 
   for (genvar b = 0; b < 2; b++) begin : g_active
     logic [MISS_DEPTH-1:0] active_onehot;
@@ -631,13 +670,14 @@ module dtlb_miss_file #(
 
     assign active_stale[b] = |(entry_stale & active_onehot);
     assign match_active[b] = |(match_q[b] & active_onehot);
-    assign recent_merge[b] = decision_valid[b] & !decision_replay[b] & (decision_entry[b] == active_entry[b]);
 
     // a fill writes the array at the end of its I1 cycle, and lookups up to two cycles behind it may still miss
     assign settled[b] = !active_success[b] | (active_filled[b] & (active_age[b] == 2'd3))
                       | (active_stale[b] & !active_filled[b]);
-    assign active_free[b] = active_valid[b] & (active_age[b] >= 2'd2) & settled[b] & !waiters_present[b]
-                          & !match_active[b] & !recent_merge[b] & !recent_merge_q[b];
+    // The release unit registers the record, so its waiter flag refers to this entry from the fourth cycle on.
+    // A lookup that matched the entry in L2 in the last three cycles may still become a waiter.
+    assign active_free[b] = active_valid[b] & (active_age[b] == 2'd3) & settled[b] & !waiters_present[b]
+                          & !match_active[b] & (match_active_q[b] == 2'd0);
 
     assign fill_valid[b] = active_valid[b] & active_success[b] & !active_filled[b] & !active_stale[b];
     assign fill_set[b] = active_page[b][8:1];
@@ -677,10 +717,10 @@ module dtlb_miss_file #(
         active_valid[b] <= 1'b0;
         active_filled[b] <= 1'b0;
         active_age[b] <= '0;
-        recent_merge_q[b] <= 1'b0;
+        match_active_q[b] <= '0;
       end
       else begin
-        recent_merge_q[b] <= recent_merge[b];
+        match_active_q[b] <= {match_active_q[b][0], match_active[b]};
         if (active_load[b]) begin
           active_valid[b] <= 1'b1;
           active_filled[b] <= 1'b0;
@@ -725,13 +765,23 @@ module dtlb_miss_file #(
     assign free_here[e] = (active_free[0] & (active_entry[0] == EW'(e))) | (active_free[1] & (active_entry[1] == EW'(e)));
   end
 
-  // entries in use
+  // entries in use: the frees are known early, the allocations select the sum last
+  logic [EW-1:0] used_after_free;
+
+  assign used_after_free = used_count - EW'(active_free[0]) - EW'(active_free[1]);
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       used_count <= '0;
     end
+    else if (allocate[0] & allocate[1]) begin
+      used_count <= used_after_free + 6'd2;
+    end
+    else if (allocate[0] | allocate[1]) begin
+      used_count <= used_after_free + 6'd1;
+    end
     else begin
-      used_count <= used_count + EW'(allocate[0]) + EW'(allocate[1]) - EW'(active_free[0]) - EW'(active_free[1]);
+      used_count <= used_after_free;
     end
   end
 

@@ -90,6 +90,37 @@ module dtlb_release (
   output logic [1:0]        fault_event
 );
 
+  // wake-up record of each bank, registered at the unit boundary
+  logic [1:0]       record_valid;
+  logic [1:0][5:0]  record_entry;
+  logic [1:0]       record_replay;
+  logic [1:0]       record_fault;
+  logic [1:0][1:0]  record_status;
+  logic [1:0][39:0] record_page;
+  logic [1:0]       record_read;
+  logic [1:0]       record_write;
+  logic [1:0]       record_execute;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      record_valid <= '0;
+    end
+    else begin
+      record_valid <= wake_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    record_entry <= wake_entry;
+    record_replay <= wake_replay;
+    record_fault <= wake_fault;
+    record_status <= wake_status;
+    record_page <= wake_page;
+    record_read <= wake_read;
+    record_write <= wake_write;
+    record_execute <= wake_execute;
+  end
+
   // response handshakes, processed in the cycle after
   logic [1:0]      hs_valid;
   logic [1:0][7:0] hs_position;
@@ -203,7 +234,6 @@ module dtlb_release (
     logic [127:0] state_wait;
     logic [127:0] state_ready;
     logic [127:0] state_replay;
-    logic [127:0] state_selected;
     logic [127:0] urgent;
     logic [127:0] link_valid;
     logic [7:0]   link [128];
@@ -221,7 +251,6 @@ module dtlb_release (
     logic [127:0] decision_here;
     logic [127:0] wake_here;
     logic [127:0] select_here;
-    logic [127:0] release_here;
     logic [127:0] walk_here;
     logic [127:0] replay_here;
 
@@ -245,7 +274,7 @@ module dtlb_release (
     logic [1:0]   waiter_status;
 
     for (genvar r = 0; r < 128; r++) begin : g_waiting
-      assign waiting[r] = state_wait[r] & (entry[r] == wake_entry[b]);
+      assign waiting[r] = state_wait[r] & (entry[r] == record_entry[b]);
     end
 
     dtlb_priority_encoder #(
@@ -268,12 +297,12 @@ module dtlb_release (
     end
 
     // every wake-up but a replay writes the page and status into the payload row
-    assign wake_go = wake_valid[b] & waiting_found & (wake_replay[b] | !lookup_valid[b]);
-    assign waiter_granted = (waiter_write ? wake_write[b] : wake_read[b]) & (!waiter_execute | wake_execute[b]);
+    assign wake_go = record_valid[b] & waiting_found & (record_replay[b] | !lookup_valid[b]);
+    assign waiter_granted = (waiter_write ? record_write[b] : record_read[b]) & (!waiter_execute | record_execute[b]);
 
     always_comb begin
-      if (wake_fault[b]) begin
-        waiter_status = wake_status[b];
+      if (record_fault[b]) begin
+        waiter_status = record_status[b];
       end
       else if (waiter_granted) begin
         waiter_status = 2'd0;
@@ -283,7 +312,7 @@ module dtlb_release (
       end
     end
 
-    assign wake_waiting[b] = wake_valid[b] & waiting_found & !wake_replay[b];
+    assign wake_waiting[b] = record_valid[b] & waiting_found & !record_replay[b];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -355,34 +384,42 @@ module dtlb_release (
     // R2 and the response register form a two-deep queue
     logic       r2_valid;
     logic [6:0] r2_row;
-    logic [3:0] r2_stream;
-    logic [9:0] r2_tag;
-    logic       r2_write;
-    logic [8:0] r2_link;
 
     assign out_free = !rsp_valid[b] | rsp_ready[b];
     assign read_free = !r2_valid | out_free;
     assign r2_busy[b] = r2_valid;
 
+    // the row comes from registered state alone, the response port's ready only enables the read
+    logic       candidate_select;
+    logic       candidate_normal;
+    logic       candidate_replay;
+    logic [6:0] candidate_row;
+    logic       read_go;
+
     always_comb begin
-      select_valid = 1'b0;
-      select_row = urgent_row;
-      select_normal = 1'b0;
-      replay_read = 1'b0;
-      if (!walking & read_free) begin
-        if (!selection_stall & urgent_found) begin
-          select_valid = 1'b1;
-        end
-        else if (replay_found & !replay_buffer_valid & !replay_data) begin
-          replay_read = 1'b1;
-        end
-        else if (!selection_stall & normal_found) begin
-          select_valid = 1'b1;
-          select_normal = 1'b1;
-          select_row = normal_index;
-        end
+      candidate_select = 1'b0;
+      candidate_normal = 1'b0;
+      candidate_replay = 1'b0;
+      candidate_row = urgent_row;
+      if (!selection_stall & urgent_found) begin
+        candidate_select = 1'b1;
+      end
+      else if (replay_found & !replay_buffer_valid & !replay_data) begin
+        candidate_replay = 1'b1;
+        candidate_row = replay_candidate;
+      end
+      else if (!selection_stall & normal_found) begin
+        candidate_select = 1'b1;
+        candidate_normal = 1'b1;
+        candidate_row = normal_index;
       end
     end
+
+    assign read_go = !walking & read_free;
+    assign select_valid = read_go & candidate_select;
+    assign select_normal = read_go & candidate_normal;
+    assign replay_read = read_go & candidate_replay;
+    assign select_row = candidate_row;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -417,7 +454,7 @@ module dtlb_release (
 
     // payload read port: walk, selection or replay
     assign read_enable = walk_read | select_valid | replay_read;
-    assign read_address = walking ? walk_row : (replay_read ? replay_candidate : select_row);
+    assign read_address = walking ? walk_row : candidate_row;
 
     for (genvar r = 0; r < 128; r++) begin : g_events
       assign lookup_here[r] = lookup_valid[b] & (lookup_row[b] == 7'(r));
@@ -425,12 +462,12 @@ module dtlb_release (
       assign decision_here[r] = decision_valid[b] & pending_valid[b] & (pending_row[b] == 7'(r));
       assign wake_here[r] = wake_go & (waiting_row == 7'(r));
       assign select_here[r] = select_valid & (select_row == 7'(r));
-      assign release_here[r] = hs_valid[b] & (hs_position[b][6:0] == 7'(r));
       assign walk_here[r] = walk_compare & (walk_compare_row == 7'(r));
-      assign replay_here[r] = replay_read & (replay_candidate == 7'(r));
+      assign replay_here[r] = replay_read & (candidate_row == 7'(r));
     end
 
-    // fields of the row being read
+    // fields of the row read in the previous cycle, so that R1 ends at the payload address
+    logic [6:0] read_row;
     logic [3:0] read_stream;
     logic [9:0] read_tag;
     logic       read_write;
@@ -446,7 +483,7 @@ module dtlb_release (
       read_privileged = 1'b0;
       read_execute = 1'b0;
       for (int r = 0; r < 128; r++) begin
-        if (read_address == 7'(r)) begin
+        if (read_row == 7'(r)) begin
           read_stream = read_stream | stream[r];
           read_tag = read_tag | tag[r];
           read_write = read_write | write[r];
@@ -467,17 +504,12 @@ module dtlb_release (
     end
 
     always_ff @(posedge clk) begin
-      if (select_valid) begin
-        r2_row <= select_row;
-        r2_stream <= read_stream;
-        r2_tag <= read_tag;
-        r2_write <= read_write;
-        r2_link <= resolve(read_link);
-      end
-      else begin
-        r2_link <= resolve(r2_link);
+      if (select_valid | replay_read) begin
+        read_row <= candidate_row;
       end
     end
+
+    assign r2_row = read_row;
 
     // response register
     logic        parity_good;
@@ -505,10 +537,10 @@ module dtlb_release (
     always_ff @(posedge clk) begin
       if (out_load) begin
         out_row <= r2_row;
-        out_write <= r2_write;
-        out_stream <= r2_stream;
-        out_tag <= r2_tag;
-        out_link <= resolve(r2_link);
+        out_write <= read_write;
+        out_stream <= read_stream;
+        out_tag <= read_tag;
+        out_link <= resolve(read_link);
         if (!parity_good) begin
           out_status <= 2'd3;
           out_pa <= '0;
@@ -565,10 +597,6 @@ module dtlb_release (
     assign fault_event[b] = hs_fault[b];
 
     // replay buffer: payload row read in one cycle, captured in the next
-    logic [6:0] replay_data_row;
-    logic       replay_data_write;
-    logic       replay_data_privileged;
-    logic       replay_data_execute;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -587,17 +615,11 @@ module dtlb_release (
     end
 
     always_ff @(posedge clk) begin
-      if (replay_read) begin
-        replay_data_row <= replay_candidate;
-        replay_data_write <= read_write;
-        replay_data_privileged <= read_privileged;
-        replay_data_execute <= read_execute;
-      end
       if (replay_data) begin
-        replay_row[b] <= replay_data_row;
-        replay_write[b] <= replay_data_write;
-        replay_privileged[b] <= replay_data_privileged;
-        replay_execute[b] <= replay_data_execute;
+        replay_row[b] <= read_row;
+        replay_write[b] <= read_write;
+        replay_privileged[b] <= read_privileged;
+        replay_execute[b] <= read_execute;
         replay_va[b] <= {read_data[51:0], read_data[63:52]};
         replay_pasid[b] <= read_data[83:64];
         replay_parity_error[b] <= ^read_data[83:0] != read_data[126];
@@ -606,7 +628,8 @@ module dtlb_release (
 
     assign replay_valid[b] = replay_buffer_valid;
     assign replay_pending_bank[b] = |state_replay | replay_read | replay_data | replay_buffer_valid;
-    assign selected_pending_bank[b] = |state_selected;
+    // a selected position waits in R2, in the response register or in the handshake stage
+    assign selected_pending_bank[b] = r2_valid | rsp_valid[b] | hs_valid[b];
 
     // invalidation walk: a ready row holding a translation in the range goes back to lookup
     logic walk_match;
@@ -615,7 +638,7 @@ module dtlb_release (
                       & (((read_data[51:0] ^ walk_page) & ~walk_mask) == 52'd0);
 
     // payload write port: lookup rows in L2, wake-up pages in free cycles
-    assign write_enable = lookup_valid[b] | (wake_go & !wake_replay[b]);
+    assign write_enable = lookup_valid[b] | (wake_go & !record_replay[b]);
     assign write_address = lookup_valid[b] ? lookup_row[b] : waiting_row;
 
     always_comb begin
@@ -626,7 +649,7 @@ module dtlb_release (
       else begin
         write_data = '0;
         if (waiter_status == 2'd0) begin
-          write_data[123:84] = wake_page[b];
+          write_data[123:84] = record_page[b];
         end
         write_data[125:124] = waiter_status;
         write_data[127] = ^write_data[125:84];
@@ -731,17 +754,15 @@ module dtlb_release (
           state_wait[r] <= 1'b0;
           state_ready[r] <= 1'b0;
           state_replay[r] <= 1'b0;
-          state_selected[r] <= 1'b0;
           urgent[r] <= 1'b0;
         end
         else begin
           state_ready[r] <= (state_ready[r] & !leave_ready) | (lookup_here[r] & lookup_done[b])
-                          | (wake_here[r] & !wake_replay[b]);
+                          | (wake_here[r] & !record_replay[b]);
           urgent[r] <= (urgent[r] & !leave_ready) | (lookup_here[r] & lookup_done[b] & lookup_first[b] & unheld);
           state_wait[r] <= (state_wait[r] & !wake_here[r]) | (decision_here[r] & !decision_replay[b]);
           state_replay[r] <= (state_replay[r] & !replay_here[r]) | (decision_here[r] & decision_replay[b])
-                           | (walk_here[r] & walk_match & state_ready[r]) | (wake_here[r] & wake_replay[b]);
-          state_selected[r] <= (state_selected[r] & !release_here[r]) | select_here[r];
+                           | (walk_here[r] & walk_match & state_ready[r]) | (wake_here[r] & record_replay[b]);
         end
       end
     end
