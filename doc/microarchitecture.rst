@@ -265,12 +265,24 @@ state. ``rspN_ready`` only enables the read, through ``!r2_valid | !rsp_valid | 
 holds R2 and the response register with the payload macro's read data. The row read is registered, and in R2 the
 position's stream, tag, write bit and link are read by it through AND-OR trees into the response register.
 
-A response handshake is registered and processed in the next cycle. Processing frees the position in ingress and moves
+Ordering
+--------
+
+Each position's link names the youngest write of its stream that was unreleased at its acceptance, so the unreleased
+writes of a stream form a list from the stream's tail register in ingress. A position is held while its link is
+valid, unless it is a relaxed write. A response handshake is registered and processed in the next cycle, so a
+position counts as unreleased for one cycle after its handshake. Processing frees the position in ingress and moves
 links back:
 
 * each released write's effective link is its own link, or the other released write's link when it names that write,
 * every position, the two output copies, the handshake registers, the overflow register and every stream tail that
   names a released write takes that write's effective link.
+
+No number wraps: a write may wait for its translation for any time while later relaxed writes and reads of other
+streams pass it.
+
+Replays
+-------
 
 The replay buffer of each bank takes one replay at a time. The payload row is read in one cycle and captured in the
 next together with the position's write, privileged and execute bits. A bad parity bit over the page and PASID makes
