@@ -175,8 +175,9 @@ replaced or invalidated. A completion whose tag names no entry that waits for on
 Translations larger than 4 KB are stored as the 4 KB page that was asked for, with their size kept for invalidation.
 Lookups of other pages of a large translation miss and are fetched again.
 
-Array rows and payload rows carry parity. A parity error in an array row is handled as a miss and clears that row. A
-parity error in a payload row gives status 3 on that response. Neither can occur in normal operation, because every row
+Array rows and payload rows carry parity. A parity error in an array row is handled as a miss. The row is not used again, is the first victim of
+the next fill of its set, and is cleared by the next invalidation walk. A parity error in a payload row gives status 3
+on that response. Neither can occur in normal operation, because every row
 is written before it is read.
 
 Ordering
@@ -209,7 +210,8 @@ cycle        stage      bound on waiting
 
 An accepted request takes the lookup lane of its bank before fills, replays and wake-ups, which use only cycles that
 requests leave free. One that has waited 32 cycles takes a lane cycle by force, and ingress takes no request in the
-cycle before, so an accepted request still waits at most one cycle for its lane. When both ports present requests of one bank, ingress lowers both
+two cycles before, so an accepted request still waits at most one cycle for its lane. Ingress also takes no request
+while either payload bank has fewer than two free positions. When both ports present requests of one bank, ingress lowers both
 ready outputs for one cycle after the conflict, so same-bank traffic runs at one request per cycle. A hit that no write
 holds wins release selection over every other response of its bank. Responses that became ready otherwise (woken
 waiters, requests whose hold ended, replays) are selected round robin, and if one of them has waited 32 cycles, ingress
@@ -231,7 +233,8 @@ its own size, in both privilege modes. Outstanding misses of that PASID whose 4 
 including those whose completion has been taken but not yet stored: their completions are discarded, and their
 waiting requests are replayed. A miss entry and its ATS tag are freed only after its completion has arrived, so a tag
 is never reused while the host may still answer it. Requests that hold a translation
-from before the invalidation and have not been selected for response are replayed too. ``inv_cpl`` is sent when the
+from before the invalidation, have status 0 and have not been selected for response are replayed too. Faulted requests
+carry no translation and are not replayed. ``inv_cpl`` is sent when the
 array and every request have been cleared, every replay has re-entered lookup, and every response selected before the
 invalidation began has completed its handshake.
 
@@ -299,7 +302,7 @@ address      register        access reset       fields
 0x030        ATS_REQUESTS    ro     0           ATS requests sent
 0x034        FAULTS          ro     0           responses with nonzero status
 0x038        INVALIDATIONS   ro     0           invalidations completed
-0x03C        REPLAYS         ro     0           requests sent to replay
+0x03C        REPLAYS         ro     0           replays that re-entered lookup
 ============ =============== ====== =========== ==================================================================
 
 Counters are 32 bits wide, wrap, count on ``clk`` while CONTROL bit 0 is set, and read as their snapshot. A read

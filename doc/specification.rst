@@ -125,9 +125,9 @@ size                            6        base-2 log in 4 KB pages
 parity                          2
 =============================== ======== =====================================================================
 
-A payload row holds ``va[63:12]``, ``va[11:0]``, the PASID, the physical page and four parity bits (128 bits). The
-physical page and its parity bit are written again by the wake-up with the write mask. Tag, attributes, link, state and
-the miss entry are registers of the position.
+A payload row holds ``va[63:12]``, ``va[11:0]``, the PASID, the physical page, the response status and two parity
+bits (128 bits). The wake-up writes the physical page, the status and their parity bit again with the write mask. Tag,
+attributes, link, state and the miss entry are registers of the position.
 
 Both macro types have typical-only views, so every figure that rests on them is an estimate, and timing derates them by
 10%. Each is instantiated through a wrapper, with a behavioural model of its own, because the kit ships none with
