@@ -32,7 +32,7 @@ $(BUILD)/floorplan/dtlb.odb: $(call stamps,$(BUILD)/synth/dtlb.v $(FLOW_COMMON) 
 	$(TIME) $(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
 
 place: $(BUILD)/place/dtlb.odb
-$(BUILD)/place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/place.tcl)
+$(BUILD)/place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
 	@grep -E "^(worst slack|tns)" $(LOGS)/place.log
@@ -55,3 +55,55 @@ pictures: $(BUILD)/place/dtlb.odb
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER PICTURE_STAGE=place PICTURE_FOLDER=doc/images \
 	    openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(LOGS)/pictures.log 2>&1
 	$(PYTHON_EXE) flow/density_map.py $(BUILD)/place/density.csv doc/images/dtlb_place_density.png
+
+# layout from placement to GDS; each stage starts from the database of the one before, and global routing stops
+# without a database where tracks overflow
+LAYOUT_COMMON := flow/corners.tcl flow/timing_setup.tcl constraints/dtlb_func.sdc
+# the clock report judges the clock tree stage unless told another
+CLOCK_STAGE ?= cts
+
+.PHONY: cts global-route route gds final report-clocks report-clocks-bad route-pictures
+
+cts: $(BUILD)/cts/dtlb.odb
+$(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) flow/cts.tcl)
+	@mkdir -p $(LOGS)
+	$(TIME) $(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+	@grep -E "CTS-0901|^clock tree: u_|^worst slack|^tns" $(LOGS)/cts.log
+
+global-route: $(BUILD)/global_route/dtlb.odb
+$(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/global_route.tcl flow/congestion.tcl)
+	@mkdir -p $(LOGS)
+	$(TIME) $(PNR) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
+	@grep -E "^(congestion|M6 over|worst slack|tns)|GRT-9011" $(LOGS)/global_route.log
+
+route: $(BUILD)/final/dtlb.def
+$(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/route.tcl)
+	@mkdir -p $(LOGS)
+	$(TIME) $(PNR) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
+	@grep -E "DRT-0199|^route|^worst slack|^tns" $(LOGS)/route.log | tail -8
+
+gds final: $(BUILD)/final/dtlb.gds
+$(BUILD)/final/dtlb.gds: $(call stamps,$(BUILD)/final/dtlb.def flow/gds.py)
+	@mkdir -p $(LOGS)
+	$(TIME) $(PYTHON_EXE) flow/gds.py $(BUILD)/final/dtlb.def $@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+	@grep "^gds:" $(LOGS)/gds.log
+
+# skew of the registers within 60 ps, port registers within the specification's 30 ps of the mean arrival
+report-clocks: $(BUILD)/$(CLOCK_STAGE)/dtlb.odb
+	REPORT_DATABASE=$< REPORT_SKEW_MAX=60 REPORT_PORT_OFFSET_MAX=30 $(PNR) flow/report_clocks.tcl \
+	    > $(LOGS)/report_clocks_$(CLOCK_STAGE).log 2>&1; status=$$?; \
+	    grep -E "pass$$|MISS$$|^(clk|ring_clk|hold buffers|clock report|  |u_)" $(LOGS)/report_clocks_$(CLOCK_STAGE).log; \
+	    test $$status -eq 0
+
+# the report must fail on a skew limit of 5 ps, below what any tree here reaches
+report-clocks-bad: $(BUILD)/$(CLOCK_STAGE)/dtlb.odb
+	REPORT_DATABASE=$< REPORT_SKEW_MAX=5 REPORT_PORT_OFFSET_MAX=30 $(PNR) flow/report_clocks.tcl \
+	    > $(LOGS)/report_clocks_bad.log 2>&1; status=$$?; \
+	    grep -E "MISS$$|^clock report" $(LOGS)/report_clocks_bad.log; test $$status -eq 1
+
+# routed layout with the supply nets hidden, and the congestion of the global routes (red where demand meets the
+# free tracks)
+route-pictures: $(BUILD)/final/dtlb.def
+	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER PICTURE_STAGE=route PICTURE_FOLDER=doc/images \
+	    openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(LOGS)/route_pictures.log 2>&1
+	$(PYTHON_EXE) flow/density_map.py $(BUILD)/global_route/congestion.csv doc/images/dtlb_route_congestion.png 1.0

@@ -1,4 +1,5 @@
-"""Placement density map as PNG: python density_map.py DENSITY_CSV PNG (klayout's pixel buffer)."""
+"""Density or congestion map as PNG: python density_map.py CSV PNG [FULL] (klayout's pixel buffer), with FULL the
+value drawn red, 0.65 by default."""
 import sys
 import klayout.lay as lay
 
@@ -10,9 +11,13 @@ density = [[float(value) for value in line.split(",")] for line in lines[2:2 + r
 macros = [[float(value) for value in line.split(",")[1:]] for line in lines[2 + rows:] if line.startswith("macro")]
 
 
+full = float(sys.argv[3]) if len(sys.argv) > 3 else 0.65
+
+
 def colour(value):
-    # black at 0, through blue and green to red at 0.65, white above 0.8
+    # black at 0, through blue and green to red at full, white above 1.23 times full
     stops = [(0.0, (0, 0, 0)), (0.2, (0, 0, 200)), (0.45, (0, 200, 0)), (0.65, (230, 0, 0)), (0.8, (255, 255, 255))]
+    stops = [(level * full / 0.65, rgb) for level, rgb in stops]
     for (low, low_rgb), (high, high_rgb) in zip(stops, stops[1:]):
         if value <= high:
             t = max(0.0, (value - low) / (high - low))

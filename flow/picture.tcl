@@ -1,4 +1,4 @@
-# openroad: picture of a saved stage, and its placement density in bins for flow/density_map.py
+# openroad: picture of a saved stage, and its cell density in bins for flow/density_map.py
 set stage $::env(PICTURE_STAGE)
 set folder [file normalize $::env(PICTURE_FOLDER)]
 set platform /opt/orfs/flow/platforms/asap7
@@ -10,11 +10,10 @@ read_lef $platform/lef/fakeregfile_128x64.lef
 read_def build/dtlb/$stage/dtlb.def
 file mkdir $folder
 
-# the straps above M4 hide the cells; the image is written only at a tenth of a micron or coarser
-foreach layer {M5 M6 M7 M8 M9 V4 V5 V6 V7 V8} {
-    gui::set_display_controls "Layers/$layer" visible false
-}
-save_image -resolution 0.25 $folder/dtlb_$stage.png
+# the supply straps hide the cells and the signal wires; display controls take effect here only as options of
+# save_image, since a session without a window ignores set_display_controls
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false} $folder/dtlb_$stage.png
 
 # standard-cell area in square bins of 4.32 um, over the core
 set block [ord::get_db_block]

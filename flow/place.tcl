@@ -3,6 +3,7 @@ read_db build/dtlb/floorplan/dtlb.odb
 source flow/timing_setup.tcl
 
 global_placement -timing_driven -routability_driven -density 0.6
+source flow/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,0 +1,136 @@
+source flow/corners.tcl
+read_db build/dtlb/place/dtlb.odb
+source flow/timing_setup.tcl
+set block [ord::get_db_block]
+
+# clock wires are estimated on M5 (19 ohm/um, where the platform's clock value is 51)
+set_wire_rc -clock -layer M5
+
+# the macros' clock pins leave clk while the tree is built, so that the builder makes no macro tree of its own;
+# they are hung on the register tree afterwards
+set clock_net [$block findNet clk]
+set macro_clock_pins [lmap iterm [$clock_net getITerms] { if {[[[$iterm getInst] getMaster] isBlock]} { set iterm } else continue }]
+foreach iterm $macro_clock_pins { $iterm disconnect }
+puts "clock tree: [llength $macro_clock_pins] macro clock pins off clk"
+
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# the buffered part of the clk tree, gates excluded
+set tree_nets [list $clock_net]
+for {set i 0} {$i < [llength $tree_nets]} {incr i} {
+    foreach iterm [[lindex $tree_nets $i] getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            lappend tree_nets [[[$iterm getInst] findITerm Y] getNet]
+        }
+    }
+}
+set registers [lmap pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] { get_property $pin arrival_max_rise }]
+set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+
+# each macro clock pin loads 25 fF, as much as forty registers, so it gets a buffer of its own beside the macro,
+# fed from the nearby tree net whose arrival at the slow corner, with that buffer, comes nearest to the registers'
+# mean less macro_clock_lead (an early macro clock spares hold buffers on the macro inputs)
+set macro_clock_lead 0.0
+set target [expr {$register_mean - $macro_clock_lead}]
+set reach [expr {40 * [$block getDbUnitsPerMicron]}]
+set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+
+proc driver_arrival {net} {
+    get_property [get_pins "[[[$net getFirstOutput] getInst] getName]/Y"] arrival_max_rise
+}
+
+# the nearest net to the target, for a buffer and wire of the given delay
+proc nearest {candidates delay} {
+    set best ""
+    set best_cost 1e12
+    foreach {net arrival} $candidates {
+        set cost [expr {abs($arrival + $delay - $::target)}]
+        if {$cost < $best_cost} {
+            set best $net
+            set best_cost $cost
+        }
+    }
+    return $best
+}
+
+set macro_buffers {}
+set index 0
+foreach iterm $macro_clock_pins {
+    lassign [$iterm getAvgXY] found x y
+    set macro [$iterm getInst]
+    set candidates {}
+    foreach net [lrange $tree_nets 1 end] {
+        foreach pin [$net getITerms] {
+            lassign [[$pin getInst] getLocation] pin_x pin_y
+            if {abs($pin_x - $x) + abs($pin_y - $y) < $reach} {
+                lappend candidates $net [driver_arrival $net]
+                break
+            }
+        }
+    }
+    if {![llength $candidates]} { error "no clock tree net within reach of [$macro getName]/[[$iterm getMTerm] getName]" }
+    # beside the pin, 2 um outside the macro's pin edge; first guess of 60 ps for the buffer and its wires
+    set box [$macro getBBox]
+    set buffer_x [expr {$x - [$box xMin] < [$box xMax] - $x ? [$box xMin] - 2000 - [$clock_buffer getWidth] : [$box xMax] + 2000}]
+    set buffer [odb::dbInst_create $block $clock_buffer macro_clock_buffer_$index]
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block macro_clock_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [nearest $candidates 60.0]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    lappend macro_buffers [list $iterm $buffer $candidates]
+    incr index
+}
+
+# second choice with the delay that the buffer and its wire now show
+estimate_parasitics -placement
+foreach entry $macro_buffers {
+    lassign $entry iterm buffer candidates
+    set input [[$buffer findITerm A] getNet]
+    set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set delay [expr {[get_property $pin arrival_max_rise] - [driver_arrival $input]}]
+    set best [nearest $candidates $delay]
+    if {$best ne $input} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $best
+    }
+    puts [format "clock tree: %s/%s from %s, buffer and wire %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $delay]
+}
+
+# port budgets follow the built tree: the constraints are read again with propagated clocks
+set ::clock_tree_built 1
+source constraints/dtlb_func.sdc
+set_propagated_clock [all_clocks]
+# scan_en is left free here, unlike in the functional mode, so that the chains' shift paths get hold repair too
+unset_case_analysis [get_ports scan_en]
+
+estimate_parasitics -placement
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_design
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement -verbose
+
+file mkdir build/dtlb/cts
+write_db build/dtlb/cts/dtlb.odb
+write_def build/dtlb/cts/dtlb.def
+
+estimate_parasitics -placement
+report_design_area
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay max -fields {cap slew fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,0 +1,51 @@
+source flow/corners.tcl
+read_db build/dtlb/cts/dtlb.odb
+source flow/timing_setup.tcl
+set ::clock_tree_built 1
+source constraints/dtlb_func.sdc
+set_propagated_clock [all_clocks]
+# scan_en is left free, as at the clock tree, so that repairs keep the shift paths' hold
+unset_case_analysis [get_ports scan_en]
+file mkdir build/dtlb/global_route
+file delete build/dtlb/global_route/congestion.rpt
+
+# overflow is judged below, after the repairs, so that the congestion map is written either way
+global_route -allow_congestion -verbose -congestion_report_file build/dtlb/global_route/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion
+
+estimate_parasitics -global_routing
+repair_timing -setup -skip_pin_swap
+repair_timing -hold -hold_margin 15
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -verbose -congestion_report_file build/dtlb/global_route/congestion.rpt
+check_placement -verbose
+
+write_def build/dtlb/global_route/dtlb.def
+write_guides build/dtlb/global_route/dtlb.guide
+source flow/congestion.tcl
+
+estimate_parasitics -global_routing
+report_design_area
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# detailed routing starts only from a global route without overflow, so the database is written only then; the
+# router writes its report only where there is overflow
+if {[file exists build/dtlb/global_route/congestion.rpt] && [file size build/dtlb/global_route/congestion.rpt] > 0} {
+    puts "global route: overflow left, see build/dtlb/global_route/congestion.rpt"
+    exit 1
+}
+write_db build/dtlb/global_route/dtlb.odb

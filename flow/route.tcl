@@ -1,0 +1,45 @@
+source flow/corners.tcl
+read_db build/dtlb/global_route/dtlb.odb
+source flow/timing_setup.tcl
+set ::clock_tree_built 1
+source constraints/dtlb_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+file mkdir build/dtlb/route
+set block [ord::get_db_block]
+
+# the macros' signal pins on M4 stand within 0.05 um of their own M4 supply stripes, so the router enters them
+# along M4 from outside: a blockage of V4 over each pin edge keeps vias, and the metal around them, off the pins.
+# The blockages guide this route alone and are removed after it
+set cut [[ord::get_db_tech] findLayer V4]
+set pin_blockages {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {[$inst getOrient] eq "MY"} {
+        lappend pin_blockages [odb::dbObstruction_create $block $cut [expr {[$box xMax] - 100}] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        lappend pin_blockages [odb::dbObstruction_create $block $cut [$box xMin] [$box yMin] [expr {[$box xMin] + 100}] [$box yMax]]
+    }
+}
+
+detailed_route -output_drc build/dtlb/route/violations.rpt -verbose 1
+
+# the technology has no antenna rules, so this counts what the router left and stands for the repair
+check_antennas -report_file build/dtlb/route/antennas.rpt
+foreach blockage $pin_blockages { odb::dbObstruction_destroy $blockage }
+
+# fill cells close the rows, which the rules on the wells and the sign-off's placement check want
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db build/dtlb/route/dtlb.odb
+write_def build/dtlb/route/dtlb.def
+file mkdir build/dtlb/final
+write_db build/dtlb/final/dtlb.odb
+write_def build/dtlb/final/dtlb.def
+write_verilog build/dtlb/final/dtlb.v
+
+report_wire_length -summary
+report_design_area
