@@ -41,5 +41,16 @@ write_db build/dtlb/final/dtlb.odb
 write_def build/dtlb/final/dtlb.def
 write_verilog build/dtlb/final/dtlb.v
 
-report_wire_length -summary
 report_design_area
+
+# timing on extracted wires, after the files are written, since extraction drops the router's patches
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/dtlb/route/dtlb.spef
+read_spef -corner slow build/dtlb/route/dtlb.spef
+read_spef -corner fast build/dtlb/route/dtlb.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
