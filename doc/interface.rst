@@ -145,8 +145,13 @@ a needed permission not granted although asked for    status 1, no miss
 read needed and not granted                           status 1, no miss
 ===================================================== ==============================================
 
-An upgrade miss also asks for every permission that the held translation had asked for, and its fill replaces the held
-translation. A lookup that does not find the key is a miss.
+When a row that denies and a row that upgrades both apply, the request is denied. An upgrade miss also asks for every
+permission that the held translation had asked for, and its fill replaces the held translation. A lookup that does
+not find the key is a miss.
+
+Replacement is free. A fill takes a way of its set chosen at allocation, and two misses of one set that are
+outstanding together may choose the same way, so the later fill replaces the earlier one. A replaced translation is
+fetched again at its next miss.
 
 A miss merges into an outstanding miss entry with the same key that is not stale and whose ATS request asked for at
 least the permissions that the new request needs (write, execute). Otherwise it allocates a free entry and the block
@@ -308,7 +313,8 @@ address      register        access reset       fields
 Counters are 32 bits wide, wrap, count on ``clk`` while CONTROL bit 0 is set, and read as their snapshot. A read
 returns the snapshot taken by the last completed SNAPSHOT write, so software writes SNAPSHOT, waits for STATUS bit 2 to
 clear and then reads. Counter reads return zero while a snapshot is in progress (STATUS bit 2 high) and while the main domain is in reset
-or in its clear walk (STATUS bit 0 low). Configuration written over the ring reaches the main domain within the bound that the ring node section gives.
+or in its clear walk (STATUS bit 0 low). Configuration written over the ring reaches the main domain at most 10 ``ring_clk`` cycles after the later of the
+write and the release of either reset.
 
 Resets
 ------
