@@ -310,6 +310,11 @@ address      register        access reset       fields
 0x03C        REPLAYS         ro     0           replays that re-entered lookup
 ============ =============== ====== =========== ==================================================================
 
+An address is mapped when it is word aligned and names a register of the table. Writes to read-only registers are
+ignored and answered without error. Bits outside the listed fields read zero and ignore writes. A header whose data
+word is missing (``ring_in_valid`` low in the next cycle) is still answered, and a write then stores nothing. Header
+bits 22:16 pass unchanged.
+
 Counters are 32 bits wide, wrap, count on ``clk`` while CONTROL bit 0 is set, and read as their snapshot. A read
 returns the snapshot taken by the last completed SNAPSHOT write, so software writes SNAPSHOT, waits for STATUS bit 2 to
 clear and then reads. Counter reads return zero while a snapshot is in progress (STATUS bit 2 high) and while the main domain is in reset

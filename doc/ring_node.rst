@@ -5,73 +5,8 @@ The ring node connects the block to the chip's register ring. It runs on ``ring_
 registers, hands the configuration to the main clock domain, and reads the event counters of the main clock domain
 through a snapshot.
 
-Packets
--------
-
-The ring carries one word a cycle on ``ring_in_valid`` and ``ring_in_data``, with no back-pressure. A packet is a
-header word followed in the next cycle by a data word. The node registers every word that it passes on, so each word
-leaves on ``ring_out_valid`` and ``ring_out_data`` one cycle after it arrives.
-
-======= ============ ===================================================
-bits    field        meaning
-======= ============ ===================================================
-31      response     set by the node that served the packet
-30      write        1 for a write, 0 for a read
-29:24   hop count    nodes still to pass before the addressed one
-23      error        the served address is not mapped
-22:16   spare        zero when sent, passed on unchanged
-15:0    address      byte address of the register
-======= ============ ===================================================
-
-A header with response clear and hop count zero is served by this node. The node sets response, and sets error
-exactly when the address is not mapped. A write stores the data word in the addressed register. A read replaces the
-data word with the register's value, or with zero for an unmapped address or a write-only register. A header with
-response clear and a nonzero hop count leaves with the hop count decremented. A header with response set passes
-unchanged, whatever its hop count. The data word of a packet that is not served passes unchanged.
-
-A valid word in the cycle after a valid header is that header's data word, and every other valid word is a header.
-A header whose data word is missing (``ring_in_valid`` low in the next cycle) is still answered, and a write then
-stores nothing.
-
-Registers
----------
-
-An address is mapped when it is word aligned and names a register of the table below. Writes to read-only
-registers are ignored and answered without error. Bits outside the listed fields read zero, and writes to them are
-ignored.
-
-======= ============== ====== ============== ===========================================================
-address name           access reset          fields
-======= ============== ====== ============== ===========================================================
-0x000   ID             ro     0xD71B0001     revision in bits 7:0, 1 for the base revision
-0x004   CONTROL        rw     0x1            [0] counter enable
-0x008   MISS_LIMIT     rw     ``MISS_DEPTH`` [5:0] usable miss-file entries, read back as written
-0x010   STATUS         ro                    [0] main ready, [1] configuration busy, [2] snapshot busy
-0x014   SNAPSHOT       wo                    [0] write 1 to copy every counter into its snapshot
-0x020   LOOKUPS        ro     0              requests accepted
-0x024   HITS           ro     0              first lookups of a request that hit with permission granted
-0x028   MISSES         ro     0              lookups that allocated or merged, upgrades included
-0x02C   MERGES         ro     0              misses merged into an existing entry
-0x030   ATS_REQUESTS   ro     0              ATS requests sent
-0x034   FAULTS         ro     0              responses with nonzero status
-0x038   INVALIDATIONS  ro     0              invalidations completed
-0x03C   REPLAYS        ro     0              positions sent to replay
-======= ============== ====== ============== ===========================================================
-
-A MISS_LIMIT of zero acts as one, and a value above ``MISS_DEPTH`` acts as ``MISS_DEPTH``. The main clock domain
-receives this effective value.
-
-STATUS[0] is high when the main clock domain is out of reset and its clear walk is done. STATUS[1] is high from a
-change of CONTROL or MISS_LIMIT until the main clock domain holds the new values and the transfer has ended.
-STATUS[2] is high from a write of SNAPSHOT until the snapshot is taken and its transfer has ended.
-
-Counters
---------
-
-The counters are 32 bits wide, run on ``clk``, wrap, and add up to two events a cycle while counter enable is set.
-A counter read returns the counter's snapshot. Software writes SNAPSHOT, waits for STATUS[2] to clear, and then
-reads the counters. A counter read returns zero while STATUS[0] is low or STATUS[2] is high. A main reset clears the
-counters and their snapshots.
+The packet format, the registers and the counters seen at the ring are given in the Fretsaw-DTLB interface
+specification, section Ring node and registers. This document gives how the node implements them.
 
 Configuration and snapshot transfers
 ------------------------------------
