@@ -31,3 +31,29 @@ reason = "scan chains are stitched after the first placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.config_request", "u_ring_node.snapshot_request"]
+reason = "configuration and snapshot request levels of the ring node, two stages in the main domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_acknowledge", "u_config_sync.config_loaded", "u_config_sync.snapshot_acknowledge", "main_ready"]
+reason = "acknowledge, loaded and main-ready levels of the main domain, two stages in the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_counter_enable", "u_ring_node.config_miss_limit"]
+reason = "held configuration copy, stable while the request is high, loaded only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot"]
+reason = "snapshot registers, stable while the snapshot handshake is idle, read only while the synchronized main ready is high and no snapshot is in progress"
