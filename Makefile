@@ -65,13 +65,13 @@ CLOCK_STAGE ?= cts
 .PHONY: cts global-route route gds final report-clocks report-clocks-bad route-pictures
 
 cts: $(BUILD)/cts/dtlb.odb
-$(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) flow/cts.tcl)
+$(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) flow/cts.tcl tools/layout_settings.tcl)
 	@mkdir -p $(LOGS)
-	$(TIME) $(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+	LAYOUT_SETTINGS=tools/layout_settings.tcl $(TIME) $(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 	@grep -E "CTS-0901|^clock tree: u_|^worst slack|^tns" $(LOGS)/cts.log
 
 global-route: $(BUILD)/global_route/dtlb.odb
-$(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/global_route.tcl flow/congestion.tcl)
+$(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/global_route.tcl flow/port_buffers.tcl flow/congestion.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 	@grep -E "^(congestion|M6 over|worst slack|tns)|GRT-9011" $(LOGS)/global_route.log

@@ -13,7 +13,11 @@ set macro_clock_pins [lmap iterm [$clock_net getITerms] { if {[[[$iterm getInst]
 foreach iterm $macro_clock_pins { $iterm disconnect }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins off clk"
 
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets
+# options that only the router's own tree builder takes come from the tools' settings
+set clock_tree_options {}
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets \
+    {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -25,6 +25,8 @@ estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 15
 global_route -start_incremental
+# port buffers come after the last repair, which could otherwise take some out again
+source flow/port_buffers.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file build/dtlb/global_route/congestion.rpt
 check_placement -verbose
