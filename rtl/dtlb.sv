@@ -94,6 +94,9 @@ module dtlb #(
 );
 
   // chains are stitched after placement
+  logic scan_in_unused;
+
+  assign scan_in_unused = ^scan_in;
   assign scan_out = 8'd0;
 
   // resets
@@ -223,17 +226,6 @@ module dtlb #(
   logic [1:0]        replays_increment;
 
   assign lanes_ready = clear_done == 2'b11;
-
-  // main ready crosses to ring_clk, so it leaves a register
-  logic main_ready;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      main_ready <= 1'b0;
-    end else begin
-      main_ready <= lanes_ready;
-    end
-  end
 
   // ingress
   dtlb_ingress u_ingress (
@@ -675,7 +667,7 @@ module dtlb #(
     .snapshot_request      (snapshot_request),
     .snapshot_acknowledge  (snapshot_acknowledge),
     .snapshot              (snapshot),
-    .main_ready            (main_ready)
+    .main_ready            (lanes_ready)
   );
 
   dtlb_config_sync #(
