@@ -227,6 +227,17 @@ module dtlb #(
 
   assign lanes_ready = clear_done == 2'b11;
 
+  // main ready crosses to ring_clk, so it leaves a register
+  logic main_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      main_ready <= 1'b0;
+    end else begin
+      main_ready <= lanes_ready;
+    end
+  end
+
   // ingress
   dtlb_ingress u_ingress (
     .clk                 (clk),
@@ -667,7 +678,7 @@ module dtlb #(
     .snapshot_request      (snapshot_request),
     .snapshot_acknowledge  (snapshot_acknowledge),
     .snapshot              (snapshot),
-    .main_ready            (lanes_ready)
+    .main_ready            (main_ready)
   );
 
   dtlb_config_sync #(
