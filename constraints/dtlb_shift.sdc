@@ -20,6 +20,18 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x128 */fak
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
+# functional inputs: the tester's load procedure sets them once and holds them while the chains shift, so they
+# carry no transition in this mode
+set_case_analysis 0 [get_ports -filter "direction == input" {req0_* req1_* rsp0_* rsp1_* ats_* inv_* bus_in_* ring_in_*}]
+
+# functional outputs: the scan flip-flops that drive them toggle while shifting, but the tester strobes none of them,
+# so their paths are bounded by one shift period with hold dropped; the specification gives them no budget in this mode
+set main_outputs [get_ports -filter "direction == output" {req0_* req1_* rsp0_* rsp1_* ats_* inv_* bus_out_*}]
+set_output_delay -clock clk 0 $main_outputs
+set_output_delay -clock ring_clk 0 [get_ports {ring_out_*}]
+set_max_delay -ignore_clock_latency 10000 -to [concat $main_outputs [get_ports {ring_out_*}]]
+set_false_path -hold -to [concat $main_outputs [get_ports {ring_out_*}]]
+
 # scan ports: the tester holds scan data still around each shift edge, so the chains' ends are bounded
 # by one shift period with hold dropped; the specification gives no port budget in this mode
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {scan_in*}]
