@@ -107,3 +107,69 @@ route-pictures: $(BUILD)/final/dtlb.def
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER PICTURE_STAGE=route PICTURE_FOLDER=doc/images \
 	    openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(LOGS)/route_pictures.log 2>&1
 	$(PYTHON_EXE) flow/density_map.py $(BUILD)/global_route/congestion.csv doc/images/dtlb_route_congestion.png 1.0
+
+# continuous integration, the steps of .ci/run
+CI := build/ci
+SIGNOFF := signoff run signoff/dtlb.toml -j $(THREADS)
+# the trial netlist outgrows the planned outline, so CI places it on the trial core of the floorplan document
+CI_FLOORPLAN_CORE := 174.528 226.8
+# signoff's last line is its verdict, and a run without one fails as FAIL and ERROR do
+signoff_passed = tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+CI_PLACE_BAD := ci-place-bad-unmatched-constraint ci-place-bad-unconstrained-endpoint ci-place-bad-turned-macro \
+	ci-place-bad-unconnected-supply
+
+.PHONY: ci-install ci-function global-place ci-place $(CI_PLACE_BAD) ci-equivalence ci-equivalence-bad ci-early ci-floorplan
+
+ci-install:
+	bash .ci/install
+
+ci-function:
+	@mkdir -p $(CI)
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(CI)/function > $(CI)/function.log 2>&1; \
+	    status=$$?; cat $(CI)/function.log; test $$status -eq 0 && $(call signoff_passed,$(CI)/function.log)
+
+global-place: $(BUILD)/global_place/dtlb.odb
+$(BUILD)/global_place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl)
+	@mkdir -p $(LOGS)
+	$(TIME) $(PNR) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
+
+# every check in both modes, then each bad input, which must fail its own item
+ci-place: export FLOORPLAN_CORE = $(CI_FLOORPLAN_CORE)
+ci-place: $(BUILD)/global_place/dtlb.odb
+	@mkdir -p $(CI)/place
+	failed=0; for mode in func shift; do \
+	    CHECK_SDC=constraints/dtlb_$$mode.sdc $(PNR) flow/check_global_place.tcl > $(CI)/place/check_$$mode.log 2>&1 || failed=1; \
+	    echo "$$mode mode"; grep -E "MISS$$|^  |^global placement check" $(CI)/place/check_$$mode.log; \
+	done; \
+	for target in $(CI_PLACE_BAD); do $(MAKE) --no-print-directory $$target || failed=1; done; \
+	test $$failed -eq 0
+
+ci-place-bad-unmatched-constraint: CHECK_SETTINGS = CHECK_SDC="constraints/dtlb_func.sdc tests/cases/constraint_unmatched_port.sdc"
+ci-place-bad-unmatched-constraint: CHECK_ITEM = tests/cases/constraint_unmatched_port.sdc warnings
+ci-place-bad-unconstrained-endpoint: CHECK_SETTINGS = CHECK_SDC="constraints/dtlb_func.sdc tests/cases/constraint_unconstrained_output.sdc"
+ci-place-bad-unconstrained-endpoint: CHECK_ITEM = unconstrained endpoints
+ci-place-bad-turned-macro: CHECK_SETTINGS = CHECK_SDC=constraints/dtlb_func.sdc CHECK_EDIT=tests/cases/macro_rotated_r90.tcl
+ci-place-bad-turned-macro: CHECK_ITEM = macros and taps legal
+ci-place-bad-unconnected-supply: CHECK_SETTINGS = CHECK_SDC=constraints/dtlb_func.sdc CHECK_EDIT=tests/cases/supply_pin_unconnected.tcl
+ci-place-bad-unconnected-supply: CHECK_ITEM = supply pins off their net
+$(CI_PLACE_BAD): ci-place-bad-%: $(BUILD)/global_place/dtlb.odb
+	@mkdir -p $(CI)/place
+	$(CHECK_SETTINGS) $(PNR) flow/check_global_place.tcl > $(CI)/place/bad_$*.log 2>&1; test $$? -eq 1
+	grep -E "MISS$$|^global placement check" $(CI)/place/bad_$*.log
+	grep -q "^$(CHECK_ITEM).*MISS$$" $(CI)/place/bad_$*.log
+
+include tools/equivalence.mk
+ci-equivalence: equivalence
+# a failing proof takes three minutes, so .ci/run leaves this out
+ci-equivalence-bad: equivalence-bad
+
+ci-early: $(BUILD)/global_place/dtlb.odb
+	@mkdir -p $(CI)
+	$(SIGNOFF) --early $(BUILD)/global_place/dtlb.def --out $(CI)/early > $(CI)/early.log 2>&1; \
+	    status=$$?; cat $(CI)/early.log; test $$status -eq 0 && $(call signoff_passed,$(CI)/early.log)
+
+# both run, so that a failing check still shows whether its bad input fails
+ci-floorplan: export FLOORPLAN_CORE = $(CI_FLOORPLAN_CORE)
+ci-floorplan:
+	failed=0; $(MAKE) --no-print-directory check-floorplan || failed=1; \
+	    $(MAKE) --no-print-directory check-floorplan-bad || failed=1; test $$failed -eq 0

@@ -111,6 +111,46 @@ with the share of its units' cell area inside it. ``make check-floorplan-bad`` t
 (``tests/cases/floorplan_macro_r180.tcl``) and passes only if the check then fails, which it does on orientation,
 row grid, row, pin face and keep-out.
 
+Continuous integration
+----------------------
+
+``.ci/run`` runs six make targets in a fresh clone and fails if any of them fails. While the netlist outgrows the
+planned outline, ``ci-place`` and ``ci-floorplan`` build the floorplan on the trial core (``CI_FLOORPLAN_CORE``).
+
+=================== ================================================================================================
+target              what it checks
+=================== ================================================================================================
+``ci-install``      installs the Debian packages that CI uses and the machine lacks, and nothing when all are there
+``ci-function``     sign-off's lock, design, bench and mutants checks
+``ci-place``        synthesis, floorplan with scan swap, global placement with the scan stitch
+                    (``flow/global_place.tcl``), the global placement check in both modes, and its four bad inputs
+``ci-equivalence``  the netlist after global placement equals the RTL, with ``scan_en`` and ``test_mode`` at 0 and
+                    the scan outputs left out
+``ci-early``        sign-off's early run on the DEF after global placement
+``ci-floorplan``    ``check-floorplan`` and ``check-floorplan-bad``
+=================== ================================================================================================
+
+A sign-off step fails on a FAIL or ERROR verdict, and on a log that ends without a verdict.
+
+The global placement check (``flow/check_global_place.tcl``) reads one mode's SDC and fails on any warning while
+reading it, which is how the timer reports an object that matches nothing, on an unconstrained endpoint or unclocked
+register (``check_setup``), on a supply pin off its net or a supply grid in pieces, and on a macro that is not fixed,
+is turned by 90 degrees, lies outside the core or fails ``check_placement``. The standard cells are not legalized
+yet, so ``check_placement`` sees only the macros and taps. Each check has a bad input in ``tests/cases/``, and its
+target passes only if the check fails on that input.
+
+========================================= ============================================ =============================
+target                                    bad input                                    item that fails
+========================================= ============================================ =============================
+``ci-place-bad-unmatched-constraint``     ``constraint_unmatched_port.sdc``            warnings reading the SDC
+``ci-place-bad-unconstrained-endpoint``   ``constraint_unconstrained_output.sdc``      unconstrained endpoints
+``ci-place-bad-turned-macro``             ``macro_rotated_r90.tcl``                    macros legal, not turned
+``ci-place-bad-unconnected-supply``       ``supply_pin_unconnected.tcl``               supply pins off their net
+``ci-equivalence-bad``                    ``netlist_gate_swapped.sed``                 not equivalent
+========================================= ============================================ =============================
+
+A failing proof takes three minutes, so ``.ci/run`` leaves ``ci-equivalence-bad`` out.
+
 Trial netlist
 -------------
 

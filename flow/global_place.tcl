@@ -1,0 +1,13 @@
+# global placement and the scan stitch as the first steps of flow/place.tcl, saved for the checks, the early sign-off
+# and the equivalence proof
+source flow/libraries.tcl
+read_db build/dtlb/floorplan/dtlb.odb
+source flow/timing_setup.tcl
+
+global_placement -timing_driven -routability_driven -density 0.6
+source flow/scan_stitch.tcl
+
+file mkdir build/dtlb/global_place
+write_db build/dtlb/global_place/dtlb.odb
+write_def build/dtlb/global_place/dtlb.def
+write_verilog build/dtlb/global_place/dtlb.v
