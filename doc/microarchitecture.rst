@@ -124,9 +124,15 @@ parity            117      even parity of bits 115:64
 spare             127:118  written as zero
 ================= ======== ==============================================================================
 
-A way hits when it is valid, its parity is good, and tag, PASID and privileged bit match. The lowest hitting way is
-used. A row with bad parity counts as empty and is chosen first as the victim, so the fill of the miss replaces it.
-Otherwise the victim is the first empty way, else a two-bit round-robin pointer of the lane.
+A way matches when it is valid and its tag, PASID and privileged bit equal the key. Bits 63:1 of a matching way equal
+the key, so its parity bit 116 must equal the key's parity, which the lane forms from the L1 key while the array is
+read; this check is part of the match. The lowest matching way hits when its parity bit 117 is good, and its
+outcome is formed for every way before that parity, the last signal of L1, arrives. A lowest matching way with bad
+parity makes the lookup a miss, even if a higher way also matches.
+
+A row with bad parity counts as empty and is chosen first as the victim, so the fill of the miss replaces it.
+Otherwise the victim is the first empty way, else a two-bit round-robin pointer of the lane. The hit, the way that hit
+and the empty ways are registered, and the way to fill is chosen from them in L2.
 
 The permission check follows the table of the interface specification, section Translation. An upgrade miss keeps the
 way that hit as the way to fill, and asks for the request's permissions together with those that the row had asked
@@ -140,7 +146,7 @@ payload field     bits     note
 page              51:0     ``va[63:12]``
 offset            63:52    ``va[11:0]``
 PASID             83:64
-physical page     123:84   zero until the translation is known
+physical page     123:84   page granted by the matching way, else zero; rewritten by the wake-up
 status            125:124  response status, written by the lookup or by the wake-up
 parity            126      even parity of bits 83:0
 parity            127      even parity of bits 125:84
@@ -150,9 +156,10 @@ The payload row keeps the status, so the position needs no status register, and 
 wake-up rewrites bits 127:84 with the macro's write mask. A response whose row fails either parity check gets status 3.
 
 After reset the lane writes zero rows into all four ways, one set a cycle for 256 cycles, and then sets
-``clear_done``. The invalidation walk takes two cycles a set: it reads the four ways, then writes zero into every way
-that is valid and either has bad parity or holds the range's PASID and a page that overlaps the range, compared above
-the larger of the two sizes.
+``clear_done``. The invalidation walk takes the sets in pairs, four cycles a pair, so two cycles a set: it reads the
+two sets, registering from each read the ways to clear, then writes zero into them. A way is cleared when it is valid
+and either has bad parity or holds the range's PASID and a page that overlaps the range, compared above the larger of
+the two sizes. The ways to clear are registered so that no path runs from the array's read data to its enables.
 
 Miss file
 ---------

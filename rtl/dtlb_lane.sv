@@ -62,9 +62,10 @@ module dtlb_lane #(
   logic       clearing;
   logic [7:0] clear_set;
   logic       walking;
-  logic       walk_phase;
-  logic [7:0] walk_set;
+  logic [1:0] walk_phase;
+  logic [6:0] walk_pair;
   logic [3:0] walk_clear;
+  logic [1:0][3:0] clear_ways;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -72,8 +73,8 @@ module dtlb_lane #(
       clear_set <= '0;
       clear_done <= 1'b0;
       walking <= 1'b0;
-      walk_phase <= 1'b0;
-      walk_set <= '0;
+      walk_phase <= '0;
+      walk_pair <= '0;
     end
     else begin
       if (clearing) begin
@@ -85,18 +86,29 @@ module dtlb_lane #(
       end
       if (walk_start) begin
         walking <= 1'b1;
-        walk_phase <= 1'b0;
-        walk_set <= '0;
+        walk_phase <= '0;
+        walk_pair <= '0;
       end
       else if (walking) begin
-        walk_phase <= !walk_phase;
-        if (walk_phase) begin
-          walk_set <= walk_set + 8'd1;
-          if (walk_set == 8'd255) begin
+        walk_phase <= walk_phase + 2'd1;
+        if (walk_phase == 2'd3) begin
+          walk_pair <= walk_pair + 7'd1;
+          if (walk_pair == 7'd127) begin
             walking <= 1'b0;
           end
         end
       end
+    end
+  end
+
+  // the invalidation walk takes two sets at a time: read both, then write the ways to clear, which are
+  // registered from the read data so that no path runs from the array's output to its enables
+  always_ff @(posedge clk) begin
+    if (walk_phase == 2'd1) begin
+      clear_ways[0] <= walk_clear;
+    end
+    if (walk_phase == 2'd2) begin
+      clear_ways[1] <= walk_clear;
     end
   end
 
@@ -111,9 +123,9 @@ module dtlb_lane #(
       array_address = clear_set;
     end
     else if (walking) begin
-      array_enable = walk_phase ? walk_clear : 4'b1111;
-      array_write = walk_phase ? walk_clear : 4'b0000;
-      array_address = walk_set;
+      array_enable = walk_phase[1] ? clear_ways[walk_phase[0]] : 4'b1111;
+      array_write = walk_phase[1] ? clear_ways[walk_phase[0]] : 4'b0000;
+      array_address = {walk_pair, walk_phase[0]};
     end
     else if (fill_grant) begin
       array_enable = 4'b0001 << fill_way;
@@ -166,101 +178,81 @@ module dtlb_lane #(
   end
 
   // L1: four-way compare
+  // A way whose tag and PASID equal the key holds the key's parity in bit 116, so the lowest matching way and
+  // its outcome are known before the check of parity bit 117, the last signal to arrive, which only confirms
+  // the hit. A matching way with bad parity makes the lookup a miss whose fill replaces that way.
+  logic             key_parity;
   logic [3:0]       way_valid;
+  logic [3:0]       way_key;
+  logic [3:0]       way_payload_good;
   logic [3:0]       way_parity_good;
-  logic [3:0]       way_hit;
   logic [3:0]       way_free;
   logic [3:0][39:0] way_pa;
-  logic [3:0]       way_read;
-  logic [3:0]       way_write;
-  logic [3:0]       way_execute;
+  logic [3:0]       way_denied;
+  logic [3:0]       way_upgrade;
+  logic [3:0]       way_granted;
   logic [3:0]       way_asked_write;
   logic [3:0]       way_asked_execute;
   logic [3:0][5:0]  way_size;
 
+  assign key_parity = ^{l1_va[63:21], l1_pasid};
+
   for (genvar w = 0; w < 4; w++) begin : g_way
     logic [117:0] row;
+    logic         missing_read;
+    logic         missing_write;
+    logic         missing_execute;
 
     assign row = array_read_data[w][117:0];
     assign way_valid[w] = row[0];
-    assign way_parity_good[w] = (^row[63:1] == row[116]) & (^row[115:64] == row[117]);
-    assign way_hit[w] = way_valid[w] & way_parity_good[w] & (row[43:1] == l1_va[63:21]) & (row[63:44] == l1_pasid)
-                      & (row[64] == l1_privileged);
+    assign way_key[w] = way_valid[w] & (row[116] == key_parity) & (row[43:1] == l1_va[63:21])
+                      & (row[63:44] == l1_pasid) & (row[64] == l1_privileged);
+    assign way_payload_good[w] = ^{row[117], row[115:64]} == 1'b0;
+    assign way_parity_good[w] = (^row[63:1] == row[116]) & way_payload_good[w];
     assign way_free[w] = !way_valid[w] | !way_parity_good[w];
     assign way_pa[w] = row[104:65];
-    assign way_read[w] = row[105];
-    assign way_write[w] = row[106];
-    assign way_execute[w] = row[107];
     assign way_asked_write[w] = row[108];
     assign way_asked_execute[w] = row[109];
     assign way_size[w] = row[115:110];
+
+    // permission check as if this way were the one that hits
+    assign missing_read = !l1_write & !row[105];
+    assign missing_write = l1_write & !row[106];
+    assign missing_execute = l1_execute & !row[107];
+    assign way_denied[w] = missing_read | (missing_write & way_asked_write[w])
+                         | (missing_execute & way_asked_execute[w]);
+    assign way_upgrade[w] = !way_denied[w] & (missing_write | missing_execute);
+    assign way_granted[w] = !way_denied[w] & !way_upgrade[w];
   end
 
-  // lowest hitting way
-  logic       hit;
-  logic [1:0] hit_way;
-  logic       free_found;
-  logic [1:0] free_way;
-  logic [1:0] victim;
+  // lowest matching way, one-hot
+  logic [3:0]  first_key;
+  logic        hit;
+  logic [1:0]  hit_way;
+  logic        hit_upgrade;
+  logic        hit_denied;
+  logic        hit_asked_write;
+  logic        hit_asked_execute;
+  logic [39:0] hit_pa;
+  logic        served;
+
+  assign first_key[0] = way_key[0];
+  assign first_key[1] = way_key[1] & !way_key[0];
+  assign first_key[2] = way_key[2] & !way_key[1] & !way_key[0];
+  assign first_key[3] = way_key[3] & !way_key[2] & !way_key[1] & !way_key[0];
+  assign hit = |(first_key & way_payload_good);
+  assign hit_way = {first_key[3] | first_key[2], first_key[3] | first_key[1]};
+  assign hit_upgrade = |(first_key & way_upgrade);
+  assign hit_denied = |(first_key & way_denied);
+  assign hit_asked_write = |(first_key & way_asked_write);
+  assign hit_asked_execute = |(first_key & way_asked_execute);
+  // a hit that needs no upgrade ends the lookup, granted or denied
+  assign served = hit & !hit_upgrade;
 
   always_comb begin
-    hit = |way_hit;
-    if (way_hit[0]) begin
-      hit_way = 2'd0;
-    end
-    else if (way_hit[1]) begin
-      hit_way = 2'd1;
-    end
-    else if (way_hit[2]) begin
-      hit_way = 2'd2;
-    end
-    else begin
-      hit_way = 2'd3;
-    end
-    free_found = |way_free;
-    if (way_free[0]) begin
-      free_way = 2'd0;
-    end
-    else if (way_free[1]) begin
-      free_way = 2'd1;
-    end
-    else if (way_free[2]) begin
-      free_way = 2'd2;
-    end
-    else begin
-      free_way = 2'd3;
-    end
-  end
-
-  // permission check on the hitting way
-  logic need_read;
-  logic need_write;
-  logic missing_read;
-  logic missing_write;
-  logic missing_execute;
-  logic denied;
-  logic upgrade;
-
-  assign need_read = !l1_write;
-  assign need_write = l1_write;
-  assign missing_read = need_read & !way_read[hit_way];
-  assign missing_write = need_write & !way_write[hit_way];
-  assign missing_execute = l1_execute & !way_execute[hit_way];
-  assign denied = missing_read | (missing_write & way_asked_write[hit_way])
-                | (missing_execute & way_asked_execute[hit_way]);
-  assign upgrade = !denied & (missing_write | missing_execute);
-
-  // replacement: first free way, else round robin
-  logic [1:0] replace_pointer;
-
-  assign victim = free_found ? free_way : replace_pointer;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      replace_pointer <= '0;
-    end
-    else if (l1_valid & !hit & !free_found) begin
-      replace_pointer <= replace_pointer + 2'd1;
+    hit_pa = '0;
+    for (int w = 0; w < 4; w++) begin
+      hit_pa = hit_pa | ({40{first_key[w] & way_granted[w]}} & way_pa[w]);
     end
   end
 
@@ -270,6 +262,9 @@ module dtlb_lane #(
   logic [63:0] l2_va;
   logic [19:0] l2_pasid;
   logic [39:0] l2_pa;
+  logic        l2_hit;
+  logic [1:0]  l2_hit_way;
+  logic [3:0]  l2_way_free;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -291,26 +286,48 @@ module dtlb_lane #(
     lookup_execute <= l1_execute;
     l2_va <= l1_va;
     l2_pasid <= l1_pasid;
-    if (l1_parity_error) begin
-      lookup_done <= 1'b1;
-      lookup_status <= 2'd3;
-      lookup_miss <= 1'b0;
+    lookup_done <= l1_parity_error | served;
+    lookup_miss <= !l1_parity_error & !served;
+    lookup_status <= l1_parity_error ? 2'd3 : {1'b0, hit & hit_denied};
+    l2_pa <= {40{!l1_parity_error}} & hit_pa;
+    miss_asked_write <= l1_write | (hit & hit_asked_write);
+    miss_asked_execute <= l1_execute | (hit & hit_asked_execute);
+    l2_hit <= hit;
+    l2_hit_way <= hit_way;
+    l2_way_free <= way_free;
+  end
+
+  // way to fill in L2: the way that hit, else the first free way, else round robin
+  logic       free_found;
+  logic [1:0] free_way;
+  logic [1:0] replace_pointer;
+
+  always_comb begin
+    free_found = |l2_way_free;
+    if (l2_way_free[0]) begin
+      free_way = 2'd0;
     end
-    else if (hit & !upgrade) begin
-      lookup_done <= 1'b1;
-      lookup_status <= denied ? 2'd1 : 2'd0;
-      lookup_miss <= 1'b0;
+    else if (l2_way_free[1]) begin
+      free_way = 2'd1;
+    end
+    else if (l2_way_free[2]) begin
+      free_way = 2'd2;
     end
     else begin
-      lookup_done <= 1'b0;
-      lookup_status <= 2'd0;
-      lookup_miss <= 1'b1;
+      free_way = 2'd3;
     end
-    l2_pa <= (hit & !denied & !upgrade & !l1_parity_error) ? way_pa[hit_way] : 40'd0;
-    miss_way <= hit ? hit_way : victim;
-    miss_asked_write <= l1_write | (hit & way_asked_write[hit_way]);
-    miss_asked_execute <= l1_execute | (hit & way_asked_execute[hit_way]);
   end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      replace_pointer <= '0;
+    end
+    else if (l2_valid & !l2_hit & !free_found) begin
+      replace_pointer <= replace_pointer + 2'd1;
+    end
+  end
+
+  assign miss_way = l2_hit ? l2_hit_way : (free_found ? free_way : replace_pointer);
 
   assign lookup_valid = l2_valid;
 
@@ -336,7 +353,7 @@ module dtlb_lane #(
 
     assign row_tag = array_read_data[w][43:1];
     assign row_pasid = array_read_data[w][63:44];
-    assign row_page = {row_tag, walk_set, BANK};
+    assign row_page = {row_tag, walk_pair, walk_phase[1], BANK};
 
     for (genvar i = 0; i < 52; i++) begin : g_size
       assign size_mask[i] = way_size[w] > 6'(i);
