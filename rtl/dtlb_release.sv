@@ -667,6 +667,11 @@ module dtlb_release (
     assign payload_write_data[b] = write_data;
     assign payload_write_mask[b] = write_mask;
 
+    // a link written at allocation may name a write whose release is processed in the same cycle
+    logic [8:0] alloc_link_resolved;
+
+    assign alloc_link_resolved = resolve({alloc_link_valid[b], alloc_link[b]});
+
     // per-position registers
     for (genvar r = 0; r < 128; r++) begin : g_position
       logic       unlink0;
@@ -697,8 +702,12 @@ module dtlb_release (
       );
 
       always_ff @(posedge link_clk) begin
-        link_q <= ({9{alloc_here[r]}} & {alloc_link_valid[b], alloc_link[b]}) | ({9{unlink0}} & effective[0])
-                | ({9{unlink1}} & effective[1]);
+        if (alloc_here[r]) begin
+          link_q <= alloc_link_resolved;
+        end
+        else begin
+          link_q <= ({9{unlink0}} & effective[0]) | ({9{unlink1}} & effective[1]);
+        end
       end
 
       assign link_valid[r] = link_q[8];
