@@ -283,7 +283,9 @@ links back:
 
 * each released write's effective link is its own link, or the other released write's link when it names that write,
 * every position, the two output copies, the handshake registers, the overflow register and every stream tail that
-  names a released write takes that write's effective link.
+  names a released write takes that write's effective link,
+* a link written into a position in this cycle is resolved in the same way before it is stored, because ingress
+  formed it a cycle earlier.
 
 No number wraps: a write may wait for its translation for any time while later relaxed writes and reads of other
 streams pass it.
