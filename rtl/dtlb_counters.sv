@@ -33,6 +33,7 @@ module dtlb_counters (
     logic        update;
     logic        count_clk;
     logic [31:0] count;
+    logic [16:0] low_sum;
 
     assign update = !reset_n | (counter_enable & (increment[i] != 2'd0));
 
@@ -43,12 +44,18 @@ module dtlb_counters (
       .gated_clk (count_clk)
     );
 
+    // the upper half is incremented apart and selected by the lower half's carry
+    assign low_sum = {1'b0, count[15:0]} + 17'(increment[i]);
+
     always_ff @(posedge count_clk) begin
       if (!reset_n) begin
         count <= '0;
       end
       else begin
-        count <= count + 32'(increment[i]);
+        count[15:0] <= low_sum[15:0];
+        if (low_sum[16]) begin
+          count[31:16] <= count[31:16] + 16'd1;
+        end
       end
     end
 
