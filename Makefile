@@ -115,6 +115,8 @@ SIGNOFF := signoff run signoff/dtlb.toml -j $(THREADS)
 CI_FLOORPLAN_CORE := 174.528 226.8
 # signoff's last line is its verdict, and a run without one fails as FAIL and ERROR do
 signoff_passed = tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
+# stamps hash files that must exist already, so the stages are named in order and make runs them one by one
+CI_FLOW := synth floorplan global-place
 CI_PLACE_BAD := ci-place-bad-unmatched-constraint ci-place-bad-unconstrained-endpoint ci-place-bad-turned-macro \
 	ci-place-bad-unconnected-supply
 
@@ -134,8 +136,8 @@ $(BUILD)/global_place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW
 	$(TIME) $(PNR) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
 
 # every check in both modes, then each bad input, which must fail its own item
-ci-place: export FLOORPLAN_CORE = $(CI_FLOORPLAN_CORE)
-ci-place: $(BUILD)/global_place/dtlb.odb
+ci-place ci-equivalence ci-early ci-floorplan: export FLOORPLAN_CORE = $(CI_FLOORPLAN_CORE)
+ci-place: $(CI_FLOW)
 	@mkdir -p $(CI)/place
 	failed=0; for mode in func shift; do \
 	    CHECK_SDC=constraints/dtlb_$$mode.sdc $(PNR) flow/check_global_place.tcl > $(CI)/place/check_$$mode.log 2>&1 || failed=1; \
@@ -159,17 +161,16 @@ $(CI_PLACE_BAD): ci-place-bad-%: $(BUILD)/global_place/dtlb.odb
 	grep -q "^$(CHECK_ITEM).*MISS$$" $(CI)/place/bad_$*.log
 
 include tools/equivalence.mk
-ci-equivalence: equivalence
+ci-equivalence: $(CI_FLOW) equivalence
 # a failing proof takes three minutes, so .ci/run leaves this out
 ci-equivalence-bad: equivalence-bad
 
-ci-early: $(BUILD)/global_place/dtlb.odb
+ci-early: $(CI_FLOW)
 	@mkdir -p $(CI)
 	$(SIGNOFF) --early $(BUILD)/global_place/dtlb.def --out $(CI)/early > $(CI)/early.log 2>&1; \
 	    status=$$?; cat $(CI)/early.log; test $$status -eq 0 && $(call signoff_passed,$(CI)/early.log)
 
 # both run, so that a failing check still shows whether its bad input fails
-ci-floorplan: export FLOORPLAN_CORE = $(CI_FLOORPLAN_CORE)
-ci-floorplan:
+ci-floorplan: synth floorplan
 	failed=0; $(MAKE) --no-print-directory check-floorplan || failed=1; \
 	    $(MAKE) --no-print-directory check-floorplan-bad || failed=1; test $$failed -eq 0
