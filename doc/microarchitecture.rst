@@ -205,7 +205,9 @@ invalidation's marking.
 
 Completions enter a two-entry skid buffer. The head is discarded when its tag names no entry that is valid, requested
 and not completed. Otherwise it waits until the active record of its entry's bank is free, and is then captured there
-together with the entry's key. The active record is the bank's one completion in service.
+together with the entry's key. The active record is the bank's one completion in service. The tags in the buffer are
+decoded to one bit an entry, and the read port selects its entry by such a vector, so that the head's state, the
+capture and the read follow each other without a multiplexer on an index.
 
 ========================== ============================================================================
 active record              use

@@ -492,56 +492,52 @@ module dtlb_miss_file #(
     end
   end
 
-  // completion head state
-  logic [EW-1:0] head_tag;
-  logic          head_valid;
-  logic          head_requested;
-  logic          head_completed;
-  logic          head_bank;
-  logic          head_waiting;
-  logic [1:0]    active_valid;
+  // completion head state, through the head's decoded tag; a tag at or above MISS_DEPTH names no entry
+  logic [EW-1:0]              head_tag;
+  logic [1:0][MISS_DEPTH-1:0] skid_onehot;
+  logic [MISS_DEPTH-1:0]      head_onehot;
+  logic                       head_bank;
+  logic                       head_waiting;
+  logic [1:0]                 active_valid;
 
-  assign head_tag = skid_tag[skid_head];
-
-  always_comb begin
-    head_valid = 1'b0;
-    head_requested = 1'b0;
-    head_completed = 1'b0;
-    head_bank = 1'b0;
-    for (int e = 0; e < MISS_DEPTH; e++) begin
-      if (head_tag == EW'(e)) begin
-        head_valid = head_valid | entry_valid[e];
-        head_requested = head_requested | entry_requested[e];
-        head_completed = head_completed | entry_completed[e];
-        head_bank = head_bank | entry_bank[e];
-      end
+  for (genvar i = 0; i < 2; i++) begin : g_skid_onehot
+    for (genvar e = 0; e < MISS_DEPTH; e++) begin : g_entry
+      assign skid_onehot[i][e] = skid_tag[i] == EW'(e);
     end
   end
 
-  assign head_waiting = head_valid & head_requested & !head_completed;
+  assign head_tag = skid_tag[skid_head];
+  assign head_onehot = skid_onehot[skid_head];
+  assign head_waiting = |(head_onehot & entry_valid & entry_requested & ~entry_completed);
+  assign head_bank = |(head_onehot & entry_bank);
   assign capture = skid_valid[skid_head] & head_waiting & !active_valid[head_bank] & !marking;
   assign cpl_pop = skid_valid[skid_head] & !marking & (!head_waiting | !active_valid[head_bank]);
 
   // entry read port, shared by stale marking, completion capture and ATS request issue
-  logic [EW-1:0] mark_index;
-  logic [EW-1:0] read_index;
-  logic          read_valid;
-  logic [51:0]   read_page;
-  logic [19:0]   read_pasid;
-  logic          read_privileged;
-  logic          read_asked_write;
-  logic          read_asked_execute;
-  logic [1:0]    read_way;
+  logic [EW-1:0]         mark_index;
+  logic [MISS_DEPTH-1:0] mark_onehot;
+  logic [MISS_DEPTH-1:0] read_onehot;
+  logic                  read_valid;
+  logic [51:0]           read_page;
+  logic [19:0]           read_pasid;
+  logic                  read_privileged;
+  logic                  read_asked_write;
+  logic                  read_asked_execute;
+  logic [1:0]            read_way;
+
+  for (genvar e = 0; e < MISS_DEPTH; e++) begin : g_mark_onehot
+    assign mark_onehot[e] = mark_index == EW'(e);
+  end
 
   always_comb begin
     if (marking) begin
-      read_index = mark_index;
+      read_onehot = mark_onehot;
     end
     else if (capture) begin
-      read_index = head_tag;
+      read_onehot = head_onehot;
     end
     else begin
-      read_index = issue_entry;
+      read_onehot = issue_onehot;
     end
   end
 
@@ -554,7 +550,7 @@ module dtlb_miss_file #(
     read_asked_execute = 1'b0;
     read_way = '0;
     for (int e = 0; e < MISS_DEPTH; e++) begin
-      if (read_index == EW'(e)) begin
+      if (read_onehot[e]) begin
         read_valid = read_valid | entry_valid[e];
         read_page = read_page | entry_page[e];
         read_pasid = read_pasid | entry_pasid[e];
@@ -632,7 +628,7 @@ module dtlb_miss_file #(
 
   // completion capture into the bank's active record
   for (genvar e = 0; e < MISS_DEPTH; e++) begin : g_complete
-    assign complete_here[e] = capture & (head_tag == EW'(e));
+    assign complete_here[e] = capture & head_onehot[e];
   end
 
   // active records
