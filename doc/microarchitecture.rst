@@ -295,9 +295,9 @@ streams pass it.
 Replays
 -------
 
-The replay buffer of each bank takes one replay at a time. The payload row is read in one cycle and captured in the
-next together with the position's write, privileged and execute bits. A bad parity bit over the page and PASID makes
-the lane return status 3.
+The replay buffer of each bank takes one replay at a time, the lowest row first, and the rows owed to an invalidation
+before the others. The payload row is read in one cycle and captured in the next together with the position's write,
+privileged and execute bits. A bad parity bit over the page and PASID makes the lane return status 3.
 
 Invalidation
 ------------
@@ -315,14 +315,19 @@ mark        the miss file reads each entry through its read port, compares it a 
             stale when the PASID matches and the page lies in the range
 walk        both lanes walk the array and the release unit walks every payload row of both banks; a ready
             row with status 0, the range's PASID and a page in the range is sent to replay
-settle      replays re-enter lookup; waiting for no replay to be pending and for every response selected
-            before the invalidation to complete its handshake
+settle      replays re-enter lookup; waiting until every replay owed to the invalidation has been taken by
+            its lane and every response selected before the invalidation has completed its handshake
 complete    ``inv_cpl_valid`` high until the handshake
 =========== ============================================================================================
 
 Release selection is stalled from the handshake of ``inv_req`` until that of ``inv_cpl``. The position walk pauses
 while a response waits in R2, because the walk's reads would replace R2's data in the payload macro. A full
 invalidation takes about 560 cycles when nothing else waits.
+
+The replays pending when the walks end, those of the walk included, are owed to the invalidation, each until its lane
+takes it. A replayed request that misses again while no entry is free returns to replay, and does so until the host
+answers, so the settle state does not wait for these later replays. They cannot leave with the old translation,
+because the replay state is not eligible for selection.
 
 Clock gating and resets
 -----------------------

@@ -205,6 +205,7 @@ module dtlb #(
   logic [1:0]        lane_walk_busy;
   logic              position_walk_busy;
   logic              selection_stall;
+  logic              settle_start;
   logic              replays_pending;
   logic              selected_pending;
 
@@ -608,6 +609,7 @@ module dtlb #(
     .rsp1_status         (rsp1_status),
     .rsp1_ready          (rsp1_ready),
     .selection_stall     (selection_stall),
+    .settle_start        (settle_start),
     .walk_start          (walk_start),
     .walk_pasid          (range_pasid),
     .walk_page           (range_page),
@@ -645,6 +647,7 @@ module dtlb #(
     .lane_walk_busy     (lane_walk_busy),
     .position_walk_busy (position_walk_busy),
     .selection_stall    (selection_stall),
+    .settle_start       (settle_start),
     .replays_pending    (replays_pending),
     .selected_pending   (selected_pending),
     .invalidation_event (invalidation_event)

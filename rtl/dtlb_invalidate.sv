@@ -33,6 +33,7 @@ module dtlb_invalidate (
   input  logic [1:0]  lane_walk_busy,
   input  logic        position_walk_busy,
   output logic        selection_stall,
+  output logic        settle_start,
   input  logic        replays_pending,
   input  logic        selected_pending,
 
@@ -63,6 +64,7 @@ module dtlb_invalidate (
   assign accept_hold = accept | (state != IDLE);
   assign issue_hold = (state == STOP) | (state == MARK) | (state == WALK);
   assign selection_stall = state != IDLE;
+  assign settle_start = (state == WALK) & !walking & (lane_walk_busy == 2'd0) & !position_walk_busy;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -117,7 +119,7 @@ module dtlb_invalidate (
           if (walking) begin
             walking <= 1'b0;
           end
-          else if ((lane_walk_busy == 2'd0) & !position_walk_busy) begin
+          else if (settle_start) begin
             state <= SETTLE;
           end
         end

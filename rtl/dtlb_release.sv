@@ -77,6 +77,7 @@ module dtlb_release (
 
   // invalidation
   input  logic              selection_stall,
+  input  logic              settle_start,
   input  logic              walk_start,
   input  logic [19:0]       walk_pasid,
   input  logic [51:0]       walk_page,
@@ -344,6 +345,9 @@ module dtlb_release (
     logic         replay_read;
     logic         replay_data;
     logic         replay_buffer_valid;
+    logic [127:0] replay_owed;
+    logic         owed_any;
+    logic         flight_owed;
 
     for (genvar r = 0; r < 128; r++) begin : g_eligible
       assign eligible[r] = state_ready[r] & !(link_valid[r] & !(write[r] & relaxed[r]));
@@ -376,7 +380,7 @@ module dtlb_release (
     dtlb_priority_encoder #(
       .WIDTH (128)
     ) u_replay (
-      .request (state_replay),
+      .request (state_replay & (replay_owed | {128{!owed_any}})),
       .found   (replay_found),
       .index   (replay_candidate)
     );
@@ -627,7 +631,28 @@ module dtlb_release (
     end
 
     assign replay_valid[b] = replay_buffer_valid;
-    assign replay_pending_bank[b] = |state_replay | replay_read | replay_data | replay_buffer_valid;
+    // Replays pending when the invalidation's walks end are owed to it, each until it re-enters lookup. Capacity
+    // replays made later are not, because they may recur until the host answers.
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        owed_any <= 1'b0;
+        flight_owed <= 1'b0;
+      end
+      else begin
+        owed_any <= |replay_owed;
+        if (settle_start) begin
+          flight_owed <= replay_read | replay_data | (replay_buffer_valid & !replay_taken[b]);
+        end
+        else if (replay_read) begin
+          flight_owed <= |(replay_owed & replay_here);
+        end
+        else if (replay_taken[b]) begin
+          flight_owed <= 1'b0;
+        end
+      end
+    end
+
+    assign replay_pending_bank[b] = |replay_owed | flight_owed;
     // a selected position waits in R2, in the response register or in the handshake stage
     assign selected_pending_bank[b] = r2_valid | rsp_valid[b] | hs_valid[b];
 
@@ -763,6 +788,7 @@ module dtlb_release (
           state_wait[r] <= 1'b0;
           state_ready[r] <= 1'b0;
           state_replay[r] <= 1'b0;
+          replay_owed[r] <= 1'b0;
           urgent[r] <= 1'b0;
         end
         else begin
@@ -772,6 +798,7 @@ module dtlb_release (
           state_wait[r] <= (state_wait[r] & !wake_here[r]) | (decision_here[r] & !decision_replay[b]);
           state_replay[r] <= (state_replay[r] & !replay_here[r]) | (decision_here[r] & decision_replay[b])
                            | (walk_here[r] & walk_match & state_ready[r]) | (wake_here[r] & record_replay[b]);
+          replay_owed[r] <= (settle_start ? state_replay[r] : replay_owed[r]) & !replay_here[r];
         end
       end
     end
