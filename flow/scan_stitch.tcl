@@ -125,8 +125,9 @@ foreach entry $chains {
             set previous [odb::dbNet_create $block "[$inst getName]_scan_out"]
             [$inst findITerm QN] connect $previous
         }
-        # SDFH has QN only, so every flip-flop passes its bit on inverted
-        puts $listing "$chain\t$order\t[$inst getName]\t$domain\tyes"
+        # SDFH has QN only, so every flip-flop passes its bit on inverted; names as in the netlist, without the
+        # database's escapes
+        puts $listing "$chain\t$order\t[string map {\\ {}} [$inst getName]]\t$domain\tyes"
         incr order
     }
 
