@@ -239,12 +239,15 @@ Release unit
 position register     bits    written
 ==================== ======= ======================================================================
 link                 9       at allocation and at each release of the write that it names
-entry                6       by the miss decision, through a clock gate
+entry or size        6       the miss entry by the miss decision, then the translation's size by the
+                             lookup that ends in L2 or by the wake-up, through a clock gate
 stream, tag          14      by the first lookup's L2, through a clock gate
 write, relaxed       2       by the first lookup's L2
 privileged, execute  2       by the first lookup's L2
 state                3       waiting, ready, replay
 urgent               1       by the first lookup's L2
+owed                 1       a pending replay when the invalidation's walks end, until its replay read;
+                             a flag of the bank then marks the read replay owed until the lane takes it
 ==================== ======= ======================================================================
 
 ================== ========================================= ==============================================
@@ -314,7 +317,8 @@ stop        ingress issues nothing for four cycles, so lanes, decisions and posi
 mark        the miss file reads each entry through its read port, compares it a cycle later, and marks it
             stale when the PASID matches and the page lies in the range
 walk        both lanes walk the array and the release unit walks every payload row of both banks; a ready
-            row with status 0, the range's PASID and a page in the range is sent to replay
+            row with status 0 and the range's PASID whose translation overlaps the range, compared above
+            the larger of the range's size and the translation's, is sent to replay
 settle      replays re-enter lookup; waiting until every replay owed to the invalidation has been taken by
             its lane and every response selected before the invalidation has completed its handshake
 complete    ``inv_cpl_valid`` high until the handshake

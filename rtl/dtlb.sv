@@ -176,6 +176,7 @@ module dtlb #(
   logic [1:0]        lookup_privileged;
   logic [1:0]        lookup_execute;
   logic [1:0][127:0] lookup_payload;
+  logic [1:0][5:0]   lookup_size;
   logic [1:0][1:0]   miss_way;
   logic [1:0]        miss_asked_write;
   logic [1:0]        miss_asked_execute;
@@ -193,6 +194,7 @@ module dtlb #(
   logic [1:0]        wake_read;
   logic [1:0]        wake_write;
   logic [1:0]        wake_execute;
+  logic [1:0][5:0]   wake_size;
   logic [1:0]        waiters_present;
   logic [1:0]        wake_waiting;
 
@@ -351,6 +353,7 @@ module dtlb #(
     .lookup_privileged  (lookup_privileged[0]),
     .lookup_execute     (lookup_execute[0]),
     .lookup_payload     (lookup_payload[0]),
+    .lookup_size        (lookup_size[0]),
     .miss_way           (miss_way[0]),
     .miss_asked_write   (miss_asked_write[0]),
     .miss_asked_execute (miss_asked_execute[0]),
@@ -401,6 +404,7 @@ module dtlb #(
     .lookup_privileged  (lookup_privileged[1]),
     .lookup_execute     (lookup_execute[1]),
     .lookup_payload     (lookup_payload[1]),
+    .lookup_size        (lookup_size[1]),
     .miss_way           (miss_way[1]),
     .miss_asked_write   (miss_asked_write[1]),
     .miss_asked_execute (miss_asked_execute[1]),
@@ -534,6 +538,7 @@ module dtlb #(
     .wake_read          (wake_read),
     .wake_write         (wake_write),
     .wake_execute       (wake_execute),
+    .wake_size          (wake_size),
     .waiters_present    (waiters_present),
     .mark_start         (mark_start),
     .mark_pasid         (range_pasid),
@@ -571,6 +576,7 @@ module dtlb #(
     .lookup_privileged   (lookup_privileged),
     .lookup_execute      (lookup_execute),
     .lookup_payload      (lookup_payload),
+    .lookup_size         (lookup_size),
     .decision_valid      (decision_valid),
     .decision_replay     (decision_replay),
     .decision_entry      (decision_entry),
@@ -583,6 +589,7 @@ module dtlb #(
     .wake_read           (wake_read),
     .wake_write          (wake_write),
     .wake_execute        (wake_execute),
+    .wake_size           (wake_size),
     .waiters_present     (waiters_present),
     .wake_waiting        (wake_waiting),
     .replay_valid        (replay_valid),

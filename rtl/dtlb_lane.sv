@@ -52,6 +52,7 @@ module dtlb_lane #(
   output logic              lookup_privileged,
   output logic              lookup_execute,
   output logic [127:0]      lookup_payload,
+  output logic [5:0]        lookup_size,
   output logic [1:0]        miss_way,
   output logic              miss_asked_write,
   output logic              miss_asked_execute,
@@ -234,6 +235,7 @@ module dtlb_lane #(
   logic        hit_asked_write;
   logic        hit_asked_execute;
   logic [39:0] hit_pa;
+  logic [5:0]  hit_size;
   logic        served;
 
   assign first_key[0] = way_key[0];
@@ -251,8 +253,10 @@ module dtlb_lane #(
 
   always_comb begin
     hit_pa = '0;
+    hit_size = '0;
     for (int w = 0; w < 4; w++) begin
       hit_pa = hit_pa | ({40{first_key[w] & way_granted[w]}} & way_pa[w]);
+      hit_size = hit_size | ({6{first_key[w]}} & way_size[w]);
     end
   end
 
@@ -290,6 +294,7 @@ module dtlb_lane #(
     lookup_miss <= !l1_parity_error & !served;
     lookup_status <= l1_parity_error ? 2'd3 : {1'b0, hit & hit_denied};
     l2_pa <= {40{!l1_parity_error}} & hit_pa;
+    lookup_size <= hit_size;
     miss_asked_write <= l1_write | (hit & hit_asked_write);
     miss_asked_execute <= l1_execute | (hit & hit_asked_execute);
     l2_hit <= hit;

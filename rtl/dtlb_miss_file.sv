@@ -65,6 +65,7 @@ module dtlb_miss_file #(
   output logic [1:0]       wake_read,
   output logic [1:0]       wake_write,
   output logic [1:0]       wake_execute,
+  output logic [1:0][5:0]  wake_size,
   input  logic [1:0]       waiters_present,
 
   // invalidation
@@ -688,6 +689,7 @@ module dtlb_miss_file #(
     assign wake_read[b] = active_read[b];
     assign wake_write[b] = active_write[b];
     assign wake_execute[b] = active_execute[b];
+    assign wake_size[b] = active_size[b];
 
     // array row: valid, tag, PASID, privileged, page, permissions, asked, size, parity
     always_comb begin

@@ -29,6 +29,7 @@ module dtlb_release (
   input  logic [1:0]        lookup_privileged,
   input  logic [1:0]        lookup_execute,
   input  logic [1:0][127:0] lookup_payload,
+  input  logic [1:0][5:0]   lookup_size,
 
   // miss-file decision for the lookup of the previous cycle
   input  logic [1:0]        decision_valid,
@@ -45,6 +46,7 @@ module dtlb_release (
   input  logic [1:0]        wake_read,
   input  logic [1:0]        wake_write,
   input  logic [1:0]        wake_execute,
+  input  logic [1:0][5:0]   wake_size,
   output logic [1:0]        waiters_present,
   output logic [1:0]        wake_waiting,
 
@@ -101,6 +103,7 @@ module dtlb_release (
   logic [1:0]       record_read;
   logic [1:0]       record_write;
   logic [1:0]       record_execute;
+  logic [1:0][5:0]  record_size;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -120,6 +123,7 @@ module dtlb_release (
     record_read <= wake_read;
     record_write <= wake_write;
     record_execute <= wake_execute;
+    record_size <= wake_size;
   end
 
   // response handshakes, processed in the cycle after
@@ -656,11 +660,25 @@ module dtlb_release (
     // a selected position waits in R2, in the response register or in the handshake stage
     assign selected_pending_bank[b] = r2_valid | rsp_valid[b] | hs_valid[b];
 
-    // invalidation walk: a ready row holding a translation in the range goes back to lookup
-    logic walk_match;
+    // invalidation walk: a ready row holding a translation that overlaps the range goes back to lookup, compared
+    // above the larger of the two sizes
+    logic        walk_match;
+    logic [5:0]  walk_size;
+    logic [51:0] walk_size_mask;
+
+    always_comb begin
+      walk_size = '0;
+      for (int r = 0; r < 128; r++) begin
+        walk_size = walk_size | ({6{walk_here[r]}} & entry[r]);
+      end
+    end
+
+    for (genvar i = 0; i < 52; i++) begin : g_walk_size
+      assign walk_size_mask[i] = walk_size > 6'(i);
+    end
 
     assign walk_match = walk_compare & (read_data[125:124] == 2'd0) & (read_data[83:64] == walk_pasid)
-                      & (((read_data[51:0] ^ walk_page) & ~walk_mask) == 52'd0);
+                      & (((read_data[51:0] ^ walk_page) & ~(walk_mask | walk_size_mask)) == 52'd0);
 
     // payload write port: lookup rows in L2, wake-up pages in free cycles
     assign write_enable = lookup_valid[b] | (wake_go & !record_replay[b]);
@@ -762,16 +780,24 @@ module dtlb_release (
       assign privileged[r] = privileged_q;
       assign execute[r] = execute_q;
 
-      // miss entry waited on
+      // the miss entry while the position waits, the translation's size once it is ready
       dtlb_clock_gate u_entry_clock_gate (
         .clk       (clk),
-        .enable    (decision_here[r]),
+        .enable    (decision_here[r] | (lookup_here[r] & lookup_done[b]) | wake_here[r]),
         .scan_en   (scan_en),
         .gated_clk (entry_clk)
       );
 
       always_ff @(posedge entry_clk) begin
-        entry_q <= decision_entry[b];
+        if (decision_here[r]) begin
+          entry_q <= decision_entry[b];
+        end
+        else if (lookup_here[r]) begin
+          entry_q <= lookup_size[b];
+        end
+        else begin
+          entry_q <= record_size[b];
+        end
       end
 
       assign entry[r] = entry_q;
