@@ -71,9 +71,9 @@ $(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) fl
 	@grep -E "CTS-0901|^clock tree: u_|^worst slack|^tns" $(LOGS)/cts.log
 
 global-route: $(BUILD)/global_route/dtlb.odb
-$(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/global_route.tcl flow/port_buffers.tcl flow/congestion.tcl)
+$(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/global_route.tcl flow/port_buffers.tcl flow/congestion.tcl tools/layout_settings.tcl)
 	@mkdir -p $(LOGS)
-	$(TIME) $(PNR) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
+	LAYOUT_SETTINGS=tools/layout_settings.tcl $(TIME) $(PNR) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 	@grep -E "^(congestion|M6 over|worst slack|tns)|GRT-9011" $(LOGS)/global_route.log
 
 route: $(BUILD)/final/dtlb.def

@@ -13,7 +13,7 @@ set macro_clock_pins [lmap iterm [$clock_net getITerms] { if {[[[$iterm getInst]
 foreach iterm $macro_clock_pins { $iterm disconnect }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins off clk"
 
-# options that only the router's own tree builder takes come from the tools' settings
+# options that only the router's own tree builder and repairs take come from the tools' settings
 set clock_tree_options {}
 if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets \
@@ -35,9 +35,10 @@ set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
 
 # each macro clock pin loads 25 fF, as much as forty registers, so it gets a buffer of its own beside the macro,
 # fed from the nearby tree net whose arrival at the slow corner, with that buffer, comes nearest to the registers'
-# mean less macro_clock_lead (an early macro clock spares hold buffers on the macro inputs)
-set macro_clock_lead 0.0
-set target [expr {$register_mean - $macro_clock_lead}]
+# mean less the macro's lead. An early macro clock spares hold buffers on the macro inputs, a late one gives the
+# payload's write data time: the macro inputs need few hold buffers, and the write data into the payload macros
+# was the latest path at sign-off, so the arrays sit at the mean and the payload macros 25 ps after it
+set macro_clock_lead [dict create fakeram_256x128 0.0 fakeregfile_128x64 -25.0]
 set reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
@@ -46,11 +47,11 @@ proc driver_arrival {net} {
 }
 
 # the nearest net to the target, for a buffer and wire of the given delay
-proc nearest {candidates delay} {
+proc nearest {candidates delay target} {
     set best ""
     set best_cost 1e12
     foreach {net arrival} $candidates {
-        set cost [expr {abs($arrival + $delay - $::target)}]
+        set cost [expr {abs($arrival + $delay - $target)}]
         if {$cost < $best_cost} {
             set best $net
             set best_cost $cost
@@ -64,6 +65,7 @@ set index 0
 foreach iterm $macro_clock_pins {
     lassign [$iterm getAvgXY] found x y
     set macro [$iterm getInst]
+    set target [expr {$register_mean - [dict get $macro_clock_lead [[$macro getMaster] getName]]}]
     set candidates {}
     foreach net [lrange $tree_nets 1 end] {
         foreach pin [$net getITerms] {
@@ -83,21 +85,21 @@ foreach iterm $macro_clock_pins {
     $buffer setPlacementStatus PLACED
     set net [odb::dbNet_create $block macro_clock_$index]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [nearest $candidates 60.0]
+    [$buffer findITerm A] connect [nearest $candidates 60.0 $target]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    lappend macro_buffers [list $iterm $buffer $candidates]
+    lappend macro_buffers [list $iterm $buffer $candidates $target]
     incr index
 }
 
 # second choice with the delay that the buffer and its wire now show
 estimate_parasitics -placement
 foreach entry $macro_buffers {
-    lassign $entry iterm buffer candidates
+    lassign $entry iterm buffer candidates target
     set input [[$buffer findITerm A] getNet]
     set pin [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set delay [expr {[get_property $pin arrival_max_rise] - [driver_arrival $input]}]
-    set best [nearest $candidates $delay]
+    set best [nearest $candidates $delay $target]
     if {$best ne $input} {
         [$buffer findITerm A] disconnect
         [$buffer findITerm A] connect $best

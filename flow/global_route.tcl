@@ -6,6 +6,8 @@ source constraints/dtlb_func.sdc
 set_propagated_clock [all_clocks]
 # scan_en is left free, as at the clock tree, so that repairs keep the shift paths' hold
 unset_case_analysis [get_ports scan_en]
+# settings of the router's own repairs come from the tools
+if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 file mkdir build/dtlb/global_route
 file delete build/dtlb/global_route/congestion.rpt
 
