@@ -39,7 +39,9 @@ write_def build/dtlb/route/dtlb.def
 file mkdir build/dtlb/final
 write_db build/dtlb/final/dtlb.odb
 write_def build/dtlb/final/dtlb.def
-write_verilog build/dtlb/final/dtlb.v
+# the netlist leaves out the fill and tap cells, which hold no logic
+write_verilog -remove_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_R} \
+    build/dtlb/final/dtlb.v
 
 report_design_area
 
