@@ -63,7 +63,10 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # the resets assert asynchronously into their synchronizers: bound them to one main clock period and drop hold
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]
-# scan data is held still around capture by the tester: bound it to one main clock period and drop hold
+# scan data comes from the tester on its chain's clock (chain 7 on ring_clk) and is held still around capture:
+# bound it to one main clock period and drop hold
+set_input_delay -clock clk 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock ring_clk 0 [get_ports {scan_in[7]}]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports {scan_in*}]
 set_false_path -hold -from [get_ports {scan_in*}]
 set_max_delay -ignore_clock_latency 1000 -to [get_ports {scan_out*}]

@@ -32,8 +32,11 @@ set_output_delay -clock ring_clk 0 [get_ports {ring_out_*}]
 set_max_delay -ignore_clock_latency 10000 -to [concat $main_outputs [get_ports {ring_out_*}]]
 set_false_path -hold -to [concat $main_outputs [get_ports {ring_out_*}]]
 
-# scan ports: the tester holds scan data still around each shift edge, so the chains' ends are bounded
-# by one shift period with hold dropped; the specification gives no port budget in this mode
+# scan ports: the tester drives scan data on its chain's clock (chain 7 on ring_clk) and holds it still around
+# each shift edge, so the chains' ends are bounded by one shift period with hold dropped; the specification gives
+# no port budget in this mode
+set_input_delay -clock clk 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set_input_delay -clock ring_clk 0 [get_ports {scan_in[7]}]
 set_max_delay -ignore_clock_latency 10000 -from [get_ports {scan_in*}]
 set_false_path -hold -from [get_ports {scan_in*}]
 set_max_delay -ignore_clock_latency 10000 -to [get_ports {scan_out*}]
