@@ -6,6 +6,8 @@ source flow/timing_setup.tcl
 
 global_placement -timing_driven -routability_driven -density 0.6
 source flow/scan_stitch.tcl
+# the stitch adds buffers, whose supply pins join their nets only here
+global_connect
 
 file mkdir build/dtlb/global_place
 write_db build/dtlb/global_place/dtlb.odb
