@@ -6,8 +6,8 @@ west to east, and accelerator requests and responses use the east edge. The eigh
 four in the middle, bank 0 north and bank 1 south, and each bank's lane logic sits in the two compare channels that
 its ways' pins face. The miss file, the ATS interface and the invalidation engine fill the west region. Ingress, the
 release positions and the four payload macros fill the east region. The ring node has the strip along the north
-edge. The scripts are in ``flow/``, and ``make synth floorplan place`` builds each stage from the saved database of
-the one before.
+edge. The scripts are in ``flow/``, and ``make synth floorplan place cts global-route route gds`` builds each stage
+from the saved database of the one before.
 
 Outline
 -------
@@ -101,6 +101,60 @@ to ``x3`` in place, with its scan enable on ``scan_en``. Until the chains are st
 reads the flip-flop's own output, which loads it as a chain will. The reset synchronizers keep their asynchronous
 flip-flops.
 
+After global placement ``flow/scan_stitch.tcl`` stitches eight chains by location. A flip-flop's domain is the clock
+port that its clock pin traces back to, through clock gates and buffers. The clk flip-flops fall into seven strips of equal count
+from west to east, chains 0 to 6, and the ring_clk flip-flops form chain 7, so no chain crosses a domain. In a strip
+the chain runs south through the west half and north through the east half, in bands of eight rows, so that both
+ends lie north near the scan pins. ``scan_in[i]`` enters chain i through a buffer beside its pin, and the last
+flip-flop drives ``scan_out[i]`` through the buffer that held it low. The first stages of the six synchronizers stay
+out of the chains and keep their own output on the scan input, so no chain ends on one. ``SDFH`` has only QN, so
+every flip-flop passes its bit on inverted. ``build/dtlb/place/scan_chains.txt`` lists chain, order, instance,
+domain and inversion for the shift simulation.
+
+``scan_en`` reaches about 17,800 scan and clock-gate enables through a buffer tree that the timing-driven global
+placement builds (about 800 buffers, at most 59 loads a net). The stitch script reports that tree, and builds one of
+its own, 24 loads a buffer, where the enable still drives more.
+
+Clock tree
+----------
+
+``flow/cts.tcl`` builds the clk and ring_clk trees from their pins at the north centre, of low-threshold ``BUFx12``,
+with clock wires estimated on M5 (19 ohm/um, where the platform's clock estimate is 51). The tools' settings bound
+the tree's skew to 30 ps. The macros' clock pins leave clk while the tree is built, so that the builder makes no
+macro tree of its own. Since each loads 25 fF, as much as forty registers, each then gets a ``BUFx12`` 2 um outside
+its pin edge, fed from the tree net within 40 um whose arrival, with that buffer and its wires, comes nearest to the
+registers' mean at the slow corner, less a lead. The plan allows the macro clocks to be taken about 30 ps early to
+spare hold buffers on the macro inputs, but the trial netlist needs only a few there, and the write data into the
+payload macros was the latest path at sign-off. The arrays therefore sit at the mean and the payload macros 25 ps
+after it.
+
+The constraints are then read again with ``clock_tree_built`` set, so that the port budgets count from the built
+tree's mean arrival. Setup is repaired at SS and hold at FF, with a hold margin of 15 ps. ``scan_en`` stays free
+during the repairs, unlike in the functional mode, so that the chains' shift paths get hold repair as well.
+
+``make report-clocks`` reads one stage's database (``CLOCK_STAGE``, the clock tree by default) and gives for each
+clock and corner the registers' insertion delay and skew, how far the registers at the ports lie from the mean
+arrival, each macro clock against that mean, and the hold buffers, with those on macro and scan inputs apart. It
+fails where the registers spread over 60 ps, a port register lies over 30 ps from the mean, or over the plan's
+4,000 hold buffers stand on macro inputs. ``make report-clocks-bad`` sets a skew limit of 5 ps and passes only if the
+report fails.
+
+Routing
+-------
+
+``flow/global_route.tcl`` routes M2 to M7 globally without holding tracks back, repairs slew, setup and hold on the
+global routes, and after the last repair puts a buffer at each switching port that still meets logic. It writes the
+congestion of its guides, routing demand over the free tracks of M2 to M7 in bins of 4.32 um with the macros and
+straps taken off, and counts the M6 tracks that cross each array row. Where tracks overflow it stops without a
+database, so detailed routing starts only from a global route without overflow.
+
+``flow/route.tcl`` routes in detail, checks antennas (the technology has no antenna rules, so the check only counts),
+fills the rows and writes the final database, DEF and netlist to ``build/dtlb/final``. The macros' signal pins stand
+within 0.024 um of their own M4 supply stripes, so while the router runs a V4 blockage over each pin edge makes it
+enter the pins along M4 from outside. ``make gds`` streams the DEF through KLayout with the platform's layer map and
+the cells' GDS, the cells kept as instances and the macros, which ship no layout, as empty cells of their own name.
+``make route-pictures`` draws the routed layout with the supply nets hidden, and the congestion map.
+
 Floorplan check
 ---------------
 
@@ -181,7 +235,7 @@ The worst path runs from ``rsp1_ready`` (400 ps budget) to the release unit's ``
 miss-file path from its skid head to the entry stale bits. On the trial core the west region is 61% dense with 93% of
 its units inside. The east units (ingress and release) take 7,958 um2 against the 3,700 planned, and only 62% of them
 lie in the east region, so the check fails there, and on the ring node, which does not stay in the north strip.
-Depth 48 of the miss file, the shift mode, the clock tree and hold were not run.
+Depth 48 of the miss file, the shift mode, the clock tree and hold were not run at that stage.
 
 .. figure:: images/dtlb_place.png
 
@@ -191,3 +245,45 @@ Depth 48 of the miss file, the shift mode, the clock tree and hold were not run.
 
    Standard-cell density of the same placement in bins of 4.32 um (black empty, green 45%, red 65%, white 80% and
    over), written by ``make pictures``.
+
+Routed trial netlist
+--------------------
+
+The netlist of commit ebbec25 (RTL of 1829466) went from synthesis to GDS on the trial core, run 06 of the layout
+runs. Setup is at SS and hold at FF, on the flow's own extraction.
+
+============================================ ====================================
+figure                                       value
+============================================ ====================================
+cells after synthesis, registers             72,357, 17,040
+clk insertion delay at SS, at FF             338 to 366 ps, 207 to 235 ps
+clk register skew at SS, at FF               28 ps, 27 ps
+port registers from the mean, SS and FF      14 ps, 9 ps
+macro clocks from the registers' mean        -10 to +11 ps
+ring_clk insertion delay, skew at SS         130 ps, 0.7 ps
+hold buffers, on macro inputs, on scan       9,524, 2, 5,887
+inputs
+port buffers added at global routing         78
+global-route overflow                        0
+M6 across the array rows (average, fullest   46%, 61% south; 40%, 53% north
+cut, of at least 1,152 free tracks)
+router violations                            0
+WNS, TNS after routing                       -20 ps, -0.15 ns
+hold WNS after routing                       +11 ps
+standard cells, taps and macros              27,381 um2 (69% of the core)
+synthesis to GDS                             676 s, 2.7 GB at most (routing)
+============================================ ====================================
+
+The M6 crossing over the array rows fits (review finding R9): the bus and the lanes' wires take at most 61% of the
+free M6 tracks at any cut over the south row. The congestion map shows the channel between the rows and the east
+region as the fullest places; the router closes them without violations.
+
+.. figure:: images/dtlb_route.png
+
+   The routed trial netlist with the supply nets and fill hidden, written by ``make route-pictures``.
+
+.. figure:: images/dtlb_route_congestion.png
+
+   Routing demand over the free tracks of M2 to M7 after global routing, in bins of 4.32 um (black empty, green
+   69%, red full, white 123% and over), written by ``make route-pictures``.
+
