@@ -57,7 +57,7 @@ pictures: $(BUILD)/place/dtlb.odb
 	$(PYTHON_EXE) flow/density_map.py $(BUILD)/place/density.csv doc/images/dtlb_place_density.png
 
 # layout from placement to GDS; each stage starts from the database of the one before, and global routing stops
-# without a database where tracks overflow
+# without a database where tracks overflow, its congestion map drawn either way
 LAYOUT_COMMON := flow/corners.tcl flow/timing_setup.tcl constraints/dtlb_func.sdc
 # the clock report judges the clock tree stage unless told another
 CLOCK_STAGE ?= cts
@@ -73,8 +73,10 @@ $(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) fl
 global-route: $(BUILD)/global_route/dtlb.odb
 $(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/global_route.tcl flow/port_buffers.tcl flow/congestion.tcl tools/layout_settings.tcl)
 	@mkdir -p $(LOGS)
-	LAYOUT_SETTINGS=tools/layout_settings.tcl $(TIME) $(PNR) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
-	@grep -E "^(congestion|M6 over|worst slack|tns)|GRT-9011" $(LOGS)/global_route.log
+	LAYOUT_SETTINGS=tools/layout_settings.tcl $(TIME) $(PNR) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1; \
+	    status=$$?; grep -E "^(congestion|M6 over|worst slack|tns|global route)|GRT-9011" $(LOGS)/global_route.log; \
+	    $(PYTHON_EXE) flow/density_map.py $(BUILD)/global_route/congestion.csv $(BUILD)/global_route/congestion.png 1.0; \
+	    test $$status -eq 0 || (tail -20 $(LOGS)/global_route.log; exit 1)
 
 route: $(BUILD)/final/dtlb.def
 $(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/route.tcl)

@@ -102,14 +102,14 @@ reads the flip-flop's own output, which loads it as a chain will. The reset sync
 flip-flops.
 
 After global placement ``flow/scan_stitch.tcl`` stitches eight chains by location. A flip-flop's domain is the clock
-port that its clock pin traces back to, through clock gates and buffers. The clk flip-flops fall into seven strips of equal count
-from west to east, chains 0 to 6, and the ring_clk flip-flops form chain 7, so no chain crosses a domain. In a strip
-the chain runs south through the west half and north through the east half, in bands of eight rows, so that both
-ends lie north near the scan pins. ``scan_in[i]`` enters chain i through a buffer beside its pin, and the last
-flip-flop drives ``scan_out[i]`` through the buffer that held it low. The first stages of the six synchronizers stay
-out of the chains and keep their own output on the scan input, so no chain ends on one. ``SDFH`` has only QN, so
-every flip-flop passes its bit on inverted. ``build/dtlb/place/scan_chains.txt`` lists chain, order, instance,
-domain and inversion for the shift simulation.
+port that its clock pin traces back to, through clock gates and buffers. The clk flip-flops fall into seven strips
+of equal count from west to east, chains 0 to 6, and the ring_clk flip-flops form chain 7, so no chain crosses a
+domain. In a strip the chain runs south through the west half and north through the east half, in bands of eight
+rows, so that both ends lie north near the scan pins. ``scan_in[i]`` enters chain i through a buffer beside its pin,
+and the last flip-flop drives ``scan_out[i]`` through the buffer that held it low. The first stages of the six
+synchronizers stay out of the chains and keep their own output on the scan input, so no chain ends on one. ``SDFH``
+has only QN, so every flip-flop passes its bit on inverted. ``build/dtlb/place/scan_chains.txt`` lists chain, order,
+instance, domain and inversion for the shift simulation.
 
 ``scan_en`` reaches about 17,800 scan and clock-gate enables through a buffer tree that the timing-driven global
 placement builds (about 800 buffers, at most 59 loads a net). The stitch script reports that tree, and builds one of
