@@ -23,6 +23,7 @@ release             ``dtlb_release``           256 positions, links, selection, 
                                                replay buffer, position walk
 invalidation        ``dtlb_invalidate``        the invalidation sequence and its completion
 tree encoder        ``dtlb_priority_encoder``  lowest set bit of a vector, as a binary tree
+tree selector       ``dtlb_priority_select``   the same tree, carrying the data of the lowest set bit
 =================== ========================== =================================================================
 
 A position is named by eight bits: bit 7 is the payload bank, which equals ``va[12]`` of its request and the response
@@ -264,11 +265,14 @@ replay             miss decision without an entry, wake-up   replay read
 A position with no state bit is free, in lookup, or selected. Ingress alone knows whether it is free.
 
 The wake-up serves the active record of each bank, which the release unit registers at its boundary. Every waiting
-position of that bank compares its entry with the record's, and the lowest match is woken each cycle. Unless the record is stale, the wake-up writes the page, the
-status and the parity into bits 127:84 of the payload row, so it needs a cycle in which the lane's L2 does not write
-that bank. The status is 0 when the completion grants every permission that the waiter needs, 1 when not, and the
-record's fault status after a failure. A stale record sends its waiters to replay without a payload write. The OR of
-the match vector is registered for the miss file.
+position of that bank compares its entry with the record's, and the lowest match is woken each cycle. Unless the
+record is stale, the wake-up writes the page, the status and the parity into bits 127:84 of the payload row, so it
+needs a cycle in which the lane's L2 does not write that bank. The status is 0 when the completion grants every
+permission that the waiter needs, 1 when not, and the record's fault status after a failure. Each position forms its
+grant from its write and execute bits in parallel with the compare, and the tree selector carries the grant of the
+lowest match, so the status is known with the row. The page is written unless the completion failed, also for a
+waiter that is denied, whose status makes it unused, and its parity is registered with the record. A stale record
+sends its waiters to replay without a payload write. The OR of the match vector is registered for the miss file.
 
 Selection in R1 takes, for each payload bank, the lowest urgent eligible position, else a replay read when the replay
 buffer is free, else a non-urgent eligible position round robin from a pointer. A position is eligible when it is

@@ -100,6 +100,7 @@ module dtlb_release (
   logic [1:0]       record_fault;
   logic [1:0][1:0]  record_status;
   logic [1:0][39:0] record_page;
+  logic [1:0]       record_page_parity;
   logic [1:0]       record_read;
   logic [1:0]       record_write;
   logic [1:0]       record_execute;
@@ -120,6 +121,9 @@ module dtlb_release (
     record_fault <= wake_fault;
     record_status <= wake_status;
     record_page <= wake_page;
+    for (int b = 0; b < 2; b++) begin
+      record_page_parity[b] <= ^wake_page[b];
+    end
     record_read <= wake_read;
     record_write <= wake_write;
     record_execute <= wake_execute;
@@ -268,42 +272,32 @@ module dtlb_release (
     logic [127:0] write_data;
     logic [127:0] write_mask;
 
-    // wake-up, one waiter a cycle
+    // wake-up, one waiter a cycle; each position's grant is formed before the lowest waiter is chosen
     logic [127:0] waiting;
+    logic [127:0] granted;
     logic         waiting_found;
     logic [6:0]   waiting_row;
     logic         wake_go;
-    logic         waiter_write;
-    logic         waiter_execute;
     logic         waiter_granted;
     logic [1:0]   waiter_status;
 
     for (genvar r = 0; r < 128; r++) begin : g_waiting
       assign waiting[r] = state_wait[r] & (entry[r] == record_entry[b]);
+      assign granted[r] = (write[r] ? record_write[b] : record_read[b]) & (!execute[r] | record_execute[b]);
     end
 
-    dtlb_priority_encoder #(
+    dtlb_priority_select #(
       .WIDTH (128)
     ) u_waiting (
-      .request (waiting),
-      .found   (waiting_found),
-      .index   (waiting_row)
+      .request  (waiting),
+      .data     (granted),
+      .found    (waiting_found),
+      .index    (waiting_row),
+      .selected (waiter_granted)
     );
-
-    always_comb begin
-      waiter_write = 1'b0;
-      waiter_execute = 1'b0;
-      for (int r = 0; r < 128; r++) begin
-        if (waiting_row == 7'(r)) begin
-          waiter_write = waiter_write | write[r];
-          waiter_execute = waiter_execute | execute[r];
-        end
-      end
-    end
 
     // every wake-up but a replay writes the page and status into the payload row
     assign wake_go = record_valid[b] & waiting_found & (record_replay[b] | !lookup_valid[b]);
-    assign waiter_granted = (waiter_write ? record_write[b] : record_read[b]) & (!waiter_execute | record_execute[b]);
 
     always_comb begin
       if (record_fault[b]) begin
@@ -690,12 +684,13 @@ module dtlb_release (
         write_mask = '1;
       end
       else begin
+        // the page is written unless the completion failed, and a denied waiter's status makes it unused
         write_data = '0;
-        if (waiter_status == 2'd0) begin
+        if (!record_fault[b]) begin
           write_data[123:84] = record_page[b];
         end
         write_data[125:124] = waiter_status;
-        write_data[127] = ^write_data[125:84];
+        write_data[127] = (!record_fault[b] & record_page_parity[b]) ^ (^waiter_status);
         write_mask = '0;
         write_mask[125:84] = '1;
         write_mask[127] = 1'b1;
