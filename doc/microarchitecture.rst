@@ -78,9 +78,9 @@ an AND gate at the output. It is set for the next cycle when all of the followin
 A position is allocated from pins in the acceptance cycle. A free vector of 256 bits and a free count for each payload
 bank are registered. The vector is updated a cycle after each acceptance, and until then the accepted positions are
 masked out of it, so that the lowest and highest free rows come from registered state alone. Port 0 takes the lowest
-free row of its bank. Port 1 takes the lowest free row of its bank, or the highest when port 0 took a row of the same
-bank in that cycle. The count guarantees that both exist. The count for the next cycle and its threshold are formed
-for zero, one and two acceptances, and the acceptances of the cycle select among them.
+free row of its bank and port 1 the highest, so that neither row waits for a valid input. The count guarantees that
+both exist when both ports take rows of one bank. The count for the next cycle and its threshold are formed for zero,
+one and two acceptances, and the acceptances of the cycle select among them.
 
 Each stream has a tail register: the position of its youngest unreleased write, with a valid bit. A new position's
 link is the stream's tail after the handshakes of the previous cycle have been applied to it. When both ports accept

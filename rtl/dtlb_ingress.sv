@@ -171,9 +171,10 @@ module dtlb_ingress (
   logic [1:0][7:0] accept_position;
   logic            same_bank;
 
+  // port 0 takes the lowest free row and port 1 the highest, so neither row waits for a valid input
   assign same_bank = accept[0] & accept[1] & (accept_bank[0] == accept_bank[1]);
   assign accept_position[0] = {accept_bank[0], lowest_row[accept_bank[0]]};
-  assign accept_position[1] = {accept_bank[1], same_bank ? highest_row[accept_bank[1]] : lowest_row[accept_bank[1]]};
+  assign accept_position[1] = {accept_bank[1], highest_row[accept_bank[1]]};
 
   // stream tails: youngest unreleased write of each stream
   logic [15:0][8:0] tail;
