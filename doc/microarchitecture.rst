@@ -218,6 +218,7 @@ fault status               1 for a mode mismatch, 2 for completion status 1 to 3
 page, size, permissions    from the completion
 key, asked, way            from the entry
 filled, age                fill done, and cycles since the fill or since capture
+old                        the completion was taken before the acceptance of the invalidation in progress
 ========================== ============================================================================
 
 A successful record that is not stale requests a fill. Ingress grants it in a lane cycle that no request takes, and
@@ -232,6 +233,13 @@ are freed when all of the following hold:
   reaches the position registers a cycle later and the waiter flag a cycle after that.
 
 The last condition lets a miss in the completion cycle merge and be served.
+
+A completion taken before an invalidation's acceptance carries a translation from before the host's change, and it
+may be larger than the 4 KB page that its entry asked for. From the mark state to ``inv_cpl`` such an old record is
+compared with the range above the larger of the range's size and its own, and its entry is marked stale when they
+overlap, so that it neither fills nor serves its waiters. In that time a record neither fills nor wakes in its first
+cycle, so that the comparison comes first. The skid buffer keeps an old flag for each completion as well, and the
+settle state waits until no old completion waits there.
 
 Release unit
 ------------
@@ -324,7 +332,8 @@ walk        both lanes walk the array and the release unit walks every payload r
             row with status 0 and the range's PASID whose translation overlaps the range, compared above
             the larger of the range's size and the translation's, is sent to replay
 settle      replays re-enter lookup; waiting until every replay owed to the invalidation has been taken by
-            its lane and every response selected before the invalidation has completed its handshake
+            its lane, every response selected before the invalidation has completed its handshake and no
+            completion taken before the acceptance waits in the skid buffer
 complete    ``inv_cpl_valid`` high until the handshake
 =========== ============================================================================================
 

@@ -203,6 +203,9 @@ module dtlb #(
   logic [51:0]       range_mask;
   logic              mark_start;
   logic              mark_busy;
+  logic              range_accepted;
+  logic              range_active;
+  logic              old_completions;
   logic              walk_start;
   logic [1:0]        lane_walk_busy;
   logic              position_walk_busy;
@@ -545,6 +548,9 @@ module dtlb #(
     .mark_page          (range_page),
     .mark_mask          (range_mask),
     .mark_busy          (mark_busy),
+    .range_accepted     (range_accepted),
+    .range_active       (range_active),
+    .old_completions    (old_completions),
     .miss_event         (miss_event),
     .merge_event        (merge_event),
     .ats_request_event  (ats_request_event)
@@ -650,6 +656,9 @@ module dtlb #(
     .buffers_empty      (buffers_empty),
     .mark_start         (mark_start),
     .mark_busy          (mark_busy),
+    .accepted           (range_accepted),
+    .range_active       (range_active),
+    .old_completions    (old_completions),
     .walk_start         (walk_start),
     .lane_walk_busy     (lane_walk_busy),
     .position_walk_busy (position_walk_busy),

@@ -27,6 +27,9 @@ module dtlb_invalidate (
   // miss file
   output logic        mark_start,
   input  logic        mark_busy,
+  output logic        accepted,
+  output logic        range_active,
+  input  logic        old_completions,
 
   // array walks in both lanes, position walk in the release unit
   output logic        walk_start,
@@ -59,11 +62,13 @@ module dtlb_invalidate (
 
   assign inv_req_ready = ready_q & reset_n;
   assign accept = inv_req_valid & inv_req_ready;
+  assign accepted = accept;
 
   // ingress takes no request from the cycle after the acceptance
   assign accept_hold = accept | (state != IDLE);
   assign issue_hold = (state == STOP) | (state == MARK) | (state == WALK);
   assign selection_stall = state != IDLE;
+  assign range_active = (state == MARK) | (state == WALK) | (state == SETTLE) | (state == COMPLETE);
   assign settle_start = (state == WALK) & !walking & (lane_walk_busy == 2'd0) & !position_walk_busy;
 
   always_ff @(posedge clk) begin
@@ -124,7 +129,7 @@ module dtlb_invalidate (
           end
         end
         SETTLE: begin
-          if (!replays_pending & !selected_pending) begin
+          if (!replays_pending & !selected_pending & !old_completions) begin
             state <= COMPLETE;
             inv_cpl_valid <= 1'b1;
           end

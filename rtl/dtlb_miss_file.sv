@@ -74,6 +74,9 @@ module dtlb_miss_file #(
   input  logic [51:0]      mark_page,
   input  logic [51:0]      mark_mask,
   output logic             mark_busy,
+  input  logic             range_accepted,
+  input  logic             range_active,
+  output logic             old_completions,
 
   // events
   output logic [1:0]       miss_event,
@@ -446,6 +449,7 @@ module dtlb_miss_file #(
   logic [1:0]       skid_write;
   logic [1:0]       skid_execute;
   logic [1:0]       skid_privileged;
+  logic [1:0]       skid_old;
   logic             cpl_ready_q;
   logic             cpl_push;
   logic             cpl_pop;
@@ -492,6 +496,20 @@ module dtlb_miss_file #(
       end
     end
   end
+
+  // completions taken before the invalidation's acceptance
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (cpl_push & (skid_tail == 1'(i))) begin
+        skid_old[i] <= 1'b0;
+      end
+      else if (range_accepted) begin
+        skid_old[i] <= 1'b1;
+      end
+    end
+  end
+
+  assign old_completions = |(skid_valid & skid_old);
 
   // completion head state, through the head's decoded tag; a tag at or above MISS_DEPTH names no entry
   logic [EW-1:0]              head_tag;
@@ -623,8 +641,13 @@ module dtlb_miss_file #(
                     & (((mark_compare_page ^ mark_page) & ~mark_mask) == 52'd0);
   assign mark_busy = marking | mark_start | mark_compare;
 
+  // an active record taken before the invalidation's acceptance is stale when its translation overlaps the range
+  logic [1:0]                 record_clear;
+  logic [1:0][MISS_DEPTH-1:0] record_clear_here;
+
   for (genvar e = 0; e < MISS_DEPTH; e++) begin : g_stale
-    assign stale_here[e] = mark_match & (mark_compare_index == EW'(e));
+    assign stale_here[e] = (mark_match & (mark_compare_index == EW'(e))) | record_clear_here[0][e]
+                         | record_clear_here[1][e];
   end
 
   // completion capture into the bank's active record
@@ -650,6 +673,8 @@ module dtlb_miss_file #(
   logic [1:0]         active_filled;
   logic [1:0][1:0]    active_age;
   logic [1:0]         active_stale;
+  logic [1:0]         active_old;
+  logic [1:0]         active_hold;
   logic [1:0]         active_load;
   logic [1:0]         active_free;
   logic [1:0]         settled;
@@ -666,6 +691,30 @@ module dtlb_miss_file #(
     end
 
     assign active_stale[b] = |(entry_stale & active_onehot);
+
+    // compared above the larger of the range's size and the translation's; while the range is in force, a record
+    // neither fills nor wakes in its first cycle, so that this comparison marks it stale first
+    logic [51:0] record_mask;
+
+    for (genvar i = 0; i < 52; i++) begin : g_record_mask
+      assign record_mask[i] = (active_size[b] > 6'(i)) | mark_mask[i];
+    end
+
+    assign record_clear[b] = range_active & active_valid[b] & active_old[b] & active_success[b]
+                           & (active_pasid[b] == mark_pasid)
+                           & (((active_page[b] ^ mark_page) & ~record_mask) == 52'd0);
+    assign record_clear_here[b] = {MISS_DEPTH{record_clear[b]}} & active_onehot;
+    assign active_hold[b] = range_active & (active_age[b] == 2'd0) & !active_filled[b];
+
+    always_ff @(posedge clk) begin
+      if (active_load[b]) begin
+        active_old[b] <= skid_old[skid_head] | range_accepted;
+      end
+      else if (range_accepted) begin
+        active_old[b] <= 1'b1;
+      end
+    end
+
     assign match_active[b] = |(match_q[b] & active_onehot);
 
     // a fill writes the array at the end of its I1 cycle, and lookups up to two cycles behind it may still miss
@@ -676,11 +725,11 @@ module dtlb_miss_file #(
     assign active_free[b] = active_valid[b] & (active_age[b] == 2'd3) & settled[b] & !waiters_present[b]
                           & !match_active[b] & (match_active_q[b] == 2'd0);
 
-    assign fill_valid[b] = active_valid[b] & active_success[b] & !active_filled[b] & !active_stale[b];
+    assign fill_valid[b] = active_valid[b] & active_success[b] & !active_filled[b] & !active_stale[b] & !active_hold[b];
     assign fill_set[b] = active_page[b][8:1];
     assign fill_way[b] = active_way[b];
 
-    assign wake_valid[b] = active_valid[b];
+    assign wake_valid[b] = active_valid[b] & !active_hold[b];
     assign wake_entry[b] = active_entry[b];
     assign wake_replay[b] = active_stale[b];
     assign wake_fault[b] = !active_success[b];
