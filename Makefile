@@ -176,3 +176,5 @@ ci-early: $(CI_FLOW)
 ci-floorplan: synth floorplan
 	failed=0; $(MAKE) --no-print-directory check-floorplan || failed=1; \
 	    $(MAKE) --no-print-directory check-floorplan-bad || failed=1; test $$failed -eq 0
+
+include tools/checks.mk

@@ -1,0 +1,112 @@
+Fretsaw-DTLB project checks
+===========================
+
+These checks cover what the sign-off command does not check: the scan chains in shift, unknown values after reset,
+and the Vt mix. Each is a make target that fails on a miss. Each has a bad input in ``tests/cases/`` and a target
+``NAME-bad`` that passes only when the check fails on it. A missing input, a line that can't be parsed, a crash, a
+time-out or a simulation that ends without its verdict fails the check. Generated files go to ``build/checks/``.
+
+Scan shift
+----------
+
+``make check-scan`` simulates the stitched netlist in shift mode, with ``scan_en`` and ``test_mode`` high and both
+clocks running at the shift mode's 100 MHz. By default it reads the chain list and the netlist of global placement.
+``SCAN_NETLIST=build/dtlb/final/dtlb.v`` checks the routed netlist instead. The chains are described in the
+Fretsaw-DTLB floorplan, section Scan.
+
+``tests/scan/scan_chains.py`` reads the chain list. It fails on a line it can't parse, on chains out of order, on
+any chain set other than seven chains on ``clk`` and one on ``ring_clk``, and on a scan flip-flop of the netlist that
+is in no chain and is not a synchronizer's first stage. It writes each chain's length and clock, the number of
+inversions up to each flip-flop, and a probe of each flip-flop's output in chain order.
+
+``tests/scan/scan_shift_tb.sv`` starts from X. Into each ``scan_in`` it shifts a pattern as long as the chain plus
+64 bits, a walking one followed by random bits, and then as many random bits as the chain is long to push the pattern
+out. Every bit must leave ``scan_out`` exactly the chain's length of cycles later, inverted once for each inverting
+flip-flop in the chain. For 64 cycles after a chain is full, every flip-flop must hold the bit and polarity that its
+place in the list predicts, so the list must match the netlist link by link.
+
+The netlist runs on the kit's cell models with zero delays, and the macros run on their own models. The kit has
+models for RVT cells only, so ``tests/scan/cell_models.py`` also writes each model under its LVT and SLVT name. It
+delays each flip-flop's output by 10 ps, so that no new output can reach a flip-flop whose clock comes through more
+buffers in the same time step. A netlist written from the clock tree stage shifted the same with and without that
+delay.
+
+Each stitch writes the chain list again, at global placement and at placement. Both stitches gave the same list here.
+A chain list and a netlist from different runs fail the check.
+
+Four-state reset
+----------------
+
+``make check-four-state`` simulates the RTL of ``dtlb`` in four states. Every register and memory starts at X.
+``tests/four_state/four_state_tb.sv`` asserts both resets from X. It holds ``rst_n`` low for 8 ``clk`` cycles and
+``ring_rst_n`` low for 4 ``ring_clk`` cycles, then releases them. From the first rising edge of each clock that sees
+its reset low, no control output of that clock's domain may be X or Z in any cycle. The resets are described in the
+Fretsaw-DTLB interface specification, section Resets.
+
+============ ===================================================================================================
+domain       control outputs
+============ ===================================================================================================
+``clk``      ``req0_ready``, ``req1_ready``, ``rsp0_valid``, ``rsp1_valid``, ``ats_req_valid``,
+             ``ats_cpl_ready``, ``inv_req_ready``, ``inv_cpl_valid``, ``scan_out``
+``ring_clk`` ``ring_out_valid``
+============ ===================================================================================================
+
+The inputs stay idle, with valids low and readies high, until the ready outputs rise after the clear walk and for
+300 cycles after that. Then one read miss enters on each request port, and the testbench answers each ATS request
+with a translation. A ring read of the ID register passes, and one invalidation runs. So every valid output rises,
+and its payload (``rspN_*``, ``ats_req_*``, ``inv_cpl_itag``, ``ring_out_data``) must be known in every cycle in
+which the valid is high. The check fails if the ready outputs, the responses or the invalidation stall for 3,000
+cycles.
+
+Vt mix
+------
+
+``make check-vt`` runs ``tests/vt/vt_share.py`` on the routed netlist (``VT_NETLIST``). It counts the standard-cell
+instances by the suffix of their names, ``_R``, ``_L`` and ``_SL``, and fails where SLVT cells exceed the
+specification's 35% of cells. Taps, fill and decap cells carry no logic, so they are not counted, and neither are
+the macros. An instance of any other cell fails the check.
+
+Results
+-------
+
+The scan and Vt checks ran on the netlists of commit 1f0dc28, built on the trial core of the floorplan document. The
+four-state check ran on the RTL of commit f321d41. The simulator ran on 4 threads, and runtime is the target's wall
+time.
+
+========================= ===================== ==================================================== ======= =======
+target                    input                 result                                               runtime verdict
+========================= ===================== ==================================================== ======= =======
+``check-scan``            global placement      17,340 flip-flops in chains of 2,468 (six), 2,469     16 s    pass
+                          netlist               and 63, no miss
+``check-scan``            netlist written from  the same                                              15 s    pass
+                          the clock tree stage
+``check-scan``            routed netlist        the same                                              14 s    pass
+``check-four-state``      RTL                   1,241 ``clk`` and 248 ``ring_clk`` cycles, no         2 s     pass
+                                                unknown value, every valid high at least once
+``check-vt``              routed netlist        108,461 cells: 0 SLVT, 28,699 LVT (26.5%), 79,762      3 s     pass
+                                                RVT, with 7,822 taps, 345,884 fill cells and 12
+                                                macros left out
+========================= ===================== ==================================================== ======= =======
+
+Bad inputs
+----------
+
+Each bad input failed its check, so each ``-bad`` target passed. ``check-scan-bad`` runs both scan cases.
+
+======================================== ================================== ================================== =======
+bad input                                change                             failure seen                       runtime
+======================================== ================================== ================================== =======
+``scan_chain_swapped.awk``               flip-flops 1000 and 1001 of chain  chain 3, 70 flip-flop misses at    25 s
+                                         3 swapped in a copy of the chain   places 1000 and 1001
+                                         list
+``scan_input_tied.awk``                  the netlist's 5000th scan input    chain 0, 1,272 bits out wrong and
+                                         tied low                           20,901 flip-flop misses
+``invalidate_ready_without_reset.patch`` the invalidation unit's ready      ``inv_req_ready`` unknown in cycle 2 s
+                                         register without reset, in a copy  10, the first after the release
+                                         of the RTL
+``netlist_half_slvt.awk``                every second logic cell of the     SLVT share 50.0%                   3 s
+                                         routed netlist renamed to SLVT
+======================================== ================================== ================================== =======
+
+The runtime of the scan cases is for both, on the global placement netlist. On the routed netlist they took 36 s and
+failed in the same way.

@@ -1,0 +1,75 @@
+// the ports of dtlb apart from clocks, resets and test, inputs idle: valids low, readies high, payloads zero
+logic         ring_in_valid = 1'b0;
+logic [31:0]  ring_in_data = '0;
+wire          ring_out_valid;
+wire  [31:0]  ring_out_data;
+
+logic         req0_valid = 1'b0;
+logic [63:0]  req0_va = '0;
+logic [19:0]  req0_pasid = '0;
+logic [3:0]   req0_stream = '0;
+logic [9:0]   req0_tag = '0;
+logic         req0_write = 1'b0;
+logic         req0_relaxed = 1'b0;
+logic         req0_privileged = 1'b0;
+logic         req0_execute = 1'b0;
+wire          req0_ready;
+logic         req1_valid = 1'b0;
+logic [63:0]  req1_va = '0;
+logic [19:0]  req1_pasid = '0;
+logic [3:0]   req1_stream = '0;
+logic [9:0]   req1_tag = '0;
+logic         req1_write = 1'b0;
+logic         req1_relaxed = 1'b0;
+logic         req1_privileged = 1'b0;
+logic         req1_execute = 1'b0;
+wire          req1_ready;
+
+wire          rsp0_valid;
+wire  [51:0]  rsp0_pa;
+wire  [3:0]   rsp0_stream;
+wire  [9:0]   rsp0_tag;
+wire          rsp0_write;
+wire  [1:0]   rsp0_status;
+logic         rsp0_ready = 1'b1;
+wire          rsp1_valid;
+wire  [51:0]  rsp1_pa;
+wire  [3:0]   rsp1_stream;
+wire  [9:0]   rsp1_tag;
+wire          rsp1_write;
+wire  [1:0]   rsp1_status;
+logic         rsp1_ready = 1'b1;
+
+wire          ats_req_valid;
+wire  [63:12] ats_req_va;
+wire  [19:0]  ats_req_pasid;
+wire  [5:0]   ats_req_tag;
+wire          ats_req_no_write;
+wire          ats_req_privileged;
+wire          ats_req_execute;
+logic         ats_req_ready = 1'b1;
+logic         ats_cpl_valid = 1'b0;
+logic [5:0]   ats_cpl_tag = '0;
+logic [1:0]   ats_cpl_status = '0;
+logic [51:12] ats_cpl_pa = '0;
+logic [5:0]   ats_cpl_size = '0;
+logic         ats_cpl_read = 1'b0;
+logic         ats_cpl_write = 1'b0;
+logic         ats_cpl_execute = 1'b0;
+logic         ats_cpl_privileged = 1'b0;
+wire          ats_cpl_ready;
+
+logic         inv_req_valid = 1'b0;
+logic [19:0]  inv_req_pasid = '0;
+logic [63:12] inv_req_va = '0;
+logic [5:0]   inv_req_size = '0;
+logic [4:0]   inv_req_itag = '0;
+wire          inv_req_ready;
+wire          inv_cpl_valid;
+wire  [4:0]   inv_cpl_itag;
+logic         inv_cpl_ready = 1'b1;
+
+logic [511:0] bus_in_data = '0;
+logic [31:0]  bus_in_ctrl = '0;
+wire  [511:0] bus_out_data;
+wire  [31:0]  bus_out_ctrl;
