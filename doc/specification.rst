@@ -27,6 +27,32 @@ modes                               ``func``, ``shift`` (scan shift, both clocks
 The final revision is a change on the frozen base. Its RTL difference is a patch that the build applies to a copy, and
 it is implemented from the base floorplan database, so its outline and pins equal the base's.
 
+Targets
+-------
+
+=========================================== =================================================================
+target                                      value
+=========================================== =================================================================
+main clock ``clk``                          1.0 GHz, setup at SS with OCV, hold at SS and FF
+ring clock ``ring_clk``                     200 MHz, asynchronous to ``clk``
+scan shift                                  100 MHz on both clocks, full scan, clock gating
+uncertainty                                 setup 30 ps, hold 8 ps
+on-chip variation                           5% early and late, 10% on the memories
+port budgets (from the mean clock arrival)  accelerator side 400 ps, ATS and invalidation 500 ps, bus inputs
+                                            500 ps, bus outputs 450 ps, ring 2 ns, minimum 0
+port drive and load                         ``BUFx4_ASAP7_75t_R``, 5 fF
+port registers                              within 30 ps of the mean clock arrival
+signal layers                               M1 to M7
+threshold mix                               SLVT at most 35% of cells
+static IR drop                              2% on each rail, with 3.5 mW a ``fakeram_256x128`` and 1.5 mW a
+                                            ``fakeregfile_128x64``
+throughput                                  two lookups a cycle on hits to different banks
+latency                                     an unheld hit leaves within 8 cycles of acceptance
+bus pass-through                            exactly two ``clk`` cycles
+outline                                     a rectangle about 1.3 times as tall as wide, 48% utilisation with
+                                            the base netlist, the same outline and pins for both revisions
+=========================================== =================================================================
+
 Units
 -----
 
