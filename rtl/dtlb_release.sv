@@ -708,7 +708,9 @@ module dtlb_release (
     // a link written at allocation may name a write whose release is processed in the same cycle
     logic [8:0] alloc_link_resolved;
 
-    assign alloc_link_resolved = resolve({alloc_link_valid[b], alloc_link[b]});
+    always_comb begin
+      alloc_link_resolved = resolve({alloc_link_valid[b], alloc_link[b]});
+    end
 
     // per-position registers
     for (genvar r = 0; r < 128; r++) begin : g_position
