@@ -5,6 +5,5 @@
 # registers lay up to 37 ps from the mean arrival at the slow corner, and at 30 ps they stay within 25 ps
 set clock_tree_options {-max_skew 30}
 
-# laypnr's repairs stop where a further step costs more area than its slack is worth, which left five ends of the
-# trial netlist up to 13 ps short at sign-off; this closes every end within reach, for a little more area
-set_opt_config -close_reachable 1
+# set_opt_config -close_reachable 1, which closes every end within reach, is left out: on the same netlist it doubled
+# the time of the tree and global route stages, added 0.9% of area, and left the routed slack no better
