@@ -36,9 +36,9 @@ set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
 # each macro clock pin loads 25 fF, as much as forty registers, so it gets a buffer of its own beside the macro,
 # fed from the nearby tree net whose arrival at the slow corner, with that buffer, comes nearest to the registers'
 # mean less the macro's lead. An early macro clock spares hold buffers on the macro inputs, a late one gives the
-# payload's write data time: the macro inputs need few hold buffers, and the write data into the payload macros
-# was the latest path at sign-off, so the arrays sit at the mean and the payload macros 25 ps after it
-set macro_clock_lead [dict create fakeram_256x128 0.0 fakeregfile_128x64 -25.0]
+# write data time. The macro inputs need few hold buffers, and 25 ps of lag at the payload macros, whose write data
+# was the latest path at sign-off, left that path no better after routing, so every macro sits at the mean
+set macro_clock_lead [dict create fakeram_256x128 0.0 fakeregfile_128x64 0.0]
 set reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
