@@ -123,10 +123,9 @@ with clock wires estimated on M5 (19 ohm/um, where the platform's clock estimate
 the tree's skew to 30 ps. The macros' clock pins leave clk while the tree is built, so that the builder makes no
 macro tree of its own. Since each loads 25 fF, as much as forty registers, each then gets a ``BUFx12`` 2 um outside
 its pin edge, fed from the tree net within 40 um whose arrival, with that buffer and its wires, comes nearest to the
-registers' mean at the slow corner, less a lead. The plan allows the macro clocks to be taken about 30 ps early to
-spare hold buffers on the macro inputs, but the trial netlist needs only a few there, and the write data into the
-payload macros was the latest path at sign-off. The arrays therefore sit at the mean and the payload macros 25 ps
-after it.
+registers' mean at the slow corner. The plan allows the macro clocks to be taken about 30 ps early to spare hold
+buffers on the macro inputs, but the trial netlist needs only a few there, and 25 ps of lag at the payload macros,
+whose write data is a late path, gained nothing after routing, so every macro sits at the mean.
 
 The constraints are then read again with ``clock_tree_built`` set, so that the port budgets count from the built
 tree's mean arrival. Setup is repaired at SS and hold at FF, with a hold margin of 15 ps. ``scan_en`` stays free
