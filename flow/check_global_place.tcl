@@ -46,6 +46,7 @@ foreach inst [$block getInsts] {
 }
 result "supply pins off their net ($supply_pins pins)" [llength $open_pins] 0 [expr {![llength $open_pins]}]
 listing $open_pins
+# the standard cells are off their rows until detailed placement, so the grid is checked as at the floorplan
 foreach net {VDD VSS} {
     set failed [catch {check_power_grid -net $net -floorplanning} message]
     result "$net grid in one piece" [expr {$failed ? "no" : "yes"}] yes [expr {!$failed}]
