@@ -56,7 +56,7 @@ stage                     waits    reason
 accept to I1              1        an older request of the same bank takes the lane first
 I1 to L2                  0        the lane is a fixed pipeline
 L2 to R1                  0        the hit is marked urgent in L2, and urgent positions win selection
-R1 to out                 0        a selected response moves to the output register when the port is free
+R1 to out                 0        the output buffer's spare entry stays empty while the port is ready
 total                     7        ``rspN_valid`` in cycle 7 at the latest
 ========================= ======== ==========================================================================
 
@@ -285,9 +285,16 @@ sends its waiters to replay without a payload write. The OR of the match vector 
 Selection in R1 takes, for each payload bank, the lowest urgent eligible position, else a replay read when the replay
 buffer is free, else a non-urgent eligible position round robin from a pointer. A position is eligible when it is
 ready and not held, and held when its link is valid and it is not a relaxed write. The row is chosen from registered
-state. ``rspN_ready`` only enables the read, through ``!r2_valid | !rsp_valid | rsp_ready``, so that a stalled port
-holds R2 and the response register with the payload macro's read data. The row read is registered, and in R2 the
-position's stream, tag, write bit and link are read by it through AND-OR trees into the response register.
+state. The row read is registered, and in R2 the position's stream, tag, write bit and link are read by it through
+AND-OR trees. The link is resolved against the releases of the cycle by the position's own comparisons, which the
+same trees read.
+
+The response formed in R2 enters a two-entry output buffer of each port: the head drives the port, and the spare entry
+takes the response while the head waits. R2 moves into the buffer whenever the spare entry is empty, and a read starts
+only when R2 is empty or moves, so selection depends on registered state alone. ``rspN_ready`` enables only the
+buffer and the handshake register. While the spare entry is full, R2 holds with the payload macro's read data. The
+spare entry fills only while the port is stalled, so with the port ready a selected response reaches the head in the
+next cycle and the buffer passes one response a cycle.
 
 Ordering
 --------
@@ -299,8 +306,8 @@ position counts as unreleased for one cycle after its handshake. Processing free
 links back:
 
 * each released write's effective link is its own link, or the other released write's link when it names that write,
-* every position, the two output copies, the handshake registers, the overflow register and every stream tail that
-  names a released write takes that write's effective link,
+* every position, the entries of both output buffers, the handshake registers, the overflow register and every
+  stream tail that names a released write takes that write's effective link,
 * a link written into a position in this cycle is resolved in the same way before it is stored, because ingress
   formed it a cycle earlier.
 

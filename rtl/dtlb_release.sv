@@ -236,6 +236,16 @@ module dtlb_release (
   logic [1:0] rsp_ready;
   logic [1:0] rsp_valid;
 
+  typedef struct packed {
+    logic [6:0]  row;
+    logic        write;
+    logic [3:0]  stream;
+    logic [9:0]  tag;
+    logic [8:0]  link;
+    logic [1:0]  status;
+    logic [51:0] pa;
+  } response_t;
+
   assign rsp_ready = {rsp1_ready, rsp0_ready};
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
@@ -246,6 +256,7 @@ module dtlb_release (
     logic [127:0] urgent;
     logic [127:0] link_valid;
     logic [7:0]   link [128];
+    logic [1:0][127:0] link_released;
     logic [5:0]   entry [128];
     logic [3:0]   stream [128];
     logic [9:0]   tag [128];
@@ -335,7 +346,6 @@ module dtlb_release (
     logic [6:0]   normal_index;
     logic         replay_found;
     logic [6:0]   replay_candidate;
-    logic         out_free;
     logic         read_free;
     logic         select_valid;
     logic [6:0]   select_row;
@@ -383,12 +393,12 @@ module dtlb_release (
       .index   (replay_candidate)
     );
 
-    // R2 and the response register form a two-deep queue
-    logic       r2_valid;
-    logic [6:0] r2_row;
+    // R2 moves into a two-entry output buffer whenever the buffer's spare entry is empty, so a read depends on
+    // registered state alone and the port's ready enables only the buffer
+    logic r2_valid;
+    logic spare_valid;
 
-    assign out_free = !rsp_valid[b] | rsp_ready[b];
-    assign read_free = !r2_valid | out_free;
+    assign read_free = !r2_valid | !spare_valid;
     assign r2_busy[b] = r2_valid;
 
     // the row comes from registered state alone, the response port's ready only enables the read
@@ -474,6 +484,7 @@ module dtlb_release (
     logic [9:0] read_tag;
     logic       read_write;
     logic [8:0] read_link;
+    logic [1:0] read_released;
     logic       read_privileged;
     logic       read_execute;
 
@@ -482,6 +493,7 @@ module dtlb_release (
       read_tag = '0;
       read_write = 1'b0;
       read_link = '0;
+      read_released = '0;
       read_privileged = 1'b0;
       read_execute = 1'b0;
       for (int r = 0; r < 128; r++) begin
@@ -490,6 +502,7 @@ module dtlb_release (
           read_tag = read_tag | tag[r];
           read_write = read_write | write[r];
           read_link = read_link | {link_valid[r], link[r]};
+          read_released = read_released | {link_released[1][r], link_released[0][r]};
           read_privileged = read_privileged | privileged[r];
           read_execute = read_execute | execute[r];
         end
@@ -511,71 +524,93 @@ module dtlb_release (
       end
     end
 
-    assign r2_row = read_row;
-
-    // response register
-    logic        parity_good;
-    logic        out_load;
-    logic [6:0]  out_row;
-    logic [8:0]  out_link;
-    logic        out_write;
-    logic [3:0]  out_stream;
-    logic [9:0]  out_tag;
-    logic [1:0]  out_status;
-    logic [51:0] out_pa;
+    // response formed in R2 from the payload row and the position's fields; the link is resolved against this
+    // cycle's releases by the position's own comparisons
+    logic      parity_good;
+    logic      r2_enter;
+    logic      out_take;
+    response_t r2_response;
+    response_t out_response;
+    response_t spare_response;
 
     assign parity_good = (^read_data[83:0] == read_data[126]) & (^read_data[125:84] == read_data[127]);
-    assign out_load = r2_valid & out_free;
+    assign r2_enter = r2_valid & !spare_valid;
+    assign out_take = !rsp_valid[b] | rsp_ready[b];
 
+    always_comb begin
+      r2_response.row = read_row;
+      r2_response.write = read_write;
+      r2_response.stream = read_stream;
+      r2_response.tag = read_tag;
+      if (read_released[0]) begin
+        r2_response.link = effective[0];
+      end
+      else if (read_released[1]) begin
+        r2_response.link = effective[1];
+      end
+      else begin
+        r2_response.link = read_link;
+      end
+      if (!parity_good) begin
+        r2_response.status = 2'd3;
+        r2_response.pa = '0;
+      end
+      else if (read_data[125:124] != 2'd0) begin
+        r2_response.status = read_data[125:124];
+        r2_response.pa = '0;
+      end
+      else begin
+        r2_response.status = 2'd0;
+        r2_response.pa = {read_data[123:84], read_data[63:52]};
+      end
+    end
+
+    // output buffer: the head drives the port, the spare entry takes R2 while the head waits
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         rsp_valid[b] <= 1'b0;
+        spare_valid <= 1'b0;
       end
-      else if (out_free) begin
-        rsp_valid[b] <= r2_valid;
+      else begin
+        rsp_valid[b] <= !out_take | spare_valid | r2_enter;
+        spare_valid <= !out_take & (spare_valid | r2_enter);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (out_load) begin
-        out_row <= r2_row;
-        out_write <= read_write;
-        out_stream <= read_stream;
-        out_tag <= read_tag;
-        out_link <= resolve(read_link);
-        if (!parity_good) begin
-          out_status <= 2'd3;
-          out_pa <= '0;
-        end
-        else if (read_data[125:124] != 2'd0) begin
-          out_status <= read_data[125:124];
-          out_pa <= '0;
-        end
-        else begin
-          out_status <= 2'd0;
-          out_pa <= {read_data[123:84], read_data[63:52]};
-        end
+      if (out_take & spare_valid) begin
+        out_response <= spare_response;
+        out_response.link <= resolve(spare_response.link);
+      end
+      else if (out_take & r2_enter) begin
+        out_response <= r2_response;
       end
       else begin
-        out_link <= resolve(out_link);
+        out_response.link <= resolve(out_response.link);
+      end
+      if (r2_enter) begin
+        spare_response <= r2_response;
+      end
+      else begin
+        spare_response.link <= resolve(spare_response.link);
       end
     end
 
     if (b == 0) begin : g_port0
       assign rsp0_valid = rsp_valid[0];
-      assign rsp0_pa = out_pa;
-      assign rsp0_stream = out_stream;
-      assign rsp0_tag = out_tag;
-      assign rsp0_write = out_write;
-      assign rsp0_status = out_status;
+      assign rsp0_pa = out_response.pa;
+      assign rsp0_stream = out_response.stream;
+      assign rsp0_tag = out_response.tag;
+      assign rsp0_write = out_response.write;
+      assign rsp0_status = out_response.status;
     end
     else begin : g_port1
       assign rsp1_valid = rsp_valid[1];
-      assign rsp1_pa = out_pa;
-      assign rsp1_stream = out_stream;
-      assign rsp1_tag = out_tag;
-      assign rsp1_write = out_write;
-      assign rsp1_status = out_status;
+      assign rsp1_pa = out_response.pa;
+      assign rsp1_stream = out_response.stream;
+      assign rsp1_tag = out_response.tag;
+      assign rsp1_write = out_response.write;
+      assign rsp1_status = out_response.status;
     end
 
     // handshake
@@ -586,14 +621,14 @@ module dtlb_release (
       end
       else begin
         hs_valid[b] <= rsp_valid[b] & rsp_ready[b];
-        hs_fault[b] <= rsp_valid[b] & rsp_ready[b] & (out_status != 2'd0);
+        hs_fault[b] <= rsp_valid[b] & rsp_ready[b] & (out_response.status != 2'd0);
       end
     end
 
     always_ff @(posedge clk) begin
-      hs_position[b] <= {1'(b), out_row};
-      hs_write[b] <= out_write;
-      {hs_link_valid[b], hs_link[b]} <= resolve(out_link);
+      hs_position[b] <= {1'(b), out_response.row};
+      hs_write[b] <= out_response.write;
+      {hs_link_valid[b], hs_link[b]} <= resolve(out_response.link);
     end
 
     assign fault_event[b] = hs_fault[b];
@@ -651,8 +686,8 @@ module dtlb_release (
     end
 
     assign replay_pending_bank[b] = |replay_owed | flight_owed;
-    // a selected position waits in R2, in the response register or in the handshake stage
-    assign selected_pending_bank[b] = r2_valid | rsp_valid[b] | hs_valid[b];
+    // a selected position waits in R2, in the output buffer or in the handshake stage
+    assign selected_pending_bank[b] = r2_valid | rsp_valid[b] | spare_valid | hs_valid[b];
 
     // invalidation walk: a ready row holding a translation that overlaps the range goes back to lookup, compared
     // above the larger of the two sizes
@@ -733,6 +768,8 @@ module dtlb_release (
       assign unlink0 = link_q[8] & unlink[0] & (link_q[7:0] == hs_position[0]);
       assign unlink1 = link_q[8] & unlink[1] & (link_q[7:0] == hs_position[1]);
       assign link_enable = alloc_here[r] | unlink0 | unlink1 | !reset_n;
+      assign link_released[0][r] = unlink0;
+      assign link_released[1][r] = unlink1;
 
       dtlb_clock_gate u_link_clock_gate (
         .clk       (clk),
