@@ -661,6 +661,7 @@ module dtlb_miss_file #(
   logic [1:0][1:0]    active_fault_status;
   logic [1:0][39:0]   active_pa;
   logic [1:0][5:0]    active_size;
+  logic [1:0]         active_grant_parity;
   logic [1:0]         active_read;
   logic [1:0]         active_write;
   logic [1:0]         active_execute;
@@ -755,8 +756,7 @@ module dtlb_miss_file #(
       fill_row[b][109] = active_asked_execute[b];
       fill_row[b][115:110] = active_size[b];
       fill_row[b][116] = ^{active_page[b][51:9], active_pasid[b]};
-      fill_row[b][117] = ^{active_privileged[b], active_pa[b], active_read[b], active_write[b], active_execute[b],
-                           active_asked_write[b], active_asked_execute[b], active_size[b]};
+      fill_row[b][117] = active_grant_parity[b] ^ active_privileged[b] ^ active_asked_write[b] ^ active_asked_execute[b];
     end
 
     always_ff @(posedge clk) begin
@@ -795,6 +795,9 @@ module dtlb_miss_file #(
         active_fault_status[b] <= (skid_status[skid_head] == 2'd0) ? 2'd1 : 2'd2;
         active_pa[b] <= skid_pa[skid_head];
         active_size[b] <= skid_size[skid_head];
+        // parity of the completion's fields, so that the fill's parity bit 117 needs four more inputs alone
+        active_grant_parity[b] <= ^{skid_pa[skid_head], skid_read[skid_head], skid_write[skid_head],
+                                    skid_execute[skid_head], skid_size[skid_head]};
         active_read[b] <= skid_read[skid_head];
         active_write[b] <= skid_write[skid_head];
         active_execute[b] <= skid_execute[skid_head];
