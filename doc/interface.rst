@@ -234,13 +234,14 @@ The block accepts one invalidation at a time, with ``inv_req_ready`` low until `
 invalidation's acceptance to its completion no response is selected for release and no request is accepted, except
 that requests accepted in the acceptance cycle and the cycle after it are older than the invalidation. An
 invalidation clears every translation of its PASID whose range overlaps the invalidation's range, each translation by
-its own size, in both privilege modes. Outstanding misses of that PASID whose 4 KB page lies in the range become stale,
-including those whose completion has been taken but not yet stored: their completions are discarded, and their
+its own size, in both privilege modes. Outstanding misses of that PASID whose 4 KB page lies in the range become stale, and so do
+those whose completion has been taken but not yet stored and whose translation overlaps the range at its own size: their completions are discarded, and their
 waiting requests are replayed. A miss entry and its ATS tag are freed only after its completion has arrived, so a tag
 is never reused while the host may still answer it. Requests that hold a translation
-from before the invalidation, have status 0 and have not been selected for response are replayed too. Faulted requests
+from before the invalidation that overlaps the range at its own size, have status 0 and have not been selected for
+response are replayed too. Faulted requests
 carry no translation and are not replayed. ``inv_cpl`` is sent when the
-array and every request have been cleared, every replay has re-entered lookup, and every response selected before the
+array and every request have been cleared, every replay that was pending when both walks ended has re-entered lookup, and every response selected before the
 invalidation began has completed its handshake.
 
 The link side changes the host's mapping before it sends the invalidation. Responses that complete their handshake
