@@ -3,29 +3,31 @@ Layout runs
 
 Each run builds the trial netlist of its commit on the trial core of the floorplan document (``FLOORPLAN_CORE`` of
 174.528 x 226.8 um) with ``make synth floorplan place cts global-route route gds``, eight threads, in a clean checkout
-of that commit. Slack is the flow's own at the last stage reached, setup at SS and hold at FF, on extracted wires
-after routing; sign-off figures stand in the records of the runs that had them. Area is that of the standard cells,
-taps and macros, with the utilisation of the core.
+of that commit. Slack is sign-off's where marked, else the flow's own at the last stage reached (on extracted wires
+after routing), setup at SS and hold at FF. Area is that of the standard cells, taps and macros, with the utilisation
+of the core.
 
-======================== ========== ============ ========== ========= ========== ========== ============ ==============
-run                      commit     stage        WNS (ps)   TNS (ns)  hold WNS   overflow   router       area (um2)
-                                                                      (ps)                  violations
-======================== ========== ============ ========== ========= ========== ========== ============ ==============
-01 macro clock load      9e996eb    clock tree   -317       -106      +1         --         --           27,728 (70%)
-02 macro pin edges       9e996eb    route        -318       -117      +1         0          2,443        27,433 (69%)
-03 track adjustment      9e996eb    global route --         --        --         3,222      --           --
-04 first routed layout   7da8941    GDS          -305 (1)   -63.9 (1) met (1)    0          0            27,460 (69%)
-05 core timing RTL       4ca3813    GDS          -34        -0.52     +9.1       0          0            27,083 (68%)
-06 skew bound, port      ebbec25    GDS          -20        -0.15     +11.1      0          0            27,381 (69%)
-   buffers
-======================== ========== ============ ========== ========= ========== ========== ============ ==============
+============================== ======= ============ ========= ========= ========= ======== ========== ============
+run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps) overflow violations area (um2)
+============================== ======= ============ ========= ========= ========= ======== ========== ============
+01 macro clock load            9e996eb clock tree   -317      -106      +1        --       --         27,728 (70%)
+02 macro pin edges             9e996eb route        -318      -117      +1        0        2,443      27,433 (69%)
+03 track adjustment            9e996eb global route --        --        --        3,222    --         --
+04 first routed layout         7da8941 GDS          -305 (1)  -63.9 (1) met (1)   0        0          27,460 (69%)
+05 core timing RTL             4ca3813 GDS          -34       -0.52     +9.1      0        0          27,083 (68%)
+06 skew bound, port buffers    ebbec25 GDS          -12.7 (1) -0.03 (1) met (1)   0        0          27,381 (69%)
+07 payload lag, reach          fa41b26 GDS          -80.6 (1) -5.49 (1) met (1)   0        0          28,522 (72%)
+08 run 07's settings, 06's RTL 9f3bb75 GDS          -33       -0.59     +5.2      0        0          27,619 (70%)
+============================== ======= ============ ========= ========= ========= ======== ========== ============
 
 (1) sign-off, ``--only slack,electrical,clocks``, setup in the functional mode at SS; hold met in both modes at every
-corner.
+corner. Violations are the detailed router's; hold is the worst at FF.
 
 Runs 01 to 03 ran the RTL of commit 9e996eb with the flow as it stood before commit 7da8941, and run 04 the same RTL
-with the flow of 7da8941. Runs 05 and 06 took the RTL of their commits from synthesis: 3fca2bd's retimed core in
-run 05, and in run 06 also the main-ready register of 1829466.
+with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in
+run 05, also the main-ready register of 1829466 in run 06, and 1f0dc28's invalidation and miss-file changes in run
+07. Run 08 checked the RTL of run 06 out over the flow of 9f3bb75. The flow's own slack after routing stood 8 ps
+below sign-off's in run 06.
 
 Records
 -------
@@ -36,3 +38,5 @@ Records
 - Run 04: the first routed layout
 - Run 05: the core timing RTL, tree unbounded
 - Run 06: skew bound and port buffers
+- Run 07: payload macro lag and closing the ends within reach
+- Run 08: the two settings of run 07 on run 06's netlist
