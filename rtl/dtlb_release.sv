@@ -346,6 +346,7 @@ module dtlb_release (
     logic [6:0]   normal_index;
     logic         replay_found;
     logic [6:0]   replay_candidate;
+    logic         replay_candidate_owed;
     logic         read_free;
     logic         select_valid;
     logic [6:0]   select_row;
@@ -385,12 +386,14 @@ module dtlb_release (
       .index   (normal_index)
     );
 
-    dtlb_priority_encoder #(
+    dtlb_priority_select #(
       .WIDTH (128)
     ) u_replay (
-      .request (state_replay & (replay_owed | {128{!owed_any}})),
-      .found   (replay_found),
-      .index   (replay_candidate)
+      .request  (state_replay & (replay_owed | {128{!owed_any}})),
+      .data     (replay_owed),
+      .found    (replay_found),
+      .index    (replay_candidate),
+      .selected (replay_candidate_owed)
     );
 
     // R2 moves into a two-entry output buffer whenever the buffer's spare entry is empty, so a read depends on
@@ -475,7 +478,7 @@ module dtlb_release (
       assign wake_here[r] = wake_go & (waiting_row == 7'(r));
       assign select_here[r] = select_valid & (select_row == 7'(r));
       assign walk_here[r] = walk_compare & (walk_compare_row == 7'(r));
-      assign replay_here[r] = replay_read & (candidate_row == 7'(r));
+      assign replay_here[r] = replay_read & (replay_candidate == 7'(r));
     end
 
     // fields of the row read in the previous cycle, so that R1 ends at the payload address
@@ -677,7 +680,7 @@ module dtlb_release (
           flight_owed <= replay_read | replay_data | (replay_buffer_valid & !replay_taken[b]);
         end
         else if (replay_read) begin
-          flight_owed <= |(replay_owed & replay_here);
+          flight_owed <= replay_candidate_owed;
         end
         else if (replay_taken[b]) begin
           flight_owed <= 1'b0;
