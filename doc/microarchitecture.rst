@@ -273,14 +273,16 @@ replay             miss decision without an entry, wake-up   replay read
 A position with no state bit is free, in lookup, or selected. Ingress alone knows whether it is free.
 
 The wake-up serves the active record of each bank, which the release unit registers at its boundary. Every waiting
-position of that bank compares its entry with the record's, and the lowest match is woken each cycle. Unless the
-record is stale, the wake-up writes the page, the status and the parity into bits 127:84 of the payload row, so it
-needs a cycle in which the lane's L2 does not write that bank. The status is 0 when the completion grants every
-permission that the waiter needs, 1 when not, and the record's fault status after a failure. Each position forms its
-grant from its write and execute bits in parallel with the compare, and the tree selector carries the grant of the
-lowest match, so the status is known with the row. The page is written unless the completion failed, also for a
-waiter that is denied, whose status makes it unused, and its parity is registered with the record. A stale record
-sends its waiters to replay without a payload write. The OR of the match vector is registered for the miss file.
+position of that bank compares its entry with the record's, and the lowest match is chosen and registered, one a
+cycle. The chosen waiter is woken in a later cycle: unless the record is stale, the wake-up writes the page, the
+status and the parity into bits 127:84 of the payload row, so it needs a cycle in which the lane's L2 does not write
+that bank. The next choice passes over the chosen waiter, so a waiter is woken each cycle while the write port is
+free. The status is 0 when the completion grants every permission that the waiter needs, 1 when not, and the record's
+fault status after a failure. Each position forms its grant from its write and execute bits in parallel with the
+compare, and the tree selector carries the grant of the lowest match into the choice. The page is written unless the
+completion failed, also for a waiter that is denied, whose status makes it unused, and its parity is registered with
+the record. A stale record sends its waiters to replay without a payload write. The OR of the match vector and the
+chosen waiter is registered for the miss file as the record's waiter flag.
 
 Selection in R1 takes, for each payload bank, the lowest urgent eligible position, else a replay read when the replay
 buffer is free, else a non-urgent eligible position round robin from a pointer. A position is eligible when it is

@@ -283,17 +283,24 @@ module dtlb_release (
     logic [127:0] write_data;
     logic [127:0] write_mask;
 
-    // wake-up, one waiter a cycle; each position's grant is formed before the lowest waiter is chosen
+    // wake-up, one waiter a cycle: the lowest waiter is chosen and registered with its grant, and woken in a
+    // later cycle; the choice passes over the chosen waiter, which counts as waiting until it is woken
     logic [127:0] waiting;
     logic [127:0] granted;
+    logic [127:0] chosen_here;
     logic         waiting_found;
     logic [6:0]   waiting_row;
+    logic         waiting_granted;
+    logic         chosen_valid;
+    logic [6:0]   chosen_row;
+    logic         chosen_granted;
+    logic         choose;
     logic         wake_go;
-    logic         waiter_granted;
     logic [1:0]   waiter_status;
 
     for (genvar r = 0; r < 128; r++) begin : g_waiting
-      assign waiting[r] = state_wait[r] & (entry[r] == record_entry[b]);
+      assign chosen_here[r] = chosen_valid & (chosen_row == 7'(r));
+      assign waiting[r] = state_wait[r] & (entry[r] == record_entry[b]) & !chosen_here[r];
       assign granted[r] = (write[r] ? record_write[b] : record_read[b]) & (!execute[r] | record_execute[b]);
     end
 
@@ -304,17 +311,34 @@ module dtlb_release (
       .data     (granted),
       .found    (waiting_found),
       .index    (waiting_row),
-      .selected (waiter_granted)
+      .selected (waiting_granted)
     );
 
     // every wake-up but a replay writes the page and status into the payload row
-    assign wake_go = record_valid[b] & waiting_found & (record_replay[b] | !lookup_valid[b]);
+    assign wake_go = chosen_valid & (record_replay[b] | !lookup_valid[b]);
+    assign choose = !chosen_valid | wake_go;
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        chosen_valid <= 1'b0;
+      end
+      else if (choose) begin
+        chosen_valid <= record_valid[b] & waiting_found;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (choose) begin
+        chosen_row <= waiting_row;
+        chosen_granted <= waiting_granted;
+      end
+    end
 
     always_comb begin
       if (record_fault[b]) begin
         waiter_status = record_status[b];
       end
-      else if (waiter_granted) begin
+      else if (chosen_granted) begin
         waiter_status = 2'd0;
       end
       else begin
@@ -322,14 +346,14 @@ module dtlb_release (
       end
     end
 
-    assign wake_waiting[b] = record_valid[b] & waiting_found & !record_replay[b];
+    assign wake_waiting[b] = chosen_valid & !record_replay[b];
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
         waiters_present[b] <= 1'b0;
       end
       else begin
-        waiters_present[b] <= waiting_found;
+        waiters_present[b] <= waiting_found | chosen_valid;
       end
     end
 
@@ -475,7 +499,7 @@ module dtlb_release (
       assign lookup_here[r] = lookup_valid[b] & (lookup_row[b] == 7'(r));
       assign alloc_here[r] = alloc_valid[b] & (alloc_row[b] == 7'(r));
       assign decision_here[r] = decision_valid[b] & pending_valid[b] & (pending_row[b] == 7'(r));
-      assign wake_here[r] = wake_go & (waiting_row == 7'(r));
+      assign wake_here[r] = wake_go & (chosen_row == 7'(r));
       assign select_here[r] = select_valid & (select_row == 7'(r));
       assign walk_here[r] = walk_compare & (walk_compare_row == 7'(r));
       assign replay_here[r] = replay_read & (replay_candidate == 7'(r));
@@ -714,7 +738,7 @@ module dtlb_release (
 
     // payload write port: lookup rows in L2, wake-up pages in free cycles
     assign write_enable = lookup_valid[b] | (wake_go & !record_replay[b]);
-    assign write_address = lookup_valid[b] ? lookup_row[b] : waiting_row;
+    assign write_address = lookup_valid[b] ? lookup_row[b] : chosen_row;
 
     always_comb begin
       if (lookup_valid[b]) begin
