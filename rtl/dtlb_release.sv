@@ -719,14 +719,42 @@ module dtlb_release (
     // invalidation walk: a ready row holding a translation that overlaps the range goes back to lookup, compared
     // above the larger of the two sizes
     logic        walk_match;
+    logic [5:0]  walk_size_read;
     logic [5:0]  walk_size;
     logic [51:0] walk_size_mask;
 
+    // the size is read with the payload row and takes the row's write of that cycle, so it equals the position's
+    // register in the compare cycle
+    logic walk_decision;
+    logic walk_lookup;
+    logic walk_wake;
+
+    assign walk_decision = decision_valid[b] & pending_valid[b] & (pending_row[b] == walk_row);
+    assign walk_lookup = lookup_valid[b] & (lookup_row[b] == walk_row);
+    assign walk_wake = wake_go & (chosen_row == walk_row);
+
     always_comb begin
-      walk_size = '0;
+      walk_size_read = '0;
       for (int r = 0; r < 128; r++) begin
-        walk_size = walk_size | ({6{walk_here[r]}} & entry[r]);
+        if (walk_row == 7'(r)) begin
+          walk_size_read = walk_size_read | entry[r];
+        end
       end
+      if (walk_decision | (walk_lookup & lookup_done[b]) | walk_wake) begin
+        if (walk_decision) begin
+          walk_size_read = decision_entry[b];
+        end
+        else if (walk_lookup) begin
+          walk_size_read = lookup_size[b];
+        end
+        else begin
+          walk_size_read = record_size[b];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      walk_size <= walk_size_read;
     end
 
     for (genvar i = 0; i < 52; i++) begin : g_walk_size
