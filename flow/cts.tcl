@@ -43,7 +43,8 @@ set reach [expr {40 * [$block getDbUnitsPerMicron]}]
 set clock_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 
 proc driver_arrival {net} {
-    get_property [get_pins "[[[$net getFirstOutput] getInst] getName]/Y"] arrival_max_rise
+    set driver [$net getFirstOutput]
+    get_property [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise
 }
 
 # the nearest net to the target, for a buffer and wire of the given delay
@@ -106,6 +107,85 @@ foreach entry $macro_buffers {
     }
     puts [format "clock tree: %s/%s from %s, buffer and wire %.1f ps" [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$best getName] $delay]
 }
+
+# registers of clk at the ports must lie within the specification's 30 ps of the mean arrival (the ring_clk tree is
+# small and even). Those over 20 ps from it at the slow corner move, up to 16 from one clock net at a time, onto a
+# buffer of their own, fed from that net or from one above it in the same branch of the tree, whichever brings them
+# nearest to the mean
+estimate_parasitics -placement
+set registers [lmap pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] { get_property $pin arrival_max_rise }]
+set register_mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
+set inputs [get_ports -filter "direction == input" {req* rsp* ats_* inv_* bus_in_* ring_in_*}]
+set outputs [get_ports -filter "direction == output" {req* rsp* ats_* inv_* bus_out_* ring_out_*}]
+set clk_registers [dict create]
+foreach pin [all_registers -clock clk -rise_clock clk -edge_triggered -clock_pins] { dict set clk_registers [get_full_name [get_cells -of_objects $pin]] 1 }
+set groups [dict create]
+foreach pin [concat [get_fanout -from $inputs -endpoints_only -flat] [get_fanin -to $outputs -startpoints_only -flat]] {
+    if {[get_property $pin is_port] || ![dict exists $clk_registers [get_full_name [get_cells -of_objects $pin]]]} continue
+    # the database escapes the brackets of names that the timer gives plain
+    set inst [$block findInst [string map {[ \\[ ] \\]} [get_full_name [get_cells -of_objects $pin]]]]
+    if {$inst eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} continue
+    set clock_pin [$inst findITerm CLK]
+    set arrival [get_property [get_pins "[$inst getName]/CLK"] arrival_max_rise]
+    if {abs($arrival - $register_mean) > 20.0 && [$clock_pin getNet] ne "NULL"} { dict set groups [$clock_pin getNet] $clock_pin 1 }
+}
+
+# the clock net and the nets above it through buffers, up to a gate or the clock pin, with their arrivals
+proc branch {net} {
+    set found {}
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        lappend found $net [driver_arrival $net]
+        if {![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return $found
+}
+
+set port_buffers {}
+dict for {net pins} $groups {
+    set pins [dict keys $pins]
+    set candidates [branch $net]
+    if {![llength $candidates]} continue
+    for {set first 0} {$first < [llength $pins]} {incr first 16} {
+        set group [lrange $pins $first [expr {$first + 15}]]
+        set x 0
+        set y 0
+        foreach iterm $group {
+            lassign [[$iterm getInst] getLocation] pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set buffer [odb::dbInst_create $block $clock_buffer port_clock_buffer_[llength $port_buffers]]
+        $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+        $buffer setPlacementStatus PLACED
+        set output [odb::dbNet_create $block port_clock_[llength $port_buffers]]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [nearest $candidates 25.0 $register_mean]
+        [$buffer findITerm Y] connect $output
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend port_buffers [list $buffer $group $candidates]
+    }
+}
+
+# second choice with the delay that each buffer and its wires now show
+estimate_parasitics -placement
+foreach entry $port_buffers {
+    lassign $entry buffer group candidates
+    set input [[$buffer findITerm A] getNet]
+    set arrivals [lmap iterm $group { get_property [get_pins "[[$iterm getInst] getName]/CLK"] arrival_max_rise }]
+    set delay [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [driver_arrival $input]}]
+    set best [nearest $candidates $delay $register_mean]
+    if {$best ne $input} {
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $best
+    }
+}
+puts "clock tree: [llength $port_buffers] buffers for [tcl::mathop::+ 0 {*}[lmap entry $port_buffers { llength [lindex $entry 1] }]] port registers over 20 ps from the mean"
 
 # port budgets follow the built tree: the constraints are read again with propagated clocks
 set ::clock_tree_built 1
