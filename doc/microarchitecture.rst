@@ -127,9 +127,9 @@ spare             127:118  written as zero
 
 A way matches when it is valid and its tag, PASID and privileged bit equal the key. Bits 63:1 of a matching way equal
 the key, so its parity bit 116 must equal the key's parity, which the lane forms from the L1 key while the array is
-read; this check is part of the match. The lowest matching way hits when its parity bit 117 is good, and its
-outcome is formed for every way before that parity, the last signal of L1, arrives. A lowest matching way with bad
-parity makes the lookup a miss, even if a higher way also matches.
+read; this check is part of the match. The lowest matching way hits when its bits 115:64 agree with its parity bit
+117, and the outcome of every way is formed before that check, the last signal of L1, is known. A lowest matching way
+with bad parity makes the lookup a miss, even if a higher way also matches.
 
 A row with bad parity counts as empty and is chosen first as the victim, so the fill of the miss replaces it.
 Otherwise the victim is the first empty way, else a two-bit round-robin pointer of the lane. The hit, the way that hit
