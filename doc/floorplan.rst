@@ -202,7 +202,43 @@ target                                    bad input                             
 ``ci-equivalence-bad``                    ``netlist_gate_swapped.sed``                 not equivalent
 ========================================= ============================================ =============================
 
-A failing proof takes three minutes, so ``.ci/run`` leaves ``ci-equivalence-bad`` out.
+A failing proof takes over three minutes (215 s on the stitched netlist), so ``.ci/run`` leaves ``ci-equivalence-bad`` out.
+
+The first runs found these faults, which the constraints and the global placement stage now mend.
+
+================================================ ============================================ ==========================
+finding                                          cause                                        fix
+================================================ ============================================ ==========================
+930 inputs and 809 outputs without a delay in    the shift SDC left the functional ports      inputs held by case
+shift (early run, constrained)                   untimed                                      analysis, outputs bounded
+                                                                                              by one shift period
+8 exceptions on the scan ports match no path     chains not yet stitched                      the stage stitches them
+(early run, exceptions)                                                                       after global placement
+8 unconstrained endpoints, the first scan input  the scan inputs had a bound but no clock     scan inputs launch on
+of each chain (global placement check)                                                        their chain's clock
+16 supply pins off their nets (global placement  the stitch's new buffers                     ``global_connect`` after
+check)                                                                                        the stitch
+================================================ ============================================ ==========================
+
+Bounding the functional inputs in shift by exceptions instead of case analysis also passed, but the early run then
+traces each excepted input alone and took 23 minutes instead of 7.
+
+A run of ``.ci/run`` in a fresh clone with an empty home folder, on the shared machine at a load of about 20, took
+22.5 minutes.
+
+========================= ========== =============================================================================
+step                      time (s)   result
+========================= ========== =============================================================================
+install                   1          pass, nothing missing
+function                  620        fail: lock, design and bench pass, mutants 21 of 30 caught (at least 85%)
+flow to global placement  98         pass, and each bad input fails its check
+equivalence               65         pass, proof in 30 s
+early sign-off            444        pass (PARTIAL): lock, placement, exceptions, constrained and sdc
+floorplan check           123        fail: east units 61% and ring node 1% inside their regions on the trial core;
+                                     the bad floorplan fails as it should
+========================= ========== =============================================================================
+
+The mutants check takes nearly all of the function step.
 
 Trial netlist
 -------------
