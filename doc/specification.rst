@@ -198,6 +198,22 @@ and the four-free flag are precomputed from registered state.
 Area and outline
 ----------------
 
+The miss-file depth is the parameter that moves size most. Trial synthesis at SS of the finished RTL gave the counts
+below, before scan insertion. The release unit alone takes about 50,000 cells and 10,500 flip-flops, for its 256
+positions with their links, selection and walk. The design therefore stands well above the planned 50,000 cells at
+every accepted depth, and ``MISS_DEPTH`` is set to 24, the depth nearest the plan. Nothing was added or removed to
+reach a size.
+
+========== ========= =========== ==============================
+depth      cells     registers   miss file cells, flip-flops
+========== ========= =========== ==============================
+24         80,578    16,898      12,936, 2,925
+32         83,660    17,562      16,315, 3,589
+48         92,712    18,890      23,634, 4,917
+========== ========= =========== ==============================
+
+The plan's area table follows.
+
 ================================================================ ======== ==============
 item                                                             count    area (um2)
 ================================================================ ======== ==============

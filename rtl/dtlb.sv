@@ -1,5 +1,5 @@
 module dtlb #(
-  parameter int MISS_DEPTH = 32
+  parameter int MISS_DEPTH = 24
 ) (
   // clocks, resets and test
   input  logic         clk,
