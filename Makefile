@@ -113,8 +113,6 @@ route-pictures: $(BUILD)/final/dtlb.def
 # continuous integration, the steps of .ci/run
 CI := build/ci
 SIGNOFF := signoff run signoff/dtlb.toml -j $(THREADS)
-# the trial netlist outgrows the planned outline, so CI places it on the trial core of the floorplan document
-CI_FLOORPLAN_CORE := 174.528 226.8
 # signoff's last line is its verdict, and a run without one fails as FAIL and ERROR do
 signoff_passed = tail -n 1 $(1) | grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)'
 # stamps hash files that must exist already, so the stages are named in order and make runs them one by one
@@ -129,7 +127,7 @@ ci-install:
 
 ci-function:
 	@mkdir -p $(CI)
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(CI)/function > $(CI)/function.log 2>&1; \
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI)/function > $(CI)/function.log 2>&1; \
 	    status=$$?; cat $(CI)/function.log; test $$status -eq 0 && $(call signoff_passed,$(CI)/function.log)
 
 global-place: $(BUILD)/global_place/dtlb.odb
@@ -138,7 +136,6 @@ $(BUILD)/global_place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW
 	$(TIME) $(PNR) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
 
 # every check in both modes, then each bad input, which must fail its own item
-ci-place ci-equivalence ci-early ci-floorplan: export FLOORPLAN_CORE = $(CI_FLOORPLAN_CORE)
 ci-place: $(CI_FLOW)
 	@mkdir -p $(CI)/place
 	failed=0; for mode in func shift; do \

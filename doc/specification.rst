@@ -212,7 +212,12 @@ depth      cells     registers   miss file cells, flip-flops
 48         92,712    18,890      23,634, 4,917
 ========== ========= =========== ==============================
 
-The plan's area table follows.
+The outline was fixed at RTL freeze from the scan-inserted base netlist at depth 24 (80,638 cells after synthesis):
+13,231 um2 of standard cells and taps, and 12,359 um2 of macros. For 48% and an aspect of 1.3 the core needs
+13,231 / 0.48 + 12,359 = 39,924 um2, which on the floorplan's grid of 2.16 um gives a core of 174.96 x 228.96 um
+(aspect 1.31, utilisation 47.8%). The final revision's further 8% of logic comes near 52% in it.
+
+The plan's area table, from before the first synthesis, follows.
 
 ================================================================ ======== ==============
 item                                                             count    area (um2)

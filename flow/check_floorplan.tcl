@@ -168,13 +168,17 @@ if {$placed == [llength $cells] && $placed > 0} {
             lappend channels [list [expr {[um [$box xMax]] + $halo}] [um [$box yMin]] [expr {[um [$box xMax]] + 12.0 - $halo}] [um [$box yMax]]]
         }
     }
+    set field_middle [expr {($field_left + $field_right) / 2.0}]
+    set ring_bottom [expr {$core_top - 10.8}]
     set regions [dict create \
-        west [list [list $core_left $core_bottom [expr {$field_left - $halo}] $core_top]] \
+        west [list [list $core_left $core_bottom [expr {$field_left - $halo}] $core_top] \
+            [list [expr {$field_left - $halo}] [expr {$array_top + $halo}] $field_middle $ring_bottom]] \
         bus_stage1 [list [list [expr {$field_left - $halo - $bus_width}] $core_bottom [expr {$field_left - $halo}] $array_top]] \
         channels $channels \
         bus_stage2 [list [list [expr {$field_right + $halo}] $core_bottom [expr {$field_right + $halo + $bus_width}] $array_top]] \
-        east [list [list [expr {$field_right + $halo}] $core_bottom $core_right $core_top]] \
-        north [list [list $field_left [expr {$array_top + $halo}] $field_right $core_top]]]
+        east [list [list [expr {$field_right + $halo}] $core_bottom $core_right $core_top] \
+            [list $field_middle [expr {$array_top + $halo}] [expr {$field_right + $halo}] $ring_bottom]] \
+        north [list [list $field_left $ring_bottom $field_right $core_top]]]
     set units [dict create west {^u_(miss_file|invalidate)\.|^u_bus_pipeline\.stage1_} bus_stage1 {^u_bus_pipeline\.stage1_} \
         channels {^u_lane[01]\.} bus_stage2 {^u_bus_pipeline\.stage2_} east {^u_(ingress|release)\.|^u_bus_pipeline\.stage2_} north {^u_ring_node\.}]
     proc inside {x y boxes} {

@@ -3,9 +3,9 @@ read_verilog build/dtlb/synth/dtlb.v
 link_design dtlb
 
 # die and core on a grid of 2.16 um (40 sites, 8 rows, 45 M4 tracks), with a margin of one grid step;
-# FLOORPLAN_CORE gives another core (width and height in um) for a trial netlist that outgrows the outline
+# the core is the frozen outline for 48% with the scan-inserted base netlist, FLOORPLAN_CORE overrides it
 set grid 2.16
-lassign {152.928 198.72} core_width core_height
+lassign {174.96 228.96} core_width core_height
 if {[info exists ::env(FLOORPLAN_CORE)]} { lassign $::env(FLOORPLAN_CORE) core_width core_height }
 lassign [list $grid $grid [expr {$grid + $core_width}] [expr {$grid + $core_height}]] core_left core_bottom core_right core_top
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 [expr {$core_right + $grid}] [expr {$core_top + $grid}]] \
@@ -14,11 +14,13 @@ source $platform/openRoad/make_tracks.tcl
 source flow/timing_setup.tcl
 
 # array field: per row two pairs whose pins face a compare channel, backs abutting, shifted west so that
-# the west and east regions share the width left over as 25 to 37; the rows keep a 15 um channel between them
+# the west region is 17.28 um wide, as its units' area table gives at 65%, and the east region takes the rest;
+# the rows keep a 15 um channel between them
 set macro_width 16.72
 set channel_width 12.0
+set west_width 17.28
 set field_width [expr {4 * $macro_width + 2 * $channel_width}]
-set field_left [expr {$core_left + 0.432 * round(($core_width - $field_width) * 25.0 / 62.0 / 0.432)}]
+set field_left [expr {$core_left + $west_width}]
 set way_left [list \
     $field_left \
     [expr {$field_left + $macro_width + $channel_width}] \
