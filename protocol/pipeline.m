@@ -1,0 +1,1041 @@
+const
+  STREAM_COUNT: 2;
+  SLOT_COUNT: 3;
+  ENTRY_COUNT: 2;
+  REQUEST_LIMIT: 3;
+  INVALIDATION_LIMIT: 1;
+
+  -- broken variants, each 0 here; run.sh --bug NAME sets one to 1
+  ORDER_BUG: 0;
+  ALLOC_BUG: 0;
+  BYPASS_BUG: 0;
+  WAKE_BUG: 0;
+  TAIL_BUG: 0;
+  INVALIDATION_BUG: 0;
+  STALE_FILL_BUG: 0;
+
+  -- 0 the plan's hold; 1 and 2 see port_keeps_order
+  SAME_PORT_RULE: 0;
+
+  -- wake-ups after the array write (0, the plan) or from the capture on (1)
+  WAKE_AT_CAPTURE: 0;
+
+type
+  stream_t: scalarset(STREAM_COUNT);
+  bank_t: 0..1;
+  slot_t: 0..SLOT_COUNT-1;
+  entry_t: 0..ENTRY_COUNT-1;
+  request_count_t: 0..REQUEST_LIMIT;
+  invalidation_count_t: 0..INVALIDATION_LIMIT;
+
+  -- inputs of one cycle
+  request_t: 0..6;
+  completion_t: 0..2 * ENTRY_COUNT;
+  invalidate_t: 0..2;
+
+  kind_t: enum { READ, WRITE, RELAXED_WRITE };
+  age_t: enum { FRESH, DOOMED, DEAD };
+  position_state_t: enum { POSITION_FREE, ACCEPTED, LOOKUP, WAITING, REPLAY, READY, SELECTED, RESPONSE };
+  entry_state_t: enum { ENTRY_FREE, SENT, CAPTURED, FILLING, FILLED };
+  stage_kind_t: enum { EMPTY, REQUEST, FILL };
+  phase_t: enum { IDLE, OPEN, DRAIN, STOP, POSITION_WALK, FINISH };
+
+  position_id_t: record
+    bank: bank_t;
+    slot: slot_t;
+  end;
+
+  -- older_writes is the checker's own record of the order, not design state
+  position_record_t: record
+    state: position_state_t;
+    stream: stream_t;
+    kind: kind_t;
+    linked: boolean;
+    link: position_id_t;
+    entry: entry_t;
+    age: age_t;
+    urgent: boolean;
+    owed: boolean;
+    older_writes: array [bank_t] of array [slot_t] of boolean;
+  end;
+
+  stage_t: record
+    kind: stage_kind_t;
+    slot: slot_t;
+    replay: boolean;
+    entry: entry_t;
+  end;
+
+  -- L2 register: what the array compare and the CAM found in L1
+  result_t: record
+    valid: boolean;
+    slot: slot_t;
+    replay: boolean;
+    hit: boolean;
+    age: age_t;
+    asked_write: boolean;
+    matched: boolean;
+    match: entry_t;
+  end;
+
+  lane_t: record
+    waiting: boolean;
+    waiting_slot: slot_t;
+    i1: stage_t;
+    l1: stage_t;
+    l2: result_t;
+    allocated: boolean;
+    allocation: entry_t;
+  end;
+
+  row_t: record
+    valid: boolean;
+    write: boolean;
+    asked_write: boolean;
+    age: age_t;
+  end;
+
+  -- the host grants what was asked, so a captured translation's write bit is asked_write
+  entry_record_t: record
+    state: entry_state_t;
+    stale: boolean;
+    bank: bank_t;
+    asked_write: boolean;
+    age: age_t;
+    mapping_changed: boolean;
+  end;
+
+  port_t: record
+    selected: boolean;
+    selected_slot: slot_t;
+    response: boolean;
+    response_slot: slot_t;
+  end;
+
+  engine_t: record
+    phase: phase_t;
+    bank: bank_t;
+    walk_slot: slot_t;
+  end;
+
+  state_t: record
+    positions: array [bank_t] of array [slot_t] of position_record_t;
+    tail_valid: array [stream_t] of boolean;
+    tail: array [stream_t] of position_id_t;
+    lanes: array [bank_t] of lane_t;
+    rows: array [bank_t] of row_t;
+    entries: array [entry_t] of entry_record_t;
+    ports: array [bank_t] of port_t;
+    conflict: boolean;
+    engine: engine_t;
+    requests_left: request_count_t;
+    invalidations_left: invalidation_count_t;
+    presented: boolean;
+    presented0: request_t;
+    presented1: request_t;
+    stream0: stream_t;
+    stream1: stream_t;
+  end;
+
+var
+  s: state_t;
+
+-- helpers
+
+function is_write(kind: kind_t): boolean;
+begin
+  return kind != READ;
+end;
+
+-- request code 1 + kind + 3 * bank, 0 for none
+function request_bank(request: request_t): bank_t;
+begin
+  return (request - 1) / 3;
+end;
+
+function request_kind(request: request_t): kind_t;
+var
+  code: 0..2;
+begin
+  code := (request - 1) % 3;
+  if code = 0 then
+    return READ;
+  elsif code = 1 then
+    return WRITE;
+  end;
+  return RELAXED_WRITE;
+end;
+
+function held(x: state_t; b: bank_t; i: slot_t): boolean;
+begin
+  return x.positions[b][i].linked & x.positions[b][i].kind != RELAXED_WRITE;
+end;
+
+-- the interface specification lets a request pass a hold whose write is already selected on
+-- the same port; as written (1) the write need only be unheld, which a relaxed write with a
+-- link is, while (2) asks for a write without a link
+function port_keeps_order(x: state_t; b: bank_t; i: slot_t): boolean;
+begin
+  if SAME_PORT_RULE = 0 | !x.positions[b][i].linked | x.positions[b][i].link.bank != b then
+    return false;
+  end;
+  alias write: x.positions[b][x.positions[b][i].link.slot] do
+    if write.state != SELECTED & write.state != RESPONSE then
+      return false;
+    end;
+    if SAME_PORT_RULE = 1 then
+      return !held(x, b, x.positions[b][i].link.slot);
+    end;
+    return !write.linked;
+  end;
+end;
+
+function free_slot_exists(b: bank_t; skip: boolean; skipped: slot_t): boolean;
+begin
+  return exists i: slot_t do
+    s.positions[b][i].state = POSITION_FREE & !(skip & i = skipped)
+  end;
+end;
+
+function lowest_free_slot(b: bank_t; skip: boolean; skipped: slot_t): slot_t;
+begin
+  for i: slot_t do
+    if s.positions[b][i].state = POSITION_FREE & !(skip & i = skipped) then
+      return i;
+    end;
+  end;
+  error "no free position";
+end;
+
+procedure clear_stage(var stage: stage_t);
+begin
+  undefine stage;
+  stage.kind := EMPTY;
+end;
+
+procedure clear_result(var result: result_t);
+begin
+  undefine result;
+  result.valid := false;
+end;
+
+procedure clear_position(var position: position_record_t);
+begin
+  undefine position;
+  position.state := POSITION_FREE;
+  position.owed := false;
+  for b: bank_t do
+    for i: slot_t do
+      position.older_writes[b][i] := false;
+    end;
+  end;
+end;
+
+procedure clear_entry(var entry: entry_record_t);
+begin
+  undefine entry;
+  entry.state := ENTRY_FREE;
+end;
+
+procedure clear_row(var row: row_t);
+begin
+  undefine row;
+  row.valid := false;
+end;
+
+function wake_allowed(state: entry_state_t): boolean;
+begin
+  if WAKE_AT_CAPTURE = 1 | WAKE_BUG = 1 then
+    return state != SENT;
+  end;
+  return state = FILLED;
+end;
+
+function pipeline_empty(x: state_t): boolean;
+begin
+  return forall b: bank_t do
+    !x.lanes[b].waiting & x.lanes[b].i1.kind = EMPTY & x.lanes[b].l1.kind = EMPTY & !x.lanes[b].l2.valid
+  end;
+end;
+
+function waiters(x: state_t; e: entry_t): boolean;
+begin
+  return exists b: bank_t do exists i: slot_t do
+    x.positions[b][i].state = WAITING & x.positions[b][i].entry = e
+  end end;
+end;
+
+-- a released write's successors take its own link, and the tail moves back past it
+procedure resolve_links(var n: state_t; b: bank_t; i: slot_t);
+begin
+  for c: bank_t do
+    for j: slot_t do
+      if n.positions[c][j].state != POSITION_FREE & n.positions[c][j].linked
+         & n.positions[c][j].link.bank = b & n.positions[c][j].link.slot = i then
+        n.positions[c][j].linked := n.positions[b][i].linked;
+        if n.positions[b][i].linked then
+          n.positions[c][j].link := n.positions[b][i].link;
+        else
+          undefine n.positions[c][j].link;
+        end;
+      end;
+    end;
+  end;
+  alias stream: n.positions[b][i].stream do
+    if n.tail_valid[stream] & n.tail[stream].bank = b & n.tail[stream].slot = i then
+      n.tail_valid[stream] := n.positions[b][i].linked;
+      if n.positions[b][i].linked then
+        n.tail[stream] := n.positions[b][i].link;
+      else
+        undefine n.tail[stream];
+      end;
+    end;
+  end;
+end;
+
+-- the link comes from the tail after this cycle's handshakes and after port 0's request
+procedure accept(var n: state_t; b: bank_t; i: slot_t; stream: stream_t; kind: kind_t;
+                 handshake0: boolean; handshake1: boolean;
+                 var tail_valid: array [stream_t] of boolean; var tail: array [stream_t] of position_id_t);
+begin
+  alias position: n.positions[b][i] do
+    position.state := ACCEPTED;
+    position.stream := stream;
+    position.kind := kind;
+    position.urgent := false;
+    position.owed := false;
+    position.linked := tail_valid[stream] & ALLOC_BUG = 0;
+    if tail_valid[stream] & ALLOC_BUG = 0 then
+      position.link := tail[stream];
+    end;
+    for c: bank_t do
+      for j: slot_t do
+        position.older_writes[c][j] :=
+          n.positions[c][j].state != POSITION_FREE & n.positions[c][j].stream = stream
+          & is_write(n.positions[c][j].kind)
+          & !(c = b & j = i)
+          & !(c = 0 & handshake0 & j = s.ports[0].response_slot)
+          & !(c = 1 & handshake1 & j = s.ports[1].response_slot);
+      end;
+    end;
+    if is_write(kind) & ALLOC_BUG = 0 then
+      n.tail_valid[stream] := true;
+      n.tail[stream].bank := b;
+      n.tail[stream].slot := i;
+      tail_valid[stream] := true;
+      tail[stream] := n.tail[stream];
+    end;
+  end;
+end;
+
+-- the pre-review order: the link is taken when the request enters its lane, lane 0 first
+procedure link_late(var n: state_t; b: bank_t; i: slot_t);
+begin
+  alias position: n.positions[b][i] do
+    position.linked := n.tail_valid[position.stream];
+    if position.linked then
+      position.link := n.tail[position.stream];
+    end;
+    if is_write(position.kind) then
+      n.tail_valid[position.stream] := true;
+      n.tail[position.stream].bank := b;
+      n.tail[position.stream].slot := i;
+    end;
+  end;
+end;
+
+-- one clock cycle of the whole block; every stage reads s and writes n
+
+procedure cycle(port0: request_t; stream0: stream_t; port1: request_t; stream1: stream_t;
+                ready0: boolean; ready1: boolean;
+                completion: 0..ENTRY_COUNT; old: boolean; invalidate: invalidate_t);
+var
+  n: state_t;
+  handshake: array [bank_t] of boolean;
+  payload_busy: array [bank_t] of boolean;
+  accepted: array [bank_t] of 0..2;
+  accepted_slot: array [bank_t] of array [0..1] of slot_t;
+  slot0: slot_t;
+  slot1: slot_t;
+  allocated_now: array [entry_t] of boolean;
+  found: boolean;
+  chosen: entry_t;
+  woken: boolean;
+  tail_valid: array [stream_t] of boolean;
+  tail: array [stream_t] of position_id_t;
+begin
+  n := s;
+  slot0 := 0;
+
+  -- response handshakes, checked against the requester's view of order and data
+  handshake[0] := s.ports[0].response & ready0;
+  handshake[1] := s.ports[1].response & ready1;
+  cover handshake[0] & handshake[1] "two responses in one cycle";
+  cover exists b: bank_t do
+      s.ports[b].response & !handshake[b] & is_write(s.positions[b][s.ports[b].response_slot].kind)
+      & exists i: slot_t do
+        s.positions[1 - b][i].state = READY & s.positions[1 - b][i].linked
+        & s.positions[1 - b][i].link.bank = b & s.positions[1 - b][i].link.slot = s.ports[b].response_slot
+      end
+    end
+    "a ready request waits for a write stalled at the other port";
+  for b: bank_t do
+    if handshake[b] then
+      alias position: s.positions[b][s.ports[b].response_slot] do
+        if position.kind != RELAXED_WRITE then
+          for c: bank_t do
+            for j: slot_t do
+              assert !position.older_writes[c][j] "response passed an older unreleased write of its stream";
+            end;
+          end;
+        end;
+        assert position.age != DEAD "response carries a translation that a completed invalidation covered";
+      end;
+      n.ports[b].response := false;
+      undefine n.ports[b].response_slot;
+    end;
+  end;
+
+  -- R2: payload read, response register loaded
+  for b: bank_t do
+    if s.ports[b].selected & (!s.ports[b].response | handshake[b]) then
+      n.ports[b].response := true;
+      n.ports[b].response_slot := s.ports[b].selected_slot;
+      n.positions[b][s.ports[b].selected_slot].state := RESPONSE;
+      n.ports[b].selected := false;
+      undefine n.ports[b].selected_slot;
+    end;
+  end;
+
+  -- R1: one eligible position a payload bank, urgent first; stalled while invalidating
+  if s.engine.phase = IDLE then
+    for b: bank_t do
+      if !n.ports[b].selected then
+        found := false;
+        for pass: 0..1 do
+          for i: slot_t do
+            if !found & s.positions[b][i].state = READY
+               & (!held(s, b, i) | port_keeps_order(s, b, i))
+               & (pass = 1 | s.positions[b][i].urgent) then
+              found := true;
+              n.positions[b][i].state := SELECTED;
+              n.positions[b][i].urgent := false;
+              n.ports[b].selected := true;
+              n.ports[b].selected_slot := i;
+              if ORDER_BUG = 1 & is_write(s.positions[b][i].kind) then
+                resolve_links(n, b, i);
+              end;
+            end;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- links move at the handshake, so a write stalled in a response register still holds
+  if ORDER_BUG = 0 then
+    for b: bank_t do
+      if handshake[b] & is_write(s.positions[b][s.ports[b].response_slot].kind) then
+        resolve_links(n, b, s.ports[b].response_slot);
+      end;
+    end;
+  end;
+
+  -- L2: hit writes the payload row; miss merges (CAM from L1, or the bypass of last
+  -- cycle's allocation) or allocates, else replays
+  for e: entry_t do
+    allocated_now[e] := false;
+  end;
+  for b: bank_t do
+    payload_busy[b] := false;
+    n.lanes[b].allocated := false;
+    undefine n.lanes[b].allocation;
+    alias result: s.lanes[b].l2 do
+      if result.valid then
+      alias position: n.positions[b][result.slot] do
+        if result.hit then
+          position.state := READY;
+          position.age := result.age;
+          position.urgent := !result.replay & !held(s, b, result.slot);
+          payload_busy[b] := true;
+        else
+          found := false;
+          if result.matched then
+            found := true;
+            chosen := result.match;
+          elsif BYPASS_BUG = 0 & s.lanes[b].allocated then
+            alias last: s.entries[s.lanes[b].allocation] do
+              if last.state != ENTRY_FREE & !last.stale & last.bank = b
+                 & (last.asked_write | !result.asked_write) then
+                found := true;
+                chosen := s.lanes[b].allocation;
+                cover true "back-to-back misses merge through the bypass";
+              end;
+            end;
+          end;
+          if found then
+            assert s.entries[chosen].state != ENTRY_FREE & s.entries[chosen].bank = b
+              "merge into a freed or reused miss entry";
+            cover s.entries[chosen].state = FILLING & s.lanes[b].l1.kind = FILL & s.lanes[b].l1.entry = chosen
+              "merge in the cycle the fill writes the array";
+            cover s.entries[chosen].state = CAPTURED "merge into a captured entry";
+            position.state := WAITING;
+            position.entry := chosen;
+          else
+            for e: entry_t do
+              if !found & s.entries[e].state = ENTRY_FREE & !allocated_now[e] then
+                found := true;
+                chosen := e;
+              end;
+            end;
+            if found then
+              allocated_now[chosen] := true;
+              n.entries[chosen].state := SENT;
+              n.entries[chosen].stale := false;
+              n.entries[chosen].bank := b;
+              n.entries[chosen].asked_write := result.asked_write;
+              n.entries[chosen].mapping_changed := false;
+              n.lanes[b].allocated := true;
+              n.lanes[b].allocation := chosen;
+              position.state := WAITING;
+              position.entry := chosen;
+            else
+              position.state := REPLAY;
+              cover true "miss finds no free entry";
+            end;
+          end;
+        end;
+      end;
+      end;
+    end;
+  end;
+
+  -- L1: array read and compare, CAM on the key registered in I1; a fill writes the array
+  for b: bank_t do
+    clear_result(n.lanes[b].l2);
+    alias stage: s.lanes[b].l1 do
+    alias row: s.rows[b] do
+      if stage.kind = REQUEST then
+        alias kind: s.positions[b][stage.slot].kind do
+          n.lanes[b].l2.valid := true;
+          n.lanes[b].l2.slot := stage.slot;
+          n.lanes[b].l2.replay := stage.replay;
+          n.lanes[b].l2.hit := row.valid & (kind = READ | row.write);
+          cover row.valid & !row.write & is_write(kind) "write upgrade miss";
+          if n.lanes[b].l2.hit then
+            n.lanes[b].l2.age := row.age;
+          else
+            n.lanes[b].l2.asked_write := is_write(kind);
+            n.lanes[b].l2.matched := false;
+            for e: entry_t do
+              if !n.lanes[b].l2.matched & s.entries[e].state != ENTRY_FREE & !s.entries[e].stale
+                 & s.entries[e].bank = b & (s.entries[e].asked_write | !is_write(kind)) then
+                n.lanes[b].l2.matched := true;
+                n.lanes[b].l2.match := e;
+              end;
+            end;
+          end;
+        end;
+      elsif stage.kind = FILL then
+        -- a stale entry never writes the array
+        if !s.entries[stage.entry].stale | STALE_FILL_BUG = 1 then
+          n.rows[b].valid := true;
+          n.rows[b].write := s.entries[stage.entry].asked_write;
+          n.rows[b].asked_write := s.entries[stage.entry].asked_write;
+          n.rows[b].age := s.entries[stage.entry].age;
+        end;
+        n.entries[stage.entry].state := FILLED;
+      end;
+    end;
+    end;
+  end;
+
+  -- I1 to L1
+  for b: bank_t do
+    n.lanes[b].l1 := s.lanes[b].i1;
+  end;
+
+  -- accept, port 0 first
+  cover exists b: bank_t do
+      handshake[b]
+      & ((port0 != 0 & stream0 = s.positions[b][s.ports[b].response_slot].stream)
+         | (port1 != 0 & stream1 = s.positions[b][s.ports[b].response_slot].stream))
+      & s.tail_valid[s.positions[b][s.ports[b].response_slot].stream]
+      & s.tail[s.positions[b][s.ports[b].response_slot].stream].bank = b
+      & s.tail[s.positions[b][s.ports[b].response_slot].stream].slot = s.ports[b].response_slot
+    end
+    "request accepted in the cycle its stream's last write is released";
+  cover handshake[0] & handshake[1]
+        & exists b: bank_t do
+          s.positions[b][s.ports[b].response_slot].linked
+          & s.positions[b][s.ports[b].response_slot].link.bank = 1 - b
+          & s.positions[b][s.ports[b].response_slot].link.slot = s.ports[1 - b].response_slot
+        end
+    "two chained writes released in one cycle";
+  accepted[0] := 0;
+  accepted[1] := 0;
+  if TAIL_BUG = 1 then
+    tail_valid := s.tail_valid;
+    tail := s.tail;
+  else
+    tail_valid := n.tail_valid;
+    tail := n.tail;
+  end;
+  if port0 != 0 then
+    slot0 := lowest_free_slot(request_bank(port0), false, 0);
+    accept(n, request_bank(port0), slot0, stream0, request_kind(port0), handshake[0], handshake[1],
+           tail_valid, tail);
+    accepted_slot[request_bank(port0)][accepted[request_bank(port0)]] := slot0;
+    accepted[request_bank(port0)] := accepted[request_bank(port0)] + 1;
+  end;
+  if port1 != 0 then
+    slot1 := lowest_free_slot(request_bank(port1),
+                              port0 != 0 & request_bank(port0) = request_bank(port1), slot0);
+    accept(n, request_bank(port1), slot1, stream1, request_kind(port1), handshake[0], handshake[1],
+           tail_valid, tail);
+    accepted_slot[request_bank(port1)][accepted[request_bank(port1)]] := slot1;
+    accepted[request_bank(port1)] := accepted[request_bank(port1)] + 1;
+  end;
+  n.requests_left := s.requests_left - accepted[0] - accepted[1];
+
+  -- lane arbitration into I1: the waiting request, then new ones oldest first; replays
+  -- and fills only in cycles the requests leave free, and not while the engine stops
+  n.conflict := false;
+  for b: bank_t do
+    clear_stage(n.lanes[b].i1);
+    if s.lanes[b].waiting then
+      assert accepted[b] = 0 "request accepted while ready was low";
+      n.lanes[b].i1.kind := REQUEST;
+      n.lanes[b].i1.slot := s.lanes[b].waiting_slot;
+      n.lanes[b].i1.replay := false;
+      n.positions[b][s.lanes[b].waiting_slot].state := LOOKUP;
+      if ALLOC_BUG = 1 then
+        link_late(n, b, s.lanes[b].waiting_slot);
+      end;
+      n.lanes[b].waiting := false;
+      undefine n.lanes[b].waiting_slot;
+    elsif accepted[b] > 0 then
+      n.lanes[b].i1.kind := REQUEST;
+      n.lanes[b].i1.slot := accepted_slot[b][0];
+      n.lanes[b].i1.replay := false;
+      n.positions[b][accepted_slot[b][0]].state := LOOKUP;
+      if ALLOC_BUG = 1 then
+        link_late(n, b, accepted_slot[b][0]);
+      end;
+      if accepted[b] = 2 then
+        n.lanes[b].waiting := true;
+        n.lanes[b].waiting_slot := accepted_slot[b][1];
+        n.conflict := true;
+        cover true "both ports to one bank";
+      end;
+    elsif s.engine.phase != STOP then
+      found := false;
+      for i: slot_t do
+        if !found & s.positions[b][i].state = REPLAY then
+          found := true;
+          n.lanes[b].i1.kind := REQUEST;
+          n.lanes[b].i1.slot := i;
+          n.lanes[b].i1.replay := true;
+          n.positions[b][i].state := LOOKUP;
+          n.positions[b][i].owed := false;
+          undefine n.positions[b][i].age;
+        end;
+      end;
+      for e: entry_t do
+        if !found & s.entries[e].state = CAPTURED & s.entries[e].bank = b then
+          found := true;
+          n.lanes[b].i1.kind := FILL;
+          n.lanes[b].i1.entry := e;
+          n.entries[e].state := FILLING;
+        end;
+      end;
+    end;
+  end;
+
+  -- wake-up, one row a payload bank a cycle when L2 leaves the write port free; a
+  -- stale entry's waiters go to replay instead
+  for b: bank_t do
+    woken := false;
+    for i: slot_t do
+      alias position: s.positions[b][i] do
+        cover payload_busy[b] & position.state = WAITING & wake_allowed(s.entries[position.entry].state)
+          "wake-up waits for a hit's payload write";
+        if !woken & !payload_busy[b] & position.state = WAITING
+           & wake_allowed(s.entries[position.entry].state) then
+          woken := true;
+          if s.entries[position.entry].stale then
+            n.positions[b][i].state := REPLAY;
+            cover true "waiter of an entry that turned stale replays at wake-up";
+          else
+            assert !is_write(position.kind) | s.entries[position.entry].asked_write
+              "write woken by an entry that did not ask for write";
+            n.positions[b][i].state := READY;
+            n.positions[b][i].age := s.entries[position.entry].age;
+            n.positions[b][i].urgent := false;
+          end;
+          undefine n.positions[b][i].entry;
+        end;
+      end;
+    end;
+  end;
+
+  -- ATS completion: captured for the fill, or absorbed by a stale entry
+  if completion != ENTRY_COUNT then
+    alias entry: s.entries[completion] do
+      if entry.state != SENT then
+        error "ATS completion for an entry that is not waiting for one";
+      end;
+      if entry.stale then
+        for b: bank_t do
+          for i: slot_t do
+            if n.positions[b][i].state = WAITING & n.positions[b][i].entry = completion then
+              n.positions[b][i].state := REPLAY;
+              undefine n.positions[b][i].entry;
+            end;
+          end;
+        end;
+        clear_entry(n.entries[completion]);
+        cover true "stale entry absorbs its completion";
+      else
+        n.entries[completion].state := CAPTURED;
+        if !old then
+          n.entries[completion].age := FRESH;
+        elsif s.engine.phase != IDLE then
+          n.entries[completion].age := DOOMED;
+          cover true "completion with the mapping from before the change";
+        else
+          n.entries[completion].age := DEAD;
+        end;
+        n.entries[completion].mapping_changed := false;
+      end;
+    end;
+  end;
+
+  -- an entry is freed once no waiting position refers to it, this cycle's merges included
+  for e: entry_t do
+    if WAKE_BUG = 1 then
+      if n.entries[e].state = FILLED
+         & !exists b: bank_t do exists i: slot_t do
+              s.positions[b][i].state = WAITING & s.positions[b][i].entry = e
+              & n.positions[b][i].state = WAITING
+            end end then
+        clear_entry(n.entries[e]);
+      end;
+    elsif n.entries[e].state = FILLED & !waiters(n, e) then
+      clear_entry(n.entries[e]);
+    end;
+  end;
+
+  -- invalidation engine
+  switch s.engine.phase
+  case IDLE:
+    if invalidate != 0 then
+      n.invalidations_left := s.invalidations_left - 1;
+      n.engine.phase := OPEN;
+      n.engine.bank := invalidate - 1;
+      undefine n.engine.walk_slot;
+    end;
+  case OPEN:
+    -- ready was still high in this cycle
+    n.engine.phase := DRAIN;
+  case DRAIN:
+    if forall b: bank_t do !s.lanes[b].waiting end then
+      n.engine.phase := STOP;
+    end;
+  case STOP:
+    if pipeline_empty(s) then
+      for e: entry_t do
+        if n.entries[e].state != ENTRY_FREE & n.entries[e].bank = s.engine.bank then
+          n.entries[e].stale := true;
+        end;
+      end;
+      clear_row(n.rows[s.engine.bank]);
+      n.engine.phase := POSITION_WALK;
+      n.engine.walk_slot := 0;
+    end;
+  case POSITION_WALK:
+    alias i: s.engine.walk_slot do
+      if s.positions[s.engine.bank][i].state = READY then
+        n.positions[s.engine.bank][i].state := REPLAY;
+        cover true "position walk replays a ready position";
+        n.positions[s.engine.bank][i].urgent := false;
+        undefine n.positions[s.engine.bank][i].age;
+      end;
+      if i = SLOT_COUNT - 1 then
+        -- every replay pending when the walk ends is owed to the invalidation
+        for b: bank_t do
+          for j: slot_t do
+            n.positions[b][j].owed := n.positions[b][j].state = REPLAY;
+          end;
+        end;
+        n.engine.phase := FINISH;
+        undefine n.engine.walk_slot;
+      else
+        n.engine.walk_slot := i + 1;
+      end;
+    end;
+  case FINISH:
+    cover !exists b: bank_t do exists i: slot_t do s.positions[b][i].owed end end
+          & exists b: bank_t do s.ports[b].response & !handshake[b] end
+      "invalidation completion waits for a stalled response";
+    if !exists b: bank_t do exists i: slot_t do s.positions[b][i].owed end end
+       & (INVALIDATION_BUG = 1 | forall b: bank_t do !s.ports[b].selected & !s.ports[b].response end) then
+      -- inv_cpl leaves; from now on the host holds every copy it covered as dead
+      for b: bank_t do
+        if n.rows[b].valid & n.rows[b].age = DOOMED then
+          n.rows[b].age := DEAD;
+        end;
+        if n.lanes[b].l2.valid & n.lanes[b].l2.hit & n.lanes[b].l2.age = DOOMED then
+          n.lanes[b].l2.age := DEAD;
+        end;
+        for i: slot_t do
+          if !isundefined(n.positions[b][i].age) & n.positions[b][i].age = DOOMED then
+            n.positions[b][i].age := DEAD;
+          end;
+        end;
+      end;
+      for e: entry_t do
+        if n.entries[e].state != ENTRY_FREE & !isundefined(n.entries[e].age)
+           & n.entries[e].age = DOOMED then
+          n.entries[e].age := DEAD;
+        end;
+      end;
+      cover exists b: bank_t do exists i: slot_t do s.positions[b][i].state = LOOKUP end end
+        "replays still in lookup at the invalidation completion";
+      undefine n.engine;
+      n.engine.phase := IDLE;
+    end;
+  end;
+
+  -- the host changes the mapping as it sends the invalidation: every copy is doomed
+  if invalidate != 0 then
+    alias b: n.engine.bank do
+      if n.rows[b].valid then
+        n.rows[b].age := DOOMED;
+      end;
+      if n.lanes[b].l2.valid & n.lanes[b].l2.hit then
+        n.lanes[b].l2.age := DOOMED;
+      end;
+      for i: slot_t do
+        if !isundefined(n.positions[b][i].age) then
+          n.positions[b][i].age := DOOMED;
+        end;
+      end;
+      for e: entry_t do
+        if n.entries[e].state != ENTRY_FREE & n.entries[e].bank = b then
+          if n.entries[e].state = SENT then
+            n.entries[e].mapping_changed := true;
+          else
+            n.entries[e].age := DOOMED;
+          end;
+        end;
+      end;
+    end;
+  end;
+
+  -- released positions are free from the next cycle
+  for b: bank_t do
+    if handshake[b] then
+      clear_position(n.positions[b][s.ports[b].response_slot]);
+      for c: bank_t do
+        for j: slot_t do
+          n.positions[c][j].older_writes[b][s.ports[b].response_slot] := false;
+        end;
+      end;
+    end;
+  end;
+
+  s := n;
+end;
+
+-- requester, host and invalidation source choose this cycle's inputs
+
+-- the requester presents its requests first, then the rest of the cycle's inputs are
+-- chosen and the clock ticks; this keeps the number of rules small
+
+function requests_allowed(port0: request_t; port1: request_t): boolean;
+begin
+  if s.presented | (port0 = 0 & port1 = 0) then
+    return false;
+  end;
+  -- ingress is ready unless a conflict or an invalidation holds it; a request for a
+  -- bank without a free position is not taken
+  if s.conflict | (s.engine.phase != IDLE & s.engine.phase != OPEN) then
+    return false;
+  end;
+  if port0 != 0 then
+    if s.requests_left = 0 | !free_slot_exists(request_bank(port0), false, 0) then
+      return false;
+    end;
+  end;
+  if port1 != 0 then
+    if port0 != 0 then
+      if s.requests_left < 2 then
+        return false;
+      end;
+      if request_bank(port0) = request_bank(port1) then
+        return free_slot_exists(request_bank(port1), true, lowest_free_slot(request_bank(port0), false, 0));
+      end;
+    end;
+    return s.requests_left > 0 & free_slot_exists(request_bank(port1), false, 0);
+  end;
+  return true;
+end;
+
+function inputs_allowed(ready0: boolean; ready1: boolean; completion: completion_t;
+                        invalidate: invalidate_t): boolean;
+begin
+  -- ready only matters with a response waiting
+  if (!ready0 & !s.ports[0].response) | (!ready1 & !s.ports[1].response) then
+    return false;
+  end;
+  if invalidate != 0 & (s.invalidations_left = 0 | s.engine.phase != IDLE) then
+    return false;
+  end;
+  if completion = 2 * ENTRY_COUNT then
+    return true;
+  end;
+  if s.entries[completion % ENTRY_COUNT].state != SENT then
+    return false;
+  end;
+  return completion < ENTRY_COUNT | s.entries[completion % ENTRY_COUNT].mapping_changed;
+end;
+
+ruleset port0: request_t; stream0: stream_t; port1: request_t; stream1: stream_t do
+  rule "present requests"
+    requests_allowed(port0, port1)
+  ==>
+  begin
+    s.presented := true;
+    s.presented0 := port0;
+    s.presented1 := port1;
+    if port0 != 0 then
+      s.stream0 := stream0;
+    end;
+    if port1 != 0 then
+      s.stream1 := stream1;
+    end;
+  end;
+end;
+
+-- completion: entry e with the current mapping, ENTRY_COUNT + e with the mapping from
+-- before a change the request raced with, 2 * ENTRY_COUNT for none
+ruleset ready0: boolean; ready1: boolean; completion: completion_t; invalidate: invalidate_t do
+  rule "clock"
+    inputs_allowed(ready0, ready1, completion, invalidate)
+  ==>
+  var
+    port0: request_t;
+    port1: request_t;
+    stream0: stream_t;
+    stream1: stream_t;
+  begin
+    port0 := 0;
+    port1 := 0;
+    if s.presented then
+      port0 := s.presented0;
+      port1 := s.presented1;
+    end;
+    -- an idle port's stream is never read
+    if port0 != 0 then
+      stream0 := s.stream0;
+    end;
+    if port1 != 0 then
+      stream1 := s.stream1;
+    end;
+    s.presented := false;
+    undefine s.presented0;
+    undefine s.presented1;
+    undefine s.stream0;
+    undefine s.stream1;
+    if completion = 2 * ENTRY_COUNT then
+      cycle(port0, stream0, port1, stream1, ready0, ready1, ENTRY_COUNT, false, invalidate);
+    else
+      cycle(port0, stream0, port1, stream1, ready0, ready1, completion % ENTRY_COUNT,
+            completion >= ENTRY_COUNT, invalidate);
+    end;
+  end;
+end;
+
+procedure reset();
+begin
+  undefine s;
+  for b: bank_t do
+    for i: slot_t do
+      clear_position(s.positions[b][i]);
+    end;
+    s.lanes[b].waiting := false;
+    clear_stage(s.lanes[b].i1);
+    clear_stage(s.lanes[b].l1);
+    clear_result(s.lanes[b].l2);
+    s.lanes[b].allocated := false;
+    clear_row(s.rows[b]);
+    s.ports[b].selected := false;
+    s.ports[b].response := false;
+  end;
+  for e: entry_t do
+    clear_entry(s.entries[e]);
+  end;
+  for stream: stream_t do
+    s.tail_valid[stream] := false;
+  end;
+  s.conflict := false;
+  s.presented := false;
+  s.engine.phase := IDLE;
+  s.requests_left := REQUEST_LIMIT;
+  s.invalidations_left := INVALIDATION_LIMIT;
+end;
+
+startstate "reset"
+begin
+  reset();
+end;
+
+-- deadlock: once the requester and the host have sent all they may, the block must be
+-- able to answer everything; a state whose only moves change nothing is reported
+rule "all answered, start again"
+  s.requests_left = 0 & s.invalidations_left = 0 & s.engine.phase = IDLE & pipeline_empty(s)
+  & forall b: bank_t do forall i: slot_t do s.positions[b][i].state = POSITION_FREE end end
+  & forall e: entry_t do s.entries[e].state = ENTRY_FREE end
+==>
+begin
+  reset();
+end;
+
+-- ownership
+
+invariant "one live miss entry per key and asked permissions"
+  forall a: entry_t do forall b: entry_t do
+    a = b | s.entries[a].state = ENTRY_FREE | s.entries[b].state = ENTRY_FREE
+    | s.entries[a].stale | s.entries[b].stale
+    | s.entries[a].bank != s.entries[b].bank | s.entries[a].asked_write != s.entries[b].asked_write
+  end end;
+
+invariant "a waiter refers to a live entry of its own page"
+  forall b: bank_t do forall i: slot_t do
+    s.positions[b][i].state != WAITING
+    | (s.entries[s.positions[b][i].entry].state != ENTRY_FREE
+       & s.entries[s.positions[b][i].entry].bank = b)
+  end end;
+
+-- order
+
+invariant "a link names an older unreleased write of the same stream"
+  forall b: bank_t do forall i: slot_t do
+    s.positions[b][i].state = POSITION_FREE | !s.positions[b][i].linked
+    | (s.positions[s.positions[b][i].link.bank][s.positions[b][i].link.slot].state != POSITION_FREE
+       & is_write(s.positions[s.positions[b][i].link.bank][s.positions[b][i].link.slot].kind)
+       & s.positions[s.positions[b][i].link.bank][s.positions[b][i].link.slot].stream = s.positions[b][i].stream
+       & s.positions[b][i].older_writes[s.positions[b][i].link.bank][s.positions[b][i].link.slot])
+  end end;
+
+invariant "a position in lookup or later with an older unreleased write is linked"
+  forall b: bank_t do forall i: slot_t do
+    s.positions[b][i].state = POSITION_FREE | s.positions[b][i].state = ACCEPTED | s.positions[b][i].linked
+    | !exists c: bank_t do exists j: slot_t do s.positions[b][i].older_writes[c][j] end end
+  end end;
+
+-- data
+
+invariant "no row holds a translation that a completed invalidation covered"
+  forall b: bank_t do !s.rows[b].valid | s.rows[b].age != DEAD end;
