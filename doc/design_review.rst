@@ -80,8 +80,8 @@ F3   serious   a response selected during an invalidation left        no release
                after ``inv_cpl`` with the old address                 acceptance to its completion
 F4   serious   two forced fills under sustained same-bank hits made   a forced lane cycle lowers both request readies    bench ``latency``
                a hit wait three cycles for its lane                   the cycle before
-F5   moderate  ordered writes of one stream released one per three    a write selected unheld on the same port no        workload and bench ``ordering``
-               cycles and filled the positions                        longer holds its successors on that port
+F5   moderate  ordered writes of one stream released one per three    not taken: the rule as proposed lets a read pass   open; message model counterexample
+               cycles and filled the positions                        a write when a relaxed write stands between them   (``SAME_PORT_RULE``)
 F6   moderate  ready inputs seen only through a register halved the   ready inputs drive register enables directly       bench protocol assertions on every port
                response rate or let a request in after an
                invalidation's acceptance

@@ -223,9 +223,8 @@ waiters, requests whose hold ended, replays) are selected round robin, and if on
 takes no request for one cycle. A replay that waits for its payload read counts in that valve too. Hits to
 alternating banks from both ports are accepted at two a cycle.
 
-Writes of one stream that go to one bank are released one a cycle: a request whose only hold is an older write already
-selected on the same response port, while that write was not held itself, counts as not held, because the port keeps
-their order.
+A write's hold on younger requests of its stream ends at its response handshake, so ordered writes of one stream
+leave one every three cycles.
 
 Invalidation
 ------------
