@@ -76,21 +76,21 @@ F1   serious   a write accepted in the cycle of its stream's only     link to th
 F2   serious   a stale entry freed with its ATS request outstanding   free an entry only after its completion arrived    bench ``invalidate``, message model
                was reallocated with the same tag and took the old
                completion
-F3   serious   a response selected during an invalidation left        no release selection from the invalidation's       bench ``invalidate``
-               after ``inv_cpl`` with the old address                 acceptance to its completion
-F4   serious   two forced fills under sustained same-bank hits made   a forced lane cycle lowers both request readies    bench ``latency``
-               a hit wait three cycles for its lane                   the cycle before
-F5   moderate  ordered writes of one stream released one per three    not taken: the rule as proposed lets a read pass   open; message model counterexample
-               cycles and filled the positions                        a write when a relaxed write stands between them   (``SAME_PORT_RULE``)
+F3   serious   a response selected during an invalidation left after  no release selection from the invalidation's       bench ``invalidate``
+               ``inv_cpl`` with the old address                       acceptance to its completion
+F4   serious   two forced fills under sustained same-bank hits made a a forced lane cycle lowers both request readies    bench ``latency``
+               hit wait three cycles for its lane                     the cycle before
+F5   moderate  ordered writes of one stream released one per three    not taken: the rule as proposed lets a read pass a open; message model counterexample
+               cycles and filled the positions                        write when a relaxed write stands between them     (``SAME_PORT_RULE``)
 F6   moderate  ready inputs seen only through a register halved the   ready inputs drive register enables directly       bench protocol assertions on every port
                response rate or let a request in after an
                invalidation's acceptance
-F7   moderate  two lanes allocated past ``MISS_LIMIT`` or shared the  registered room-for-one and room-for-two flags    bench ``deadlock`` with ``MISS_LIMIT``
-               last free tag                                          and two free indices
-F8   moderate  a completion taken before an invalidation filled     completions taken but not stored become stale      bench ``invalidate``
-               after the array walk
-F9   moderate  a replay waiting for a payload read starved under     a waiting replay counts in the valve               bench ``latency``
+F7   moderate  two lanes allocated past ``MISS_LIMIT`` or shared the  registered room-for-one and room-for-two flags and bench ``deadlock`` with ``MISS_LIMIT``
+               last free tag                                          two free indices
+F8   moderate  a completion taken before an invalidation filled after completions taken but not stored become stale      bench ``invalidate``
+               the array walk
+F9   moderate  a replay waiting for a payload read starved under      a waiting replay counts in the valve               bench ``latency``
                sustained hits
-F10  moderate  a ring reset released mid-packet decoded a data word   forwarding register without reset, serve only     bench ``ring_reset``
+F10  moderate  a ring reset released mid-packet decoded a data word   forwarding register without reset, serve only      bench ``ring_reset``
                as a header                                            after an idle cycle
 ==== ========= ====================================================== ================================================== ==========================================
