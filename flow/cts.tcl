@@ -13,6 +13,20 @@ set macro_clock_pins [lmap iterm [$clock_net getITerms] { if {[[[$iterm getInst]
 foreach iterm $macro_clock_pins { $iterm disconnect }
 puts "clock tree: [llength $macro_clock_pins] macro clock pins off clk"
 
+# the placer closes the fenced regions (lanes, bus columns, west units, ring node) to every cell outside their
+# groups, clock buffers included, so where a fence spans the rows beside a register the tree's buffers land tens
+# of microns away. The fences come off while the tree is built, and return with the tree's buffers that stand
+# inside them
+set fences {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+    lappend fences [list [$group getName] [$region getRegionType] $boxes [$group getInsts]]
+    odb::dbGroup_destroy $group
+    odb::dbRegion_destroy $region
+}
+
 # options that only the router's own tree builder and repairs take come from the tools' settings
 set clock_tree_options {}
 if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
@@ -21,6 +35,39 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_max_diameter 20 {*}$clock_tree_options
 set_propagated_clock [all_clocks]
+
+proc restore_fences {} {
+    set block [ord::get_db_block]
+    set groups {}
+    foreach fence $::fences {
+        lassign $fence name type boxes members
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType $type
+        foreach box $boxes { odb::dbBox_create $region {*}$box }
+        set group [odb::dbGroup_create $region $name]
+        foreach inst $members { $group addInst $inst }
+        lappend groups $group $boxes
+    }
+    # buffers that now stand inside a fence join its group
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+        lassign [$inst getLocation] x y
+        foreach {group boxes} $groups {
+            foreach box $boxes {
+                lassign $box left bottom right top
+                if {$x >= $left && $x < $right && $y >= $bottom && $y < $top} {
+                    $group addInst $inst
+                    incr joined
+                    break
+                }
+            }
+            if {[$inst getGroup] ne "NULL"} break
+        }
+    }
+    return $joined
+}
+
 estimate_parasitics -placement
 
 # the buffered part of the clk tree, gates excluded
@@ -188,6 +235,9 @@ foreach entry $port_buffers {
     }
 }
 puts "clock tree: [llength $port_buffers] buffers for [tcl::mathop::+ 0 {*}[lmap entry $port_buffers { llength [lindex $entry 1] }]] port registers over 20 ps from the mean"
+
+puts "clock tree: [restore_fences] buffers inside the fences joined their groups"
+detailed_placement
 
 # port budgets follow the built tree: the constraints are read again with propagated clocks
 set ::clock_tree_built 1
