@@ -12,19 +12,21 @@ from the saved database of the one before.
 Outline
 -------
 
-=========================================== ==============
+The outline was fixed at RTL freeze from the scan-inserted base netlist, as the Fretsaw-DTLB specification derives it
+in section Area and outline.
+
+=========================================== =======================
 item                                        value
-=========================================== ==============
-standard cells of the plan (um2)            8,550
-macros (um2)                                12,359
-core for 48% (um2)                          30,172
-aspect                                      1.3
-site, row (um)                              0.054, 0.27
-grid of the outline (um)                    2.16
-core (um)                                   152.928 x 198.72
-core area (um2)                             30,390
-die, one grid step of margin (um)           157.248 x 203.04
-=========================================== ==============
+=========================================== =======================
+standard cells and taps, scan inserted      13,231 um2
+macros                                      12,359 um2
+site, row                                   0.054 um, 0.27 um
+grid of the outline                         2.16 um
+core                                        174.96 x 228.96 um
+core area                                   40,059 um2
+utilisation                                 47.8%
+die, one grid step of margin                179.28 x 233.28 um
+=========================================== =======================
 
 The grid of 2.16 um is 40 sites, 8 rows and 45 M4 tracks, so macro pins on M4 fall on tracks when a macro stands on
 it vertically. The core width and height are one setting (``FLOORPLAN_CORE``), from which the field, the payload
@@ -34,28 +36,35 @@ Macros and regions
 ------------------
 
 Each row holds two pairs of ways. A pair's pin edges face a compare channel of 12 um, and the backs of the two pairs
-abut. The field is 4 x 16.72 + 2 x 12 = 90.88 um wide and is shifted west, so that the width left over is shared 25
-to 37 between the west and east regions. The south row stands on the core's bottom edge, the north row 15.36 um above
-it, and the strip above the north row holds the ring node. Ways 0 and 2 are mirrored (MY) and ways 1 and 3 are not
-(R0). The payload macros stand in a column 6 um inside the east edge, bank 0 beside the north row and bank 1 beside
-the south row, in R0 so that their pins face the release logic. Every macro is fixed, and rows stop 1 um from it.
+abut. The field is 4 x 16.72 + 2 x 12 = 90.88 um wide and stands 17.28 um from the core's west edge, which leaves
+66.8 um for the east region. The south row stands on the core's bottom edge, the north row 15.36 um above it, and a
+strip of 45.6 um lies above the north row. Ways 0 and 2 are mirrored (MY) and ways 1 and 3 are not (R0). The payload
+macros stand in a column 6 um inside the east edge, bank 0 beside the north row and bank 1 beside the south row, in
+R0 so that their pins face the release logic. Every macro is fixed, and rows stop 1 um from it.
 
-================= ================================== ============== ===============
-region            contents                           size (um)      planned cells
-================= ================================== ============== ===============
-west              miss file, ATS, invalidation,      25 x 199       2,900 um2
-                  bus stage 1 at its east side
-compare channels  lane of the row's bank             4 x 10 x 84    lane logic
-middle channel    fill and address wires, counters   91 x 15        --
-north strip       ring node                          91 x 15        small
-east              ingress, release, payload macros,  37 x 199       3,700 um2
-                  bus stage 2 at its west side
-================= ================================== ============== ===============
+The regions are sized from the measured area of their units at 65%. The release unit alone takes 8,182 um2, so the
+east units (9,132 um2 with ingress and bus stage 2) need the east column and the east half of the strip, and the west
+units (2,565 um2) the west column and the west half of the strip.
 
-Each region is to stay at or under 65% density before timing repair. The placer closes a region to every cell outside
-its group, clock and repair buffers included. Only the two bus columns (3.5 um wide, 544 registers each with the
-inverters they alone drive) and the lanes (their compare channels) are therefore fenced. The west and east units
-follow their pins and macros, and the floorplan check holds them to their regions.
+================= ======================================= ============================== ============
+region            contents                                size (um)                      units (um2)
+================= ======================================= ============================== ============
+west              miss file, ATS, invalidation, bus       17.3 x 229, and 45 x 35 of     2,565
+                  stage 1 at its east side                the strip
+compare channels  lane of the row's bank                  4 x 10 x 84                    682
+middle channel    fill and address wires, counters        91 x 15
+north             ring node, under its pins               91 x 10.8                      63
+east              ingress, release, payload macros, bus   66.8 x 229, and 45 x 35 of     9,132
+                  stage 2 at its west side                the strip
+================= ======================================= ============================== ============
+
+Each region is to stay at or under 65% density before timing repair. The placer closes a fenced region to every cell
+outside its group, clock and repair buffers included. The two bus columns (3.5 um wide, 544 registers each with the
+inverters they alone drive), the lanes (their compare channels), the ring node and the west units are fenced. The
+west units are fenced because the placer otherwise drew a third of the miss file into the field towards the lanes.
+The east units follow their pins and macros, and the floorplan check holds every unit to its region. On the frozen
+outline, after placement and repair, the west region is 55.0% dense with 99.8% of its units inside, and the east
+region 64.7% with 96.1% (commit 7328a7f).
 
 Pins
 ----
@@ -119,13 +128,19 @@ Clock tree
 ----------
 
 ``flow/cts.tcl`` builds the clk and ring_clk trees from their pins at the north centre, of low-threshold ``BUFx12``,
-with clock wires estimated on M5 (19 ohm/um, where the platform's clock estimate is 51). The tools' settings bound
-the tree's skew to 30 ps. The macros' clock pins leave clk while the tree is built, so that the builder makes no
-macro tree of its own. Since each loads 25 fF, as much as forty registers, each then gets a ``BUFx12`` 2 um outside
-its pin edge, fed from the tree net within 40 um whose arrival, with that buffer and its wires, comes nearest to the
-registers' mean at the slow corner. The plan allows the macro clocks to be taken about 30 ps early to spare hold
-buffers on the macro inputs, but the trial netlist needs only a few there, and 25 ps of lag at the payload macros,
-whose write data is a late path, gained nothing after routing, so every macro sits at the mean.
+with clock wires estimated on M5 (19 ohm/um, where the platform's clock estimate is 51). The tools' settings build
+it without looking at the data paths, with its skew bounded to 30 ps and its leaves aimed at 40 ps of slew, and
+its sink clusters are at most 20 um wide. The placer closes the fenced regions (lanes, bus columns, west units,
+ring node) to clock buffers, which then land tens of microns from their registers, so the fences come off while
+the tree is built and return with the tree's buffers that stand inside them.
+
+The macros' clock pins leave clk while the tree is built, so that the builder makes no macro tree of its own.
+Since each loads 25 fF, as much as forty registers, each then gets a ``BUFx12`` 2 um outside its pin edge, fed from
+the tree net within 40 um whose arrival, with that buffer and its wires, comes nearest to the registers' mean at
+the slow corner. The plan allows the macro clocks to be taken about 30 ps early to spare hold buffers on the macro
+inputs, but the trial netlist needs only a few there, and 25 ps of lag at the payload macros, whose write data is a
+late path, gained nothing after routing, so every macro sits at the mean. Port registers of clk that lie over 20 ps
+from the mean move, up to 16 at a time, onto a buffer of their own fed from their own branch of the tree.
 
 The constraints are then read again with ``clock_tree_built`` set, so that the port budgets count from the built
 tree's mean arrival. Setup is repaired at SS and hold at FF, with a hold margin of 15 ps. ``scan_en`` stays free
