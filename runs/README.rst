@@ -18,6 +18,9 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 06 skew bound, port buffers    ebbec25 GDS          -12.7 (1) -0.03 (1) met (1)   0        0          27,381 (69%)
 07 payload lag, reach          fa41b26 GDS          -80.6 (1) -5.49 (1) met (1)   0        0          28,522 (72%)
 08 run 07's settings, 06's RTL 9f3bb75 GDS          -33       -0.59     +5.2      0        0          27,619 (70%)
+09 timing-driven tree          837c0ce GDS          -30.2 (1) -0.48 (1) met (1)   0        0          28,323 (72%)
+10 tree without timing         a689a5c GDS          +16.6     0         +8.3      0        0          28,397 (72%)
+11 fences at the freeze        fb872ee clock tree   -74       -10.8     +11.3     --       --         --
 ============================== ======= ============ ========= ========= ========= ======== ========== ============
 
 (1) sign-off, ``--only slack,electrical,clocks``, setup in the functional mode at SS; hold met in both modes at every
@@ -25,8 +28,10 @@ corner. Violations are the detailed router's; hold is the worst at FF.
 
 Runs 01 to 03 ran the RTL of commit 9e996eb with the flow as it stood before commit 7da8941, and run 04 the same RTL
 with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in
-run 05, also the main-ready register of 1829466 in run 06, and 1f0dc28's invalidation and miss-file changes in run
-07. Run 08 checked the RTL of run 06 out over the flow of 9f3bb75. The flow's own slack after routing stood 8 ps
+run 05, also the main-ready register of 1829466 in run 06, 1f0dc28's invalidation and miss-file changes in run 07,
+c750004's release, ingress and invalidation changes in run 09, fbbe5a5's in run 10, and the frozen RTL of e81ca7c
+(miss-file depth 24) with the frozen floorplan from run 11 on. Run 08 checked the RTL of run 06 out over the flow of
+9f3bb75. Runs 01 to 11 used the trial core, run 12 the frozen outline. The flow's own slack after routing stood 8 ps
 below sign-off's in run 06.
 
 Records
@@ -40,3 +45,6 @@ Records
 - Run 06: skew bound and port buffers
 - Run 07: payload macro lag and closing the ends within reach
 - Run 08: the two settings of run 07 on run 06's netlist
+- Run 09: the timing-driven tree on a netlist that nearly meets
+- Run 10: the tree built without timing, port registers on buffers of their own
+- Run 11: the clock tree against the fences of the frozen floorplan
