@@ -1,0 +1,65 @@
+# Fretsaw-DTLB
+
+Fretsaw-DTLB is the device TLB of one CXL x16 port of an inference accelerator, built as one flat hard block `dtlb`
+in ASAP7 at 1.0 GHz. It translates the accelerator's requests through a 2,048-entry four-way array in eight
+`fakeram_256x128` macros, fetches missing translations with PCIe ATS through a miss file of 24 entries, and releases
+the responses in PCIe producer-consumer order for sixteen streams from 256 positions, whose payload lies in four
+`fakeregfile_128x64` macros. It also carries the link layer's 512-bit read-data bus from the west edge to the east
+edge through two register stages. A final revision `dtlb_final` with sequential prefetch is to follow in the same
+outline and pins.
+
+![placed layout on the frozen outline](doc/images/dtlb_route.png)
+
+The picture is the routed trial netlist of run 06 (commit ebbec25), on the trial core of 174.528 x 226.8 um. The
+frozen outline, 174.96 x 228.96 um, is described in `doc/floorplan.rst`.
+
+The design is not signed off. The RTL is frozen (commit 7328a7f), the testbench, coverage and mutant checks pass, the
+layout reaches GDS with no router violation, and the open items stand in `signoff/pending`.
+
+## Targets and results
+
+| target | specification | measured | source |
+|---|---|---|---|
+| lookups a cycle, hits to alternating banks | 2.0 | 2.0 | bench workload run, commit 5943be2 |
+| latency of an unheld hit | at most 8 cycles | 6 | bench workload run, commit 5943be2 |
+| bus latency | exactly 2 cycles | 2 | bench workload run, commit 5943be2 |
+| cells | planned 50,000, at most 150,000 synthesised | 80,638 | synthesis at depth 24, commit 7328a7f |
+| utilisation on the frozen outline | 48% | 47.8% | floorplan check, commit 7328a7f |
+| placed setup at SS, func | within about 5% of 1.0 ns | -34.5 ps, TNS -43.7 ps | placement, commit 7328a7f |
+| routed setup at SS, func (sign-off) | 0 ps or better | -12.7 ps, 5 ends | run 06, trial netlist, commit ebbec25 |
+| hold at SS and FF (sign-off) | 0 ps or better | +11.2 ps | run 06 |
+| port registers from the mean clock arrival | within 30 ps | 14 ps (SS), 9 ps (FF) | run 06, clock report |
+| SLVT share of cells | at most 35% | 0% | Vt check on the routed netlist of commit 1f0dc28 |
+| signal layers | M1 to M7 | M7 at most | floorplan check |
+| static IR drop | 2% a rail | not yet measured | whole sign-off not yet run |
+| coverage, lines and branches | 90% | 99.5%, 98.4% | sign-off coverage, commit 5943be2 |
+| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off mutants, commit 5943be2 |
+
+## Building and checking
+
+| command | what it does |
+|---|---|
+| `make synth floorplan place cts global-route route gds` | the layout, each stage from the saved database of the one before, into `build/dtlb/` |
+| `make check-floorplan check-scan check-four-state check-vt report-clocks` | the project's own checks, each with a `-bad` twin that must fail |
+| `make model` | the protocol models, outside CI |
+| `bash .ci/run` | continuous integration, which is this repository's test command |
+| `signoff run signoff/dtlb.toml` | sign-off, a whole run of about an hour |
+
+The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the design off. Synthesis,
+layout, simulation and equivalence run on the tools that `tools/README.rst` names with their versions, and nothing
+outside `tools/` names them. `build/` is made by the build.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/specification.rst` | the plan: targets, units, pipeline, memories, budgets, area and outline |
+| `doc/interface.rst` | ports, registers and the behaviour at them, from which the testbench is written |
+| `doc/microarchitecture.rst` | how the RTL implements the interface |
+| `doc/ring_node.rst` | the ring node's transfers, resets and crossings |
+| `doc/floorplan.rst` | floorplan, pins, power grid, scan, clock tree, routing and CI |
+| `doc/design_review.rst` | review findings with the test or run that covers each |
+| `doc/protocol_models.rst` | the protocol models and what they found |
+| `doc/checks.rst` | the project's own checks |
+| `tb/README.rst` | the testbench's runs and surviving mutants |
+| `runs/README.rst` | the table of layout runs and their records |
