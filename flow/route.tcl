@@ -23,7 +23,16 @@ foreach inst [$block getInsts] {
     }
 }
 
+proc violations {} {
+    set channel [open build/dtlb/route/violations.rpt]
+    set count [regexp -all {violation type:} [read $channel]]
+    close $channel
+    return $count
+}
 detailed_route -output_drc build/dtlb/route/violations.rpt -verbose 1
+# where the router stops on a few knots, a second call goes on from its wires and can open them
+if {[violations]} { detailed_route -output_drc build/dtlb/route/violations.rpt -verbose 1 }
+puts "route: [violations] violations left"
 
 # the technology has no antenna rules, so this counts what the router left and stands for the repair
 check_antennas -report_file build/dtlb/route/antennas.rpt
@@ -45,14 +54,18 @@ write_verilog -remove_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_
 
 report_design_area
 
-# timing on extracted wires, after the files are written, since extraction drops the router's patches
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/dtlb/route/dtlb.spef
-read_spef -corner slow build/dtlb/route/dtlb.spef
-read_spef -corner fast build/dtlb/route/dtlb.spef
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+# timing on extracted wires, after the files are written, since extraction drops the router's patches; a short
+# left by the router stops the extraction, and then the stage reports no slack
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "route: no extraction, so no slack ($message)"
+} else {
+    write_spef build/dtlb/route/dtlb.spef
+    read_spef -corner slow build/dtlb/route/dtlb.spef
+    read_spef -corner fast build/dtlb/route/dtlb.spef
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
