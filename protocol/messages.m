@@ -92,7 +92,7 @@ var
   requests_left: request_count_t;
   invalidations_left: invalidation_count_t;
 
--- helpers
+-- functions
 
 function is_write(kind: kind_t): boolean;
 begin

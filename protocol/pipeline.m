@@ -140,7 +140,7 @@ type
 var
   s: state_t;
 
--- helpers
+-- functions
 
 function is_write(kind: kind_t): boolean;
 begin
