@@ -296,44 +296,47 @@ Depth 48 of the miss file, the shift mode, the clock tree and hold were not run 
    Standard-cell density of the same placement in bins of 4.32 um (black empty, green 45%, red 65%, white 80% and
    over), written by ``make pictures``.
 
-Routed trial netlist
---------------------
+Routed netlist at the freeze
+----------------------------
 
-The netlist of commit ebbec25 (RTL of 1829466) went from synthesis to GDS on the trial core, run 06 of the layout
-runs. Setup is at SS and hold at FF, on the flow's own extraction.
+The netlist of the frozen RTL (depth 24, commit e81ca7c) went from synthesis to GDS on the frozen outline with the
+flow of commit c1f9c28, run 12 of the layout runs. Setup is at SS and hold at FF, on the flow's own extraction.
 
 ============================================ ====================================
 figure                                       value
 ============================================ ====================================
-cells after synthesis, registers             72,357, 17,040
-clk insertion delay at SS, at FF             338 to 366 ps, 207 to 235 ps
-clk register skew at SS, at FF               28 ps, 27 ps
-port registers from the mean, SS and FF      14 ps, 9 ps
-macro clocks from the registers' mean        -10 to +11 ps
-ring_clk insertion delay, skew at SS         130 ps, 0.7 ps
-hold buffers, on macro inputs, on scan       9,524, 2, 5,887
+cells after synthesis, registers             80,638, 16,898
+scan chains                                  7 of 2,403 or 2,404 (clk), 1 of 63 (ring_clk)
+clk insertion delay at SS, at FF             341 to 375 ps, 197 to 232 ps
+clk register skew at SS, at FF               33 ps, 34 ps
+port registers from the mean, SS and FF      22 ps, 22 ps
+largest register clock slew at TT            22 ps
+macro clocks from the registers' mean, SS    -27 to +17 ps
+ring_clk insertion delay, skew at SS         74 ps, 0.6 ps
+hold buffers, on macro inputs, on scan       7,825, 4, 4,176
 inputs
-port buffers added at global routing         78
+port buffers added at global routing         71
 global-route overflow                        0
-M6 across the array rows (average, fullest   46%, 61% south; 40%, 53% north
+M6 across the array rows (average, fullest   48%, 78% south; 47%, 64% north
 cut, of at least 1,152 free tracks)
-router violations                            0
-WNS, TNS after routing                       -20 ps, -0.15 ns
-hold WNS after routing                       +11 ps
-standard cells, taps and macros              27,381 um2 (69% of the core)
-synthesis to GDS                             676 s, 2.7 GB at most (routing)
+router violations                            0, after a second call
+WNS, TNS after routing                       -109 ps, -0.74 ns
+hold WNS after routing                       +9 ps
+standard cells, taps and macros              27,900 um2 (70% of the core)
+synthesis to GDS                             about 38 minutes, 3.4 GB at most (routing)
 ============================================ ====================================
 
-The M6 crossing over the array rows fits (review finding R9): the bus and the lanes' wires take at most 61% of the
-free M6 tracks at any cut over the south row. The congestion map shows the channel between the rows and the east
-region as the fullest places; the router closes them without violations.
+The M6 crossing over the array rows fits (review finding R9): the bus and the lanes' wires take at most 78% of the
+free M6 tracks at any cut over the south row, at its west end. The fullest place is where the fenced west units meet
+the channel between the rows, about 1.5 times what detailed routing can fill there; the router needed 26 minutes
+and a second call to close it. The worst path after routing leaves the miss file for ``ats_req_va[12]`` through a
+register output that drives a long wire.
 
 .. figure:: images/dtlb_route.png
 
-   The routed trial netlist with the supply nets and fill hidden, written by ``make route-pictures``.
+   The routed netlist with the supply nets and fill hidden, written by ``make route-pictures``.
 
 .. figure:: images/dtlb_route_congestion.png
 
    Routing demand over the free tracks of M2 to M7 after global routing, in bins of 4.32 um (black empty, green
    69%, red full, white 123% and over), written by ``make route-pictures``.
-
