@@ -323,7 +323,7 @@ router violations                            0, after a second call
 WNS, TNS after routing                       -109 ps, -0.74 ns
 hold WNS after routing                       +9 ps
 standard cells, taps and macros              27,900 um2 (70% of the core)
-synthesis to GDS                             about 38 minutes, 3.4 GB at most (routing)
+synthesis to GDS                             1,926 s, 3.4 GB at most (routing)
 ============================================ ====================================
 
 The M6 crossing over the array rows fits (review finding R9): the bus and the lanes' wires take at most 78% of the
