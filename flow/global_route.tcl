@@ -18,7 +18,9 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-repair_design
+# a fifth of each slew and load limit kept in hand for what detailed routing adds where it detours; the frozen
+# netlist's routed wires otherwise broke the slew limit by up to 108 ps in the crowded west region
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion
