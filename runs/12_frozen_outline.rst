@@ -71,8 +71,32 @@ peak memory                                  3.4 GB (routing)
 The worst path after routing runs from ``u_miss_file.ats_req_va[0]``, whose output drives 22 fF at 356 ps of slew,
 to the output ``ats_req_va[12]``.
 
+Sign-off, ``--only slack,electrical,clocks``:
+
+::
+
+    FAIL  electrical   11 of 13 items passed, 605 s
+            fail slew/func/SS: 16 pins over; worst rebuffer4496/A 0.4173 ns (at most 0.32),
+            u_lane1.walk_pair[2]$_SDFFE_PP0P_/SI 0.4171 ns (at most 0.32)
+            fail slew/shift/SS: 16 pins over; ...
+    FAIL  slack        34 of 36 items passed, 607 s
+            fail output_setup/func/SS: -0.034855 ns (at least 0), u_miss_file.ats_req_va[0]$_DFFE_PP_/QN to
+            ats_req_va[12]; 1 of 817 endpoints miss, by 0.03485 ns in all
+            fail setup/func/SS: -0.050734 ns (at least 0), inv_req_valid to u_invalidate.range_page[12]$_DFFE_PP_/D;
+            49 of 36104 endpoints miss, by 0.9125 ns in all
+
+============================================ ===================
+sign-off figure                              value
+============================================ ===================
+setup WNS, TNS, func SS                      -50.7 ps, -0.91 ns (49 ends)
+output setup, func SS                        -34.9 ps (1 end)
+hold, both modes, every corner               met
+slew over Liberty's 320 ps at SS             16 pins, up to 417 ps
+============================================ ===================
+
 Failed or unchecked
 -------------------
 
-Setup after routing misses by 109 ps at that output and by up to 42 ps at the invalidation engine's range registers,
-by the flow's own extraction. Sign-off's figures follow in the table of the runs.
+Setup at SS and 16 slews failed sign-off. The slews lie on wires that the detailed router lengthened in the crowded
+west region, which the repairs at global routing had seen within their limits; run 13 repairs them there with a
+fifth of each limit in hand.

@@ -21,7 +21,7 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 09 timing-driven tree          837c0ce GDS          -30.2 (1) -0.48 (1) met (1)   0        0          28,323 (72%)
 10 tree without timing         a689a5c GDS          +16.6     0         +8.3      0        0          28,397 (72%)
 11 fences at the freeze        fb872ee clock tree   -74       -10.8     +11.3     --       --         --
-12 frozen outline              c1f9c28 GDS          -109      -0.74     +9.4      0        0          27,900 (70%)
+12 frozen outline              c1f9c28 GDS          -50.7 (1) -0.91 (1) met (1)   0        0          27,900 (70%)
 ============================== ======= ============ ========= ========= ========= ======== ========== ============
 
 (1) sign-off, ``--only slack,electrical,clocks``, setup in the functional mode at SS; hold met in both modes at every
