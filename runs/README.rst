@@ -50,3 +50,8 @@ Records
 - Run 10: the tree built without timing, port registers on buffers of their own
 - Run 11: the clock tree against the fences of the frozen floorplan
 - Run 12: the frozen netlist on the frozen outline
+
+Sign-off runs
+-------------
+
+- Sign-off 01: the first whole run, on run 12's first detailed route

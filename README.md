@@ -11,10 +11,13 @@ outline and pins.
 ![placed layout on the frozen outline](doc/images/dtlb_route.png)
 
 The picture is the routed trial netlist of run 06 (commit ebbec25), on the trial core of 174.528 x 226.8 um. The
-frozen outline, 174.96 x 228.96 um, is described in `doc/floorplan.rst`.
+frozen outline, 174.96 x 228.96 um, and the later runs are described in `doc/floorplan.rst` and `runs/`.
 
-The design is not signed off. The RTL is frozen (commit 7328a7f), the testbench, coverage and mutant checks pass, the
-layout reaches GDS with no router violation, and the open items stand in `signoff/pending`.
+The design is not signed off. The RTL is frozen (commit 7328a7f at miss-file depth 24). The testbench, coverage,
+mutant, equivalence and RTL checks pass, and CI passes on a fresh clone in about 17 minutes. The first whole sign-off
+run (`runs/signoff_01_first_whole_run.rst`) failed setup by 51 ps, output setup by 34 ps, slew on 16 pins, static
+IR drop (2.3% and 2.7% against 2%), the reset crossing into clock-gate enables, and LVS on one router short. Those
+items stand in `signoff/pending`, the one list of open items.
 
 ## Targets and results
 
@@ -26,12 +29,12 @@ layout reaches GDS with no router violation, and the open items stand in `signof
 | cells | planned 50,000, at most 150,000 synthesised | 80,638 | synthesis at depth 24, commit 7328a7f |
 | utilisation on the frozen outline | 48% | 47.8% | floorplan check, commit 7328a7f |
 | placed setup at SS, func | within about 5% of 1.0 ns | -34.5 ps, TNS -43.7 ps | placement, commit 7328a7f |
-| routed setup at SS, func (sign-off) | 0 ps or better | -12.7 ps, 5 ends | run 06, trial netlist, commit ebbec25 |
-| hold at SS and FF (sign-off) | 0 ps or better | +11.2 ps | run 06 |
+| routed setup at SS, func (sign-off) | 0 ps or better | -51 ps, 49 ends, TNS -0.93 ns | sign-off 01, frozen design |
+| hold at SS and FF (sign-off) | 0 ps or better | met in both modes | sign-off 01 |
 | port registers from the mean clock arrival | within 30 ps | 14 ps (SS), 9 ps (FF) | run 06, clock report |
 | SLVT share of cells | at most 35% | 0% | Vt check on the routed netlist of commit 1f0dc28 |
 | signal layers | M1 to M7 | M7 at most | floorplan check |
-| static IR drop | 2% a rail | not yet measured | whole sign-off not yet run |
+| static IR drop | 2% a rail | 2.32% VDD, 2.68% VSS | sign-off 01 |
 | coverage, lines and branches | 90% | 99.5%, 98.4% | sign-off coverage, commit 5943be2 |
 | mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off mutants, commit 5943be2 |
 
