@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_COMMON := flow/libraries.tcl flow/timing_setup.tcl constraints/dtlb_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/power.tcl flow/guides.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad pictures model FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad pictures model test FORCE
 
 # a stamp holds the checksum of its file and changes only with the content, so stages rerun on content alone
 $(STAMPS)/%.sha256: FORCE
@@ -179,3 +179,6 @@ include tools/checks.mk
 # protocol models, outside CI
 model:
 	bash protocol/run.sh build/model
+
+# the testbench's runs with coverage and mutants, as CI runs them
+test: ci-function
