@@ -8,10 +8,11 @@ the responses in PCIe producer-consumer order for sixteen streams from 256 posit
 edge through two register stages. A final revision `dtlb_final` with sequential prefetch is to follow in the same
 outline and pins.
 
-![placed layout on the frozen outline](doc/images/dtlb_route.png)
+![routed layout on the frozen outline](doc/images/dtlb_route.png)
 
-The picture is the routed trial netlist of run 06 (commit ebbec25), on the trial core of 174.528 x 226.8 um. The
-frozen outline, 174.96 x 228.96 um, and the later runs are described in `doc/floorplan.rst` and `runs/`.
+The picture is the routed frozen design of run 12 (commits 52a4106 and c1f9c28) on the frozen outline of
+174.96 x 228.96 um: the array rows in the middle, the miss file west of them, the release unit and the payload macros
+east of them. `doc/floorplan.rst` and `runs/` describe it.
 
 The design is not signed off. The RTL is frozen (commit 7328a7f at miss-file depth 24). The testbench, coverage,
 mutant, equivalence and RTL checks pass, and CI passes on a fresh clone in about 17 minutes. The first whole sign-off
