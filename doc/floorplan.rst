@@ -156,14 +156,16 @@ report fails.
 Routing
 -------
 
-``flow/global_route.tcl`` routes M2 to M7 globally without holding tracks back, repairs slew, setup and hold on the
-global routes, and after the last repair puts a buffer at each switching port that still meets logic. It writes the
+``flow/global_route.tcl`` routes M2 to M7 globally without holding tracks back, repairs slew and load with a fifth of
+each limit in hand for the detailed router's detours, then setup and hold on the global routes, and after the last
+repair puts a buffer at each switching port that still meets logic. It writes the
 congestion of its guides, routing demand over the free tracks of M2 to M7 in bins of 4.32 um with the macros and
 straps taken off, and counts the M6 tracks that cross each array row. Where tracks overflow it stops without a
 database, so detailed routing starts only from a global route without overflow.
 
-``flow/route.tcl`` routes in detail, checks antennas (the technology has no antenna rules, so the check only counts),
-fills the rows and writes the final database, DEF and netlist to ``build/dtlb/final``. The macros' signal pins stand
+``flow/route.tcl`` routes in detail, and calls the router a second time where the first call leaves violations. It
+checks antennas (the technology has no antenna rules, so the check only counts), fills the rows and writes the final
+database, DEF and netlist, without fill and tap cells, to ``build/dtlb/final``. The macros' signal pins stand
 within 0.024 um of their own M4 supply stripes, so while the router runs a V4 blockage over each pin edge makes it
 enter the pins along M4 from outside. ``make gds`` streams the DEF through KLayout with the platform's layer map and
 the cells' GDS, the cells kept as instances and the macros, which ship no layout, as empty cells of their own name.
