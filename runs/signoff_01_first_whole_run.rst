@@ -33,6 +33,8 @@ Report lines
             fail output_setup/func/SS: -0.034352 ns, u_miss_file.ats_req_va[0]$_DFFE_PP_/QN to ats_req_va[12]
             fail setup/func/SS: -0.051444 ns, inv_req_valid to u_invalidate.range_page[12]$_DFFE_PP_/D;
             49 of 36104 endpoints miss, by 0.9347 ns in all
+    FAIL  routing      3 of 5 items passed
+            fail rules/Short/M6: 2 in build/signoff/dtlb/routing/violations.txt: net15073 and net7221 at 18.985 90.256 um
     FAIL  ir           0 of 2 items passed
             fail drop/VDD: 2.3249 % (at most 2), 16.3 mV at u_release.u_payload_b0_h1.u_macro (166.936, 161.664)
             fail drop/VSS: 2.6793 % (at most 2), 18.8 mV at u_release.u_payload_b1_h0.u_macro (166.936, 27.36)
@@ -43,7 +45,7 @@ Findings
 ============================ ======================================================================================
 check                        cause, as far as the reports show it
 ============================ ======================================================================================
-lvs                          the short that run 12's first detailed route left where the fenced west units meet
+lvs, routing                 the short that run 12's first detailed route left where the fenced west units meet
                              the channel between the array rows
 crossings                    the synchronous reset, taken from the reset synchronizer, also feeds the clock-gate
                              enables and memory controls through logic, and the check traces the raw reset through
@@ -58,6 +60,6 @@ ir                           the worst points are the payload macros, 6 um insid
 Failed or unchecked
 -------------------
 
-The run was still going when this record was written: clocks, sdc, constrained, exceptions, routing, drc, gatesim,
+The run was still going when this record was written: clocks, sdc, constrained, exceptions, drc, gatesim,
 mutants and the project checks had not reported. The same day's CI run passed mutants (26 of 30, 20 of 20) and
 coverage on the same RTL and bench. Each failure above stands in ``signoff/pending``.
