@@ -301,8 +301,9 @@ Depth 48 of the miss file, the shift mode, the clock tree and hold were not run 
 Routed netlist at the freeze
 ----------------------------
 
-The netlist of the frozen RTL (depth 24, commit e81ca7c) went from synthesis to GDS on the frozen outline with the
-flow of commit c1f9c28, run 12 of the layout runs. Setup is at SS and hold at FF, on the flow's own extraction.
+The netlist of the frozen RTL (depth 24, commit e81ca7c) went from synthesis to GDS on the frozen outline, run 13 of
+the layout runs: the flow of commit 52a4106 to the clock tree and of 8876239 from global routing on. Setup is at SS
+and hold at FF, sign-off's where named, else the flow's own extraction.
 
 ============================================ ====================================
 figure                                       value
@@ -315,24 +316,24 @@ port registers from the mean, SS and FF      22 ps, 22 ps
 largest register clock slew at TT            22 ps
 macro clocks from the registers' mean, SS    -27 to +17 ps
 ring_clk insertion delay, skew at SS         74 ps, 0.6 ps
-hold buffers, on macro inputs, on scan       7,825, 4, 4,176
+hold buffers, on macro inputs, on scan       7,815, 4, 4,176
 inputs
-port buffers added at global routing         71
+port buffers added at global routing         68
 global-route overflow                        0
-M6 across the array rows (average, fullest   48%, 78% south; 47%, 64% north
+M6 across the array rows (average, fullest   47%, 74% south; 47%, 64% north
 cut, of at least 1,152 free tracks)
-router violations                            0, after a second call
-WNS, TNS after routing                       -109 ps, -0.74 ns
-hold WNS after routing                       +9 ps
-standard cells, taps and macros              27,900 um2 (70% of the core)
-synthesis to GDS                             1,926 s, 3.4 GB at most (routing)
+router violations                            0
+sign-off setup WNS, TNS, func SS             -72 ps, -1.46 ns (62 ends)
+sign-off hold, electrical                    met in both modes at every corner, passed
+standard cells, taps and macros              27,912 um2 (70% of the core)
+global route, route, GDS                     87 s, 1,005 s, 83 s, 3.3 GB at most (routing)
 ============================================ ====================================
 
-The M6 crossing over the array rows fits (review finding R9): the bus and the lanes' wires take at most 78% of the
+The M6 crossing over the array rows fits (review finding R9): the bus and the lanes' wires take at most 74% of the
 free M6 tracks at any cut over the south row, at its west end. The fullest place is where the fenced west units meet
-the channel between the rows, about 1.5 times what detailed routing can fill there; the router needed 26 minutes
-and a second call to close it. The worst path after routing leaves the miss file for ``ats_req_va[12]`` through a
-register output that drives a long wire.
+the channel between the rows, about 1.5 times what detailed routing can fill there, and the router needs 16 minutes
+to close it. The setup miss is on paths from ``inv_req_valid`` into the invalidation engine's registers in the
+fenced west region.
 
 .. figure:: images/dtlb_route.png
 

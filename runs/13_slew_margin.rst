@@ -54,8 +54,29 @@ design area, utilisation                     27,900, 70%  27,912, 70%
 The clock tree is run 12's, so its figures stand: register skew 33 ps at SS and 34 ps at FF, port registers within
 22 ps of the mean, at most 22 ps of clock slew at TT.
 
+Sign-off, ``--only slack,electrical,clocks``:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 821 s
+    FAIL  slack        35 of 36 items passed, 823 s
+            fail setup/func/SS: -0.0719 ns (at least 0), inv_req_valid to u_invalidate.inv_cpl_itag[0]$_DFFE_PP_/D;
+            62 of 36104 endpoints miss, by 1.463 ns in all
+
+============================================ ============ ============
+sign-off figure                              run 12       run 13
+============================================ ============ ============
+setup WNS, TNS, func SS                      -50.7, -0.91 -71.9, -1.46
+ends missing setup                           49           62
+output setup, func SS                        -34.9 ps     met
+hold, both modes, every corner               met          met
+pins over the slew limit                     16           0
+electrical                                   failed       passed
+============================================ ============ ============
+
 Failed or unchecked
 -------------------
 
-Setup after routing still misses by 70 ps at the invalidation engine's registers fed from ``inv_req_*``, by the
-flow's own extraction. Sign-off's figures follow in the table of the runs.
+Setup at SS failed sign-off by 72 ps at the invalidation engine's registers fed from ``inv_req_valid`` (a 500 ps
+input budget into logic in the fenced west region); the margin's buffers cost 21 ps there. Setup at TT and FF, the
+shift mode and hold met.

@@ -22,6 +22,7 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 10 tree without timing         a689a5c GDS          +16.6     0         +8.3      0        0          28,397 (72%)
 11 fences at the freeze        fb872ee clock tree   -74       -10.8     +11.3     --       --         --
 12 frozen outline              c1f9c28 GDS          -50.7 (1) -0.91 (1) met (1)   0        0          27,900 (70%)
+13 slew margin                 8876239 GDS          -71.9 (1) -1.46 (1) met (1)   0        0          27,912 (70%)
 ============================== ======= ============ ========= ========= ========= ======== ========== ============
 
 (1) sign-off, ``--only slack,electrical,clocks``, setup in the functional mode at SS; hold met in both modes at every
@@ -32,7 +33,8 @@ with the flow of 7da8941. The later runs took the RTL of their commits from synt
 run 05, also the main-ready register of 1829466 in run 06, 1f0dc28's invalidation and miss-file changes in run 07,
 c750004's release, ingress and invalidation changes in run 09, fbbe5a5's in run 10, and the frozen RTL of e81ca7c
 (miss-file depth 24) with the frozen floorplan from run 11 on. Run 08 checked the RTL of run 06 out over the flow of
-9f3bb75. Runs 01 to 11 used the trial core, run 12 the frozen outline. The flow's own slack after routing stood 8 ps
+9f3bb75. Runs 01 to 11 used the trial core, runs 12 and 13 the frozen outline; run 13 took run 12's database after
+the clock tree. The flow's own slack after routing stood 8 ps
 below sign-off's in run 06.
 
 Records
@@ -50,6 +52,7 @@ Records
 - Run 10: the tree built without timing, port registers on buffers of their own
 - Run 11: the clock tree against the fences of the frozen floorplan
 - Run 12: the frozen netlist on the frozen outline
+- Run 13: slew and load repaired with a margin at global routing
 
 Sign-off runs
 -------------
