@@ -78,5 +78,5 @@ Failed or unchecked
 -------------------
 
 Setup at SS failed sign-off by 72 ps at the invalidation engine's registers fed from ``inv_req_valid`` (a 500 ps
-input budget into logic in the fenced west region); the margin's buffers cost 21 ps there. Setup at TT and FF, the
-shift mode and hold met.
+input budget into logic in the fenced west region), 21 ps more than in run 12 after a different route. Setup at TT
+and FF, the shift mode and hold met.
