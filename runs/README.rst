@@ -1,9 +1,9 @@
 Layout runs
 ===========
 
-Each run builds the trial netlist of its commit on the trial core of the floorplan document (``FLOORPLAN_CORE`` of
-174.528 x 226.8 um) with ``make synth floorplan place cts global-route route gds``, eight threads, in a clean checkout
-of that commit. Slack is sign-off's where marked, else the flow's own at the last stage reached (on extracted wires
+Each run builds the netlist of its commit with ``make synth floorplan place cts global-route route gds``, eight
+threads, in a clean checkout of that commit: runs 01 to 11 on the trial core of the floorplan document
+(``FLOORPLAN_CORE`` of 174.528 x 226.8 um), runs 12 and 13 on the frozen outline. Slack is sign-off's where marked, else the flow's own at the last stage reached (on extracted wires
 after routing), setup at SS and hold at FF. Area is that of the standard cells, taps and macros, with the utilisation
 of the core.
 
@@ -33,9 +33,8 @@ with the flow of 7da8941. The later runs took the RTL of their commits from synt
 run 05, also the main-ready register of 1829466 in run 06, 1f0dc28's invalidation and miss-file changes in run 07,
 c750004's release, ingress and invalidation changes in run 09, fbbe5a5's in run 10, and the frozen RTL of e81ca7c
 (miss-file depth 24) with the frozen floorplan from run 11 on. Run 08 checked the RTL of run 06 out over the flow of
-9f3bb75. Runs 01 to 11 used the trial core, runs 12 and 13 the frozen outline; run 13 took run 12's database after
-the clock tree. The flow's own slack after routing stood 8 ps
-below sign-off's in run 06.
+9f3bb75, and run 13 took run 12's database after the clock tree. The flow's own setup slack after routing stood
+8 ps below sign-off's in run 06 and 2 ps above it in run 13, and its hold 4 ps above sign-off's in run 13.
 
 Records
 -------
