@@ -3,9 +3,9 @@ Layout runs
 
 Each run builds the netlist of its commit with ``make synth floorplan place cts global-route route gds``, eight
 threads, in a clean checkout of that commit: runs 01 to 11 on the trial core of the floorplan document
-(``FLOORPLAN_CORE`` of 174.528 x 226.8 um), runs 12 and 13 on the frozen outline. Slack is sign-off's where marked, else the flow's own at the last stage reached (on extracted wires
-after routing), setup at SS and hold at FF. Area is that of the standard cells, taps and macros, with the utilisation
-of the core.
+(``FLOORPLAN_CORE`` of 174.528 x 226.8 um), runs 12 and 13 on the frozen outline. Slack is sign-off's where marked,
+else the flow's own at the last stage reached (on extracted wires after routing), setup at SS and hold at FF. Area
+is that of the standard cells, taps and macros, with the utilisation of the core.
 
 ============================== ======= ============ ========= ========= ========= ======== ========== ============
 run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps) overflow violations area (um2)
