@@ -1,7 +1,9 @@
 # a buffer at each port that switches and meets logic: inputs whose loads are not all buffers or inverters, and
-# outputs driven by logic; the clocks have their trees, and scan_en and test_mode stay constant in every mode
+# outputs driven by logic; the clocks have their trees, and scan_en and test_mode stay constant in every mode. The
+# buffers come after the last repair, so they are of the fast threshold: a regular one took 61 ps on the worst path
+# of run 13
 set block [ord::get_db_block]
-set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set core [$block getCoreArea]
 set buffered {}
 
