@@ -3,7 +3,7 @@ Layout runs
 
 Each run builds the netlist of its commit with ``make synth floorplan place cts global-route route gds``, eight
 threads, in a clean checkout of that commit: runs 01 to 11 on the trial core of the floorplan document
-(``FLOORPLAN_CORE`` of 174.528 x 226.8 um), runs 12 and 13 on the frozen outline. Slack is sign-off's where marked,
+(``FLOORPLAN_CORE`` of 174.528 x 226.8 um), runs 12 to 14 on the frozen outline. Slack is sign-off's where marked,
 else the flow's own at the last stage reached (on extracted wires after routing), setup at SS and hold at FF. Area
 is that of the standard cells, taps and macros, with the utilisation of the core.
 
@@ -23,6 +23,7 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 11 fences at the freeze        fb872ee clock tree   -74       -10.8     +11.3     --       --         --
 12 frozen outline              c1f9c28 GDS          -50.7 (1) -0.91 (1) met (1)   0        0          27,900 (70%)
 13 slew margin                 8876239 GDS          -71.9 (1) -1.46 (1) met (1)   0        0          27,912 (70%)
+14 fast port buffers           7787afd GDS          -53.8 (1) -0.85 (1) met (1)   0        0          27,912 (70%)
 ============================== ======= ============ ========= ========= ========= ======== ========== ============
 
 (1) sign-off, ``--only slack,electrical,clocks``, setup in the functional mode at SS; hold met in both modes at every
@@ -33,7 +34,7 @@ with the flow of 7da8941. The later runs took the RTL of their commits from synt
 run 05, also the main-ready register of 1829466 in run 06, 1f0dc28's invalidation and miss-file changes in run 07,
 c750004's release, ingress and invalidation changes in run 09, fbbe5a5's in run 10, and the frozen RTL of e81ca7c
 (miss-file depth 24) with the frozen floorplan from run 11 on. Run 08 checked the RTL of run 06 out over the flow of
-9f3bb75, and run 13 took run 12's database after the clock tree. The flow's own setup slack after routing stood
+9f3bb75, and runs 13 and 14 took run 12's database after the clock tree. The flow's own setup slack after routing stood
 8 ps below sign-off's in run 06 and 2 ps above it in run 13, and its hold 4 ps above sign-off's in run 13.
 
 Records
@@ -52,6 +53,7 @@ Records
 - Run 11: the clock tree against the fences of the frozen floorplan
 - Run 12: the frozen netlist on the frozen outline
 - Run 13: slew and load repaired with a margin at global routing
+- Run 14: port buffers of the low threshold
 
 Sign-off runs
 -------------
