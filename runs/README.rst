@@ -30,12 +30,12 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 corner. Violations are the detailed router's; hold is the worst at FF.
 
 Runs 01 to 03 ran the RTL of commit 9e996eb with the flow as it stood before commit 7da8941, and run 04 the same RTL
-with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in
-run 05, also the main-ready register of 1829466 in run 06, 1f0dc28's invalidation and miss-file changes in run 07,
+with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in run
+05, also the main-ready register of 1829466 in run 06, 1f0dc28's invalidation and miss-file changes in run 07,
 c750004's release, ingress and invalidation changes in run 09, fbbe5a5's in run 10, and the frozen RTL of e81ca7c
 (miss-file depth 24) with the frozen floorplan from run 11 on. Run 08 checked the RTL of run 06 out over the flow of
-9f3bb75, and runs 13 and 14 took run 12's database after the clock tree. The flow's own setup slack after routing stood
-8 ps below sign-off's in run 06 and 2 ps above it in run 13, and its hold 4 ps above sign-off's in run 13.
+9f3bb75, and runs 13 and 14 took run 12's database after the clock tree. The flow's own setup slack after routing
+stood 8 ps below sign-off's in run 06 and 2 ps above it in run 13, and its hold 4 ps above sign-off's in run 13.
 
 Records
 -------
