@@ -324,7 +324,8 @@ M6 across the array rows (average, fullest   47%, 74% south; 47%, 64% north
 cut, of at least 1,152 free tracks)
 router violations                            0
 sign-off setup WNS, TNS, func SS             -72 ps, -1.46 ns (62 ends)
-sign-off hold, electrical                    met in both modes at every corner, passed
+sign-off hold, electrical, clocks            met in both modes at every corner, passed, passed
+sign-off clock latency, skew, port skew, SS  331 ps, 44 ps, 21 ps
 standard cells, taps and macros              27,912 um2 (70% of the core)
 global route, route, GDS                     87 s, 1,005 s, 83 s, 3.3 GB at most (routing)
 ============================================ ====================================

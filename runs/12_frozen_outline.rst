@@ -97,6 +97,7 @@ slew over Liberty's 320 ps at SS             16 pins, up to 417 ps
 Failed or unchecked
 -------------------
 
-Setup at SS and 16 slews failed sign-off. The slews lie on wires that the detailed router lengthened in the crowded
+Setup at SS and 16 slews failed sign-off. The clocks check ended in an error, its timer not finished within the
+check's 60 minutes; run 13, on the same clock tree, passed it. The slews lie on wires that the detailed router lengthened in the crowded
 west region, which the repairs at global routing had seen within their limits; run 13 repairs them there with a
 fifth of each limit in hand.

@@ -62,6 +62,8 @@ Sign-off, ``--only slack,electrical,clocks``:
     FAIL  slack        35 of 36 items passed, 823 s
             fail setup/func/SS: -0.0719 ns (at least 0), inv_req_valid to u_invalidate.inv_cpl_itag[0]$_DFFE_PP_/D;
             62 of 36104 endpoints miss, by 1.463 ns in all
+    PASS  clocks       10 of 10 items passed, 4263 s
+    figures: period_ns=1 setup_slack_ns=-0.0719 hold_slack_ns=0.004665
 
 ============================================ ============ ============
 sign-off figure                              run 12       run 13
@@ -72,11 +74,17 @@ output setup, func SS                        -34.9 ps     met
 hold, both modes, every corner               met          met
 pins over the slew limit                     16           0
 electrical                                   failed       passed
+clocks                                       no verdict   passed
+clock latency, skew, port skew (SS)          --           331, 44, 21 ps
+clock slew at register pins (TT)             --           22 ps
 ============================================ ============ ============
+
+Run 12's clocks check ended in an error: its timer had not finished after the check's 60 minutes. Run 13's finished
+in 71 minutes; with the same clock tree, its figures stand for run 12's too.
 
 Failed or unchecked
 -------------------
 
 Setup at SS failed sign-off by 72 ps at the invalidation engine's registers fed from ``inv_req_valid`` (a 500 ps
 input budget into logic in the fenced west region), 21 ps more than in run 12 after a different route. Setup at TT
-and FF, the shift mode and hold met.
+and FF, the shift mode and hold met, the tightest hold 4.7 ps at FF.

@@ -26,8 +26,10 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 14 fast port buffers           7787afd GDS          -53.8 (1) -0.85 (1) met (1)   0        0          27,912 (70%)
 ============================== ======= ============ ========= ========= ========= ======== ========== ============
 
-(1) sign-off, ``--only slack,electrical,clocks``, setup in the functional mode at SS; hold met in both modes at every
-corner. Violations are the detailed router's; hold is the worst at FF.
+(1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold
+met in both modes at every corner. Violations are the detailed router's; hold is the worst at FF. The clocks check
+passed on run 13 (latency 331 ps, skew 44 ps, port skew 21 ps at SS, clock slew 22 ps at TT), ended in an error on
+run 12 after its 60 minutes, and was stopped before its end on runs 04, 06, 07 and 09.
 
 Runs 01 to 03 ran the RTL of commit 9e996eb with the flow as it stood before commit 7da8941, and run 04 the same RTL
 with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in run
