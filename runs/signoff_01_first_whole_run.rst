@@ -60,6 +60,18 @@ ir                           the worst points are the payload macros, 6 um insid
 Failed or unchecked
 -------------------
 
-The run was still going when this record was written: clocks, sdc, constrained, exceptions, drc, gatesim,
-mutants and the project checks had not reported. The same day's CI run passed mutants (26 of 30, 20 of 20) and
-coverage on the same RTL and bench. Each failure above stands in ``signoff/pending``.
+The run ended with ``SIGNOFF FAIL``: 18 passed (gatesim, drc and mutants too, the last at 26 of 30 and 20 of 20),
+failed crossings, routing, ir, lvs, slack and electrical, and ended in error on sdc, exceptions, clocks and
+constrained, whose timing audit at func/SS did not finish within its 60 minutes, and on record, since
+``runs/signoff.csv`` has no row yet. DRC ran on 87 of the die's 432 windows, with the memories as black boxes. Each
+failure and error stands in ``signoff/pending``.
+
+::
+
+    PASS  drc          3 of 3 items passed, 5317 s
+    ERROR sdc          0 of 1 items passed, 5751 s
+            error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out)
+    figures: synth_cells=80626 core_area_um2=40059 cell_area_um2=15308 power_mw=110.87 setup_slack_ns=-0.051444
+             hold_slack_ns=0.008776
+    SIGNOFF FAIL dtlb (not signed off): 18 passed; failed: crossings, routing, ir, lvs, slack, clocks, electrical,
+    sdc, constrained, exceptions, record

@@ -17,8 +17,10 @@ east of them. `doc/floorplan.rst` and `runs/` describe it.
 The design is not signed off. The RTL is frozen (commit 7328a7f at miss-file depth 24). The testbench, coverage,
 mutant, equivalence and RTL checks pass, and CI passes on a fresh clone in about 17 minutes. The first whole sign-off
 run (`runs/signoff_01_first_whole_run.rst`) failed setup by 51 ps, output setup by 34 ps, slew on 16 pins, static
-IR drop (2.3% and 2.7% against 2%), the reset crossing into clock-gate enables, and LVS on one router short. Those
-items stand in `signoff/pending`, the one list of open items.
+IR drop (2.3% and 2.7% against 2%), the reset crossing into clock-gate enables, and LVS and routing on one router
+short; its timing audit (sdc, exceptions, clocks, constrained) timed out, and gatesim, DRC and mutants passed. Those
+items stand in `signoff/pending`, the one list of open items. The later layout run 13 closed the short, slew and clock
+checks in its own `--only slack,electrical,clocks` run, with setup at -72 ps.
 
 ## Targets and results
 
