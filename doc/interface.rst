@@ -149,7 +149,9 @@ When a row that denies and a row that upgrades both apply, the request is denied
 permission that the held translation had asked for, and its fill replaces the held translation. A lookup that does
 not find the key is a miss.
 
-Replacement is free. A fill takes a way of its set chosen at allocation, and two misses of one set that are
+A fill takes the way chosen at its miss's lookup: the way that holds the key for an upgrade, else the lowest way of
+the set that was empty or had a parity error at that lookup, else a way taken round robin within the lane. A fill
+therefore never replaces a held translation while its set has an empty way. Two misses of one set that are
 outstanding together may choose the same way, so the later fill replaces the earlier one. A replaced translation is
 fetched again at its next miss.
 
@@ -175,7 +177,9 @@ status 1, 2 or 3                                                    status 2, no
 
 A completion with status 0 and a matching mode is stored in the array, and later lookups of its key hit it, until it is
 replaced or invalidated. A completion whose tag names no entry that waits for one is accepted and discarded.
-``ats_cpl_ready`` can be low for any number of cycles. Completions can arrive in any order.
+``ats_cpl_ready`` can be low for any number of cycles. Completions can arrive in any order. They enter a two-entry
+buffer beside the pins, whose entries load only from the pins and whose ``ats_cpl_ready`` comes from a register, so
+the pins reach nothing else; the buffer adds no cycle to the fill.
 
 Translations larger than 4 KB are stored as the 4 KB page that was asked for, with their size kept for invalidation.
 Lookups of other pages of a large translation miss and are fetched again.
@@ -229,9 +233,10 @@ leave one every three cycles.
 Invalidation
 ------------
 
-The block accepts one invalidation at a time, with ``inv_req_ready`` low until ``inv_cpl`` has been taken. From the
-invalidation's acceptance to its completion no response is selected for release and no request is accepted, except
-that requests accepted in the acceptance cycle and the cycle after it are older than the invalidation. An
+The block accepts one invalidation at a time, with ``inv_req_ready`` low until ``inv_cpl`` has been taken. The request
+passes a port register beside the pins, so the engine takes it in the cycle after the handshake (its acceptance).
+From the acceptance to the completion no response is selected for release and no request is accepted, except that
+requests accepted in the acceptance cycle and the two cycles after it are older than the invalidation. An
 invalidation clears every translation of its PASID whose range overlaps the invalidation's range, each translation by
 its own size, in both privilege modes. Outstanding misses of that PASID whose 4 KB page lies in the range become stale, and so do
 those whose completion has been taken but not yet stored and whose translation overlaps the range at its own size: their completions are discarded, and their
@@ -329,8 +334,11 @@ Each reset is asserted asynchronously and released through its own synchronizer.
 ``rst_n`` resets the whole main clock domain, which it shares with the link layer and the accelerator logic on ``clk``.
 Translations, miss entries, requests, responses, the invalidation in progress and counters are lost, and ATS requests
 and invalidations in flight are abandoned on both sides, so no completion for a tag from before the reset arrives after
-it. After the release the block clears the array in a walk of 256 cycles. Every ready output of the main domain is low
-from the reset's assertion until the walk ends, and ``reqN_ready`` rises at the earliest in the cycle after. The ring
+it. The synchronized reset reaches each unit through a register of its own, so it takes effect at the first rising edge
+of ``clk`` after the assertion, and every ready output of the main domain is low from that edge. After the release
+the block clears the array in a walk of 256 cycles. Every ready output stays low until the walk ends, and all rise
+together: counting the first rising edge at which ``rst_n`` is high as edge 0, a request presented with
+``reqN_ready`` high is first accepted at edge 260. The ring
 node keeps running and its configuration registers keep their values, which the main domain takes again after the
 reset. The bus pass-through is not reset.
 

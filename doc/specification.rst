@@ -195,6 +195,13 @@ bus segment of 95 um with repeaters                                             
 The loop row leaves little for the prefetch allocation of the final revision and for a depth of 48, so free entries
 and the four-free flag are precomputed from registered state.
 
+The link side's 500 ps input budget leaves about 440 ps after uncertainty and setup, too little for a pin that fans out
+across the die. The ATS completion and invalidation request inputs therefore end in registers beside their pins: the
+completion's two-entry buffer loads its entries from the pins alone, and the invalidation request passes a port
+register, which costs the invalidation one cycle. The invalidation's range is copied beside each unit that compares it.
+The request ports stay as they are: their acceptance logic is the hit path's first stage, a port register would put
+the hit latency bound at 9 cycles against the 8 of the targets, and the 400 ps budget leaves them about 540 ps.
+
 Area and outline
 ----------------
 
@@ -230,9 +237,9 @@ core for 48% utilisation                                                  30,400
 ================================================================ ======== ==============
 
 Utilisation is the standard-cell area of the scan-inserted netlist, taps included, over the core area less the macros.
-The core of about 153 x 199 um follows from 8,550 / 0.48 + 12,360 and an aspect of 1.3. It is fixed at RTL freeze from
-the measured scan-inserted area, and the final revision's 4,000 further cells then come near 52%. The floorplan, pin
-placement, power grid and clock tree are given in the Fretsaw-DTLB floorplan document.
+Before the first synthesis this table gave a core of about 153 x 199 um (8,550 / 0.48 + 12,360, aspect 1.3). The
+measured netlist replaced it with the frozen outline above. The floorplan, pin placement, power grid and clock tree
+are given in the Fretsaw-DTLB floorplan document.
 
 Final revision
 --------------

@@ -233,11 +233,16 @@ module dtlb #(
 
   assign lanes_ready = clear_done == 2'b11;
 
-  // main ready crosses to ring_clk, so it leaves a register
+  // main ready crosses to ring_clk, so it leaves a register, with a reset register of its own
   logic main_ready;
+  logic main_ready_reset_n;
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    main_ready_reset_n <= reset_n;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!main_ready_reset_n) begin
       main_ready <= 1'b0;
     end else begin
       main_ready <= lanes_ready;
@@ -247,7 +252,7 @@ module dtlb #(
   // ingress
   dtlb_ingress u_ingress (
     .clk                 (clk),
-    .reset_n             (reset_n),
+    .reset_in_n          (reset_n),
     .req0_valid          (req0_valid),
     .req0_va             (req0_va),
     .req0_pasid          (req0_pasid),
@@ -316,7 +321,7 @@ module dtlb #(
     .BANK (1'b0)
   ) u_lane0 (
     .clk                (clk),
-    .reset_n            (reset_n),
+    .reset_in_n         (reset_n),
     .issue_valid        (issue_valid[0]),
     .issue_first        (issue_first[0]),
     .issue_row          (issue_row[0]),
@@ -340,9 +345,9 @@ module dtlb #(
     .array_read_data    (array_read_data[0]),
     .clear_done         (clear_done[0]),
     .walk_start         (walk_start),
-    .walk_pasid         (range_pasid),
-    .walk_page          (range_page),
-    .walk_mask          (range_mask),
+    .walk_pasid_in      (range_pasid),
+    .walk_page_in       (range_page),
+    .walk_mask_in       (range_mask),
     .walk_busy          (lane_walk_busy[0]),
     .lookup_valid       (lookup_valid[0]),
     .lookup_row         (lookup_row[0]),
@@ -367,7 +372,7 @@ module dtlb #(
     .BANK (1'b1)
   ) u_lane1 (
     .clk                (clk),
-    .reset_n            (reset_n),
+    .reset_in_n         (reset_n),
     .issue_valid        (issue_valid[1]),
     .issue_first        (issue_first[1]),
     .issue_row          (issue_row[1]),
@@ -391,9 +396,9 @@ module dtlb #(
     .array_read_data    (array_read_data[1]),
     .clear_done         (clear_done[1]),
     .walk_start         (walk_start),
-    .walk_pasid         (range_pasid),
-    .walk_page          (range_page),
-    .walk_mask          (range_mask),
+    .walk_pasid_in      (range_pasid),
+    .walk_page_in       (range_page),
+    .walk_mask_in       (range_mask),
     .walk_busy          (lane_walk_busy[1]),
     .lookup_valid       (lookup_valid[1]),
     .lookup_row         (lookup_row[1]),
@@ -492,7 +497,7 @@ module dtlb #(
     .MISS_DEPTH (MISS_DEPTH)
   ) u_miss_file (
     .clk                (clk),
-    .reset_n            (reset_n),
+    .reset_in_n         (reset_n),
     .scan_en            (scan_en),
     .ports_enabled      (lanes_ready),
     .miss_limit         (miss_limit),
@@ -544,9 +549,9 @@ module dtlb #(
     .wake_size          (wake_size),
     .waiters_present    (waiters_present),
     .mark_start         (mark_start),
-    .mark_pasid         (range_pasid),
-    .mark_page          (range_page),
-    .mark_mask          (range_mask),
+    .mark_pasid_in      (range_pasid),
+    .mark_page_in       (range_page),
+    .mark_mask_in       (range_mask),
     .mark_busy          (mark_busy),
     .range_accepted     (range_accepted),
     .range_active       (range_active),
@@ -559,7 +564,7 @@ module dtlb #(
   // release positions and response ports
   dtlb_release u_release (
     .clk                 (clk),
-    .reset_n             (reset_n),
+    .reset_in_n          (reset_n),
     .scan_en             (scan_en),
     .alloc_valid         (alloc_valid),
     .alloc_row           (alloc_row),
@@ -624,9 +629,9 @@ module dtlb #(
     .selection_stall     (selection_stall),
     .settle_start        (settle_start),
     .walk_start          (walk_start),
-    .walk_pasid          (range_pasid),
-    .walk_page           (range_page),
-    .walk_mask           (range_mask),
+    .walk_pasid_in       (range_pasid),
+    .walk_page_in        (range_page),
+    .walk_mask_in        (range_mask),
     .walk_busy           (position_walk_busy),
     .replays_pending     (replays_pending),
     .selected_pending    (selected_pending),
@@ -637,7 +642,7 @@ module dtlb #(
   // invalidation engine
   dtlb_invalidate u_invalidate (
     .clk                (clk),
-    .reset_n            (reset_n),
+    .reset_in_n         (reset_n),
     .ports_enabled      (lanes_ready),
     .inv_req_valid      (inv_req_valid),
     .inv_req_pasid      (inv_req_pasid),
@@ -684,7 +689,7 @@ module dtlb #(
     .MISS_DEPTH (MISS_DEPTH)
   ) u_ring_node (
     .ring_clk              (ring_clk),
-    .reset_n               (ring_reset_n),
+    .reset_in_n            (ring_reset_n),
     .ring_in_valid         (ring_in_valid),
     .ring_in_data          (ring_in_data),
     .ring_out_valid        (ring_out_valid),
@@ -704,7 +709,7 @@ module dtlb #(
     .MISS_DEPTH (MISS_DEPTH)
   ) u_config_sync (
     .clk                   (clk),
-    .reset_n               (reset_n),
+    .reset_in_n            (reset_n),
     .config_request        (config_request),
     .config_counter_enable (config_counter_enable),
     .config_miss_limit     (config_miss_limit),
@@ -719,7 +724,7 @@ module dtlb #(
 
   dtlb_counters u_counters (
     .clk                     (clk),
-    .reset_n                 (reset_n),
+    .reset_in_n              (reset_n),
     .scan_en                 (scan_en),
     .counter_enable          (counter_enable),
     .lookups_increment       (lookups_increment),

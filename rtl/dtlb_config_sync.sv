@@ -2,7 +2,7 @@ module dtlb_config_sync #(
   parameter int MISS_DEPTH = 32
 ) (
   input  logic       clk,
-  input  logic       reset_n,
+  input  logic       reset_in_n,
   input  logic       config_request,
   input  logic       config_counter_enable,
   input  logic [5:0] config_miss_limit,
@@ -14,6 +14,13 @@ module dtlb_config_sync #(
   output logic       counter_enable,
   output logic [5:0] miss_limit
 );
+
+  // reset register of the unit, among its sinks, so that the synchronized reset reaches only flip-flops
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= reset_in_n;
+  end
 
   logic config_request_synced;
   logic snapshot_request_synced;

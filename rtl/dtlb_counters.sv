@@ -1,6 +1,6 @@
 module dtlb_counters (
   input  logic             clk,
-  input  logic             reset_n,
+  input  logic             reset_in_n,
   input  logic             scan_en,
   input  logic             counter_enable,
   input  logic [1:0]       lookups_increment,
@@ -14,6 +14,13 @@ module dtlb_counters (
   input  logic             snapshot_capture,
   output logic [7:0][31:0] snapshot
 );
+
+  // reset register of the unit, among its sinks, so that the synchronized reset reaches only flip-flops
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= reset_in_n;
+  end
 
   // register order of the counter block
   logic [7:0][1:0]  increment;

@@ -1,6 +1,6 @@
 module dtlb_ingress (
   input  logic              clk,
-  input  logic              reset_n,
+  input  logic              reset_in_n,
 
   // request ports
   input  logic              req0_valid,
@@ -77,6 +77,13 @@ module dtlb_ingress (
   output logic [1:0]        lookups_increment,
   output logic [1:0]        replays_increment
 );
+
+  // reset register of the unit, among its sinks, so that the synchronized reset reaches only flip-flops
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= reset_in_n;
+  end
 
   // link resolution against the released writes
   logic [1:0] unlink;

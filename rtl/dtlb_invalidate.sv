@@ -1,6 +1,6 @@
 module dtlb_invalidate (
   input  logic        clk,
-  input  logic        reset_n,
+  input  logic        reset_in_n,
   input  logic        ports_enabled,
 
   // invalidation ports
@@ -43,6 +43,13 @@ module dtlb_invalidate (
   output logic        invalidation_event
 );
 
+  // reset register of the unit, among its sinks, so that the synchronized reset reaches only flip-flops
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= reset_in_n;
+  end
+
   typedef enum logic [2:0] {
     IDLE,
     DRAIN,
@@ -60,11 +67,36 @@ module dtlb_invalidate (
   logic       marking;
   logic       walking;
 
+  // port register beside the pins, loaded every cycle; the engine takes the request in the cycle after its handshake
+  logic        handshake;
+  logic        request_valid;
+  logic [19:0] request_pasid;
+  logic [51:0] request_va;
+  logic [5:0]  request_size;
+  logic [4:0]  request_itag;
+
   assign inv_req_ready = ready_q & reset_n;
-  assign accept = inv_req_valid & inv_req_ready;
+  assign handshake = inv_req_valid & inv_req_ready;
+  assign accept = request_valid;
   assign accepted = accept;
 
-  // ingress takes no request from the cycle after the acceptance
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      request_valid <= 1'b0;
+    end
+    else begin
+      request_valid <= handshake;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_pasid <= inv_req_pasid;
+    request_va <= inv_req_va;
+    request_size <= inv_req_size;
+    request_itag <= inv_req_itag;
+  end
+
+  // ingress takes no request from the second cycle after the handshake
   assign accept_hold = accept | (state != IDLE);
   assign issue_hold = (state == STOP) | (state == MARK) | (state == WALK);
   assign selection_stall = state != IDLE;
@@ -87,7 +119,7 @@ module dtlb_invalidate (
       mark_start <= 1'b0;
       walk_start <= 1'b0;
       invalidation_event <= inv_cpl_valid & inv_cpl_ready;
-      ready_q <= ports_enabled & (state == IDLE) & !accept;
+      ready_q <= ports_enabled & (state == IDLE) & !accept & !handshake;
       case (state)
         IDLE: begin
           if (accept) begin
@@ -149,10 +181,10 @@ module dtlb_invalidate (
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      range_pasid <= inv_req_pasid;
-      range_page <= inv_req_va;
-      range_size <= inv_req_size;
-      inv_cpl_itag <= inv_req_itag;
+      range_pasid <= request_pasid;
+      range_page <= request_va;
+      range_size <= request_size;
+      inv_cpl_itag <= request_itag;
     end
     if (state == DRAIN) begin
       for (int i = 0; i < 52; i++) begin

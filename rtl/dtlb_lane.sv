@@ -2,7 +2,7 @@ module dtlb_lane #(
   parameter logic BANK = 1'b0
 ) (
   input  logic              clk,
-  input  logic              reset_n,
+  input  logic              reset_in_n,
 
   // lookup issued in I1
   input  logic              issue_valid,
@@ -34,9 +34,9 @@ module dtlb_lane #(
   // clear walk after reset, invalidation walk
   output logic              clear_done,
   input  logic              walk_start,
-  input  logic [19:0]       walk_pasid,
-  input  logic [51:0]       walk_page,
-  input  logic [51:0]       walk_mask,
+  input  logic [19:0]       walk_pasid_in,
+  input  logic [51:0]       walk_page_in,
+  input  logic [51:0]       walk_mask_in,
   output logic              walk_busy,
 
   // result in L2
@@ -58,6 +58,25 @@ module dtlb_lane #(
   output logic              miss_asked_execute,
   output logic              hit_event
 );
+
+  // reset register of the unit, among its sinks, so that the synchronized reset reaches only flip-flops
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= reset_in_n;
+  end
+
+  // the invalidation's range, copied beside its compare; the range changes only at the acceptance and in the drain
+  // state, at least four cycles before the mark state, where the compares begin
+  logic [19:0] walk_pasid;
+  logic [51:0] walk_page;
+  logic [51:0] walk_mask;
+
+  always_ff @(posedge clk) begin
+    walk_pasid <= walk_pasid_in;
+    walk_page <= walk_page_in;
+    walk_mask <= walk_mask_in;
+  end
 
   // walks
   logic       clearing;

@@ -2,7 +2,7 @@ module dtlb_miss_file #(
   parameter int MISS_DEPTH = 32
 ) (
   input  logic             clk,
-  input  logic             reset_n,
+  input  logic             reset_in_n,
   input  logic             scan_en,
   input  logic             ports_enabled,
   input  logic [5:0]       miss_limit,
@@ -70,9 +70,9 @@ module dtlb_miss_file #(
 
   // invalidation
   input  logic             mark_start,
-  input  logic [19:0]      mark_pasid,
-  input  logic [51:0]      mark_page,
-  input  logic [51:0]      mark_mask,
+  input  logic [19:0]      mark_pasid_in,
+  input  logic [51:0]      mark_page_in,
+  input  logic [51:0]      mark_mask_in,
   output logic             mark_busy,
   input  logic             range_accepted,
   input  logic             range_active,
@@ -83,6 +83,25 @@ module dtlb_miss_file #(
   output logic [1:0]       merge_event,
   output logic             ats_request_event
 );
+
+  // reset register of the unit, among its sinks, so that the synchronized reset reaches only flip-flops
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= reset_in_n;
+  end
+
+  // the invalidation's range, copied beside its compare; the range changes only at the acceptance and in the drain
+  // state, at least four cycles before the mark state, where the compares begin
+  logic [19:0] mark_pasid;
+  logic [51:0] mark_page;
+  logic [51:0] mark_mask;
+
+  always_ff @(posedge clk) begin
+    mark_pasid <= mark_pasid_in;
+    mark_page <= mark_page_in;
+    mark_mask <= mark_mask_in;
+  end
 
   localparam int EW = 6;
 
@@ -482,9 +501,10 @@ module dtlb_miss_file #(
     end
   end
 
+  // a free entry at the tail loads the pins every cycle, so that no pin reaches a load enable
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (cpl_push & (skid_tail == 1'(i))) begin
+      if (!skid_valid[i] & (skid_tail == 1'(i))) begin
         skid_tag[i] <= ats_cpl_tag;
         skid_status[i] <= ats_cpl_status;
         skid_pa[i] <= ats_cpl_pa;
@@ -500,7 +520,7 @@ module dtlb_miss_file #(
   // completions taken before the invalidation's acceptance
   always_ff @(posedge clk) begin
     for (int i = 0; i < 2; i++) begin
-      if (cpl_push & (skid_tail == 1'(i))) begin
+      if (!skid_valid[i]) begin
         skid_old[i] <= 1'b0;
       end
       else if (range_accepted) begin

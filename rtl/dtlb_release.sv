@@ -1,6 +1,6 @@
 module dtlb_release (
   input  logic              clk,
-  input  logic              reset_n,
+  input  logic              reset_in_n,
   input  logic              scan_en,
 
   // links of new positions, one per payload bank
@@ -81,9 +81,9 @@ module dtlb_release (
   input  logic              selection_stall,
   input  logic              settle_start,
   input  logic              walk_start,
-  input  logic [19:0]       walk_pasid,
-  input  logic [51:0]       walk_page,
-  input  logic [51:0]       walk_mask,
+  input  logic [19:0]       walk_pasid_in,
+  input  logic [51:0]       walk_page_in,
+  input  logic [51:0]       walk_mask_in,
   output logic              walk_busy,
   output logic              replays_pending,
   output logic              selected_pending,
@@ -92,6 +92,25 @@ module dtlb_release (
   output logic              starved,
   output logic [1:0]        fault_event
 );
+
+  // reset register of the unit, among its sinks, so that the synchronized reset reaches only flip-flops
+  logic reset_n;
+
+  always_ff @(posedge clk) begin
+    reset_n <= reset_in_n;
+  end
+
+  // the invalidation's range, copied beside its compare; the range changes only at the acceptance and in the drain
+  // state, at least four cycles before the mark state, where the compares begin
+  logic [19:0] walk_pasid;
+  logic [51:0] walk_page;
+  logic [51:0] walk_mask;
+
+  always_ff @(posedge clk) begin
+    walk_pasid <= walk_pasid_in;
+    walk_page <= walk_page_in;
+    walk_mask <= walk_mask_in;
+  end
 
   // wake-up record of each bank, registered at the unit boundary
   logic [1:0]       record_valid;

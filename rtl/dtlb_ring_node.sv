@@ -2,7 +2,7 @@ module dtlb_ring_node #(
   parameter int MISS_DEPTH = 32
 ) (
   input  logic             ring_clk,
-  input  logic             reset_n,
+  input  logic             reset_in_n,
   input  logic             ring_in_valid,
   input  logic [31:0]      ring_in_data,
   output logic             ring_out_valid,
@@ -17,6 +17,13 @@ module dtlb_ring_node #(
   input  logic [7:0][31:0] snapshot,
   input  logic             main_ready
 );
+
+  // reset register of the unit, among its sinks, so that the synchronized reset reaches only flip-flops
+  logic reset_n;
+
+  always_ff @(posedge ring_clk) begin
+    reset_n <= reset_in_n;
+  end
 
   localparam logic [31:0] IDENTITY = 32'hD71B_0001;
   localparam logic [5:0] DEPTH_LIMIT = 6'(MISS_DEPTH);
