@@ -11,7 +11,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_COMMON := flow/libraries.tcl flow/timing_setup.tcl constraints/dtlb_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/power.tcl flow/guides.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad pictures model test FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad pictures model test report-inputs FORCE
 
 # a stamp holds the checksum of its file and changes only with the content, so stages rerun on content alone
 $(STAMPS)/%.sha256: FORCE
@@ -182,3 +182,9 @@ model:
 
 # the testbench's runs with coverage and mutants, as CI runs them
 test: ci-function
+
+# inputs that pass logic or reach more than four registers before their first register, with their worst slack
+INPUT_STAGE ?= global_route
+report-inputs: $(BUILD)/$(INPUT_STAGE)/dtlb.odb
+	REPORT_DATABASE=$< INPUT_REGISTERS_MAX=4 $(PNR) flow/report_inputs.tcl > $(LOGS)/report_inputs_$(INPUT_STAGE).log 2>&1; \
+	    status=$$?; sed -n '/^input /,/^inputs listed/p' $(LOGS)/report_inputs_$(INPUT_STAGE).log; test $$status -eq 0

@@ -335,7 +335,8 @@ Each reset is asserted asynchronously and released through its own synchronizer.
 Translations, miss entries, requests, responses, the invalidation in progress and counters are lost, and ATS requests
 and invalidations in flight are abandoned on both sides, so no completion for a tag from before the reset arrives after
 it. The synchronized reset reaches each unit through a register of its own, so it takes effect at the first rising edge
-of ``clk`` after the assertion, and every ready output of the main domain is low from that edge. After the release
+of ``clk`` after the assertion: every ready output of the main domain is low from that edge, and every valid output
+from the next. After the release
 the block clears the array in a walk of 256 cycles. Every ready output stays low until the walk ends, and all rise
 together: counting the first rising edge at which ``rst_n`` is high as edge 0, a request presented with
 ``reqN_ready`` high is first accepted at edge 260. The ring

@@ -62,13 +62,16 @@ module four_state_tb;
       main_cycles++;
       known("req0_ready", req0_ready, 1, main_cycles);
       known("req1_ready", req1_ready, 1, main_cycles);
+      known("ats_cpl_ready", ats_cpl_ready, 1, main_cycles);
+      known("inv_req_ready", inv_req_ready, 1, main_cycles);
+      known("scan_out", scan_out, 8, main_cycles);
+    end
+    // the units' reset registers take the reset at the first edge, so valid registers clear at the second
+    if (main_acted && main_cycles >= 2) begin
       known("rsp0_valid", rsp0_valid, 1, main_cycles);
       known("rsp1_valid", rsp1_valid, 1, main_cycles);
       known("ats_req_valid", ats_req_valid, 1, main_cycles);
-      known("ats_cpl_ready", ats_cpl_ready, 1, main_cycles);
-      known("inv_req_ready", inv_req_ready, 1, main_cycles);
       known("inv_cpl_valid", inv_cpl_valid, 1, main_cycles);
-      known("scan_out", scan_out, 8, main_cycles);
       payload("rsp0 payload", rsp0_valid, {rsp0_pa, rsp0_stream, rsp0_tag, rsp0_write, rsp0_status}, 69, main_cycles);
       payload("rsp1 payload", rsp1_valid, {rsp1_pa, rsp1_stream, rsp1_tag, rsp1_write, rsp1_status}, 69, main_cycles);
       payload("ats_req payload", ats_req_valid, {ats_req_va, ats_req_pasid, ats_req_tag, ats_req_no_write,
