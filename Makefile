@@ -186,5 +186,24 @@ test: ci-function
 # inputs that pass logic or reach more than four registers before their first register, with their worst slack
 INPUT_STAGE ?= global_route
 report-inputs: $(BUILD)/$(INPUT_STAGE)/dtlb.odb
-	REPORT_DATABASE=$< INPUT_REGISTERS_MAX=4 $(PNR) flow/report_inputs.tcl > $(LOGS)/report_inputs_$(INPUT_STAGE).log 2>&1; \
+	REPORT_DATABASE=$< REPORT_CLOCK_TREE_BUILT=$(if $(filter place global_place,$(INPUT_STAGE)),0,1) INPUT_REGISTERS_MAX=4 \
+	    $(PNR) flow/report_inputs.tcl > $(LOGS)/report_inputs_$(INPUT_STAGE).log 2>&1; \
 	    status=$$?; sed -n '/^input /,/^inputs listed/p' $(LOGS)/report_inputs_$(INPUT_STAGE).log; test $$status -eq 0
+
+# sign-off of the design built from this checkout: the sign-off command's whole run, then the project's own checks on
+# the same layout (scan shift through every chain of the routed netlist, four-state reset, Vt share, clock report,
+# floorplan and utilisation); each runs even when another fails, and the target fails unless all pass.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
+.PHONY: signoff
+signoff: gds
+	@mkdir -p $(LOGS)
+	failed=0; \
+	signoff run signoff/dtlb.toml -j 4 $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|error|open)" $(LOGS)/signoff.log; \
+	    test $$status -eq 0 && tail -n 1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS' || failed=1; \
+	for check in check-scan check-four-state check-vt report-clocks check-floorplan; do \
+	    echo "== $$check"; \
+	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/dtlb.v CLOCK_STAGE=final || failed=1; \
+	done; \
+	test $$failed -eq 0 && echo "make signoff: every check passed" || (echo "make signoff: FAILED"; exit 1)

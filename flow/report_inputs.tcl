@@ -1,10 +1,11 @@
 # each input of the functional mode: the registers and other sinks that it reaches before its first register, the
 # cells on its worst path, and that path's slack; an input that passes logic or reaches more than INPUT_REGISTERS_MAX
-# registers is listed. REPORT_DATABASE names the database
+# registers is listed. REPORT_DATABASE names the database, and REPORT_CLOCK_TREE_BUILT is 1 after the clock tree
 source flow/corners.tcl
 read_db $::env(REPORT_DATABASE)
 source flow/timing_setup.tcl
-set ::clock_tree_built 0
+# propagated clocks once the tree is built
+set ::clock_tree_built $::env(REPORT_CLOCK_TREE_BUILT)
 source constraints/dtlb_func.sdc
 estimate_parasitics -placement
 

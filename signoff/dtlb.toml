@@ -1,5 +1,8 @@
 include = "signoff/dtlb.limits.toml"
 design = "designs/dtlb.json"
+# the timing audit at func/SS ran past its 60 minutes in sign-off 01, and the clocks check took 71 minutes alone on
+# layout run 13: three times every time-out
+patience = 3
 
 [files]
 synth = "build/dtlb/synth/dtlb.v"
