@@ -66,8 +66,8 @@ specification allows at R1 is therefore not used while the ports are ready.
 Ingress
 -------
 
-Each request port has a two-entry skid buffer. ``reqN_ready`` is a register, cleared by the synchronized reset through
-an AND gate at the output. It is set for the next cycle when all of the following hold:
+Each request port has a two-entry skid buffer. ``reqN_ready`` is a register, cleared by the unit's reset register
+through an AND gate at the output. It is set for the next cycle when all of the following hold:
 
 * both lanes have finished the clear walk and no invalidation is in progress or accepted in this cycle,
 * the port's buffer will hold at most one request after this cycle,
@@ -204,7 +204,8 @@ lowest unrequested one, chosen a cycle ahead, and the choice passes over the ent
 entry read port that loads the register is shared with completion capture, which has priority, and with the
 invalidation's marking.
 
-Completions enter a two-entry skid buffer. The head is discarded when its tag names no entry that is valid, requested
+Completions enter a two-entry skid buffer beside the pins. Its free entry at the tail loads the pins in every cycle,
+so that no pin reaches a load enable, and the valid pin reaches only the two valid bits and the ready register. The head is discarded when its tag names no entry that is valid, requested
 and not completed. Otherwise it waits until the active record of its entry's bank is free, and is then captured there
 together with the entry's key. The active record is the bank's one completion in service. The tags in the buffer are
 decoded to one bit an entry, and the read port selects its entry by such a vector, so that the head's state, the
@@ -331,8 +332,9 @@ One invalidation is handled at a time, in this sequence:
 =========== ============================================================================================
 state       action
 =========== ============================================================================================
-idle        ``inv_req_ready`` high; the handshake captures the range and clears ``reqN_ready`` for the
-            next cycle
+idle        ``inv_req_ready`` high; the port register beside the pins loads the request in every cycle,
+            and in the cycle after a handshake the engine takes it as the range (the acceptance) and
+            clears ``reqN_ready`` for the next cycle
 drain       ingress issues the requests in its buffers; replays and fills continue
 stop        ingress issues nothing for four cycles, so lanes, decisions and position updates settle
 mark        the miss file reads each entry through its read port, compares it a cycle later, and marks it
@@ -346,7 +348,9 @@ settle      replays re-enter lookup; waiting until every replay owed to the inva
 complete    ``inv_cpl_valid`` high until the handshake
 =========== ============================================================================================
 
-Release selection is stalled from the handshake of ``inv_req`` until that of ``inv_cpl``. The position walk pauses
+Release selection is stalled from the acceptance of ``inv_req`` until the handshake of ``inv_cpl``. The range is
+copied, a cycle later, into registers beside the compares in each lane, the miss file and the release unit; it
+changes only at the acceptance and in the drain state, at least four cycles before the mark state. The position walk pauses
 while a response waits in R2, because the walk's reads would replace R2's data in the payload macro. A full
 invalidation takes about 560 cycles when nothing else waits.
 
@@ -360,5 +364,7 @@ Clock gating and resets
 
 Registers written rarely sit behind ``dtlb_clock_gate``: the key of each miss entry, and the link, the attributes and
 the entry of each position (three gates a position). Every other register takes a D-input multiplexer or holds its
-value through its enable. All registers reset synchronously from the synchronized reset, except the two reset
-synchronizers. Data registers that control logic never reads before writing have no reset.
+value through its enable. The synchronized reset of each clock feeds one reset register in each unit (and one for the
+top's main-ready register), placed among the unit's sinks, and all other registers reset synchronously from their
+unit's reset register, so that the synchronized reset reaches only flip-flops. The two reset synchronizers reset
+asynchronously. Data registers that control logic never reads before writing have no reset.
