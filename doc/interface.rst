@@ -302,6 +302,8 @@ address      register        access reset       fields
 0x004        CONTROL         rw     0x1         bit 0 counter enable
 0x008        MISS_LIMIT      rw     MISS_DEPTH  bits 5:0, entries usable for misses; 0 acts as 1, values above
                                                 ``MISS_DEPTH`` act as ``MISS_DEPTH``
+0x00C        PREFETCH_ENABLE rw     0           final revision only: bit ``s`` of bits 15:0 enables prefetch
+                                                for stream ``s``
 0x010        STATUS          ro                 bit 0 main domain ready, bit 1 configuration transfer in progress,
                                                 bit 2 snapshot in progress
 0x014        SNAPSHOT        wo                 writing bit 0 as 1 copies every counter into its snapshot register
@@ -313,6 +315,8 @@ address      register        access reset       fields
 0x034        FAULTS          ro     0           responses with nonzero status
 0x038        INVALIDATIONS   ro     0           invalidations completed
 0x03C        REPLAYS         ro     0           replays that re-entered lookup
+0x040        PREFETCHES      ro     0           final revision only: probes that allocated a miss entry
+0x044        PREFETCH_DROPS  ro     0           final revision only: probes dropped
 ============ =============== ====== =========== ==================================================================
 
 An address is mapped when it is word aligned and names a register of the table. Writes to read-only registers are
@@ -355,3 +359,86 @@ Bus pass-through
 
 ``bus_out_data`` and ``bus_out_ctrl`` equal ``bus_in_data`` and ``bus_in_ctrl`` of exactly two ``clk`` cycles earlier,
 in every mode but scan shift. The stages have no reset and no enable.
+
+Prefetch (final revision)
+-------------------------
+
+The final revision fetches the translation of the page after two consecutive misses of a stream before a request asks
+for it. Prefetch is enabled for each stream by its bit of PREFETCH_ENABLE. With every bit clear the final revision
+behaves at every port as the base revision, except that ID reads revision 2 and the addresses of PREFETCH_ENABLE,
+PREFETCHES and PREFETCH_DROPS are mapped. In the base revision they are unmapped.
+
+A miss of a stream is a lookup of one of its requests that merges into an outstanding entry or allocates one, as
+MISSES counts them: first lookups and replays alike, upgrades included. A lookup that hits, is denied or goes to replay
+for want of an entry is not a miss. For each stream the block keeps the key (PASID, page ``va[63:12]``, privileged) of
+its last miss. A miss is consecutive when its PASID and privilege mode equal those of the stream's last miss and its
+page is that page plus one. Pages are 4 KB pages whatever the size of the translations, so the misses of the 4 KB pages
+within a 2 MB translation, which section Translation fetches one by one, are consecutive too. A stream's misses are
+taken in the order of their lookups. When both lanes decide misses of one stream in one cycle, which are on pages of
+different banks, they are taken in ascending page order. Each miss then becomes the stream's last miss, whatever its
+stream's enable.
+
+A consecutive miss of a stream whose enable is set makes a probe for the next page. The probe asks for the page
+plus one, with the miss's PASID and privilege mode, for write when the miss's request is a write, and for execute when
+it has ``execute`` set. A miss on the last page (``va[63:12]`` all ones) makes no probe, and a stream makes at most one
+probe in a cycle, that of its later consecutive miss. The enable is taken as the main domain holds it in the cycle
+after the miss is decided, and clearing it cancels no probe already made. Probes are not requests: they have no release position, no
+response and no tag, count in none of LOOKUPS, HITS, MISSES, MERGES and REPLAYS, and make no misses of their own.
+
+A probe waits for a lookup cycle of its page's bank that no request, replay or fill takes. It never takes one by force
+and never pauses ingress. Each bank holds one waiting probe, and a newer probe of the bank replaces it. A probe's lookup
+ends in one of these outcomes:
+
+======================================================================= ===============================================
+the probe's lookup finds                                                outcome
+======================================================================= ===============================================
+a translation of its key in the array, whatever its permissions         dropped
+an entry of its key that is not stale, whatever that entry asked for,   dropped
+including one allocated by the lookup of its bank one cycle before
+neither, with at least four entries free                                allocates an entry and sends one ATS request
+neither, with fewer entries free                                        dropped
+======================================================================= ===============================================
+
+A row with a parity error does not hold its key, as for requests. Free entries are ``MISS_LIMIT`` less the entries in
+use, counted at the start of the probe's decision cycle, before the allocations and frees of that cycle. An entry is
+in use from its allocation until it is freed, stale entries and prefetched ones included, so with a ``MISS_LIMIT``
+of three or less no probe allocates. A miss decided in the same cycle by the other lane is served as in the base
+revision: it never replays because a probe allocated.
+
+The ATS request of a prefetch is issued like any other, with the probe's page, PASID, mode and asked permissions and
+the entry index as its tag. A later miss of its key merges into the entry by the rules of section Translation, in
+particular when the entry asked for the permissions that the miss needs, and waits for the completion like any merge.
+A completion of a prefetch is stored in the array as section Translation says, in the way that the probe's lookup
+chose as a miss's does, so a prefetch replaces a held translation only where its set had no empty way. It serves the requests that merged into its entry, with the
+outcomes of the completion table, and wakes nobody else. The entry is then freed as any other.
+
+An invalidation treats a prefetch's entry as any other: the entry becomes stale when its PASID and page meet the range,
+its completion is discarded, and the requests merged into it are replayed. A probe in lookup at the invalidation's
+acceptance finishes its lookup. Probes waiting at the acceptance are dropped, and none is made until ``inv_cpl`` has
+been taken.
+
+``rst_n`` loses every stream's last miss, every probe and every prefetch's entry with the rest of the main domain, so
+the first miss of a stream after the reset is never consecutive. PREFETCH_ENABLE reaches the main domain again as all
+configuration does, before the clear walk ends. ``ring_rst_n`` clears PREFETCH_ENABLE, which the main domain takes as a
+configuration change: probes already made and the streams' last misses are kept, and no probe is made after the change.
+
+Each probe is counted once, when it allocates (PREFETCHES) or is dropped for any cause above, a newer probe and an
+invalidation included (PREFETCH_DROPS). Probes dropped by ``rst_n`` are lost with the counters. ATS_REQUESTS counts the
+requests of prefetches too, so at a quiet point ATS_REQUESTS equals MISSES less MERGES plus PREFETCHES.
+
+Probes use lookup cycles that requests leave free and no release resources, so section Latency and throughput holds
+with prefetch enabled. A prefetch's fill is a fill like any other, and takes a lookup cycle by force after the same
+wait.
+
+===================================================================== ============================================================
+case                                                                  outcome
+===================================================================== ============================================================
+a miss of the prefetched key in the cycle after the probe allocates   merges through the bypass, one ATS request
+a miss of the probe's key decided in the cycle before the probe's     the probe is dropped, one ATS request
+a probe and a miss of the other bank decided with four entries free   both allocate
+a probe and a miss of the other bank decided with three entries free  the probe is dropped, the miss allocates
+a miss of the prefetched key in the cycle its completion arrives      served by that completion, no second ATS request
+a write miss of a page that a read's prefetch holds outstanding       a second ATS request with ``no_write`` low
+misses of one stream, PASID and mode on pages p and p + 1 in a cycle  one probe, for p + 2, whatever the stream's last miss
+an invalidation accepted while a probe waits for its lane             the probe is dropped
+===================================================================== ============================================================

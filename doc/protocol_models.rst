@@ -5,7 +5,8 @@ The miss file, the release order and the invalidation engine decide whether the 
 correct translation in PCIe producer-consumer order. Their protocol is checked by two Murphi models before and beside
 the RTL. ``protocol/messages.m`` follows the messages between the requesters, the block, the ATS host and the
 invalidation source, one message at a time. ``protocol/pipeline.m`` follows the block clock by clock, with its
-position, link, lane, array, miss-file and response registers. Both run in the explicit-state model checker rumur
+position, link, lane, array, miss-file and response registers, and with its constant ``PREFETCH`` set it adds the
+final revision's prefetch. Both run in the explicit-state model checker rumur
 (Debian package ``rumur``). They are not part of CI.
 
 Each model holds the design as the reviewed plan describes it (see the design review), with the points that the plan
@@ -17,12 +18,13 @@ Running
 
 ``make model`` runs ``protocol/run.sh``, which takes the build folder as its argument (``build/model`` by default). For
 each configuration it generates the verifier with 8 threads and stuttering deadlock detection, compiles it with
-``cc -O2 -mcx16``, runs it for at most 300 s and prints the state count and the verdict. The script fails when a model
+``cc -O2 -mcx16``, runs it for at most 600 s and prints the state count and the verdict. The script fails when a model
 reports an error, when a cover is not hit, when a run does not finish, or when a log has no verdict. It installs
 nothing, so the ``rumur`` package and a C compiler must be present.
 
 ``protocol/run.sh BUILD --bug NAME`` sets the constant ``NAME`` to 1 in the model that has it and passes only when the
-checker then reports an error. The trace is left in ``BUILD/<model>_<name>.log``.
+checker then reports an error, in the prefetch configuration for a constant whose name starts with ``PREFETCH_``. The
+trace is left in ``BUILD/<model>_<name>.log``.
 
 ================================ ===================== ===========================================================
 configuration                    model                 constants changed
@@ -31,6 +33,8 @@ configuration                    model                 constants changed
 ``messages_r5``                  ``messages.m``        ``ENTRY_COUNT=1``, ``POSITION_COUNT=2``
 ``pipeline``                     ``pipeline.m``        none
 ``pipeline_capture_wake``        ``pipeline.m``        ``WAKE_AT_CAPTURE=1``, ``STREAM_COUNT=1``
+``pipeline_prefetch``            ``pipeline.m``        ``PREFETCH=1``, ``PAGE_COUNT=3``, ``STREAM_COUNT=1``,
+                                                       ``ENTRY_COUNT=3``, ``RELAXED_WRITES=0``
 ================================ ===================== ===========================================================
 
 Message model
@@ -136,6 +140,46 @@ walk of one set takes one cycle. Two ways of one set never hold one page, becaus
 The plan writes waiters after the array write. The microarchitecture writes them from the capture on.
 ``WAKE_AT_CAPTURE`` selects the second order, which ``pipeline_capture_wake`` checks with one stream.
 
+Prefetch in the pipeline model
+------------------------------
+
+With ``PREFETCH`` set, the pipeline model adds the prefetch as the interface specification gives it in section Prefetch
+(final revision), in the cycles of the Fretsaw-DTLB specification's plan. L2 registers each lane's miss that merged or
+allocated, with its stream, page and write bit. In the next cycle the detector takes each stream's registered misses in
+ascending page order, compares each with the stream's last miss, and loads the probe register of the next page's bank
+when the page follows the last miss, a next page exists and the stream is enabled. A probe enters I1 in a cycle that no
+request, replay or fill of its bank takes, and only while the invalidation engine is idle. In L1 it reads its page's
+row and the CAM without asked permissions. In L2 it is dropped when the row is valid, when a live entry of its page is
+not stale, or when the lane's allocation of the previous cycle has its page. Otherwise it allocates the lowest free
+entry if ``PREFETCH_FREE`` entries were free at the start of the cycle, and is dropped if not. The bypass register takes
+the probe's allocation as it takes a miss's. The invalidation's acceptance drops waiting probes, and the marking treats
+a probe's entry as any other. The enable of a stream changes between two cycles, at most ``ENABLE_CHANGES`` times in a
+run, and is clear after reset.
+
+================================ ====== =====================================================================
+item                             size   reason
+================================ ====== =====================================================================
+streams                          1      the detector works stream by stream; the base configuration checks
+                                        order with two
+pages                            3      a pair and the page after it; pages 0 and 2 share bank 0, and page 2
+                                        is the last, which makes no probe
+miss entries                     3      the pair's second miss holds one, and a probe and a miss of the other
+                                        bank then meet on the last two
+free entries a probe needs       2      the specification's four, scaled to three entries
+request kinds                    2      read and write; relaxed writes matter only for order
+positions a payload bank         3
+requests in a run                3      a pair and a miss of the prefetched page
+invalidations in a run           1
+enable changes in a run          1
+================================ ====== =====================================================================
+
+The prefetch configuration leaves out, besides what the base configuration leaves out, a second stream, relaxed writes,
+``MISS_LIMIT`` (the limit equals the entries), the counters, a newer probe replacing a waiting one (three requests make
+at most one probe) and replacement: each page has its own row, so a prefetch never replaces a translation. With
+relaxed writes left out, two chained writes can no longer be released in one cycle, so that cover holds trivially in
+this configuration. A probe and a miss of one key never meet in one L2 cycle, because the key's bank has one lane: they
+meet in adjacent cycles, through the CAM or the bypass, which the covers below reach.
+
 Checks
 ------
 
@@ -162,6 +206,11 @@ order           no response passes an older unreleased write of its stream unles
 deadlock        once the requester and the host have sent all they may, every state can move on; a state both
                 whose only moves change nothing is reported, and the run starts again from reset when
                 everything has been answered
+prefetch        a probe allocates only with ``PREFETCH_FREE`` entries free at the start of its cycle,       pipeline
+                and never beside a live entry of its page that is not stale
+prefetch        no miss replays in a cycle in which a probe allocates                                    pipeline
+prefetch        every waiter of a probe's entry merged into it: a prefetch wakes nobody of its own       pipeline
+prefetch        no probe and no probe's entry exist while the stream has never been enabled              pipeline
 =============== ======================================================================================== ==========
 
 The ghost ages behind the data check mark every copy of a translation (array row, captured completion, position) as
@@ -173,7 +222,10 @@ the bypass, a merge in the cycle of the fill's array write, a write stalled at o
 the other, a completion with the old mapping absorbed by a stale entry, a relaxed write passing an older write, a denial
 by a completion of the other mode, and an invalidation completion waiting for a stalled response. A cover that is not
 hit fails the run. With two positions a payload bank the wake-up never met a hit's payload write, which is why the
-pipeline model has three.
+pipeline model has three. The prefetch configuration adds covers for a probe dropped on a hit, on an outstanding
+entry, through the bypass and for want of room, a probe that allocates, a probe and a miss that allocate in one cycle,
+a miss that merges into a probe's entry through the CAM and through the bypass, two consecutive misses decided in one
+cycle, a waiting probe dropped by an invalidation, and a probe's entry that turns stale and absorbs its completion.
 
 Decisions the models fix
 ------------------------
@@ -206,25 +258,45 @@ microarchitecture state most of them by now. The specification and the RTL must 
 #. A completion with the mapping from before the host's change is told apart by nothing but the stale bit of its entry,
    so every entry of the covered page that exists at the marking is stale.
 
+The prefetch configuration settles these points of the final revision, which the interface specification's section
+Prefetch (final revision) states:
+
+#. A probe is dropped on any live entry of its key that is not stale, whatever the entry asked for, and on the lane's
+   allocation of the previous cycle through the same bypass as a miss. So a probe never makes a second entry of a key.
+#. The bypass register takes a probe's allocation as it takes a miss's, so that a miss of the key one cycle behind the
+   probe merges (``PREFETCH_BYPASS_BUG``).
+#. The free entries that a probe needs are counted from the state at the start of its L2 cycle, and they leave one for
+   a miss of the other lane in the same cycle (``PREFETCH_ROOM_BUG``).
+#. A probe's entry is freed by the rule for every entry, after its fill and when no waiter refers to it, the merges of
+   the cycle included (``PREFETCH_RELEASE_BUG``).
+#. The marking makes a probe's entry stale as any other, and probes waiting at an invalidation's acceptance are
+   dropped (``PREFETCH_STALE_BUG``).
+
 Results
 -------
 
-Measured with ``protocol/run.sh`` (8 threads) on the 15-core build machine while other jobs used it (load average
-about 10), with ``rumur`` 2025.02.02. Times are the checker's own. Generating and compiling each verifier takes another
-20 s to 30 s, and the whole script took 4 min 42 s.
+Measured with ``make model`` (8 threads) on the 15-core build machine while other jobs used it (load average 17 to
+21), with ``rumur`` 2025.02.02. Times are the checker's own. Generating and compiling each verifier takes another 20 s
+to 60 s, and the whole script took 12 min 2 s.
 
 ========================== ============ ============ ========== ======= ==========
 configuration              states       rules fired  state bits time    verdict
 ========================== ============ ============ ========== ======= ==========
-``messages``               3,075,543    13,867,569   173        30 s    no error
+``messages``               3,075,543    13,867,569   173        45 s    no error
 ``messages_r5``            152,146      477,525      117        1 s     no error
-``pipeline``               4,622,683    11,800,776   380        103 s   no error
-``pipeline_capture_wake``  1,192,390    2,870,841    366        18 s    no error
+``pipeline``               4,622,683    11,800,776   478        134 s   no error
+``pipeline_capture_wake``  1,192,390    2,870,841    456        20 s    no error
+``pipeline_prefetch``      9,235,091    25,548,831   481        313 s   no error
 ========================== ============ ============ ========== ======= ==========
 
-Every cover of every configuration is hit. While the models were built, a message model with two streams took
-8,399,435 states and 110 s to 220 s depending on the machine's load, and a pipeline model with four requests took
-12,891,455 states and 250 s, so both were cut to the sizes above.
+Every cover of every configuration is hit. The base configurations reach the same states and fire the same rules as
+before the prefetch was added to the model, which shows that ``PREFETCH=0`` leaves the base model's behaviour as it
+was; only their state grew by the prefetch's fields. While the models were built, a message model with two streams
+took 8,399,435 states and 110 s to 220 s depending on the machine's load, and a pipeline model with four requests took
+12,891,455 states and 250 s, so both were cut to the sizes above. A first prefetch configuration with relaxed writes,
+whose probe took one cycle more, was stopped unfinished after 19,340,000 states and 410 s, which is why the
+configuration leaves them out. Its time is the nearest to the limit,
+which is why the script allows 600 s.
 
 Broken variants
 ---------------
@@ -257,7 +329,19 @@ constant                 model      what it changes                             
 ``STALE_FILL_BUG``       pipeline   a stale entry's queued fill writes the array (F8)     no row holds a covered translation
 ``SAME_PORT_RULE``       pipeline   the interface specification's same-port rule as       a response passed an older unreleased
                                     written (F5), see the findings                        write
+``PREFETCH_ROOM_BUG``    pipeline   a probe allocates while one entry is free             a miss replays in the cycle a probe
+                                                                                          allocates
+``PREFETCH_BYPASS_BUG``  pipeline   the bypass register takes misses' allocations only,   one live miss entry per key and asked
+                                    not a probe's                                         permissions
+``PREFETCH_RELEASE_BUG`` pipeline   a probe's entry that no request waits for is freed    a waiter refers to a live entry of its
+                                    when its completion is captured                       own page
+``PREFETCH_STALE_BUG``   pipeline   the invalidation's marking passes over probes'        no row holds a translation that a
+                                    entries                                               completed invalidation covered
 ======================== ========== ===================================================== ==========================================
+
+The prefetch variants run in the prefetch configuration, and stopped after 1,727,931 states and 36 s
+(``PREFETCH_ROOM_BUG``), 2,806,576 states and 45 s (``PREFETCH_BYPASS_BUG``), 2,623,589 states and 52 s
+(``PREFETCH_RELEASE_BUG``), and 371,810 states and 13 s (``PREFETCH_STALE_BUG``).
 
 Counterexamples as bench cases
 ------------------------------
@@ -400,6 +484,59 @@ Expected: R2 is replayed until tag 0's completion has arrived, that completion i
 through its own ATS request with B's translation. With the fault, R2's entry takes tag 0 at once and R2 leaves with
 A's old address.
 
+Probe beside a miss on the last entries (``PREFETCH_ROOM_BUG``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Prefetch cases run on ``dtlb_final`` with the stream's bit of PREFETCH_ENABLE set, and page p has ``va[12]`` = 0.
+
+Stimulus, with ``MISS_LIMIT`` set to 5: in cycle 0, port 0 sends a read of page p and port 1 a read of page p + 1,
+both misses. Their pair makes a probe for page p + 2, which reaches L2 in cycle 7. In cycle 4, port 1 sends a write W
+of page p + 1, which misses because the read's entry did not ask for write, and reaches L2 in cycle 7 too. The host
+answers each ATS request one cycle after it. Sweep W over cycles 2 to 7, and repeat with ``MISS_LIMIT`` 6 and 3.
+
+Expected: with a limit of 6, four entries are free, the prefetch and W both allocate, and PREFETCHES is 1. With 5 and
+with 3, the probe is dropped (PREFETCH_DROPS 1), no ATS request asks for p + 2, and W's request, with ``no_write``
+low, leaves at once. With the fault at a limit of 3, the prefetch takes the last entry in W's cycle, W replays, and
+its request leaves only after an entry has been freed.
+
+Miss one cycle behind its prefetch (``PREFETCH_BYPASS_BUG``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stimulus: in cycle 0, port 1 sends a write of page p, and in cycle 1 a read R of page p + 1, both misses. The host
+answers them in cycles 4 and 5, so the fill of p takes bank 0's lane in cycle 6 and R's probe for p + 2 waits a cycle,
+reaching L2 in cycle 9. In cycle 7, port 1 sends a read R2 of page p + 2, which reaches L2 in cycle 10. Sweep R2 over
+cycles 4 to 10 and the host's answers over a few cycles, so that R2's lookup falls before, right after and well after
+the probe's.
+
+Expected: exactly one ATS request asks for p + 2 in every case, and R2 leaves with its translation. When R2 looks up
+first, the probe is dropped (PREFETCH_DROPS 1); when R2 looks up in the cycle after the probe or later, R2 merges into
+the prefetch (PREFETCHES 1, MERGES counts R2). With the fault, R2 one cycle behind the probe makes a second ATS request
+for p + 2, and two entries hold one key.
+
+Prefetch answered as a miss merges (``PREFETCH_RELEASE_BUG``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stimulus: as in the case before, with R2 sent in cycle 7, so that R2 merges into the prefetch's entry through the
+bypass in cycle 10. The host answers the prefetch's ATS request at once, so that its completion is taken in R2's L2
+cycle. Sweep the completion over the cycles from the request to 12 cycles after it, and R2 over cycles 6 to 14.
+
+Expected: one ATS request for p + 2, and R2 leaves with its translation in every case. With the fault, the completion
+that finds no waiter frees the entry without filling the array, R2 is left waiting on the freed entry, and it is
+answered only by a later completion that reuses the tag with another page, or never.
+
+Prefetch of a page as it is invalidated (``PREFETCH_STALE_BUG``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Stimulus: in cycle 0, both ports send a write of page p, which share one ATS request, and in cycle 3 port 1 sends a
+read R of page p + 1. The host answers the writes in cycle 4 and R in cycle 7. R's probe for p + 2 allocates in its L2
+in cycle 10, and in that cycle the host changes the mapping of p + 2 and an invalidation of p + 2 is accepted. The host
+answers the prefetch's request two cycles later with the old mapping. After ``inv_cpl``, a read of p + 2. Sweep the
+invalidation over cycles 8 to 14 and the answer over 0 to 10 cycles after the request.
+
+Expected: the prefetch's entry is stale and its completion is discarded, and the read after ``inv_cpl`` misses and
+carries the new address. With the fault, the old completion fills the array after the walk, and the read after
+``inv_cpl`` hits the old translation.
+
 Findings
 --------
 
@@ -422,6 +559,13 @@ The design review's R14 is closed by either of two rules: writing waiters only a
 merges of the cycle when an entry is freed. Each alone passes the pipeline model, and only dropping both fails
 (``WAKE_BUG``). The microarchitecture writes waiters from the capture on, so its free condition is the one that must
 hold. ``pipeline_capture_wake`` checks that order.
+
+The prefetch configuration found no fault in the final revision's rules as the interface specification now states
+them. Two limits of those rules show only at larger sizes and are left to the bench: the model has one stream, so two
+streams' probes for one bank, where the newer replaces the older, are not reached, and it has no ``MISS_LIMIT``, so the
+count against a limit below the depth is checked at the depth alone. The detector counts misses only, so on a stream
+that stays on each page for longer than the ATS round trip a prefetched page hits and breaks the run of consecutive
+misses; the model reaches that case but checks no gain.
 
 The remaining points were open in the plan and are settled in the interface specification or the microarchitecture in
 the way the models assume:

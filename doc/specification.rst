@@ -244,7 +244,79 @@ are given in the Fretsaw-DTLB floorplan document.
 Final revision
 --------------
 
-When a stream misses on two consecutive pages and the stream's prefetch is enabled from the ring, a prefetch probe for
-the next page enters lookup through the replay port. It is dropped on a hit, merges on a miss-file match, and
-allocates only while at least four entries are free. It has no release position and no pins, and adds about 4,000
-cells.
+The final revision adds the sequential prefetch of the interface specification, section Prefetch (final revision). A
+probe is a lookup without a release position. It takes lane cycles that requests, replays and fills leave free, and it
+allocates in its lane's own place on the miss file's loop, so the loop keeps two allocators.
+
+A probe's path, counted from the L2 cycle ``t`` of the miss that makes it:
+
+======= ======= ===================================================================================================
+cycle   stage   work
+======= ======= ===================================================================================================
+t       L2      the miss file registers each lane's decision with the request's stream, key, write and execute
+t + 1   detect  the stream's register, which holds the key of the page after its last miss, is read by the
+                registered stream and compared with the key; it is written with the key's page plus one, and a
+                consecutive miss of an enabled stream loads that page into the probe register of its bank
+t + 2   I1      ingress offers the probe to the lane after requests, replays and fills
+t + 3   L1      four-way read and compare, CAM of the key with write and execute clear
+t + 4   L2      dropped on a hit or a match, else allocated under the four-free flag
+======= ======= ===================================================================================================
+
+The probe register is a fourth candidate of ingress's lane arbitration, below the fill. The lane-starvation valve does
+not count it, so a probe never forces a lane cycle or pauses ingress, and an accepted request still waits at most one
+cycle for its lane. The issue bus carries the probe with a probe bit, which the lane keeps from I1 to L2. In L2 the
+bit gates off the payload row write, the position update and the decision to the release unit, so a probe leaves the
+payload write port to the wake-up. The lane chooses the probe's victim way as it does a miss's. The probe's CAM key has
+write and execute clear, so every live entry of its key matches it, while the lane's asked bits carry the permissions
+that the probe asks for.
+
+On the loop, the allocate term of lane ``b`` becomes the lane's need AND (probe bit ? four-free flag : the base's room
+term). Lane 1's room term takes lane 0's need into account only when lane 0 holds a request: room for two, or room for
+one while lane 0 needs no entry or holds a probe. The probe bits are registers in the west region, and the four-free
+flag is formed from the registered count of entries in use and ``MISS_LIMIT`` in parallel with the room flags, so the
+selection and its inputs settle before the lane's hit bit arrives. The late path keeps its depth: the need still meets
+one AND gate, and on lane 1 lane 0's need meets one more OR input. Four free entries give room for two, so a probe and
+a miss of the other lane take the lowest and the highest free entry as two misses do. The bypass register is loaded by
+every allocation, the probe's included, so a miss of the probe's key one cycle behind it merges. The decision to the
+release unit and the event counts are registered and leave the probe out, and the detector reads only registered
+decisions. Placed timing of the loop with the probe term, at depth 24 and at depth 48, is the first check of the RTL
+patch.
+
+The area below is estimated from the base's trial synthesis (before scan insertion) and the kit's areas: a scan
+flip-flop of 0.36 um2 and 0.09 um2 for other cells.
+
+===================================================================================== ========= ========= ==========
+item                                                                                  registers cells     area (um2)
+===================================================================================== ========= ========= ==========
+page after each stream's last miss: 16 x (PASID 20, page 52, privileged, valid),      1,184     2,400     535
+loaded from either lane
+read of the register by each lane's stream, 16 to 1 of 74 bits, two lanes                        2,200     200
+two page incrementers, compares with the register and between the lanes                          600       55
+decision registers of the two lanes (stream, key, write, execute, valid)              160       170       60
+probe registers, one a bank, and their source on the issue bus                        152       300       70
+probe bit of the lanes, allocate term, four-free flag                                 10        60        10
+PREFETCH_ENABLE: ring register, held copy, main copy                                  48        110       25
+PREFETCHES and PREFETCH_DROPS with their snapshots and read path                      128       300       60
+total                                                                                 1,682     6,140     1,015
+===================================================================================== ========= ========= ==========
+
+That is 7.6% over the base's 80,578 cells, or about 86,700 cells. In the frozen core the standard cells grow from
+13,231 um2 to about 14,250 um2 of the 27,700 um2 beside the macros, so utilisation rises from 47.8% to about 51.4%.
+The floorplan check's limit of 52% then leaves about 150 um2, some 900 cells at the base's mean cell area, so a patch
+that comes out more than 15% above the table needs its area found before layout.
+
+Prefetch cannot issue a page's ATS request before the cycle after the L2 of the miss on the page before, so on a
+sequential stream it saves at most the time between two pages, and only while the page's own lookup still finds the
+prefetch outstanding. The bench's prefetch run measures this on a stream of one read to each of 64 consecutive pages,
+one every 32 cycles whatever the responses, with the host answering 200 cycles after each ATS request and every ready
+high. It runs the stream with prefetch disabled and again on fresh pages with it enabled, and prints ``FIGURE
+prefetch_latency_saving_cycles``: the mean cycles from acceptance to ``rspN_valid`` over pages 3 to 64 of the first
+pass less the same mean of the second. By the path above, page ``k``'s prefetch reaches L2 four cycles after the miss
+of page ``k - 1`` does, 28 cycles before page ``k``'s own miss, and page ``k`` merges into it and is woken 28 cycles
+earlier by the same path. A probe can reach L2 one cycle after its miss at the earliest, so no design saves more than
+31 cycles here. The goal for the sign-off configuration is therefore a figure of at least 24 and at most 31, which
+allows the probe four cycles more than planned.
+
+Where a stream stays on each page for longer than the ATS round trip, the prefetched translation is stored before the
+page's first lookup, which then hits. A hit is not a miss, so the page after it is not prefetched, and at best one
+page in three is saved the round trip.

@@ -4,6 +4,10 @@ const
   ENTRY_COUNT: 2;
   REQUEST_LIMIT: 3;
   INVALIDATION_LIMIT: 1;
+  -- 0 leaves relaxed writes out, which only the order checks need
+  RELAXED_WRITES: 1;
+  -- page p lies in bank p % 2; the prefetch configuration needs a third page, the one after a pair
+  PAGE_COUNT: 2;
 
   -- broken variants, each 0 here; run.sh --bug NAME sets one to 1
   ORDER_BUG: 0;
@@ -20,24 +24,39 @@ const
   -- wake-ups after the array write (0, the plan) or from the capture on (1)
   WAKE_AT_CAPTURE: 0;
 
+  -- the final revision's sequential prefetch (1); with 0 the model is the base revision's
+  PREFETCH: 0;
+  -- free entries that a probe needs, the specification's four scaled to the model's entries
+  PREFETCH_FREE: 2;
+  -- changes of a stream's enable in the main domain in a run
+  ENABLE_CHANGES: 1;
+
+  -- broken variants of the prefetch, each 0 here
+  PREFETCH_ROOM_BUG: 0;
+  PREFETCH_BYPASS_BUG: 0;
+  PREFETCH_RELEASE_BUG: 0;
+  PREFETCH_STALE_BUG: 0;
+
 type
   stream_t: scalarset(STREAM_COUNT);
   bank_t: 0..1;
+  page_t: 0..PAGE_COUNT-1;
   slot_t: 0..SLOT_COUNT-1;
   entry_t: 0..ENTRY_COUNT-1;
   request_count_t: 0..REQUEST_LIMIT;
   invalidation_count_t: 0..INVALIDATION_LIMIT;
 
   -- inputs of one cycle
-  request_t: 0..6;
+  request_t: 0..3 * PAGE_COUNT;
   completion_t: 0..2 * ENTRY_COUNT;
-  invalidate_t: 0..2;
+  invalidate_t: 0..PAGE_COUNT;
+  enable_count_t: 0..ENABLE_CHANGES;
 
   kind_t: enum { READ, WRITE, RELAXED_WRITE };
   age_t: enum { FRESH, DOOMED, DEAD };
   position_state_t: enum { POSITION_FREE, ACCEPTED, LOOKUP, WAITING, REPLAY, READY, SELECTED, RESPONSE };
   entry_state_t: enum { ENTRY_FREE, SENT, CAPTURED, FILLING, FILLED };
-  stage_kind_t: enum { EMPTY, REQUEST, FILL };
+  stage_kind_t: enum { EMPTY, REQUEST, FILL, PROBE };
   phase_t: enum { IDLE, OPEN, DRAIN, STOP, POSITION_WALK, FINISH };
 
   position_id_t: record
@@ -45,10 +64,11 @@ type
     slot: slot_t;
   end;
 
-  -- older_writes is the checker's own record of the order, not design state
+  -- older_writes and allocated are the checker's own records, not design state
   position_record_t: record
     state: position_state_t;
     stream: stream_t;
+    page: page_t;
     kind: kind_t;
     linked: boolean;
     link: position_id_t;
@@ -57,18 +77,24 @@ type
     urgent: boolean;
     owed: boolean;
     older_writes: array [bank_t] of array [slot_t] of boolean;
+    allocated: boolean;
   end;
 
+  -- a probe carries its page and asked permissions instead of a position
   stage_t: record
     kind: stage_kind_t;
     slot: slot_t;
     replay: boolean;
     entry: entry_t;
+    page: page_t;
+    asked_write: boolean;
   end;
 
   -- L2 register: what the array compare and the CAM found in L1
   result_t: record
     valid: boolean;
+    probe: boolean;
+    page: page_t;
     slot: slot_t;
     replay: boolean;
     hit: boolean;
@@ -99,10 +125,25 @@ type
   entry_record_t: record
     state: entry_state_t;
     stale: boolean;
-    bank: bank_t;
+    page: page_t;
     asked_write: boolean;
     age: age_t;
     mapping_changed: boolean;
+    by_probe: boolean;
+  end;
+
+  -- a miss decided in L2, registered for the prefetch detector
+  decision_t: record
+    valid: boolean;
+    stream: stream_t;
+    page: page_t;
+    write: boolean;
+  end;
+
+  probe_t: record
+    valid: boolean;
+    page: page_t;
+    asked_write: boolean;
   end;
 
   port_t: record
@@ -114,7 +155,7 @@ type
 
   engine_t: record
     phase: phase_t;
-    bank: bank_t;
+    page: page_t;
     walk_slot: slot_t;
   end;
 
@@ -123,7 +164,7 @@ type
     tail_valid: array [stream_t] of boolean;
     tail: array [stream_t] of position_id_t;
     lanes: array [bank_t] of lane_t;
-    rows: array [bank_t] of row_t;
+    rows: array [page_t] of row_t;
     entries: array [entry_t] of entry_record_t;
     ports: array [bank_t] of port_t;
     conflict: boolean;
@@ -135,6 +176,12 @@ type
     presented1: request_t;
     stream0: stream_t;
     stream1: stream_t;
+    decided: array [bank_t] of decision_t;
+    history_valid: array [stream_t] of boolean;
+    history: array [stream_t] of page_t;
+    enabled: array [stream_t] of boolean;
+    enable_changes_left: enable_count_t;
+    probes: array [bank_t] of probe_t;
   end;
 
 var
@@ -147,10 +194,35 @@ begin
   return kind != READ;
 end;
 
--- request code 1 + kind + 3 * bank, 0 for none
-function request_bank(request: request_t): bank_t;
+-- request code 1 + kind + 3 * page, 0 for none
+function request_page(request: request_t): page_t;
 begin
   return (request - 1) / 3;
+end;
+
+function request_bank(request: request_t): bank_t;
+begin
+  return request_page(request) % 2;
+end;
+
+function free_entries(x: state_t): 0..ENTRY_COUNT;
+var
+  count: 0..ENTRY_COUNT;
+begin
+  count := 0;
+  for e: entry_t do
+    if x.entries[e].state = ENTRY_FREE then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+function live_entry_of_page(x: state_t; page: page_t): boolean;
+begin
+  return exists e: entry_t do
+    x.entries[e].state != ENTRY_FREE & !x.entries[e].stale & x.entries[e].page = page
+  end;
 end;
 
 function request_kind(request: request_t): kind_t;
@@ -294,13 +366,14 @@ begin
 end;
 
 -- the link comes from the tail after this cycle's handshakes and after port 0's request
-procedure accept(var n: state_t; b: bank_t; i: slot_t; stream: stream_t; kind: kind_t;
+procedure accept(var n: state_t; b: bank_t; i: slot_t; stream: stream_t; page: page_t; kind: kind_t;
                  handshake0: boolean; handshake1: boolean;
                  var tail_valid: array [stream_t] of boolean; var tail: array [stream_t] of position_id_t);
 begin
   alias position: n.positions[b][i] do
     position.state := ACCEPTED;
     position.stream := stream;
+    position.page := page;
     position.kind := kind;
     position.urgent := false;
     position.owed := false;
@@ -361,6 +434,16 @@ var
   found: boolean;
   chosen: entry_t;
   woken: boolean;
+  demand_replayed: boolean;
+  probe_allocated: boolean;
+  probe_made: boolean;
+  probe_hit: boolean;
+  probe_matched: boolean;
+  probe_bypassed: boolean;
+  probe_refused: boolean;
+  pair_in_cycle: boolean;
+  probe_page: page_t;
+  probe_write: boolean;
   tail_valid: array [stream_t] of boolean;
   tail: array [stream_t] of position_id_t;
 begin
@@ -446,12 +529,61 @@ begin
   for e: entry_t do
     allocated_now[e] := false;
   end;
+  demand_replayed := false;
+  probe_allocated := false;
+  probe_hit := false;
+  probe_matched := false;
+  probe_bypassed := false;
+  probe_refused := false;
   for b: bank_t do
     payload_busy[b] := false;
     n.lanes[b].allocated := false;
     undefine n.lanes[b].allocation;
+    undefine n.decided[b];
+    n.decided[b].valid := false;
     alias result: s.lanes[b].l2 do
-      if result.valid then
+      if result.valid & result.probe then
+        -- a probe has no position: dropped when the array or a live entry holds its page,
+        -- allocates only while PREFETCH_FREE entries are free
+        found := result.hit | result.matched;
+        probe_hit := probe_hit | result.hit;
+        probe_matched := probe_matched | (!result.hit & result.matched);
+        if !found & s.lanes[b].allocated then
+          alias last: s.entries[s.lanes[b].allocation] do
+            if last.state != ENTRY_FREE & !last.stale & last.page = result.page then
+              found := true;
+              probe_bypassed := true;
+            end;
+          end;
+        end;
+        if !found then
+          if free_entries(s) >= PREFETCH_FREE | (PREFETCH_ROOM_BUG = 1 & free_entries(s) >= 1) then
+            for e: entry_t do
+              if !found & s.entries[e].state = ENTRY_FREE & !allocated_now[e] then
+                found := true;
+                chosen := e;
+              end;
+            end;
+          else
+            probe_refused := true;
+          end;
+          if found then
+            assert !live_entry_of_page(s, result.page) "probe allocates beside a live entry of its page";
+            allocated_now[chosen] := true;
+            probe_allocated := true;
+            n.entries[chosen].state := SENT;
+            n.entries[chosen].stale := false;
+            n.entries[chosen].page := result.page;
+            n.entries[chosen].asked_write := result.asked_write;
+            n.entries[chosen].mapping_changed := false;
+            n.entries[chosen].by_probe := true;
+            if PREFETCH_BYPASS_BUG = 0 then
+              n.lanes[b].allocated := true;
+              n.lanes[b].allocation := chosen;
+            end;
+          end;
+        end;
+      elsif result.valid then
       alias position: n.positions[b][result.slot] do
         if result.hit then
           position.state := READY;
@@ -465,22 +597,27 @@ begin
             chosen := result.match;
           elsif BYPASS_BUG = 0 & s.lanes[b].allocated then
             alias last: s.entries[s.lanes[b].allocation] do
-              if last.state != ENTRY_FREE & !last.stale & last.bank = b
+              if last.state != ENTRY_FREE & !last.stale & last.page = result.page
                  & (last.asked_write | !result.asked_write) then
                 found := true;
                 chosen := s.lanes[b].allocation;
                 cover true "back-to-back misses merge through the bypass";
+                cover PREFETCH = 0 | last.by_probe "a miss merges into a probe's entry through the bypass";
               end;
             end;
           end;
           if found then
-            assert s.entries[chosen].state != ENTRY_FREE & s.entries[chosen].bank = b
+            assert s.entries[chosen].state != ENTRY_FREE & s.entries[chosen].page = result.page
               "merge into a freed or reused miss entry";
             cover s.entries[chosen].state = FILLING & s.lanes[b].l1.kind = FILL & s.lanes[b].l1.entry = chosen
               "merge in the cycle the fill writes the array";
             cover s.entries[chosen].state = CAPTURED "merge into a captured entry";
+            cover PREFETCH = 0 | s.entries[chosen].by_probe "a miss merges into a probe's entry";
             position.state := WAITING;
             position.entry := chosen;
+            if PREFETCH = 1 then
+              position.allocated := false;
+            end;
           else
             for e: entry_t do
               if !found & s.entries[e].state = ENTRY_FREE & !allocated_now[e] then
@@ -492,32 +629,57 @@ begin
               allocated_now[chosen] := true;
               n.entries[chosen].state := SENT;
               n.entries[chosen].stale := false;
-              n.entries[chosen].bank := b;
+              n.entries[chosen].page := result.page;
               n.entries[chosen].asked_write := result.asked_write;
               n.entries[chosen].mapping_changed := false;
+              if PREFETCH = 1 then
+                n.entries[chosen].by_probe := false;
+                position.allocated := true;
+              end;
               n.lanes[b].allocated := true;
               n.lanes[b].allocation := chosen;
               position.state := WAITING;
               position.entry := chosen;
             else
               position.state := REPLAY;
+              demand_replayed := true;
               cover true "miss finds no free entry";
             end;
+          end;
+          -- a miss that merged or allocated counts for the prefetch detector
+          if PREFETCH = 1 & position.state = WAITING then
+            n.decided[b].valid := true;
+            n.decided[b].stream := position.stream;
+            n.decided[b].page := result.page;
+            n.decided[b].write := is_write(position.kind);
           end;
         end;
       end;
       end;
     end;
   end;
+  assert !(demand_replayed & probe_allocated) "a miss replays in the cycle a probe allocates";
+  -- with PREFETCH clear the prefetch covers hold trivially
+  cover PREFETCH = 0 | probe_hit "probe dropped on a hit";
+  cover PREFETCH = 0 | probe_matched "probe dropped on an outstanding entry";
+  cover PREFETCH = 0 | probe_bypassed "probe dropped through the bypass";
+  cover PREFETCH = 0 | probe_refused "probe dropped for want of room";
+  cover PREFETCH = 0 | probe_allocated "probe allocates an entry";
+  cover PREFETCH = 0 | probe_allocated & exists b: bank_t do s.lanes[b].l2.valid & !s.lanes[b].l2.probe
+      & !s.lanes[b].l2.hit & !s.lanes[b].l2.matched end
+    "a probe and a miss allocate in one cycle";
 
   -- L1: array read and compare, CAM on the key registered in I1; a fill writes the array
   for b: bank_t do
     clear_result(n.lanes[b].l2);
     alias stage: s.lanes[b].l1 do
-    alias row: s.rows[b] do
       if stage.kind = REQUEST then
         alias kind: s.positions[b][stage.slot].kind do
+        alias page: s.positions[b][stage.slot].page do
+        alias row: s.rows[page] do
           n.lanes[b].l2.valid := true;
+          n.lanes[b].l2.probe := false;
+          n.lanes[b].l2.page := page;
           n.lanes[b].l2.slot := stage.slot;
           n.lanes[b].l2.replay := stage.replay;
           n.lanes[b].l2.hit := row.valid & (kind = READ | row.write);
@@ -529,24 +691,35 @@ begin
             n.lanes[b].l2.matched := false;
             for e: entry_t do
               if !n.lanes[b].l2.matched & s.entries[e].state != ENTRY_FREE & !s.entries[e].stale
-                 & s.entries[e].bank = b & (s.entries[e].asked_write | !is_write(kind)) then
+                 & s.entries[e].page = page & (s.entries[e].asked_write | !is_write(kind)) then
                 n.lanes[b].l2.matched := true;
                 n.lanes[b].l2.match := e;
               end;
             end;
           end;
         end;
+        end;
+        end;
+      elsif stage.kind = PROBE then
+        -- the probe finds its page whatever the permissions held or asked
+        n.lanes[b].l2.valid := true;
+        n.lanes[b].l2.probe := true;
+        n.lanes[b].l2.page := stage.page;
+        n.lanes[b].l2.asked_write := stage.asked_write;
+        n.lanes[b].l2.hit := s.rows[stage.page].valid;
+        n.lanes[b].l2.matched := live_entry_of_page(s, stage.page);
       elsif stage.kind = FILL then
         -- a stale entry never writes the array
+        alias page: s.entries[stage.entry].page do
         if !s.entries[stage.entry].stale | STALE_FILL_BUG = 1 then
-          n.rows[b].valid := true;
-          n.rows[b].write := s.entries[stage.entry].asked_write;
-          n.rows[b].asked_write := s.entries[stage.entry].asked_write;
-          n.rows[b].age := s.entries[stage.entry].age;
+          n.rows[page].valid := true;
+          n.rows[page].write := s.entries[stage.entry].asked_write;
+          n.rows[page].asked_write := s.entries[stage.entry].asked_write;
+          n.rows[page].age := s.entries[stage.entry].age;
+        end;
         end;
         n.entries[stage.entry].state := FILLED;
       end;
-    end;
     end;
   end;
 
@@ -565,7 +738,9 @@ begin
       & s.tail[s.positions[b][s.ports[b].response_slot].stream].slot = s.ports[b].response_slot
     end
     "request accepted in the cycle its stream's last write is released";
-  cover handshake[0] & handshake[1]
+  -- the second write is a relaxed one, which is not held
+  cover RELAXED_WRITES = 0
+        | handshake[0] & handshake[1]
         & exists b: bank_t do
           s.positions[b][s.ports[b].response_slot].linked
           & s.positions[b][s.ports[b].response_slot].link.bank = 1 - b
@@ -583,7 +758,7 @@ begin
   end;
   if port0 != 0 then
     slot0 := lowest_free_slot(request_bank(port0), false, 0);
-    accept(n, request_bank(port0), slot0, stream0, request_kind(port0), handshake[0], handshake[1],
+    accept(n, request_bank(port0), slot0, stream0, request_page(port0), request_kind(port0), handshake[0], handshake[1],
            tail_valid, tail);
     accepted_slot[request_bank(port0)][accepted[request_bank(port0)]] := slot0;
     accepted[request_bank(port0)] := accepted[request_bank(port0)] + 1;
@@ -591,12 +766,46 @@ begin
   if port1 != 0 then
     slot1 := lowest_free_slot(request_bank(port1),
                               port0 != 0 & request_bank(port0) = request_bank(port1), slot0);
-    accept(n, request_bank(port1), slot1, stream1, request_kind(port1), handshake[0], handshake[1],
+    accept(n, request_bank(port1), slot1, stream1, request_page(port1), request_kind(port1), handshake[0], handshake[1],
            tail_valid, tail);
     accepted_slot[request_bank(port1)][accepted[request_bank(port1)]] := slot1;
     accepted[request_bank(port1)] := accepted[request_bank(port1)] + 1;
   end;
   n.requests_left := s.requests_left - accepted[0] - accepted[1];
+
+  -- prefetch detector, on the misses that L2 decided in the previous cycle: a stream's
+  -- misses of one cycle are taken in ascending page order, and a miss on the page after
+  -- the stream's last miss asks for the page after it, unless it is the last page; the
+  -- probe register it loads is offered to the lane in the same cycle
+  pair_in_cycle := false;
+  if PREFETCH = 1 then
+    for stream: stream_t do
+      probe_made := false;
+      for page: page_t do
+        for b: bank_t do
+          if s.decided[b].valid & s.decided[b].stream = stream & s.decided[b].page = page then
+            if n.history_valid[stream] & n.history[stream] + 1 = page & page + 1 < PAGE_COUNT
+               & s.enabled[stream] & s.engine.phase = IDLE & invalidate = 0 then
+              probe_made := true;
+              probe_page := page + 1;
+              probe_write := s.decided[b].write;
+              pair_in_cycle := pair_in_cycle | (s.decided[1 - b].valid & s.decided[1 - b].stream = stream);
+            end;
+            n.history_valid[stream] := true;
+            n.history[stream] := page;
+          end;
+        end;
+      end;
+      -- a newer probe replaces one still waiting for its lane
+      if probe_made then
+        n.probes[probe_page % 2].valid := true;
+        n.probes[probe_page % 2].page := probe_page;
+        n.probes[probe_page % 2].asked_write := probe_write;
+      end;
+    end;
+  end;
+
+  cover PREFETCH = 0 | pair_in_cycle "two consecutive misses of a stream decided in one cycle";
 
   -- lane arbitration into I1: the waiting request, then new ones oldest first; replays
   -- and fills only in cycles the requests leave free, and not while the engine stops
@@ -642,12 +851,21 @@ begin
         end;
       end;
       for e: entry_t do
-        if !found & s.entries[e].state = CAPTURED & s.entries[e].bank = b then
+        if !found & s.entries[e].state = CAPTURED & s.entries[e].page % 2 = b then
           found := true;
           n.lanes[b].i1.kind := FILL;
           n.lanes[b].i1.entry := e;
           n.entries[e].state := FILLING;
         end;
+      end;
+      -- a probe takes only a cycle that requests, replays and fills leave free, and none
+      -- while an invalidation runs
+      if !found & n.probes[b].valid & s.engine.phase = IDLE then
+        n.lanes[b].i1.kind := PROBE;
+        n.lanes[b].i1.page := n.probes[b].page;
+        n.lanes[b].i1.asked_write := n.probes[b].asked_write;
+        undefine n.probes[b];
+        n.probes[b].valid := false;
       end;
     end;
   end;
@@ -696,6 +914,9 @@ begin
         end;
         clear_entry(n.entries[completion]);
         cover true "stale entry absorbs its completion";
+        cover PREFETCH = 0 | entry.by_probe "a probe's stale entry absorbs its completion";
+      elsif PREFETCH_RELEASE_BUG = 1 & entry.by_probe & !waiters(s, completion) then
+        clear_entry(n.entries[completion]);
       else
         n.entries[completion].state := CAPTURED;
         if !old then
@@ -732,8 +953,14 @@ begin
     if invalidate != 0 then
       n.invalidations_left := s.invalidations_left - 1;
       n.engine.phase := OPEN;
-      n.engine.bank := invalidate - 1;
+      n.engine.page := invalidate - 1;
       undefine n.engine.walk_slot;
+      -- probes still waiting for their lane are dropped
+      for b: bank_t do
+        cover PREFETCH = 0 | s.probes[b].valid & n.probes[b].valid "a waiting probe dropped by an invalidation";
+        undefine n.probes[b];
+        n.probes[b].valid := false;
+      end;
     end;
   case OPEN:
     -- ready was still high in this cycle
@@ -745,21 +972,24 @@ begin
   case STOP:
     if pipeline_empty(s) then
       for e: entry_t do
-        if n.entries[e].state != ENTRY_FREE & n.entries[e].bank = s.engine.bank then
+        if n.entries[e].state != ENTRY_FREE & n.entries[e].page = s.engine.page
+           & !(PREFETCH_STALE_BUG = 1 & n.entries[e].by_probe) then
           n.entries[e].stale := true;
+          cover PREFETCH = 0 | n.entries[e].by_probe "a probe's entry turns stale";
         end;
       end;
-      clear_row(n.rows[s.engine.bank]);
+      clear_row(n.rows[s.engine.page]);
       n.engine.phase := POSITION_WALK;
       n.engine.walk_slot := 0;
     end;
   case POSITION_WALK:
     alias i: s.engine.walk_slot do
-      if s.positions[s.engine.bank][i].state = READY then
-        n.positions[s.engine.bank][i].state := REPLAY;
+    alias bank: s.engine.page % 2 do
+      if s.positions[bank][i].state = READY & s.positions[bank][i].page = s.engine.page then
+        n.positions[bank][i].state := REPLAY;
         cover true "position walk replays a ready position";
-        n.positions[s.engine.bank][i].urgent := false;
-        undefine n.positions[s.engine.bank][i].age;
+        n.positions[bank][i].urgent := false;
+        undefine n.positions[bank][i].age;
       end;
       if i = SLOT_COUNT - 1 then
         -- every replay pending when the walk ends is owed to the invalidation
@@ -774,6 +1004,7 @@ begin
         n.engine.walk_slot := i + 1;
       end;
     end;
+    end;
   case FINISH:
     cover !exists b: bank_t do exists i: slot_t do s.positions[b][i].owed end end
           & exists b: bank_t do s.ports[b].response & !handshake[b] end
@@ -781,11 +1012,13 @@ begin
     if !exists b: bank_t do exists i: slot_t do s.positions[b][i].owed end end
        & (INVALIDATION_BUG = 1 | forall b: bank_t do !s.ports[b].selected & !s.ports[b].response end) then
       -- inv_cpl leaves; from now on the host holds every copy it covered as dead
-      for b: bank_t do
-        if n.rows[b].valid & n.rows[b].age = DOOMED then
-          n.rows[b].age := DEAD;
+      for page: page_t do
+        if n.rows[page].valid & n.rows[page].age = DOOMED then
+          n.rows[page].age := DEAD;
         end;
-        if n.lanes[b].l2.valid & n.lanes[b].l2.hit & n.lanes[b].l2.age = DOOMED then
+      end;
+      for b: bank_t do
+        if n.lanes[b].l2.valid & !n.lanes[b].l2.probe & n.lanes[b].l2.hit & n.lanes[b].l2.age = DOOMED then
           n.lanes[b].l2.age := DEAD;
         end;
         for i: slot_t do
@@ -809,20 +1042,21 @@ begin
 
   -- the host changes the mapping as it sends the invalidation: every copy is doomed
   if invalidate != 0 then
-    alias b: n.engine.bank do
-      if n.rows[b].valid then
-        n.rows[b].age := DOOMED;
+    alias page: n.engine.page do
+    alias b: n.engine.page % 2 do
+      if n.rows[page].valid then
+        n.rows[page].age := DOOMED;
       end;
-      if n.lanes[b].l2.valid & n.lanes[b].l2.hit then
+      if n.lanes[b].l2.valid & !n.lanes[b].l2.probe & n.lanes[b].l2.hit & n.lanes[b].l2.page = page then
         n.lanes[b].l2.age := DOOMED;
       end;
       for i: slot_t do
-        if !isundefined(n.positions[b][i].age) then
+        if !isundefined(n.positions[b][i].age) & n.positions[b][i].page = page then
           n.positions[b][i].age := DOOMED;
         end;
       end;
       for e: entry_t do
-        if n.entries[e].state != ENTRY_FREE & n.entries[e].bank = b then
+        if n.entries[e].state != ENTRY_FREE & n.entries[e].page = page then
           if n.entries[e].state = SENT then
             n.entries[e].mapping_changed := true;
           else
@@ -830,6 +1064,7 @@ begin
           end;
         end;
       end;
+    end;
     end;
   end;
 
@@ -861,6 +1096,10 @@ begin
   -- ingress is ready unless a conflict or an invalidation holds it; a request for a
   -- bank without a free position is not taken
   if s.conflict | (s.engine.phase != IDLE & s.engine.phase != OPEN) then
+    return false;
+  end;
+  if RELAXED_WRITES = 0
+     & ((port0 != 0 & request_kind(port0) = RELAXED_WRITE) | (port1 != 0 & request_kind(port1) = RELAXED_WRITE)) then
     return false;
   end;
   if port0 != 0 then
@@ -969,16 +1208,23 @@ begin
     clear_stage(s.lanes[b].l1);
     clear_result(s.lanes[b].l2);
     s.lanes[b].allocated := false;
-    clear_row(s.rows[b]);
     s.ports[b].selected := false;
     s.ports[b].response := false;
+    s.decided[b].valid := false;
+    s.probes[b].valid := false;
+  end;
+  for page: page_t do
+    clear_row(s.rows[page]);
   end;
   for e: entry_t do
     clear_entry(s.entries[e]);
   end;
   for stream: stream_t do
     s.tail_valid[stream] := false;
+    s.history_valid[stream] := false;
+    s.enabled[stream] := false;
   end;
+  s.enable_changes_left := ENABLE_CHANGES;
   s.conflict := false;
   s.presented := false;
   s.engine.phase := IDLE;
@@ -991,11 +1237,23 @@ begin
   reset();
 end;
 
+-- the ring's enable of a stream reaches the main domain between two cycles
+ruleset stream: stream_t do
+  rule "prefetch enable changes"
+    PREFETCH = 1 & s.enable_changes_left > 0 & !s.presented
+  ==>
+  begin
+    s.enabled[stream] := !s.enabled[stream];
+    s.enable_changes_left := s.enable_changes_left - 1;
+  end;
+end;
+
 -- deadlock: once the requester and the host have sent all they may, the block must be
 -- able to answer everything; a state whose only moves change nothing is reported
 rule "all answered, start again"
   s.requests_left = 0 & s.invalidations_left = 0 & s.engine.phase = IDLE & pipeline_empty(s)
   & forall b: bank_t do forall i: slot_t do s.positions[b][i].state = POSITION_FREE end end
+  & forall b: bank_t do !s.probes[b].valid & !s.decided[b].valid end
   & forall e: entry_t do s.entries[e].state = ENTRY_FREE end
 ==>
 begin
@@ -1008,15 +1266,32 @@ invariant "one live miss entry per key and asked permissions"
   forall a: entry_t do forall b: entry_t do
     a = b | s.entries[a].state = ENTRY_FREE | s.entries[b].state = ENTRY_FREE
     | s.entries[a].stale | s.entries[b].stale
-    | s.entries[a].bank != s.entries[b].bank | s.entries[a].asked_write != s.entries[b].asked_write
+    | s.entries[a].page != s.entries[b].page | s.entries[a].asked_write != s.entries[b].asked_write
   end end;
 
 invariant "a waiter refers to a live entry of its own page"
   forall b: bank_t do forall i: slot_t do
     s.positions[b][i].state != WAITING
     | (s.entries[s.positions[b][i].entry].state != ENTRY_FREE
-       & s.entries[s.positions[b][i].entry].bank = b)
+       & s.entries[s.positions[b][i].entry].page = s.positions[b][i].page)
   end end;
+
+-- prefetch
+
+invariant "a probe's entry has no waiter of its own: every waiter merged into it"
+  PREFETCH = 0
+  | forall b: bank_t do forall i: slot_t do
+      s.positions[b][i].state != WAITING | !s.entries[s.positions[b][i].entry].by_probe
+      | !s.positions[b][i].allocated
+    end end;
+
+invariant "no probe and no probe's entry while prefetch has never been enabled"
+  PREFETCH = 0 | ENABLE_CHANGES > 1 | exists stream: stream_t do s.enabled[stream] end
+  | (forall b: bank_t do
+       !s.probes[b].valid & s.lanes[b].i1.kind != PROBE & s.lanes[b].l1.kind != PROBE
+       & !(s.lanes[b].l2.valid & s.lanes[b].l2.probe)
+     end
+     & forall e: entry_t do s.entries[e].state = ENTRY_FREE | !s.entries[e].by_probe end);
 
 -- order
 
@@ -1038,4 +1313,4 @@ invariant "a position in lookup or later with an older unreleased write is linke
 -- data
 
 invariant "no row holds a translation that a completed invalidation covered"
-  forall b: bank_t do !s.rows[b].valid | s.rows[b].age != DEAD end;
+  forall page: page_t do !s.rows[page].valid | s.rows[page].age != DEAD end;

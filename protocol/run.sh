@@ -17,7 +17,7 @@ if [ "$2" = "--bug" ]; then
 fi
 
 threads=8
-limit_seconds=300
+limit_seconds=600
 
 for tool in rumur cc timeout; do
     if ! command -v $tool > /dev/null; then
@@ -28,12 +28,16 @@ done
 
 mkdir -p "$build"
 
+# the final revision's prefetch, at the size where a probe and a miss meet on one key and on the last entries
+prefetch_settings="PREFETCH=1 PAGE_COUNT=3 STREAM_COUNT=1 ENTRY_COUNT=3 RELAXED_WRITES=0"
+
 # name, model file, constant overrides
 configurations=(
     "messages messages.m"
     "messages_r5 messages.m ENTRY_COUNT=1 POSITION_COUNT=2"
     "pipeline pipeline.m"
     "pipeline_capture_wake pipeline.m WAKE_AT_CAPTURE=1 STREAM_COUNT=1"
+    "pipeline_prefetch pipeline.m $prefetch_settings"
 )
 
 set_constant() {
@@ -91,7 +95,11 @@ check() {
 if [ -n "$bug" ]; then
     for model in messages.m pipeline.m; do
         if grep -Eq "^  $bug: [0-9]+;" "$here/$model"; then
-            if check "${model%.m}_${bug,,}" "$model" "$bug=1"; then
+            settings=
+            if [[ $bug == PREFETCH_* ]]; then
+                settings=$prefetch_settings
+            fi
+            if check "${model%.m}_${bug,,}" "$model" $settings "$bug=1"; then
                 echo "run.sh: $bug=1 was not caught"
                 exit 1
             fi
