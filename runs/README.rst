@@ -7,29 +7,32 @@ threads, in a clean checkout of that commit: runs 01 to 11 on the trial core of 
 else the flow's own at the last stage reached (on extracted wires after routing), setup at SS and hold at FF. Area
 is that of the standard cells, taps and macros, with the utilisation of the core.
 
-============================== ======= ============ ========= ========= ========= ======== ========== ============
-run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps) overflow violations area (um2)
-============================== ======= ============ ========= ========= ========= ======== ========== ============
-01 macro clock load            9e996eb clock tree   -317      -106      +1        --       --         27,728 (70%)
-02 macro pin edges             9e996eb route        -318      -117      +1        0        2,443      27,433 (69%)
-03 track adjustment            9e996eb global route --        --        --        3,222    --         --
-04 first routed layout         7da8941 GDS          -305 (1)  -63.9 (1) met (1)   0        0          27,460 (69%)
-05 core timing RTL             4ca3813 GDS          -34       -0.52     +9.1      0        0          27,083 (68%)
-06 skew bound, port buffers    ebbec25 GDS          -12.7 (1) -0.03 (1) met (1)   0        0          27,381 (69%)
-07 payload lag, reach          fa41b26 GDS          -80.6 (1) -5.49 (1) met (1)   0        0          28,522 (72%)
-08 run 07's settings, 06's RTL 9f3bb75 GDS          -33       -0.59     +5.2      0        0          27,619 (70%)
-09 timing-driven tree          837c0ce GDS          -30.2 (1) -0.48 (1) met (1)   0        0          28,323 (72%)
-10 tree without timing         a689a5c GDS          +16.6     0         +8.3      0        0          28,397 (72%)
-11 fences at the freeze        fb872ee clock tree   -74       -10.8     +11.3     --       --         --
-12 frozen outline              c1f9c28 GDS          -50.7 (1) -0.91 (1) met (1)   0        0          27,900 (70%)
-13 slew margin                 8876239 GDS          -71.9 (1) -1.46 (1) met (1)   0        0          27,912 (70%)
-14 fast port buffers           7787afd GDS          -53.8 (1) -0.85 (1) met (1)   0        0          27,912 (70%)
-============================== ======= ============ ========= ========= ========= ======== ========== ============
+============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
+run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps) overflow violations area (um2) DRC
+============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
+01 macro clock load            9e996eb clock tree   -317      -106      +1        --       --         27,728 (70%) --
+02 macro pin edges             9e996eb route        -318      -117      +1        0        2,443      27,433 (69%) --
+03 track adjustment            9e996eb global route --        --        --        3,222    --         --           --
+04 first routed layout         7da8941 GDS          -305 (1)  -63.9 (1) met (1)   0        0          27,460 (69%) --
+05 core timing RTL             4ca3813 GDS          -34       -0.52     +9.1      0        0          27,083 (68%) --
+06 skew bound, port buffers    ebbec25 GDS          -12.7 (1) -0.03 (1) met (1)   0        0          27,381 (69%) --
+07 payload lag, reach          fa41b26 GDS          -80.6 (1) -5.49 (1) met (1)   0        0          28,522 (72%) --
+08 run 07's settings, 06's RTL 9f3bb75 GDS          -33       -0.59     +5.2      0        0          27,619 (70%) --
+09 timing-driven tree          837c0ce GDS          -30.2 (1) -0.48 (1) met (1)   0        0          28,323 (72%) --
+10 tree without timing         a689a5c GDS          +16.6     0         +8.3      0        0          28,397 (72%) --
+11 fences at the freeze        fb872ee clock tree   -74       -10.8     +11.3     --       --         --           --
+12 frozen outline              c1f9c28 GDS          -50.7 (1) -0.91 (1) met (1)   0        0          27,900 (70%) 0 (2)
+13 slew margin                 8876239 GDS          -71.9 (1) -1.46 (1) met (1)   0        0          27,912 (70%) --
+14 fast port buffers           7787afd GDS          -53.8 (1) -0.85 (1) met (1)   0        0          27,912 (70%) --
+15 port and reset registers    057d87a GDS          +34.9     0         +8.7      0        0          28,226 (70%) --
+============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold
 met in both modes at every corner. Violations are the detailed router's; hold is the worst at FF. The clocks check
 passed on run 13 (latency 331 ps, skew 44 ps, port skew 21 ps at SS, clock slew 22 ps at TT), ended in an error on
-run 12 after its 60 minutes, and was stopped before its end on runs 04, 06, 07 and 09.
+run 12 after its 60 minutes, and was stopped before its end on runs 04, 06, 07 and 09. (2) DRC is sign-off's count of
+violations in the windows that its deck ran (sign-off 01 on run 12's first route: 87 of 432 windows); ``--`` where
+sign-off's DRC did not run.
 
 Runs 01 to 03 ran the RTL of commit 9e996eb with the flow as it stood before commit 7da8941, and run 04 the same RTL
 with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in run
@@ -56,6 +59,7 @@ Records
 - Run 12: the frozen netlist on the frozen outline
 - Run 13: slew and load repaired with a margin at global routing
 - Run 14: port buffers of the low threshold
+- Run 15: port registers, reset registers and range copies
 
 Sign-off runs
 -------------
