@@ -364,9 +364,10 @@ Prefetch (final revision)
 -------------------------
 
 The final revision fetches the translation of the page after two consecutive misses of a stream before a request asks
-for it. Prefetch is enabled for each stream by its bit of PREFETCH_ENABLE. With every bit clear the final revision
-behaves at every port as the base revision, except that ID reads revision 2 and the addresses of PREFETCH_ENABLE,
-PREFETCHES and PREFETCH_DROPS are mapped. In the base revision they are unmapped.
+for it. Prefetch is enabled for each stream by its bit of PREFETCH_ENABLE. With every bit clear since the last
+``rst_n``, or since no probe has waited and no prefetch's entry has been outstanding after the last clear, the final
+revision behaves at every port as the base revision, except that ID reads revision 2 and the addresses of
+PREFETCH_ENABLE, PREFETCHES and PREFETCH_DROPS are mapped. In the base revision they are unmapped.
 
 A miss of a stream is a lookup of one of its requests that merges into an outstanding entry or allocates one, as
 MISSES counts them: first lookups and replays alike, upgrades included. A lookup that hits, is denied or goes to replay
@@ -380,7 +381,8 @@ stream's enable.
 
 A consecutive miss of a stream whose enable is set makes a probe for the next page. The probe asks for the page
 plus one, with the miss's PASID and privilege mode, for write when the miss's request is a write, and for execute when
-it has ``execute`` set. A miss on the last page (``va[63:12]`` all ones) makes no probe, and a stream makes at most one
+it has ``execute`` set. A miss on the last page (``va[63:12]`` all ones) makes no probe, the first page is not
+consecutive to the last, and a stream makes at most one
 probe in a cycle, that of its later consecutive miss. The enable is taken as the main domain holds it in the cycle
 after the miss is decided, and clearing it cancels no probe already made. Probes are not requests: they have no release position, no
 response and no tag, count in none of LOOKUPS, HITS, MISSES, MERGES and REPLAYS, and make no misses of their own.
@@ -408,14 +410,18 @@ revision: it never replays because a probe allocated.
 The ATS request of a prefetch is issued like any other, with the probe's page, PASID, mode and asked permissions and
 the entry index as its tag. A later miss of its key merges into the entry by the rules of section Translation, in
 particular when the entry asked for the permissions that the miss needs, and waits for the completion like any merge.
-A completion of a prefetch is stored in the array as section Translation says, in the way that the probe's lookup
-chose as a miss's does, so a prefetch replaces a held translation only where its set had no empty way. It serves the requests that merged into its entry, with the
-outcomes of the completion table, and wakes nobody else. The entry is then freed as any other.
+A completion of a prefetch that grants read is stored in the array as section Translation says, in the way that the
+probe's lookup chose as a miss's does, so a prefetch replaces a held translation only where its set had no empty way.
+One that grants no read is not stored, so no denial is kept for a page that no request asked for. Either way it serves
+the requests that merged into its entry, with the outcomes of the completion table, and wakes nobody else. The entry
+is freed as any other: only after its fill has written the array, or its completion was discarded, and no waiter
+refers to it, so a lookup of its key in between merges into it.
 
 An invalidation treats a prefetch's entry as any other: the entry becomes stale when its PASID and page meet the range,
 its completion is discarded, and the requests merged into it are replayed. A probe in lookup at the invalidation's
 acceptance finishes its lookup. Probes waiting at the acceptance are dropped, and none is made until ``inv_cpl`` has
-been taken.
+been taken. For a miss decided within three cycles before the acceptance, whether its probe is made, dropped or
+allocates is free; an entry it allocates becomes stale if its key meets the range.
 
 ``rst_n`` loses every stream's last miss, every probe and every prefetch's entry with the rest of the main domain, so
 the first miss of a stream after the reset is never consecutive. PREFETCH_ENABLE reaches the main domain again as all
@@ -424,7 +430,8 @@ configuration change: probes already made and the streams' last misses are kept,
 
 Each probe is counted once, when it allocates (PREFETCHES) or is dropped for any cause above, a newer probe and an
 invalidation included (PREFETCH_DROPS). Probes dropped by ``rst_n`` are lost with the counters. ATS_REQUESTS counts the
-requests of prefetches too, so at a quiet point ATS_REQUESTS equals MISSES less MERGES plus PREFETCHES.
+requests of prefetches too, so at a quiet point, with counting enabled since the last reset, ATS_REQUESTS equals
+MISSES less MERGES plus PREFETCHES.
 
 Probes use lookup cycles that requests leave free and no release resources, so section Latency and throughput holds
 with prefetch enabled. A prefetch's fill is a fill like any other, and takes a lookup cycle by force after the same
@@ -433,7 +440,8 @@ wait.
 ===================================================================== ============================================================
 case                                                                  outcome
 ===================================================================== ============================================================
-a miss of the prefetched key in the cycle after the probe allocates   merges through the bypass, one ATS request
+a miss of the prefetched key in the cycle after the probe allocates,  merges through the bypass, one ATS request
+needing no more than the probe asked for
 a miss of the probe's key decided in the cycle before the probe's     the probe is dropped, one ATS request
 a probe and a miss of the other bank decided with four entries free   both allocate
 a probe and a miss of the other bank decided with three entries free  the probe is dropped, the miss allocates

@@ -105,10 +105,11 @@ A completion writes the array (the way chosen at allocation, or the way that hit
 physical page into the payload row of every waiting position, with the payload macro's write mask, and the granted
 permissions into its position registers, one row per payload bank a cycle, in cycles that the lane leaves free, or
 after a wait of 32 cycles by stalling the lane for a cycle. Each position becomes ready or faulted as its row is
-written. The entry is freed when its completion has arrived and no waiting position refers to it, so a merge in the
-completion cycle is still served and a tag is never reused while the host may answer it. Miss entries never wait for
-release order. The free count, "room for one" and "room for two" flags and the two lowest free indices are registered,
-so two lanes that allocate in one cycle never exceed ``MISS_LIMIT`` or share a tag.
+written. The entry is freed when its completion has arrived, its fill has written the array or the completion was
+discarded, and no waiting position refers to it, so a merge in the completion cycle is still served and a tag is never
+reused while the host may answer it. Miss entries never wait for release order. The free count, "room for one" and
+"room for two" flags and the lowest and highest free indices are registered, so two lanes that allocate in one cycle
+never exceed ``MISS_LIMIT`` or share a tag.
 
 Ordering
 --------
