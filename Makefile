@@ -207,3 +207,18 @@ signoff: gds
 	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/dtlb.v CLOCK_STAGE=final || failed=1; \
 	done; \
 	test $$failed -eq 0 && echo "make signoff: every check passed" || (echo "make signoff: FAILED"; exit 1)
+
+# final revision: the sources with the prefetch patch applied, in a tree with a build folder of its own, so that
+# make -C build/dtlb_final/tree synth floorplan place ... builds it as the base is built
+FINAL_TREE := build/dtlb_final/tree
+FINAL_SOURCES := rtl tb constraints flow tools designs signoff tests Makefile
+
+.PHONY: final-tree
+final-tree: $(FINAL_TREE)/.patched
+$(FINAL_TREE)/.patched: eco/dtlb_final.patch $(shell find $(FINAL_SOURCES) -type f 2>/dev/null)
+	rm -rf $(FINAL_TREE)
+	mkdir -p $(FINAL_TREE) build/dtlb_final/build
+	cp -a $(FINAL_SOURCES) $(FINAL_TREE)/
+	patch -d $(FINAL_TREE) -p1 --quiet --no-backup-if-mismatch < eco/dtlb_final.patch
+	ln -s ../build $(FINAL_TREE)/build
+	touch $@
