@@ -347,10 +347,15 @@ together: counting the first rising edge at which ``rst_n`` is high as edge 0, a
 node keeps running and its configuration registers keep their values, which the main domain takes again after the
 reset. The bus pass-through is not reset.
 
-``ring_rst_n`` resets the ring domain alone. Ring words pass the block unchanged while it is asserted, because the
-forwarding register has no reset, and after the release the node serves no packet until it has seen a cycle with
-``ring_in_valid`` low, so a packet cut by the reset is never misread. Configuration registers return to their reset values, which the main domain takes as a configuration change while it
-keeps translating. Counters keep counting.
+``ring_rst_n`` resets the ring domain alone. It reaches the node through a reset register, so it takes effect at the
+first rising edge of ``ring_clk`` after the assertion, and a header sampled at that edge may still be served. From the
+next edge on, ring words pass the block unchanged while the reset is asserted, because the forwarding register has no
+reset, and after the release the node serves no packet until it has seen a cycle with
+``ring_in_valid`` low, so a packet cut by the reset is never misread. Counting the first rising edge of ``ring_clk``
+at which ``ring_rst_n`` is high as edge 0, that cycle counts from edge 3 on, and the first packet served is the first
+whose header arrives after it: a header at edge 4 is served when ``ring_in_valid`` was low at edge 3, and a header at
+edge 3 or earlier passes unchanged. Configuration registers return to their reset values, which the main domain
+takes as a configuration change while it keeps translating. Counters keep counting.
 
 A request presented in the first cycle in which ``reqN_ready`` is high after either reset is accepted and served.
 

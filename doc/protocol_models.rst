@@ -537,6 +537,70 @@ Expected: the prefetch's entry is stale and its completion is discarded, and the
 carries the new address. With the fault, the old completion fills the array after the walk, and the read after
 ``inv_cpl`` hits the old translation.
 
+Counterexamples in the bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The protocol run of the bench (``+test=protocol +seed=1``) makes each case above happen and prints its events; the
+cycles below are from its log on the current RTL, counted from the bench's start. Its phase lines name the cases.
+Each case also stands under the bench's general checks: the order of responses, the translation of every response,
+ATS requests that an outstanding entry could have merged, and the watchdog. The last column names the case's own
+check, which was seen to fail on a mutant or a bad input (Fretsaw-DTLB testbench, Check of the checker).
+
+========================= =========================================== ==============================================
+case                      events in the log                           check that fails
+========================= =========================================== ==============================================
+R1, ``ORDER_BUG``         cycles 315 to 619, four rounds: W and R     ``case R1: read on rsp1 behind a write
+                          accepted in cycle 317, W on the stalled     stalled on rsp0: responded while an older
+                          ``rsp0`` from 343, R still waiting in 382,  write of its stream was unreleased``, ``case
+                          W's handshake in 384, R's in 388            R1: R left before the older write W``
+R2, ``ALLOC_BUG``         cycles 623 to 733: accepted in 625, R       ``case R2: port 1's read left before port 0's
+                          answered in 644 and W in 645, W's           write``
+                          handshake in 652, R's in 656
+bypass, ``BYPASS_BUG``    cycles 737 to 963: two reads in cycle 739,  ``case bypass, read and read: 2 ATS requests,
+                          one ATS request; read and write in 813 and  expected 1``
+                          814, two; write and read in 892 and 893,
+                          one
+R14, ``WAKE_BUG``         cycles 964 to 1803: the pair accepted from  ``case R14: the pair did not merge into the
+                          6 cycles before to 8 cycles after the       first miss``, ``case R14: a request was not
+                          completion, one ATS request each time       answered``, or the watchdog
+F1, ``TAIL_BUG``          cycles 1804 to 2342: R accepted from 3      ``case F1: a read accepted 0 cycles from its
+                          cycles before to 3 after W's handshake, R   stream's last release waited 46 cycles``
+                          valid 6 cycles after the later of the two
+R6, F3,                   from cycle 2343: R on the stalled ``rsp0``  ``case R6: inv_cpl_valid while a response
+``INVALIDATION_BUG``      from 2360, invalidation accepted in 2361,   selected before the invalidation waits``
+                          no ``inv_cpl_valid`` by 3261, R's
+                          handshake in 3263, ``inv_cpl_valid`` in
+                          3266, the next read of A with the new
+                          address
+F8, ``STALE_FILL_BUG``    cycles 3287 to 8638: completion taken from  ``case F8: the read after inv_cpl carried the
+                          3 cycles before to 5 cycles after the       old address``
+                          invalidation's handshake; R and the read
+                          after ``inv_cpl`` with the new address
+F5, ``SAME_PORT_RULE``    cycles 8639 to 8900: V's handshake in 8677  ``case F5: read behind a relaxed write and a
+                          while W waits on ``rsp0``, W's handshake    stalled write: responded while an older write
+                          in 8718, R's in 8722                        of its stream was unreleased``
+R3, ``MERGE_BUG``         from cycle 8901: R accepted in 8903, W in   ``case R3: the write merged into the read's
+                          8906, two ATS requests, W translated        miss``
+R5, ``PIN_BUG``           from cycle 8980, ``MISS_LIMIT`` 1: W        ``case R5: expected three ATS requests``, or
+                          accepted in 9062, invalidation completed    ``case R5: not drained after 6000 cycles``
+                          in 9619, R accepted in 9621, W's handshake
+                          in 9714, R's in 9718, three ATS requests;
+                          the deadlock run has the full-depth
+                          sequence
+``STALE_WAKE_BUG``        cycles 9934 to 12679: eight waiters, the    ``case stale waiters: a waiter left after
+                          invalidation accepted 0 to 3 cycles after   inv_cpl with the old address``
+                          the completion, all eight replayed and
+                          served with the new address
+F2, ``TAG_BUG``           from cycle 12680, ``MISS_LIMIT`` 1: tag 0   ``case F2: an ATS request left while the stale
+                          sent in 12768, invalidation completed in    entry's tag was in use``
+                          13319, R2 accepted in 13321, tag 0's old
+                          completion in 13421, R2's ATS request in
+                          13447
+2 MB completion after     from cycle 13540, 33 rounds, see            ``case 2 MB late completion: a lookup after
+the acceptance            Findings                                    inv_cpl returned the old translation of a
+                                                                      covered page``
+========================= =========================================== ==============================================
+
 Findings
 --------
 
@@ -554,6 +618,17 @@ compares old completions with the range above their own size only when they were
 large translation for a page outside the range that arrives later is stored with its size, although the walk would
 have cleared it. The interface specification does not settle whether such a translation counts as covered, and only a
 bench case with large pages can show what the RTL does.
+
+The protocol run has that case, with a 2 MB completion taken from 3 cycles before to 450 cycles after the
+invalidation's handshake. When the invalidation covers the whole region or the page asked for, the miss and every
+later lookup get the new translation. When it covers another 4 KB page of the region, a completion taken from
+1 cycle after the handshake, the acceptance cycle itself, cycles after the handshake on is stored: the miss leaves after ``inv_cpl`` with the old address, and later
+lookups of the page asked for hit the old translation. The page asked for lies outside the range, so the bench
+counts this as allowed, and the run passes. The translation overlaps the range at its own size, though, and the
+interface specification (Invalidation) says both that the invalidation clears such a translation and that a miss
+whose completion has been taken but not yet stored becomes stale when its translation overlaps. A completion taken
+in the few cycles between the acceptance and the mark state is such a miss, and the block stores it. The point
+stays open until the specification settles it.
 
 The design review's R14 is closed by either of two rules: writing waiters only after the array write, or counting the
 merges of the cycle when an entry is freed. Each alone passes the pipeline model, and only dropping both fails
