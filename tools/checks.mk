@@ -9,10 +9,10 @@ MACRO_MODELS := rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_128x64.sv
 
 .PHONY: check-scan check-scan-bad check-four-state check-four-state-bad check-vt check-vt-bad
 
-# scan shift through every chain of the stitched netlist; the chain list is written again by each stitch, so it
-# belongs to the netlist of the last global placement or placement run
-SCAN_CHAINS ?= $(BUILD)/place/scan_chains.txt
-SCAN_NETLIST ?= $(BUILD)/global_place/dtlb.v
+# scan shift through every chain of the stitched netlist; the clock tree stage orders the chains again, so its list
+# belongs to the routed netlist, and the stitch's list after global placement to that stage's netlist
+SCAN_CHAINS ?= $(BUILD)/cts/scan_chains.txt
+SCAN_NETLIST ?= $(BUILD)/final/dtlb.v
 SCAN := $(CHECKS)/scan
 
 $(SCAN)/cell_models.v: tests/scan/cell_models.py
