@@ -32,7 +32,7 @@ $(BUILD)/floorplan/dtlb.odb: $(call stamps,$(BUILD)/synth/dtlb.v $(FLOW_COMMON) 
 	$(TIME) $(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
 
 place: $(BUILD)/place/dtlb.odb
-$(BUILD)/place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl)
+$(BUILD)/place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/report_timing.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
 	@grep -E "^(worst slack|tns)" $(LOGS)/place.log
@@ -58,14 +58,14 @@ pictures: $(BUILD)/place/dtlb.odb
 
 # layout from placement to GDS; each stage starts from the database of the one before, and global routing stops
 # without a database where tracks overflow, its congestion map drawn either way
-LAYOUT_COMMON := flow/corners.tcl flow/timing_setup.tcl constraints/dtlb_func.sdc
+LAYOUT_COMMON := flow/corners.tcl flow/timing_setup.tcl flow/report_timing.tcl constraints/dtlb_func.sdc
 # the clock report judges the clock tree stage unless told another
 CLOCK_STAGE ?= cts
 
 .PHONY: cts global-route route gds final report-clocks report-clocks-bad route-pictures
 
 cts: $(BUILD)/cts/dtlb.odb
-$(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) flow/cts.tcl tools/layout_settings.tcl)
+$(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_reorder.tcl tools/layout_settings.tcl)
 	@mkdir -p $(LOGS)
 	LAYOUT_SETTINGS=tools/layout_settings.tcl $(TIME) $(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 	@grep -E "CTS-0901|^clock tree: u_|^worst slack|^tns" $(LOGS)/cts.log
@@ -131,7 +131,7 @@ ci-function:
 	    status=$$?; cat $(CI)/function.log; test $$status -eq 0 && $(call signoff_passed,$(CI)/function.log)
 
 global-place: $(BUILD)/global_place/dtlb.odb
-$(BUILD)/global_place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/global_place.tcl flow/scan_stitch.tcl)
+$(BUILD)/global_place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/global_place.tcl flow/port_registers.tcl flow/scan_stitch.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
 

@@ -10,9 +10,10 @@ Scan shift
 ----------
 
 ``make check-scan`` simulates the stitched netlist in shift mode, with ``scan_en`` and ``test_mode`` high and both
-clocks running at the shift mode's 100 MHz. By default it reads the chain list and the netlist of global placement.
-``SCAN_NETLIST=build/dtlb/final/dtlb.v`` checks the routed netlist instead. The chains are described in the
-Fretsaw-DTLB floorplan, section Scan.
+clocks running at the shift mode's 100 MHz. By default it reads the chain list of the clock tree stage, which orders
+the chains again, and the routed netlist. With ``SCAN_CHAINS=build/dtlb/place/scan_chains.txt`` and
+``SCAN_NETLIST=build/dtlb/global_place/dtlb.v`` it checks the stitch of global placement instead. The chains are
+described in the Fretsaw-DTLB floorplan, section Scan.
 
 ``tests/scan/scan_chains.py`` reads the chain list. It fails on a line it can't parse, on chains out of order, on
 any chain set other than seven chains on ``clk`` and one on ``ring_clk``, and on a scan flip-flop of the netlist that
@@ -31,8 +32,8 @@ delays each flip-flop's output by 10 ps, so that no new output can reach a flip-
 buffers in the same time step. A netlist written from the clock tree stage shifted the same with and without that
 delay.
 
-Each stitch writes the chain list again, at global placement and at placement. Both stitches gave the same list here.
-A chain list and a netlist from different runs fail the check.
+Each stitch writes the chain list again, at global placement and at placement, and the clock tree stage writes its
+own. Both stitches gave the same list here. A chain list and a netlist from different runs fail the check.
 
 Four-state reset
 ----------------

@@ -7,7 +7,9 @@ four in the middle, bank 0 north and bank 1 south, and each bank's lane logic si
 its ways' pins face. The miss file, the ATS interface and the invalidation engine fill the west region. Ingress, the
 release positions and the four payload macros fill the east region. The ring node has the strip along the north
 edge. The scripts are in ``flow/``, and ``make synth floorplan place cts global-route route gds`` builds each stage
-from the saved database of the one before.
+from the saved database of the one before. Each layout stage ends with the same timing report
+(``report_stage_timing`` in ``flow/report_timing.tcl``): worst slack and TNS, the worst ends and the worst path, the
+worst setup slack of each port class, and the pins over a slew, load or fan-out limit.
 
 Outline
 -------
@@ -49,12 +51,12 @@ units (2,565 um2) the west column and the west half of the strip.
 ================= ======================================= ============================== ============
 region            contents                                size (um)                      units (um2)
 ================= ======================================= ============================== ============
-west              miss file, ATS, invalidation, bus       17.3 x 229, and 45 x 35 of     2,565
+west              miss file, ATS, invalidation, bus       17.3 x 229, and 45 x 43 of     2,565
                   stage 1 at its east side                the strip
 compare channels  lane of the row's bank                  4 x 10 x 84                    682
 middle channel    fill and address wires, counters        91 x 15
-north             ring node, under its pins               91 x 10.8                      63
-east              ingress, release, payload macros, bus   66.8 x 229, and 45 x 35 of     9,132
+north             ring node, under its pins               91 x 2.7                       63
+east              ingress, release, payload macros, bus   66.8 x 229, and 45 x 43 of     9,132
                   stage 2 at its west side                the strip
 ================= ======================================= ============================== ============
 
@@ -63,8 +65,11 @@ outside its group, clock and repair buffers included. The two bus columns (3.5 u
 inverters they alone drive), the lanes (their compare channels), the ring node and the west units are fenced. The
 west units are fenced because the placer otherwise drew a third of the miss file into the field towards the lanes.
 The east units follow their pins and macros, and the floorplan check holds every unit to its region. On the frozen
-outline, after placement and repair, the west region is 55.0% dense with 99.8% of its units inside, and the east
-region 64.7% with 96.1% (commit 7328a7f).
+outline, after placement and repair, the west region was 55.0% dense with 99.8% of its units inside, and the east
+region 64.7% with 96.1% (commit 7328a7f). The reset registers, port registers and range copies took the east region
+to 65.8%, while the ring node's strip, then 10.8 um tall, stood 7% dense. The strip is now 2.7 um tall, and the 8.1 um
+freed joins the halves of the strip below it: after placement the west region is 52.3% dense, the east region 63.7%
+and the ring node's strip 27.7% (layout run 22).
 
 Pins
 ----
@@ -84,6 +89,28 @@ north   M5     ring ports over the field, ``clk`` and ``ring_clk`` at    west to
 
 The bus therefore runs straight across on M6 from the B1 column to the B2 column.
 
+Port registers
+--------------
+
+``flow/port_registers.tcl`` finds the registers of each output interface by their connections: those that drive an
+output port through buffers and inverters alone. Before global placement each stands 1 um inside the core beside its
+pin and is held there, so that the placer draws its logic to it; it is freed for legalization and repair. A register
+whose fence does not reach its pin stays to its fence. They take ``SDFHx4``, whose clock-to-output at SS is the
+shortest of the four drives from 3 fF up; a port loads 5 fF and its wire.
+
+=============================== ========= ==============================================================
+registers                       count     placed
+=============================== ========= ==============================================================
+``ats_req_*``, ``inv_cpl_*``    88        beside their pins on the west edge, in the west units' fence
+``rsp0_*``, ``rsp1_*``          140       beside their pins on the east edge
+``ring_out_*``                  33        beside their pins under the north edge, in the ring node's fence
+``bus_out_*``                   544       in the bus stage 2 column, which does not reach the pins
+=============================== ========= ==============================================================
+
+The ready outputs come from logic and have no register. The inputs' first registers are left to the placer: held
+beside their pins as well, the request ports' skid registers took more hold buffers on their pin paths, which also
+limit setup, and missed setup by 33 ps after routing (layout run 20).
+
 Power grid
 ----------
 
@@ -93,14 +120,58 @@ layer      width (um)   pitch (um)   use
 M1, M2     0.018        0.54         rails
 M5         0.12         5.4          straps over logic
 M6         0.288        5.4          straps over logic and over the payload macros
-M5         0.12         2.7          straps over every macro, across its M4 supply pins
+M5         0.12         2.7          straps over the array ways, across their M4 supply pins
+M5         0.12         1.35         straps over the payload macros, across their M4 supply pins
 M6         0.16         5.4          straps over the array ways, narrowed for the bus
 M7         0.544        10.8         mesh
 M8, M9     1.6          21.6         mesh, supply pins of the block on M9
+M9         1.6          one pair     supply pins over the payload column, VSS on its M7 VSS strap
 ========== ============ ============ ===================================================
 
 The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, since the default arrays break
 the V6 and V8 spacing rules. Signal and clock routing uses M2 to M7, M1 holding the cells' pins and rails.
+
+Sign-off's ir check feeds each rail at its M9 pins with the power of the sustained workload, and the specification
+allows 2% of the 0.7 V supply on each. On layout run 13 the drop reached 2.33% on VDD and 2.68% on VSS, both at
+payload macros, for two causes. The M9 pitch of 21.6 um ends its last pair 15 um inside the east edge, so the payload
+column and the logic east of it drew their current along M8 from the west, and those cells dropped further than any
+others. Each payload macro draws 5.5 mW, which the solver takes at the macro's centre, through the one M7 pair over
+it, short M6 straps, two-cut vias and three M5 straps a rail onto its M4 pins, so the macros read 4 to 5 mV below the
+logic beside them. A ninth M9 pair over the payload column, its VSS strap on the macros' M7 VSS strap and its VDD
+strap just east of it, and M5 straps at half the pitch over the payload macros mend both. M8 and M9 carry no signals,
+and the added M5 straps take 0.5% of the M5 capacity at global routing.
+
+Layout run 21 took run 13's netlist from the floorplan to GDS with this grid, and sign-off's power, ir and
+routing checks judged it.
+
+============================================ ============================== ==============================
+figure                                       run 13                         run 21
+============================================ ============================== ==============================
+power, sustained workload at TT              110.8 mW                       111.0 mW
+VDD drop, worst                              2.33% (16.3 mV)                1.40% (9.8 mV)
+VSS drop, worst                              2.68% (18.8 mV)                1.29% (9.0 mV)
+worst drop at a cell, VDD and VSS            11.6 and 14.8 mV, east of the  7.1 and 6.8 mV, at bus stage 1
+                                             payload column                 in the south-west
+M5 capacity at global routing                1,362,872                      1,355,744
+global-route overflow                        0                              0
+router violations                            0                              0
+============================================ ============================== ==============================
+
+The worst VDD point is the bank 0 payload macro ``u_payload_b0_h1`` and the worst VSS point the bank 1 macro
+``u_payload_b1_h0`` in both runs. Sign-off's routing check found no marker, open or short on run 21, and the
+fullest M6 cut over the array rows stood at 73% south and 64% north after global routing (74% and 64% in run 13).
+With the pair 2 um inside the east edge instead, beyond the payload column, run 21's wires read 1.70% on VDD and
+1.75% on VSS, and run 13's wires with that pair alone, without the M5 straps, 1.88% and 1.89%.
+
+.. figure:: images/dtlb_ir_drop_run13.png
+
+   Static drop of layout run 13 at the sustained workload, VDD left and VSS right, the worst pin in each bin of
+   2.16 um (black none, green 1.3%, red 2%, white 2.5% and over; grey no pin; each macro a square at its centre),
+   written by ``flow/drop_map.py`` from sign-off's ir reports.
+
+.. figure:: images/dtlb_ir_drop_run21.png
+
+   The same for layout run 21.
 
 Scan
 ----
@@ -119,6 +190,15 @@ and the last flip-flop drives ``scan_out[i]`` through the buffer that held it lo
 synchronizers stay out of the chains and keep their own output on the scan input, so no chain ends on one. ``SDFH``
 has only QN, so every flip-flop passes its bit on inverted. ``build/dtlb/place/scan_chains.txt`` lists chain, order,
 instance, domain and inversion for the shift simulation.
+
+Once the clock tree stands, ``flow/scan_reorder.tcl`` orders the chains again. It walks each clock's tree depth
+first from its port and, from where the walk stands, takes the nearest of a net's own flip-flops and of the branches
+below it, so that neighbours in a chain share a leaf buffer or clock gate and a step to another leaf goes to a
+near one. The clk order is cut into seven chains of equal count and ring_clk stays chain 7, with the same scan ports
+and the same synchronizer stages left out. Buffers that fed only the old links go. On the frozen netlist 2,207 of
+16,880 links step between two clock nets, and the scan inputs, which took 4,176 hold buffers with the chains by
+location, take 74; the scan wiring grows from 28 to 49 mm. ``build/dtlb/cts/scan_chains.txt`` lists the chains of
+the routed netlist.
 
 ``scan_en`` reaches about 17,800 scan and clock-gate enables through a buffer tree that the timing-driven global
 placement builds (about 800 buffers, at most 59 loads a net). The stitch script reports that tree, and builds one of
@@ -150,7 +230,8 @@ during the repairs, unlike in the functional mode, so that the chains' shift pat
 clock and corner the registers' insertion delay and skew, how far the registers at the ports lie from the mean
 arrival, each macro clock against that mean, and the hold buffers, with those on macro and scan inputs apart. It
 fails where the registers spread over 60 ps, a port register lies over 30 ps from the mean, or over the plan's
-4,000 hold buffers stand on macro inputs. ``make report-clocks-bad`` sets a skew limit of 5 ps and passes only if the
+4,000 hold buffers stand on macro inputs. It also counts the hold buffers inside each fence, with the fence's
+density. ``make report-clocks-bad`` sets a skew limit of 5 ps and passes only if the
 report fails.
 
 Routing

@@ -540,7 +540,7 @@ carries the new address. With the fault, the old completion fills the array afte
 Counterexamples in the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The protocol run of the bench (``+test=protocol +seed=1``) makes each case above happen and prints its events; the
+The protocol phase of the bench's merge run (``+test=merge +seed=1``, or ``+test=protocol`` alone) makes each case above happen and prints its events; the
 cycles below are from its log on the current RTL, counted from the bench's start. Its phase lines name the cases.
 Each case also stands under the bench's general checks: the order of responses, the translation of every response,
 ATS requests that an outstanding entry could have merged, and the watchdog. The last column names the case's own
@@ -619,7 +619,7 @@ large translation for a page outside the range that arrives later is stored with
 have cleared it. The interface specification does not settle whether such a translation counts as covered, and only a
 bench case with large pages can show what the RTL does.
 
-The protocol run has that case, with a 2 MB completion taken from 3 cycles before to 450 cycles after the
+The protocol phase has that case, with a 2 MB completion taken from 3 cycles before to 450 cycles after the
 invalidation's handshake. When the invalidation covers the whole region or the page asked for, the miss and every
 later lookup get the new translation. When it covers another 4 KB page of the region, a completion taken from
 1 cycle after the handshake, the acceptance cycle itself, cycles after the handshake on is stored: the miss leaves after ``inv_cpl`` with the old address, and later

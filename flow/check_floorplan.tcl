@@ -169,7 +169,7 @@ if {$placed == [llength $cells] && $placed > 0} {
         }
     }
     set field_middle [expr {($field_left + $field_right) / 2.0}]
-    set ring_bottom [expr {$core_top - 10.8}]
+    set ring_bottom [expr {$core_top - 2.7}]
     set regions [dict create \
         west [list [list $core_left $core_bottom [expr {$field_left - $halo}] $core_top] \
             [list [expr {$field_left - $halo}] [expr {$array_top + $halo}] $field_middle $ring_bottom]] \

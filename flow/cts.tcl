@@ -1,6 +1,7 @@
 source flow/corners.tcl
 read_db build/dtlb/place/dtlb.odb
 source flow/timing_setup.tcl
+source flow/report_timing.tcl
 set block [ord::get_db_block]
 
 # clock wires are estimated on M5 (19 ohm/um, where the platform's clock value is 51)
@@ -237,6 +238,8 @@ foreach entry $port_buffers {
 puts "clock tree: [llength $port_buffers] buffers for [tcl::mathop::+ 0 {*}[lmap entry $port_buffers { llength [lindex $entry 1] }]] port registers over 20 ps from the mean"
 
 puts "clock tree: [restore_fences] buffers inside the fences joined their groups"
+file mkdir build/dtlb/cts
+source flow/scan_reorder.tcl
 detailed_placement
 
 # port budgets follow the built tree: the constraints are read again with propagated clocks
@@ -258,17 +261,10 @@ repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
 
-file mkdir build/dtlb/cts
 write_db build/dtlb/cts/dtlb.odb
 write_def build/dtlb/cts/dtlb.def
 
 estimate_parasitics -placement
 report_design_area
 report_clock_latency
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay max -fields {cap slew fanout} -digits 1
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage_timing -hold

@@ -4,7 +4,10 @@ source flow/libraries.tcl
 read_db build/dtlb/floorplan/dtlb.odb
 source flow/timing_setup.tcl
 
+source flow/port_registers.tcl
+set held [place_port_registers]
 global_placement -timing_driven -routability_driven -density 0.6
+foreach inst $held { $inst setPlacementStatus PLACED }
 source flow/scan_stitch.tcl
 # the stitch adds buffers, whose supply pins join their nets only here
 global_connect

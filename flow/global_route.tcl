@@ -1,6 +1,7 @@
 source flow/corners.tcl
 read_db build/dtlb/cts/dtlb.odb
 source flow/timing_setup.tcl
+source flow/report_timing.tcl
 set ::clock_tree_built 1
 source constraints/dtlb_func.sdc
 set_propagated_clock [all_clocks]
@@ -41,12 +42,7 @@ source flow/congestion.tcl
 
 estimate_parasitics -global_routing
 report_design_area
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_stage_timing -hold
 
 # detailed routing starts only from a global route without overflow, so the database is written only then; the
 # router writes its report only where there is overflow

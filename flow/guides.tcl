@@ -58,7 +58,7 @@ foreach bank {0 1} {
 # the strip above the field: the ring node along the north edge under its pins, and below it the west half
 # for the west units and the east half for the east units, which outgrow their columns at 65%
 set strip_bottom [expr {$array_top + 1}]
-set ring_bottom [expr {$core_top - 10.8}]
+set ring_bottom [expr {$core_top - 2.7}]
 set field_middle [expr {($field_left + $field_right) / 2.0}]
 guide ring_node [instances_named {^u_ring_node\.}] [list [list $field_left $ring_bottom $field_right $core_top]]
 

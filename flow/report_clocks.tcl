@@ -121,6 +121,31 @@ foreach inst [$block getInsts] {
     }
 }
 puts "hold buffers: $hold_buffers, [dict size $on_macro_inputs] on $macro_inputs macro inputs, [dict size $on_scan_inputs] on scan inputs"
+
+# hold buffers inside each fenced region, and its density of standard cells without fill
+set fenced {}
+foreach group [$block getGroups] {
+    set region [$group getRegion]
+    if {$region eq "NULL"} continue
+    set boxes [$region getBoundaries]
+    set area 0.0
+    foreach box $boxes { set area [expr {$area + double([$box getDX]) * [$box getDY]}] }
+    set buffers 0
+    set used 0.0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [string match FILLER* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        foreach box $boxes {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                if {[regexp {^hold[0-9]+$} [$inst getName]]} { incr buffers }
+                set used [expr {$used + double([[$inst getMaster] getWidth]) * [[$inst getMaster] getHeight]}]
+                break
+            }
+        }
+    }
+    lappend fenced [format "%s %d (%.1f %% dense)" [$group getName] $buffers [expr {100.0 * $used / $area}]]
+}
+puts "hold buffers in the fences: [join $fenced {, }]"
 result "hold buffers on the macro inputs" [dict size $on_macro_inputs] "<= $macro_hold_buffers_max" [expr {[dict size $on_macro_inputs] <= $macro_hold_buffers_max}]
 
 puts "clock report: $misses missed"

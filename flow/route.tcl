@@ -1,6 +1,7 @@
 source flow/corners.tcl
 read_db build/dtlb/global_route/dtlb.odb
 source flow/timing_setup.tcl
+source flow/report_timing.tcl
 set ::clock_tree_built 1
 source constraints/dtlb_func.sdc
 set_propagated_clock [all_clocks]
@@ -62,10 +63,5 @@ if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} mes
     write_spef build/dtlb/route/dtlb.spef
     read_spef -corner slow build/dtlb/route/dtlb.spef
     read_spef -corner fast build/dtlb/route/dtlb.spef
-    report_worst_slack -max
-    report_worst_slack -min
-    report_tns
-    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
-    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
-    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_stage_timing -hold
 }

@@ -25,6 +25,12 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 13 slew margin                 8876239 GDS          -71.9 (1) -1.46 (1) met (1)   0        0          27,912 (70%) --
 14 fast port buffers           7787afd GDS          -53.8 (1) -0.85 (1) met (1)   0        0          27,912 (70%) --
 15 port and reset registers    057d87a GDS          +34.9     0         +8.7      0        0          28,226 (70%) --
+16 port registers              6f3a792 global route -12       -0.02     +15.0     --       --         28,136 (70%) --
+17 scan order                  6f3a792 global route -2.2      -0.004    +12.8     --       --         27,732 (69%) --
+18 early input clocks          6f3a792 global route -34       -0.19     +12.9     --       --         27,744 (69%) --
+19 port registers, scan routed 6f3a792 GDS          -1.8 (1)  -0.003(1) met (1)   0        19         27,732 (69%) --
+20 run 19's flow, new RTL      057d87a GDS          -37.9 (1) -0.21 (1) met (1)   0        0          27,915 (70%) --
+21 power grid                  6f3a792 GDS          -3.4      --        --        0        0          --           --
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold
@@ -32,7 +38,10 @@ met in both modes at every corner. Violations are the detailed router's; hold is
 passed on run 13 (latency 331 ps, skew 44 ps, port skew 21 ps at SS, clock slew 22 ps at TT), ended in an error on
 run 12 after its 60 minutes, and was stopped before its end on runs 04, 06, 07 and 09. (2) DRC is sign-off's count of
 violations in the windows that its deck ran (sign-off 01 on run 12's first route: 87 of 432 windows); ``--`` where
-sign-off's DRC did not run.
+sign-off's DRC did not run. Runs 16 to 21 ran with four threads, on flow changes not yet committed when they ran,
+which landed later with run 22's flow: runs 16, 17, 19 and 20 the port registers, the scan order and the shared
+timing report, run 21 the power grid; run 18's early input clocks were not kept, and run 22 keeps only the output
+registers beside their pins. Runs 19 and 20 took sign-off's ``--only slack,electrical``.
 
 Runs 01 to 03 ran the RTL of commit 9e996eb with the flow as it stood before commit 7da8941, and run 04 the same RTL
 with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in run
@@ -60,6 +69,12 @@ Records
 - Run 13: slew and load repaired with a margin at global routing
 - Run 14: port buffers of the low threshold
 - Run 15: port registers, reset registers and range copies
+- Run 16: output and input registers beside their pins
+- Run 17: scan chains in the order of the clock tree
+- Run 18: clock derate and the depth of the tree
+- Run 19: port registers and scan order routed
+- Run 20: the flow of run 19 on the RTL of commit 057d87a
+- Run 21: the power grid at the payload column
 
 Sign-off runs
 -------------
