@@ -196,7 +196,10 @@ report-inputs: $(BUILD)/$(INPUT_STAGE)/dtlb.odb
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: gds
+# stamps hash files that must exist already, so the stages run one by one
+LAYOUT_STAGES := synth floorplan place cts global-route route gds
+signoff:
+	for stage in $(LAYOUT_STAGES); do $(MAKE) --no-print-directory $$stage || exit 1; done
 	@mkdir -p $(LOGS)
 	failed=0; \
 	signoff run signoff/dtlb.toml -j 4 $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; status=$$?; \
