@@ -31,6 +31,7 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 19 port registers, scan routed 6f3a792 GDS          -1.8 (1)  -0.003(1) met (1)   0        19         27,732 (69%) --
 20 run 19's flow, new RTL      057d87a GDS          -37.9 (1) -0.21 (1) met (1)   0        0          27,915 (70%) --
 21 power grid                  6f3a792 GDS          -3.4      --        --        0        0          --           --
+22 integrated flow             6dda4f7 GDS          +18.2     0         +13.9     0        0          27,910 (70%) --
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold
@@ -75,6 +76,7 @@ Records
 - Run 19: port registers and scan order routed
 - Run 20: the flow of run 19 on the RTL of commit 057d87a
 - Run 21: the power grid at the payload column
+- Run 22: output registers, scan order, grid and strip together
 
 Sign-off runs
 -------------
