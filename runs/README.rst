@@ -82,3 +82,4 @@ Sign-off runs
 -------------
 
 - Sign-off 01: the first whole run, on run 12's first detailed route
+- Sign-off 02: a whole run on layout run 15, ended by the machine
