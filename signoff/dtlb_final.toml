@@ -1,0 +1,83 @@
+include = "signoff/dtlb_final.limits.toml"
+design = "designs/dtlb_final.json"
+# the timing audit at func/SS ran past its 60 minutes on the base in sign-off 01: three times every time-out
+patience = 3
+
+# make final-tree builds the patched sources and their layout into build/dtlb_final
+[files]
+synth = "build/dtlb_final/build/dtlb/synth/dtlb.v"
+def = "build/dtlb_final/build/dtlb/final/dtlb.def"
+gds = "build/dtlb_final/build/dtlb/final/dtlb.gds"
+
+# the same outline and pins as the base revision's floorplan
+[frozen]
+start = "build/dtlb/floorplan/dtlb.def"
+keep = ["pins", "outline"]
+reason = "both revisions share one outline and one pin placement"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dtlb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dtlb_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after the first placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# the prefetch runs of the final revision's bench, beyond the twelve base runs of its design description
+[[extra_bench]]
+top = "dtlb_tb"
+files = ["build/dtlb_final/tree/tb/dtlb_reference.sv", "build/dtlb_final/tree/tb/dtlb_tb.sv"]
+inc = []
+timescale = "1ns/1ps"
+plusargs = ["+test=prefetch +seed=1", "+test=prefetch_invalidate +seed=1", "+test=prefetch_reset +seed=1",
+            "+test=prefetch_workload +seed=1", "+test=prefetch_random +seed=1", "+test=prefetch_random +seed=2"]
+
+# gain on a sequential stream, bounded in the specification (Final revision)
+[[goal]]
+figure = "bench_prefetch_latency_saving_cycles"
+min = 24
+max = 31
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.config_request", "u_ring_node.snapshot_request"]
+reason = "configuration and snapshot request levels of the ring node, two stages in the main domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.config_acknowledge", "u_config_sync.config_loaded", "u_config_sync.snapshot_acknowledge", "main_ready"]
+reason = "acknowledge, loaded and main-ready levels of the main domain, two stages in the ring domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.config_counter_enable", "u_ring_node.config_miss_limit", "u_ring_node.config_prefetch_enable"]
+reason = "held configuration copy, stable while the request is high, loaded only while the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_counters.snapshot"]
+reason = "snapshot registers, stable while the snapshot handshake is idle, read only while the synchronized main ready is high and no snapshot is in progress"
