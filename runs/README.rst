@@ -32,6 +32,7 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 20 run 19's flow, new RTL      057d87a GDS          -37.9 (1) -0.21 (1) met (1)   0        0          27,915 (70%) --
 21 power grid                  6f3a792 GDS          -3.4      --        --        0        0          --           --
 22 integrated flow             6dda4f7 GDS          +18.2     0         +13.9     0        0          27,910 (70%) --
+23 final revision             6dda4f7 GDS          -13.2     -0.02     +14.2     0        0          29,425 (73%) --
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold
@@ -77,6 +78,7 @@ Records
 - Run 20: the flow of run 19 on the RTL of commit 057d87a
 - Run 21: the power grid at the payload column
 - Run 22: output registers, scan order, grid and strip together
+- Run 23: the final revision on run 22's flow
 
 Sign-off runs
 -------------
