@@ -306,6 +306,10 @@ That is 7.6% over the base's 80,578 cells, or about 86,700 cells. In the frozen 
 The floorplan check's limit of 52% then leaves about 150 um2, some 900 cells at the base's mean cell area, so a patch
 that comes out more than 15% above the table needs its area found before layout.
 
+Measured, the patch came out 11.7% above the table (1,134 um2), and the base had grown to 82,389 cells and 48.8% with
+its reset registers, port registers and range copies. Synthesis counts 89,136 cells for the final revision (8.2%
+over the base), and the floorplan check reads 53.1% in the frozen outline, over its 52% (layout run 23).
+
 Prefetch cannot issue a page's ATS request before the cycle after the L2 of the miss on the page before, so on a
 sequential stream it saves at most the time between two pages, and only while the page's own lookup still finds the
 prefetch outstanding. The bench's prefetch run measures this on a stream of one read to each of 64 consecutive pages,
