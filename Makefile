@@ -225,3 +225,74 @@ $(FINAL_TREE)/.patched: eco/dtlb_final.patch $(shell find $(FINAL_SOURCES) -type
 	patch -d $(FINAL_TREE) -p1 --quiet --no-backup-if-mismatch < eco/dtlb_final.patch
 	ln -s ../build $(FINAL_TREE)/build
 	touch $@
+
+# views for the chip's integrator, built from the routed layout of $(BUILD) into $(BUILD)/handoff, so that the final
+# revision's tree builds its own: GDS, LEF abstract, netlist, the SDC of each mode, and Liberty and SPEF at each corner.
+# The kit has one set of extraction rules, so each corner's SPEF is one extraction, made here from the final database
+# since the routing stage writes none where its extraction stops
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss tt ff
+HANDOFF_FILES := $(addprefix $(HANDOFF)/dtlb,.gds .lef .v _func.sdc _shift.sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/dtlb_$(corner).lib $(HANDOFF)/dtlb_$(corner).spef)
+
+.PHONY: handoff check-views check-views-bad
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/dtlb.gds: $(call stamps,$(BUILD)/final/dtlb.gds)
+	@mkdir -p $(dir $@)
+	cp $(BUILD)/final/dtlb.gds $@
+$(HANDOFF)/dtlb.v: $(call stamps,$(BUILD)/final/dtlb.v)
+	@mkdir -p $(dir $@)
+	cp $(BUILD)/final/dtlb.v $@
+$(HANDOFF)/dtlb_%.sdc: constraints/dtlb_%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+$(HANDOFF)/views/dtlb.spef: $(call stamps,$(BUILD)/final/dtlb.odb flow/extract.tcl)
+	@mkdir -p $(LOGS) $(dir $@)
+	VIEW_BUILD=$(BUILD) $(TIME) $(PNR) flow/extract.tcl > $(LOGS)/extract.log 2>&1 || (tail -20 $(LOGS)/extract.log; exit 1)
+$(HANDOFF)/dtlb_%.spef: $(HANDOFF)/views/dtlb.spef
+	cp $< $@
+
+$(HANDOFF)/dtlb.lef: $(call stamps,$(BUILD)/final/dtlb.odb flow/abstract.tcl)
+	@mkdir -p $(LOGS) $(dir $@)
+	VIEW_BUILD=$(BUILD) $(TIME) $(PNR) flow/abstract.tcl > $(LOGS)/abstract.log 2>&1 || (tail -20 $(LOGS)/abstract.log; exit 1)
+
+# the timing models count no driver at the ports, since a driving cell would enter every arc, the clock's too
+$(HANDOFF)/views/dtlb_func.sdc: constraints/dtlb_func.sdc
+	@mkdir -p $(dir $@)
+	sed '/^ *set_driving_cell /d' $< > $@
+	! grep -q set_driving_cell $@
+
+# one session a corner
+$(HANDOFF)/dtlb_%.lib: $(call stamps,$(BUILD)/final/dtlb.odb flow/view_setup.tcl flow/views.tcl) $(HANDOFF)/dtlb_%.spef \
+	    $(HANDOFF)/views/dtlb_func.sdc
+	@mkdir -p $(LOGS)
+	VIEW_BUILD=$(BUILD) VIEW_CORNER=$* $(TIME) $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
+	@grep -E "^worst slack" $(LOGS)/views_$*.log
+
+# the block's own timing at SS, with which the view check compares the SS model's port budgets
+$(HANDOFF)/views/block_timing_ss.txt: $(call stamps,$(BUILD)/final/dtlb.odb flow/view_setup.tcl flow/view_timing.tcl) \
+	    $(HANDOFF)/dtlb_ss.spef $(HANDOFF)/views/dtlb_func.sdc
+	@mkdir -p $(LOGS)
+	VIEW_BUILD=$(BUILD) VIEW_CORNER=ss $(TIME) $(PNR) flow/view_timing.tcl > $(LOGS)/view_timing.log 2>&1 || (tail -20 $(LOGS)/view_timing.log; exit 1)
+
+# pins of the LEF, each Liberty and the netlist against the top module's ports, the LEF's pin shapes against the
+# DEF's, and the SS model's port budgets against the block's own timing
+check-views: handoff $(HANDOFF)/views/block_timing_ss.txt
+	$(PYTHON_EXE) flow/check_views.py $(BUILD) > $(LOGS)/check_views.log 2>&1; status=$$?; \
+	    cat $(LOGS)/check_views.log; test $$status -eq 0
+
+# the check must fail on a LEF with one pin moved and on an SS Liberty with one pin renamed, each on its own item
+check-views-bad: handoff $(HANDOFF)/views/block_timing_ss.txt
+	sed -f tests/cases/view_lef_pin_moved.sed $(HANDOFF)/dtlb.lef > $(HANDOFF)/views/pin_moved.lef
+	! cmp -s $(HANDOFF)/dtlb.lef $(HANDOFF)/views/pin_moved.lef
+	$(PYTHON_EXE) flow/check_views.py $(BUILD) --lef $(HANDOFF)/views/pin_moved.lef > $(LOGS)/check_views_moved.log 2>&1; \
+	    test $$? -eq 1
+	grep -E "MISS$$|^view check" $(LOGS)/check_views_moved.log
+	grep -q "^LEF pin shapes equal the DEF's .* rsp0_valid.*MISS$$" $(LOGS)/check_views_moved.log
+	sed -f tests/cases/view_liberty_pin_renamed.sed $(HANDOFF)/dtlb_ss.lib > $(HANDOFF)/views/pin_renamed.lib
+	! cmp -s $(HANDOFF)/dtlb_ss.lib $(HANDOFF)/views/pin_renamed.lib
+	$(PYTHON_EXE) flow/check_views.py $(BUILD) --liberty $(HANDOFF)/views/pin_renamed.lib \
+	    > $(LOGS)/check_views_renamed.log 2>&1; test $$? -eq 1
+	grep -E "MISS$$|^view check" $(LOGS)/check_views_renamed.log
+	grep -q "^Liberty SS pins .*missing rsp0_valid.*MISS$$" $(LOGS)/check_views_renamed.log

@@ -1,10 +1,11 @@
 Fretsaw-DTLB project checks
 ===========================
 
-These checks cover what the sign-off command does not check: the scan chains in shift, unknown values after reset,
-and the Vt mix. Each is a make target that fails on a miss. Each has a bad input in ``tests/cases/`` and a target
-``NAME-bad`` that passes only when the check fails on it. A missing input, a line that can't be parsed, a crash, a
-time-out or a simulation that ends without its verdict fails the check. Generated files go to ``build/checks/``.
+These checks cover what the sign-off command does not check: the scan chains in shift, unknown values after reset, the
+Vt mix and the integrator's views. Each is a make target that fails on a miss. Each has a bad input in ``tests/cases/``
+and a target ``NAME-bad`` that passes only when the check fails on it. A missing input, a line that can't be parsed, a
+crash, a time-out or a simulation that ends without its verdict fails the check. Generated files go to
+``build/checks/``, and the view check's beside the views.
 
 Scan shift
 ----------
@@ -67,6 +68,14 @@ instances by the suffix of their names, ``_R``, ``_L`` and ``_SL``, and fails wh
 specification's 35% of cells. Taps, fill and decap cells carry no logic, so they are not counted, and neither are
 the macros. An instance of any other cell fails the check.
 
+Views
+-----
+
+``make check-views`` checks the integrator's views that ``make handoff`` builds: pins against the top module's ports,
+the LEF's pin shapes against the DEF's, and the SS timing model's port budgets against the block's own timing at SS.
+The Fretsaw-DTLB integration notes, section Views, give its items and its results on layout runs 22 and 23, where it
+fails on ``ats_cpl_valid``'s setup budget (15.9 and 8.2 ps apart) and, in run 23, on ``ats_req_ready``'s.
+
 Results
 -------
 
@@ -92,7 +101,8 @@ target                    input                 result                          
 Bad inputs
 ----------
 
-Each bad input failed its check, so each ``-bad`` target passed. ``check-scan-bad`` runs both scan cases.
+Each bad input failed its check, so each ``-bad`` target passed. ``check-scan-bad`` runs both scan cases and
+``check-views-bad`` both view cases, on the views of layout run 22 (and of run 23, with the same failures).
 
 ======================================== ================================== ================================== =======
 bad input                                change                             failure seen                       runtime
@@ -107,6 +117,10 @@ bad input                                change                             fail
                                          of the RTL
 ``netlist_half_slvt.awk``                every second logic cell of the     SLVT share 50.0%                   3 s
                                          routed netlist renamed to SLVT
+``view_lef_pin_moved.sed``               ``rsp0_valid`` moved 180 um south  LEF pin shapes, ``rsp0_valid``     16 s
+                                         in a copy of the LEF abstract      differs from the DEF
+``view_liberty_pin_renamed.sed``         ``rsp0_valid`` renamed in a copy   SS Liberty pins, ``rsp0_valid``
+                                         of the SS timing model             missing
 ======================================== ================================== ================================== =======
 
 The runtime of the scan cases is for both, on the global placement netlist. On the routed netlist they took 36 s and

@@ -1,0 +1,194 @@
+Fretsaw-DTLB integration notes
+==============================
+
+These notes give a chip integrator what the hard block ``dtlb`` needs at the top: its pins, clocks, resets, port
+budgets, scan, supplies and views. The behaviour at the ports is in the Fretsaw-DTLB interface specification, and the
+outline, pin order and power grid in the Fretsaw-DTLB floorplan document, section Pins and section Power grid.
+
+Pins
+----
+
+The die is 179.28 x 233.28 um. Every signal pin touches the die's edge, and the south edge has none.
+
+======= ====== ====== =========== ===================================================================
+edge    layer  pins   width (um)  ports, in order along the edge
+======= ====== ====== =========== ===================================================================
+west    M4     235    0.024       ``inv_*``, ``ats_*``, port by port, south to north
+west    M6     544    0.032       ``bus_in_data``, ``bus_in_ctrl``, bit order south to north, over the
+                                  array rows
+east    M4     350    0.024       ``rsp1_*``, ``req1_*``, ``req0_*``, ``rsp0_*``, south to north
+east    M6     544    0.032       ``bus_out_data``, ``bus_out_ctrl``, each bit at the height of its input
+north   M5     88     0.024       ring ports over the field, ``clk`` and ``ring_clk`` at the centre,
+                                  resets, ``test_mode`` and scan beside them
+======= ====== ====== =========== ===================================================================
+
+Signal and clock routing inside the block uses M2 to M7, and the supply grid M1 to M9. The LEF abstract blocks every
+layer from M1 to M9 over the whole die, so the top routes no wire across the block and reaches each pin from outside
+its edge.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 GHz) clocks every port except the ring, which runs on ``ring_clk`` (200 MHz, asynchronous to ``clk``).
+Each clock has its own tree inside the block from its north pin. The timing models carry each tree's insertion delay
+(``min_clock_tree_path``, ``max_clock_tree_path``), which the top's tree is balanced against; at zero input slew, on
+layout run 22:
+
+============== ============= ============= =============
+clock          SS (ps)       TT (ps)       FF (ps)
+============== ============= ============= =============
+``clk``        270 to 347    198 to 257    158 to 206
+``ring_clk``   56 to 59      42 to 45      34 to 36
+============== ============= ============= =============
+
+Both resets are active low, asserted asynchronously and released through a synchronizer of their own in the block,
+so they need no timing at the top beyond one ``clk`` period from the pin (the constraints bound them so and drop hold).
+
+``rst_n`` is the main domain's reset and is shared with the link layer and the accelerator logic on ``clk``: the
+block relies on ATS requests and invalidations in flight being abandoned on both sides, so the link layer must be
+reset by the same ``rst_n``, never the block alone. It takes effect at the first rising edge of ``clk`` after the
+assertion: the ready outputs are low from that edge and the valid outputs from the next. After the release the block
+clears its array in a walk of 256 cycles; counting the first rising edge with ``rst_n`` high as edge 0, a request is
+first accepted at edge 260. The ring node keeps running, and the bus pass-through is not reset.
+
+``ring_rst_n`` resets the ring domain alone, at the first rising edge of ``ring_clk`` after the assertion. While it is
+asserted ring words pass the block unchanged. Counting the first rising edge with ``ring_rst_n`` high as edge 0, the
+node serves the first packet whose header follows a cycle with ``ring_in_valid`` low at edge 3 or later, so a header
+is served at edge 4 at the earliest. The configuration registers return to their reset values, the main domain keeps
+translating, and the counters keep counting. The Fretsaw-DTLB interface specification, section Resets, gives both
+resets in full.
+
+Port budgets
+------------
+
+The specification's budgets count from the mean clock arrival at the block's registers, so the top gives each port
+this much of the cycle outside the block, with a ``BUFx4_ASAP7_75t_R`` driving each input and 5 fF on each output.
+Minimum delays are 0 on every port, and the ring's budgets are against ``ring_clk``, the rest against ``clk``.
+
+=================================== =============== ================ ================
+ports                               clock           input max (ps)   output max (ps)
+=================================== =============== ================ ================
+``req0_*``, ``req1_*``, ``rsp0_*``, ``clk``         400              400
+``rsp1_*``
+``ats_*``, ``inv_*``                ``clk``         500              500
+``bus_in_*``                        ``clk``         500
+``bus_out_*``                       ``clk``                          450
+``ring_in_*``, ``ring_out_*``       ``ring_clk``    2,000            2,000
+=================================== =============== ================ ================
+
+The ready inputs (``rspN_ready``, ``ats_req_ready``, ``inv_cpl_ready``) drive register enables inside the block, and
+no path runs from an input to an output (Fretsaw-DTLB interface specification, section Clocks and transfers).
+
+Bus pass-through
+----------------
+
+``bus_out_data`` and ``bus_out_ctrl`` equal ``bus_in_data`` and ``bus_in_ctrl`` of exactly two ``clk`` cycles earlier,
+in every mode but scan shift. The two stages have no reset and no enable, so the bus passes data while ``rst_n`` is
+asserted too. Each output bit leaves the east edge at the height where its input enters the west edge, so the link
+layer's bus crosses the block straight on M6.
+
+Scan
+----
+
+Every flip-flop but the reset synchronizers is on one of eight chains, stitched by placement. In the functional mode
+``scan_en`` and ``test_mode`` are held low and ``scan_in`` is ignored.
+
+============== ===================================================================================
+port           use
+============== ===================================================================================
+``scan_en``    shift enable
+``test_mode``  test mode, bypasses the reset synchronizers
+``scan_in``    chain inputs; chains 0 to 6 on ``clk`` (2,487 or 2,488 flip-flops), chain 7 on
+               ``ring_clk`` (64 flip-flops)
+``scan_out``   chain outputs
+============== ===================================================================================
+
+In shift mode the tester drives both ``clk`` and ``ring_clk`` at 100 MHz with ``scan_en``, ``test_mode``, ``rst_n``
+and ``ring_rst_n`` high, and holds every functional input still. Scan data is driven on the chain's own clock and
+held still around each shift edge, so the scan ports have one shift period and no hold requirement. ASAP7's scan
+flip-flop has only an inverted output, so a chain may invert the data it shifts.
+
+Supply
+------
+
+``VDD`` and ``VSS`` are block pins on M9, nine straps of each, 1.6 um wide, running north to south from 2.15 um to
+231.13 um: eight pairs at a pitch of 21.6 um from the west edge, VSS 3.2 um west of VDD, and one pair over the payload
+column (VSS at 165.36 um, VDD at 168.56 um). The top connects its M9 grid or bumps to every strap.
+
+At the sustained workload of the testbench the block takes 111 mW. Fed at its M9 pins, its own grid drops 1.40% of the
+supply on VDD and 1.29% on VSS (layout run 21's grid, against 2% each in the specification), so the top's grid up to
+the pins has the rest of its budget. Both figures rest on the memories' typical views and the specification's fixed
+memory power, and are estimates. The final figures come from the whole sign-off run on layout run 22, which is being
+recorded in Layout runs.
+
+Views
+-----
+
+``make handoff`` builds the views from the routed layout into ``build/dtlb/handoff``; they are not committed.
+
+==================== ============================================================== =================
+file                 content                                                        corner
+==================== ============================================================== =================
+``dtlb.gds``         the block's layout, the final GDS                              --
+``dtlb.lef``         abstract: signal pins, ``VDD`` and ``VSS``, obstruction of     --
+                     M1 to M9 over the die
+``dtlb.v``           routed netlist, without fill and tap cells                     --
+``dtlb_func.sdc``,   the block's constraints of each mode                           --
+``dtlb_shift.sdc``
+``dtlb_ss.lib``      timing model, functional mode                                  SS, 0.63 V, 100 C
+``dtlb_tt.lib``                                                                     TT, 0.70 V, 25 C
+``dtlb_ff.lib``                                                                     FF, 0.77 V, 0 C
+``dtlb_ss.spef``,    parasitics; the kit has one set of extraction rules, so the    SS, TT, FF
+``_tt``, ``_ff``     three are one extraction
+==================== ============================================================== =================
+
+Each timing model is written in a session with its corner's libraries alone, from a copy of the functional SDC without
+its ``set_driving_cell``, which would otherwise enter every arc, the clock's too. The memories have typical views only,
+read at every corner and derated by 10%, so every figure of a path through a memory is an estimate at SS and FF. The
+functional SDC takes its budgets' reference register from the sign-off's SDC helper, which it sources.
+
+The models hold these differences from the block's own timing, which the top has to allow for:
+
+- The setup and hold checks at the inputs carry the block's derates (5%, 10% on the memories); the clock-to-output
+  arcs carry none, so the top has to derate them as it does its own cells. The output tables are indexed by the whole
+  net capacitance, starting at the port's own net inside the block (its pin capacitance in the model).
+- The output figures carry no credit for the clock path that the launching register shares with the budgets'
+  reference register, so they are pessimistic by that credit: up to 4 ps in the base revision and 33 ps (on
+  ``ats_req_va``) in the final one, with derates.
+- ``ats_cpl_valid``: the SS model's setup constraint is 16 ps smaller than the block's own. The block's worst path
+  from this input runs through a full adder's internal carry-to-sum arc (CON to SN) into the miss file's
+  ``cpl_ready_q``, and the model's figure matches the next path, which does not. Give this input 16 ps more at the
+  top. In the final revision the model is 8 ps short there, and 10 ps long on ``ats_req_ready``, whose cause was not
+  found. The TT and FF models were not compared.
+- Exceptions with ``-to`` or ``-through`` (the scan outputs' bound) are left out of the models, which may be too tight
+  on ``scan_out``.
+
+``make check-views`` checks the views against each other: the pins of the LEF, each Liberty and the netlist against
+the top module's ports, the LEF's pin shapes against the DEF's, and, for the worst, first and last port of each
+interface and direction, the SS model's setup budget and hold slack against the block's own timing at SS, within
+5 ps. The block's timing is read as the model carries it: with derates for the inputs, without for the outputs, and
+without the shared clock path's credit. ``make check-views-bad`` passes only if the check fails on a LEF with
+``rsp0_valid`` moved and on an SS model with it renamed.
+
+=========================== ========================================================================================
+layout                      result
+=========================== ========================================================================================
+run 22, base                fails on ``ats_cpl_valid``'s setup budget alone (model 593.6 ps, block 577.7 ps); over
+                            every budgeted port (``--every-port``, 3,478 figures) the rest lie within 3.6 ps
+run 23, final revision      fails on ``ats_cpl_valid`` (model 600.1 ps, block 591.9 ps) and ``ats_req_ready`` (549.9
+                            ps, 559.6 ps), the same over every budgeted port; every pin item passes
+=========================== ========================================================================================
+
+Revisions
+---------
+
+Two revisions share the outline, the pins and these notes: the base ``dtlb`` and the final ``dtlb_final``, which adds
+sequential prefetch (Fretsaw-DTLB interface specification, section Prefetch (final revision)). Both views name the cell
+``dtlb``, so a top takes one revision's folder: ``build/dtlb/handoff`` for the base, and
+``build/dtlb_final/build/dtlb/handoff`` from ``make -C build/dtlb_final/tree handoff`` for the final revision.
+
+With PREFETCH_ENABLE at its reset value 0 the final revision behaves at every port as the base, except that ID reads
+revision 2 and three more ring registers are mapped, so a top's floorplan and netlist take either. Prefetch saves about
+28 cycles a page on the testbench's sequential stream but sends ATS requests that no request has asked for yet, which
+adds load on the host's IOMMU. Until that load is approved, integrate the base revision, or the final one with prefetch
+left disabled.

@@ -67,5 +67,6 @@ outside `tools/` names them. `build/` is made by the build.
 | `doc/design_review.rst` | review findings with the test or run that covers each |
 | `doc/protocol_models.rst` | the protocol models and what they found |
 | `doc/checks.rst` | the project's own checks |
+| `doc/integration.rst` | pins, clocks, resets, budgets, supplies and views for the chip's integrator |
 | `tb/README.rst` | the testbench's runs and surviving mutants |
 | `runs/README.rst` | the table of layout runs and their records |
