@@ -368,3 +368,15 @@ value through its enable. The synchronized reset of each clock feeds one reset r
 top's main-ready register), placed among the unit's sinks, and all other registers reset synchronously from their
 unit's reset register, so that the synchronized reset reaches only flip-flops. The two reset synchronizers reset
 asynchronously. Data registers that control logic never reads before writing have no reset.
+
+Prefetch unit (final revision)
+------------------------------
+
+The final revision's ``dtlb_prefetch`` holds a register for each stream with the key of its last miss. In L2 it reads
+the register of each lane's stream, using its own copy of the lanes' stream in L1 and L2, and compares that key with
+the decided key, checking page plus one bit by bit without a carry chain; when the detect stage writes the same stream
+in that cycle, the compare takes the written key instead. The compare between the two lanes' keys and their page order
+are formed in the same cycle, and all results are registered with the key, so the detect stage starts from registers
+and the consecutive decision, the probe load, the probe registers' enables and the drop count follow in a few gates.
+The copy relies on the lanes loading their L1 and L2 stream registers from the issue bus every cycle, without an
+enable. A miss on the last page clears its stream's valid bit, so nothing follows it.

@@ -254,10 +254,13 @@ A probe's path, counted from the L2 cycle ``t`` of the miss that makes it:
 ======= ======= ===================================================================================================
 cycle   stage   work
 ======= ======= ===================================================================================================
-t       L2      the miss file registers each lane's decision with the request's stream, key, write and execute
-t + 1   detect  the stream's register, which holds the key of the page after its last miss, is read by the
-                registered stream and compared with the key; it is written with the key's page plus one, and a
-                consecutive miss of an enabled stream loads that page into the probe register of its bank
+t       L2      the miss file registers each lane's decision with the request's stream, key, write and execute;
+                the prefetch unit reads the register of each lane's stream, which holds the key of the stream's
+                last miss, compares it with the decided key (page plus one taken bit by bit, with no carry chain)
+                and registers the outcome, as it does the compare between the two lanes and their page order
+t + 1   detect  a consecutive miss of an enabled stream loads the page after it into the probe register of its
+                bank, and the stream's register is written with the miss's key; a stream read in L2 while the
+                detect stage writes it takes the written key
 t + 2   I1      ingress offers the probe to the lane after requests, replays and fills
 t + 3   L1      four-way read and compare, CAM of the key with write and execute clear
 t + 4   L2      dropped on a hit or a match, else allocated under the four-free flag
@@ -306,7 +309,9 @@ That is 7.6% over the base's 80,578 cells, or about 86,700 cells. In the frozen 
 The floorplan check's limit of 52% then leaves about 150 um2, some 900 cells at the base's mean cell area, so a patch
 that comes out more than 15% above the table needs its area found before layout.
 
-Measured, the patch came out 11.7% above the table (1,134 um2), and the base had grown to 82,389 cells and 48.8% with
+The stream registers hold the last miss's key rather than the page after it, since the compare in L2 then needs no
+incrementer, and the unit keeps its own copy of each lane's stream in L1 and L2, since the lane's register sits too
+far from it. Measured, the patch came out 11.7% above the table (1,134 um2), and the base had grown to 82,389 cells and 48.8% with
 its reset registers, port registers and range copies. Synthesis counts 89,136 cells for the final revision (8.2%
 over the base), and the floorplan check reads 53.1% in the frozen outline, over its 52% (layout run 23).
 
