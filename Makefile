@@ -190,24 +190,38 @@ report-inputs: $(BUILD)/$(INPUT_STAGE)/dtlb.odb
 	    $(PNR) flow/report_inputs.tcl > $(LOGS)/report_inputs_$(INPUT_STAGE).log 2>&1; \
 	    status=$$?; sed -n '/^input /,/^inputs listed/p' $(LOGS)/report_inputs_$(INPUT_STAGE).log; test $$status -eq 0
 
-# sign-off of the design built from this checkout: the sign-off command's whole run, then the project's own checks on
-# the same layout (scan shift through every chain of the routed netlist, four-state reset, Vt share, clock report,
-# floorplan and utilisation); each runs even when another fails, and the target fails unless all pass.
+# sign-off of both revisions built from this checkout: each one's layout and hand-off views, the sign-off command's
+# whole run of its configuration, one at a time, and the project's own checks on the same layout (scan shift through
+# every chain of the routed netlist, four-state reset, Vt share, clock report, floorplan and utilisation); each runs
+# even when another fails, and the target fails unless all pass. SIGNOFF_REVISIONS=dtlb_final takes one revision;
+# the final's sign-off also reads the base's floorplan, for its frozen pins and outline.
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
+SIGNOFF_REVISIONS ?= dtlb dtlb_final
 .PHONY: signoff
 # stamps hash files that must exist already, so the stages run one by one
 LAYOUT_STAGES := synth floorplan place cts global-route route gds
+revision_tree = $(if $(filter dtlb_final,$(1)),$(FINAL_TREE),.)
 signoff:
-	for stage in $(LAYOUT_STAGES); do $(MAKE) --no-print-directory $$stage || exit 1; done
+	for stage in synth floorplan; do $(MAKE) --no-print-directory $$stage || exit 1; done
+	$(if $(filter dtlb_final,$(SIGNOFF_REVISIONS)),$(MAKE) --no-print-directory final-tree)
+	for tree in $(foreach revision,$(SIGNOFF_REVISIONS),$(call revision_tree,$(revision))); do \
+	    for stage in $(LAYOUT_STAGES); do $(MAKE) --no-print-directory -C $$tree $$stage || exit 1; done; \
+	done
 	@mkdir -p $(LOGS)
 	failed=0; \
-	signoff run signoff/dtlb.toml -j 4 $(SIGNOFF_FLAGS) > $(LOGS)/signoff.log 2>&1; status=$$?; \
-	    grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|error|open)" $(LOGS)/signoff.log; \
-	    test $$status -eq 0 && tail -n 1 $(LOGS)/signoff.log | grep -q '^SIGNOFF PASS' || failed=1; \
-	for check in check-scan check-four-state check-vt report-clocks check-floorplan; do \
-	    echo "== $$check"; \
-	    $(MAKE) --no-print-directory $$check SCAN_NETLIST=$(BUILD)/final/dtlb.v CLOCK_STAGE=final || failed=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	    tree=.; test $$revision = dtlb || tree=$(FINAL_TREE); \
+	    echo "== $$revision: hand-off views"; \
+	    $(MAKE) --no-print-directory -C $$tree check-views || failed=1; \
+	    echo "== $$revision: signoff run signoff/$$revision.toml"; \
+	    signoff run signoff/$$revision.toml -j 4 $(SIGNOFF_FLAGS) > $(LOGS)/signoff_$$revision.log 2>&1; status=$$?; \
+	    grep -E "^(PASS|FAIL|OPEN|ERROR|SIGNOFF)|^ +(fail|error|open)" $(LOGS)/signoff_$$revision.log; \
+	    test $$status -eq 0 && tail -n 1 $(LOGS)/signoff_$$revision.log | grep -q '^SIGNOFF PASS' || failed=1; \
+	    for check in check-scan check-four-state check-vt report-clocks check-floorplan; do \
+	        echo "== $$revision: $$check"; \
+	        $(MAKE) --no-print-directory -C $$tree $$check SCAN_NETLIST=$(BUILD)/final/dtlb.v CLOCK_STAGE=final || failed=1; \
+	    done; \
 	done; \
 	test $$failed -eq 0 && echo "make signoff: every check passed" || (echo "make signoff: FAILED"; exit 1)
 
