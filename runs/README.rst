@@ -8,7 +8,7 @@ else the flow's own at the last stage reached (on extracted wires after routing)
 is that of the standard cells, taps and macros, with the utilisation of the core.
 
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
-run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps) overflow violations area (um2) DRC
+run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps) overflow violations area (um2)   DRC
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 01 macro clock load            9e996eb clock tree   -317      -106      +1        --       --         27,728 (70%) --
 02 macro pin edges             9e996eb route        -318      -117      +1        0        2,443      27,433 (69%) --
@@ -31,19 +31,21 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 19 port registers, scan routed 6f3a792 GDS          -1.8 (1)  -0.003(1) met (1)   0        19         27,732 (69%) --
 20 run 19's flow, new RTL      057d87a GDS          -37.9 (1) -0.21 (1) met (1)   0        0          27,915 (70%) --
 21 power grid                  6f3a792 GDS          -3.4      --        --        0        0          --           --
-22 integrated flow             6dda4f7 GDS          +18.2     0         +13.9     0        0          27,910 (70%) --
-23 final revision             6dda4f7 GDS          -13.2     -0.02     +14.2     0        0          29,425 (73%) --
+22 integrated flow             6dda4f7 GDS          +27.6 (3) 0 (3)     +13.9 (3) 0        0          27,910 (70%) 0 (3)
+23 final revision              6dda4f7 GDS          -13.2     -0.02     +14.2     0        0          29,425 (73%) --
+24 final, compares in L2       9d6cf95 GDS          +16.0     0         +8.9      0        0          29,243 (73%) --
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
-(1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold
-met in both modes at every corner. Violations are the detailed router's; hold is the worst at FF. The clocks check
-passed on run 13 (latency 331 ps, skew 44 ps, port skew 21 ps at SS, clock slew 22 ps at TT), ended in an error on
-run 12 after its 60 minutes, and was stopped before its end on runs 04, 06, 07 and 09. (2) DRC is sign-off's count of
+(1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
+in both modes at every corner. Violations are the detailed router's; hold is the worst at FF. The clocks check passed
+on run 13 (latency 331 ps, skew 44 ps, port skew 21 ps at SS, clock slew 22 ps at TT), ended in an error on run 12
+after its 60 minutes, and was stopped before its end on runs 04, 06, 07 and 09. (2) DRC is sign-off's count of
 violations in the windows that its deck ran (sign-off 01 on run 12's first route: 87 of 432 windows); ``--`` where
-sign-off's DRC did not run. Runs 16 to 21 ran with four threads, on flow changes not yet committed when they ran,
-which landed later with run 22's flow: runs 16, 17, 19 and 20 the port registers, the scan order and the shared
-timing report, run 21 the power grid; run 18's early input clocks were not kept, and run 22 keeps only the output
-registers beside their pins. Runs 19 and 20 took sign-off's ``--only slack,electrical``.
+sign-off's DRC did not run. (3) Sign-off 03, the whole run, on run 22's layout rebuilt from a clean checkout. Runs 16
+to 21 ran with four threads, on flow changes not yet committed when they ran, which landed later with run 22's flow:
+runs 16, 17, 19 and 20 the port registers, the scan order and the shared timing report, run 21 the power grid; run
+18's early input clocks were not kept, and run 22 keeps only the output registers beside their pins. Runs 19 and 20
+took sign-off's ``--only slack,electrical``.
 
 Runs 01 to 03 ran the RTL of commit 9e996eb with the flow as it stood before commit 7da8941, and run 04 the same RTL
 with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in run
@@ -79,9 +81,14 @@ Records
 - Run 21: the power grid at the payload column
 - Run 22: output registers, scan order, grid and strip together
 - Run 23: the final revision on run 22's flow
+- Run 24: the final revision with its stream compares in L2
 
 Sign-off runs
 -------------
 
 - Sign-off 01: the first whole run, on run 12's first detailed route
 - Sign-off 02: a whole run on layout run 15, ended by the machine
+- Sign-off 03: the base revision passes, on the layout of run 22
+
+``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 03 (by ``make signoff
+SIGNOFF_FLAGS=--record``), against which its record check holds later runs.
