@@ -94,6 +94,33 @@ proc tree_walk {net position} {
     return $order
 }
 
+# source of every input pin but the scan inputs, through buffers, to prove afterwards that the reorder moved no
+# functional load onto another flip-flop
+proc net_source {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [[$inst findITerm A] getNet] ne "NULL"} {
+        return [net_source [[$inst findITerm A] getNet]]
+    }
+    return "[$inst getName]/[[$driver getMTerm] getName]"
+}
+proc functional_drivers {block} {
+    set sources [dict create]
+    set drivers [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "SI" || [$iterm getNet] eq "NULL"} continue
+            set net [$iterm getNet]
+            if {![dict exists $sources $net]} { dict set sources $net [net_source $net] }
+            dict set drivers [$inst getName]/[[$iterm getMTerm] getName] [dict get $sources $net]
+        }
+    }
+    return $drivers
+}
+set drivers_before [functional_drivers $block]
+set scan_out_inputs [dict create]
+
 # the flip-flops of the chains as the stitch after global placement left them: every scan flip-flop but the
 # synchronizers' first stages
 set chained [dict create]
@@ -175,15 +202,20 @@ foreach entry $chains {
         incr order
     }
     # the buffer nearest the flip-flops on the way to scan_out[i] reads the new last one; where repair has left
-    # none, the port gets a buffer of its own beside its pin
+    # none, the port gets a buffer of its own beside its pin. The walk steps back only over nets that lead to the
+    # port alone: a repair buffer can also drive functional loads of the old last flip-flop, which must keep it.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set buffer ""
-    set driver [[$out_port getNet] getFirstOutput]
-    while {$driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+    set net [$out_port getNet]
+    while {$net ne "NULL"} {
+        set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+        if {$buffer eq ""} {
+            if {[llength $loads] || [llength [$net getBTerms]] != 1} break
+        } elseif {[llength $loads] != 1 || [llength [$net getBTerms]]} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
         set buffer [$driver getInst]
-        set input [[$buffer findITerm A] getNet]
-        if {$input eq "NULL"} break
-        set driver [$input getFirstOutput]
+        set net [[$buffer findITerm A] getNet]
     }
     if {$buffer eq ""} {
         $out_port disconnect
@@ -196,6 +228,7 @@ foreach entry $chains {
         [$buffer findITerm Y] connect $out_net
     }
     set input [$buffer findITerm A]
+    dict set scan_out_inputs [$buffer getName]/A 1
     if {[$input getNet] ne "NULL"} { $input disconnect }
     $input connect $previous
     puts [format "scan chain %d: %s, %d flip-flops, first %s, last %s" $chain $domain [llength $flops] \
@@ -203,5 +236,12 @@ foreach entry $chains {
     incr chain
 }
 close $listing
+
+set changed {}
+dict for {pin driver} [functional_drivers $block] {
+    if {[dict exists $scan_out_inputs $pin] || ![dict exists $drivers_before $pin]} continue
+    if {[dict get $drivers_before $pin] ne $driver} { lappend changed "$pin from [dict get $drivers_before $pin] to $driver" }
+}
+if {[llength $changed]} { error "scan reorder: [llength $changed] functional inputs changed their driver, such as [lindex $changed 0]" }
 set links [expr {[llength $clock_order] + [llength [dict get $orders ring_clk]] - [llength $chains]}]
 puts "scan reorder: $removed buffers on the old links removed, $leaf_steps of $links links between two clock nets"
