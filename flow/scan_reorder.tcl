@@ -215,6 +215,7 @@ foreach entry $chains {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
         set buffer [$driver getInst]
+        dict set scan_out_inputs [$buffer getName]/A 1
         set net [[$buffer findITerm A] getNet]
     }
     if {$buffer eq ""} {
