@@ -65,4 +65,5 @@ Failed or unchecked
 -------------------
 
 The floorplan check still reads 53.1% against its 52%. Congestion rose to 254 bins over their free tracks, which
-the router cleared. Sign-off judged this layout in sign-off 04.
+the router cleared. Sign-off 04 judged this layout and found its routed netlist unequal to its synthesis, which the scan reorder had
+caused (run 25).
