@@ -195,7 +195,10 @@ Once the clock tree stands, ``flow/scan_reorder.tcl`` orders the chains again. I
 first from its port and, from where the walk stands, takes the nearest of a net's own flip-flops and of the branches
 below it, so that neighbours in a chain share a leaf buffer or clock gate and a step to another leaf goes to a
 near one. The clk order is cut into seven chains of equal count and ring_clk stays chain 7, with the same scan ports
-and the same synchronizer stages left out. Buffers that fed only the old links go. On the frozen netlist 2,207 of
+and the same synchronizer stages left out. Buffers that fed only the old links go. Each scan output's buffer is
+moved to the chain's new last flip-flop only over nets that lead to the port alone; where repair has shared a buffer
+between the old last flip-flop's functional loads and the scan output, the port gets a buffer of its own. The stage
+traces the source of every other input pin through buffers before and after, and fails if any changed. On the frozen netlist 2,207 of
 16,880 links step between two clock nets, and the scan inputs, which took 4,176 hold buffers with the chains by
 location, take 74; the scan wiring grows from 28 to 49 mm. ``build/dtlb/cts/scan_chains.txt`` lists the chains of
 the routed netlist.
