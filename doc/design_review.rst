@@ -101,64 +101,90 @@ Review of the final revision's plan
 The prefetch of the final revision changes the miss file's allocation, so the changed plan (section Prefetch (final
 revision) of the interface specification and section Final revision of the specification) was reviewed the same way.
 Each fix below now stands in the plan; the base RTL already frees an entry only after its fill (P1) and takes the
-lowest and highest free entries (P7). The tests are still to be written with the final revision's bench.
+lowest and highest free entries (P7). Each finding has a case in the final revision's bench, listed after the table.
 
 ==== ========= ================================== ======================================================== ================================================== ==============
 id   severity  finding                            failing case                                             fix                                                test or run
 ==== ========= ================================== ======================================================== ================================================== ==============
-P1   serious   a prefetch entry that no request   stream 0 misses 0x100 and 0x101, its probe of 0x102      free an entry only after its fill has written the  to be written
+P1   serious   a prefetch entry that no request   stream 0 misses 0x100 and 0x101, its probe of 0x102      free an entry only after its fill has written the  below
                merged into is freed when its      allocates entry 2, and the completion for tag 2 is taken array or its completion was discarded, and no
                completion arrives, before its     in cycle 300 while port 0 keeps bank 0's lane busy, so   waiter refers to it; a lookup in between merges;
                fill writes the array              the fill is forced in 332; a miss of another page in 301 add the case to section Where requests meet
                                                   reuses entry 2, whose key and way the fill still needs,
                                                   and a read of 0x102 in 305 finds neither entry nor
                                                   translation and sends a second ATS request
-P2   moderate  the final revision with every bit  ``MISS_LIMIT`` 8, stream 0 enabled; misses of 0x100 and  state the equivalence for every bit clear since    to be written
+P2   moderate  the final revision with every bit  ``MISS_LIMIT`` 8, stream 0 enabled; misses of 0x100 and  state the equivalence for every bit clear since    below
                of PREFETCH_ENABLE clear does not  0x101 make a probe of 0x102 that waits behind bank 0     ``rst_n``, and after a clear only once every probe
                behave as the base after a bit is  hits; PREFETCH_ENABLE is cleared; the probe then         made before it has ended and every prefetch entry
                cleared                            allocates and sends an ATS request that no request asked has been freed
                                                   for, and of six further misses the sixth replays where
                                                   the base allocates
-P3   moderate  a prefetch stores a denial for a   reads of 0x1FE and 0x1FF, the last pages of a buffer,    store a prefetch's completion only when it grants  to be written
+P3   moderate  a prefetch stores a denial for a   reads of 0x1FE and 0x1FF, the last pages of a buffer,    store a prefetch's completion only when it grants  below
                page that no request asked for     make a probe of 0x200, answered with status 0 and no     read, otherwise serve its waiters and discard it;
                                                   read permission; the link side then maps 0x200 without   or require that the link side invalidates every
                                                   an invalidation, which the interface does not forbid; a  change of mapping, first mappings included
                                                   read of 0x200 gets status 1 from the array with no ATS
                                                   request, where the base asks the host
-P4   minor     the register of the page after a   misses of pages 0xFFFFFFFFFFFFE and 0xFFFFFFFFFFFFF,     clear the register's valid bit on the              to be written
+P4   minor     the register of the page after a   misses of pages 0xFFFFFFFFFFFFE and 0xFFFFFFFFFFFFF,     clear the register's valid bit on the              below
                stream's last miss wraps after the then of page 0 with the same PASID and mode: by the text incrementer's carry, and state that a miss on the
                last page                          page 0 is not consecutive, while a 52-bit register       last page leaves its stream with no next page
                                                   written with the page plus one holds 0 and probes page
                                                   1; the case row for pages p and p + 1 in one cycle also
                                                   omits p + 1 being the last page
-P5   minor     the bypass's use of the asked      a read probe of 0x102 allocates in cycle u and a write   limit the first row to a miss that needs no        to be written
+P5   minor     the bypass's use of the asked      a read probe of 0x102 allocates in cycle u and a write   limit the first row to a miss that needs no        below
                permissions is not given for       of 0x102 reaches L2 in u+1: the first prefetch case row  permission beyond the probe's; state that the
                probes                             says it merges, the sixth row and section Translation    bypass compares the CAM key, whose write and
                                                   give a second ATS request; a write probe one cycle       execute bits are clear for a probe
                                                   behind a read miss of 0x102 allocates a second entry if
                                                   the bypass compares the probe's asked bits, against the
                                                   outcome table
-P6   minor     a probe at an invalidation's       a miss decided in L2 in cycle t and an invalidation      give the outcome by the cycle of the miss's L2     to be written
+P6   minor     a probe at an invalidation's       a miss decided in L2 in cycle t and an invalidation      give the outcome by the cycle of the miss's L2     below
                boundary has its outcome given by  accepted in t+1 (probe made in the acceptance cycle:     against the acceptance, or state that a probe made
                internal states, not by cycles     dropped and counted, or never made), t+2 (probe in its   within three cycles before the acceptance may
                                                   register and offered to I1: waiting or in lookup) or t+3 allocate or be dropped, counted once either way
                                                   (its CAM meets an entry of the range turning stale:
                                                   dropped or allocates); the ATS request and
                                                   PREFETCH_DROPS differ
-P7   minor     the plan gives two rules for the   entries 0 to 19 in use, a probe in lane 0 and a miss in  state one rule; with the two lowest, select lane   to be written
+P7   minor     the plan gives two rules for the   entries 0 to 19 in use, a probe in lane 0 and a miss in  state one rule; with the two lowest, select lane   below
                entries that two allocations of    lane 1: section Pipeline registers the two lowest free   1's index from lane 0's need and a registered
                one cycle take                     indices (20 and 21), section Final revision takes the    term, and include the index path in the first
                                                   lowest and the highest (20 and 23); with the two lowest, placed timing of the loop
                                                   lane 1's index follows lane 0's allocation, now gated by
                                                   the probe bit and the four-free flag, a late term that
                                                   the loop's depth argument leaves out
-P8   minor     the identity of ATS_REQUESTS holds with ``ats_req_ready`` low a miss allocates in cycle 10  state the identity for counts taken with CONTROL   to be written
+P8   minor     the identity of ATS_REQUESTS holds with ``ats_req_ready`` low a miss allocates in cycle 10  state the identity for counts taken with CONTROL   below
                only while counting stays enabled  and counts in MISSES; CONTROL bit 0 is cleared before    bit 0 set since the last ``rst_n``
                                                   ``ats_req_ready`` rises in cycle 100, so the request is
                                                   not counted; with counting enabled again, at a quiet
                                                   point ATS_REQUESTS is one below MISSES less MERGES plus
                                                   PREFETCHES
 ==== ========= ================================== ======================================================== ================================================== ==============
+
+Each finding's case in the final revision's bench (bench document, Runs of the final revision):
+
+==== ======================= =========================================================================================
+id   run                     case and what it checks
+==== ======================= =========================================================================================
+P1   ``prefetch``            case P1: a prefetch's completion taken while hits keep its bank's lane busy, a miss of
+                             another page two cycles later and a read of the page 5 to 27 cycles later; one ATS
+                             request, the read gets the prefetch's translation, the other miss takes another entry
+P2   ``prefetch``            case P2: ``PREFETCH_ENABLE`` cleared while the probe waits behind hits; once its entry is
+                             free, six misses at ``MISS_LIMIT`` 8 allocate with no replay and no probe
+P3   ``prefetch``            case P3: a prefetch answered with status 0 and no read, alone and with a read merged into
+                             it; after the host maps the page without an invalidation, a read sends its own ATS
+                             request. It failed on the first patch, which stored the denial; the miss file now marks a
+                             probe's entry and stores its completion only when it grants read
+P4   ``prefetch``            case P4: misses of the last two pages, one after the other and in one cycle, then of page
+                             0: no probe
+P5   ``prefetch``            case P5: a write one cycle behind a read probe's allocation sends its own request; a
+                             write probe one cycle behind a read miss of its page is dropped
+P6   ``prefetch_invalidate`` case P6: the second miss decided from one cycle after to four before an invalidation's
+                             acceptance; each probe counted once, PREFETCHES equal to its ATS requests
+P7   ``prefetch``            case P7: entries 0 to 19 in use; a probe in lane 0 takes entry 20 and a miss in lane 1
+                             takes 23
+P8   ``prefetch_reset``      case P8: counting cleared with a miss in flight leaves ATS_REQUESTS one below the
+                             identity; after ``rst_n`` the identity holds, with a merge and a prefetch
+==== ======================= =========================================================================================
 
 These cases were worked through the changed plan without a fault:
 
