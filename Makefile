@@ -79,10 +79,13 @@ $(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COM
 	    test $$status -eq 0 || (tail -20 $(LOGS)/global_route.log; exit 1)
 
 route: $(BUILD)/final/dtlb.def
-$(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/route.tcl)
+# the routed layout's last slew and setup misses are repaired on its extracted wires, where there are any
+$(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/route.tcl flow/route_eco.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 	@grep -E "DRT-0199|^route|^worst slack|^tns" $(LOGS)/route.log | tail -8
+	$(TIME) $(PNR) flow/route_eco.tcl > $(LOGS)/route_eco.log 2>&1 || (tail -20 $(LOGS)/route_eco.log; exit 1)
+	@grep -E "^route eco|^worst slack|^tns" $(LOGS)/route_eco.log
 
 gds final: $(BUILD)/final/dtlb.gds
 $(BUILD)/final/dtlb.gds: $(call stamps,$(BUILD)/final/dtlb.def flow/gds.py)

@@ -1,0 +1,72 @@
+# repair on the routed layout, where the extracted wires put pins over their slew limit or ends under zero setup
+# slack: detailed routing detours nets in the crowded west beyond the fifth kept in hand at global routing, and
+# moves setup by up to 30 ps either way from global routing's estimate. Nothing is written when nothing misses, so
+# the routed files then stand as the route stage wrote them
+source flow/corners.tcl
+read_db build/dtlb/final/dtlb.odb
+source flow/timing_setup.tcl
+source flow/report_timing.tcl
+set ::clock_tree_built 1
+source constraints/dtlb_func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+read_spef -corner slow build/dtlb/route/dtlb.spef
+read_spef -corner fast build/dtlb/route/dtlb.spef
+set block [ord::get_db_block]
+
+set misses [sta::max_slew_violation_count]
+set setup [sta::worst_slack_cmd max]
+puts "route eco: $misses pins over their slew limit on the extracted wires, worst setup slack [format %.1f [expr {$setup * 1e12}]] ps"
+if {$misses == 0 && $setup >= 0} { exit }
+
+# every placed cell keeps its place; only the cells that repair adds or resizes are legalised
+set masters [dict create]
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_pin_swap -setup_margin 5
+# hold is repaired only where the setup repair broke it, since a margin here pads ends that already meet
+if {[sta::worst_slack_cmd min] < 0} { repair_timing -hold }
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+        if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+    } else {
+        incr moved
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED } }
+global_route -end_incremental
+puts "route eco: $moved cells added or resized"
+
+detailed_route -output_drc build/dtlb/route/violations.rpt -verbose 1
+set channel [open build/dtlb/route/violations.rpt]
+set left [regexp -all {violation type:} [read $channel]]
+close $channel
+puts "route eco route: $left violations left"
+
+filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
+global_connect
+check_placement -verbose
+
+write_db build/dtlb/route/dtlb.odb
+write_def build/dtlb/route/dtlb.def
+write_db build/dtlb/final/dtlb.odb
+write_def build/dtlb/final/dtlb.def
+write_verilog -remove_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_R} \
+    build/dtlb/final/dtlb.v
+report_design_area
+
+if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
+    puts "route eco: no extraction, so no slack ($message)"
+} else {
+    write_spef build/dtlb/route/dtlb.spef
+    read_spef -corner slow build/dtlb/route/dtlb.spef
+    read_spef -corner fast build/dtlb/route/dtlb.spef
+    puts "route eco: [sta::max_slew_violation_count] pins over their slew limit after the repair"
+    report_stage_timing -hold
+}
