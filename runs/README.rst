@@ -35,6 +35,8 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 23 final revision              6dda4f7 GDS          -13.2     -0.02     +14.2     0        0          29,425 (73%) --
 24 final, compares in L2       9d6cf95 GDS          +16.0     0         +8.9      0        0          29,243 (73%) --
 25 final, scan reorder mended  1d7513d GDS          +10.7     0         +12.1     0        0          29,309 (73%) --
+26 final, prefetch denial      2d53a3f GDS          -19.5     -0.14     +15.0     0        0          29,214 (73%) --
+27 route repair round          b92a4cd GDS          +4.5      0         +15.0     0        0          29,214 (73%) --
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
@@ -84,6 +86,8 @@ Records
 - Run 23: the final revision on run 22's flow
 - Run 24: the final revision with its stream compares in L2
 - Run 25: the final revision with the scan reorder mended
+- Run 26: the final revision with the prefetch denial left unstored
+- Run 27: a repair round on the routed layout
 
 Sign-off runs
 -------------
@@ -92,6 +96,7 @@ Sign-off runs
 - Sign-off 02: a whole run on layout run 15, ended by the machine
 - Sign-off 03: the base revision passes, on the layout of run 22
 - Sign-off 04: the final revision's netlist differs from its synthesis, on the layout of run 24
+- Sign-off 05: the final revision misses slew on one scan-enable net, on the layout of run 25
 
 ``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 03 (by ``make signoff
 SIGNOFF_FLAGS=--record``), against which its record check holds later runs.
