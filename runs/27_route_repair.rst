@@ -48,5 +48,6 @@ router violations                0              0
 Failed or unchecked
 -------------------
 
-The base's routed layout was routed again with the new stage in the clone of sign-off 03, to see that the round
-writes nothing there. Sign-off 06 judges this layout.
+The base, routed again with the new stage in sign-off 03's clone, came out with the same routed DEF and netlist
+(sha256), and the round wrote nothing (``route eco: 0 pins over their slew limit on the extracted wires, worst setup
+slack 18.2 ps``). Sign-off 06 judges the final revision's layout of this run.
