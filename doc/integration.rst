@@ -158,8 +158,8 @@ The models hold these differences from the block's own timing, which the top has
 - ``ats_cpl_valid``: the SS model's setup constraint is 16 ps smaller than the block's own. The block's worst path
   from this input runs through a full adder's internal carry-to-sum arc (CON to SN) into the miss file's
   ``cpl_ready_q``, and the model's figure matches the next path, which does not. Give this input 16 ps more at the
-  top. In the final revision the model is 8 ps short there, and 10 ps long on ``ats_req_ready``, whose cause was not
-  found. The TT and FF models were not compared.
+  top. In the final revision of run 27 the model is 14 ps short there; the final's layouts of runs 23 and 25 were also
+  5 to 10 ps long on ``ats_req_ready``, whose cause was not found. The TT and FF models were not compared.
 - Exceptions with ``-to`` or ``-through`` (the scan outputs' bound) are left out of the models, which may be too tight
   on ``scan_out``.
 
@@ -177,6 +177,8 @@ run 22, base                fails on ``ats_cpl_valid``'s setup budget alone (mod
                             every budgeted port (``--every-port``, 3,478 figures) the rest lie within 3.6 ps
 run 23, final revision      fails on ``ats_cpl_valid`` (model 600.1 ps, block 591.9 ps) and ``ats_req_ready`` (549.9
                             ps, 559.6 ps), the same over every budgeted port; every pin item passes
+run 27, final revision      fails on ``ats_cpl_valid`` alone (model 629.6 ps, block 616.0 ps), in sign-off 06's
+                            ``make signoff``; every pin item passes
 =========================== ========================================================================================
 
 Revisions

@@ -311,10 +311,11 @@ that comes out more than 15% above the table needs its area found before layout.
 
 The stream registers hold the last miss's key rather than the page after it, since the compare in L2 then needs no
 incrementer, and the unit keeps its own copy of each lane's stream in L1 and L2, since the lane's register sits too
-far from it. Measured in layout run 23, the patch came out 11.7% above the table (1,134 um2), and the base had grown
-to 82,389 cells and 48.8% with its reset registers, port registers and range copies. The compares in L2 added 55 um2
-to the prefetch unit (layout run 24). Synthesis counts 89,122 cells for the final revision (8.2% over the base), and
-the floorplan check reads 53.1% in the frozen outline, over its 52%.
+far from it. The miss file marks each entry that a probe allocates, so that a prefetch's completion that grants no
+read is not stored. Measured in layout run 23, the patch came out 11.7% above the table (1,134 um2), and the base had
+grown to 82,389 cells and 48.8% with its reset registers, port registers and range copies. Synthesis counts 90,005
+cells and 19,239 registers for the final revision (9.2% over the base, layout run 26), and the floorplan check reads
+53.2% in the frozen outline, over its 52%.
 
 Prefetch cannot issue a page's ATS request before the cycle after the L2 of the miss on the page before, so on a
 sequential stream it saves at most the time between two pages, and only while the page's own lookup still finds the
