@@ -5,68 +5,109 @@ in ASAP7 at 1.0 GHz. It translates the accelerator's requests through a 2,048-en
 `fakeram_256x128` macros, fetches missing translations with PCIe ATS through a miss file of 24 entries, and releases
 the responses in PCIe producer-consumer order for sixteen streams from 256 positions, whose payload lies in four
 `fakeregfile_128x64` macros. It also carries the link layer's 512-bit read-data bus from the west edge to the east
-edge through two register stages. A final revision `dtlb_final` with sequential prefetch is to follow in the same
-outline and pins.
+edge through two register stages. The final revision `dtlb_final` adds sequential prefetch in the same outline and
+pins; it is built from the base by the patch in `eco/`.
 
 ![routed layout on the frozen outline](doc/images/dtlb_route.png)
 
-The picture is the routed frozen design of run 12 (commits 52a4106 and c1f9c28) on the frozen outline of
+The picture is layout run 22 (commit 6dda4f7), the base revision as sign-off 03 judged it, on the frozen outline of
 174.96 x 228.96 um: the array rows in the middle, the miss file west of them, the release unit and the payload macros
-east of them. `doc/floorplan.rst` and `runs/` describe it.
+east of them. The floorplan document and the layout runs describe it.
 
-The design is not signed off. The RTL is frozen (commit 7328a7f at miss-file depth 24). The testbench, coverage,
-mutant, equivalence and RTL checks pass, and CI passes on a fresh clone in about 17 minutes. The first whole sign-off
-run (`runs/signoff_01_first_whole_run.rst`) failed setup by 51 ps, output setup by 34 ps, slew on 16 pins, static
-IR drop (2.3% and 2.7% against 2%), the reset crossing into clock-gate enables, and LVS and routing on one router
-short; its timing audit (sdc, exceptions, clocks, constrained) timed out, and gatesim, DRC and mutants passed. Those
-items stand in `signoff/pending`, the one list of open items. The later layout run 13 closed the short, slew and clock
-checks in its own `--only slack,electrical,clocks` run, with setup at -72 ps.
+## Status
+
+Release 1.0 is not made: neither revision has had its `--release` run, and `make signoff` of both revisions together
+has not run once; its own checks would fail on the items below.
+
+The base revision `dtlb` is signed off. `make signoff` from a clean clone of commit 281f3d7 gave SIGNOFF PASS for
+`signoff/dtlb.toml` and passed the own checks that the target then ran: scan shift, four-state reset, Vt share, clock
+report and floorplan (sign-off 03). The flow's later changes, the scan reorder's mended walk and the route stage's
+repair round, rebuild its clock tree and routed files byte for byte. The hand-off view check, which the target now
+runs too, fails on one input (below).
+
+The final revision `dtlb_final` passes sign-off: `make signoff SIGNOFF_REVISIONS=dtlb_final` from a clean clone of
+commit b92a4cd gave SIGNOFF PASS for `signoff/dtlb_final.toml`, the `[frozen]` check of its pins and outline against
+the base's floorplan among its 28 checks (sign-off 06). The target itself failed on two of the project's own checks,
+so the final revision is signed off by the sign-off command but not by `make signoff`.
+
+Open items:
+
+- The final revision's utilisation is 53.2% at the floorplan, over the floorplan check's 52%: the base grew from
+  47.8% to 48.8% with its closure RTL, and the prefetch patch came out 12% over its planned area. No area has been cut.
+- The SS timing model's setup budget for `ats_cpl_valid` lies 15.9 ps (base) and 13.6 ps (final) above the block's
+  own, over the view check's 5 ps; the integration notes ask the top for 16 ps more on that input.
+- Release 1.0: no `signoff run --release` of either revision, and no single `make signoff` of both.
+- The same-port rule for ordered writes (design review, F5) is not implemented: ordered writes of one stream leave
+  one every three cycles on one bank.
+- Surviving mutants of sign-off's runs: three of the base's 30, whose reasons the testbench document gives, and four
+  of the final's 30, which were not read.
+- A 2 MB completion taken after an invalidation's acceptance, for a page outside the range of a region that the range
+  meets, is stored as the 4 KB page that was asked for; the specification allows it, and whether a large translation
+  should be judged at its own size there is open.
+- The lock was not compared in the clean clones of sign-offs 03 and 06, which had no locked limits beside them; CI's
+  function run compares it.
+
+`signoff/pending` lists the first two items, as rows of the project's own checks.
 
 ## Targets and results
 
-| target | specification | measured | source |
+Base figures are sign-off 03's (commit 281f3d7, layout run 22); final figures are sign-off 06's (commit b92a4cd,
+layout run 27). A row that names one of the project's own checks gives that check's figure from the same run.
+
+| target | specification | `dtlb` | `dtlb_final` |
 |---|---|---|---|
-| lookups a cycle, hits to alternating banks | 2.0 | 2.0 | bench workload run, commit 5943be2 |
-| latency of an unheld hit | at most 8 cycles | 6 | bench workload run, commit 5943be2 |
-| bus latency | exactly 2 cycles | 2 | bench workload run, commit 5943be2 |
-| cells | planned 50,000, at most 150,000 synthesised | 80,638 | synthesis at depth 24, commit 7328a7f |
-| utilisation on the frozen outline | 48% | 47.8% | floorplan check, commit 7328a7f |
-| placed setup at SS, func | within about 5% of 1.0 ns | -34.5 ps, TNS -43.7 ps | placement, commit 7328a7f |
-| routed setup at SS, func (sign-off) | 0 ps or better | -51 ps, 49 ends, TNS -0.93 ns | sign-off 01, frozen design |
-| hold at SS and FF (sign-off) | 0 ps or better | met in both modes | sign-off 01 |
-| port registers from the mean clock arrival | within 30 ps | 14 ps (SS), 9 ps (FF) | run 06, clock report |
-| SLVT share of cells | at most 35% | 0% | Vt check on the routed netlist of commit 1f0dc28 |
-| signal layers | M1 to M7 | M7 at most | floorplan check |
-| static IR drop | 2% a rail | 2.32% VDD, 2.68% VSS | sign-off 01 |
-| coverage, lines and branches | 90% | 99.5%, 98.4% | sign-off coverage, commit 5943be2 |
-| mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | sign-off mutants, commit 5943be2 |
+| lookups a cycle, hits to alternating banks | 2.0 | 2.0 | 2.0 |
+| latency of an unheld hit | at most 8 cycles | 6 | 6 |
+| bus latency | exactly 2 cycles | 2 | 2 |
+| prefetch gain on a sequential stream | 24 to 31 cycles (goal) | -- | 28.0 |
+| cells, synthesised | at most 100,000 (planned 50,000) | 82,377 | 89,993 |
+| die | 179.28 x 233.28 um, 41,822 to 41,823 um2 | 41,822.4 um2 | 41,822.4 um2 |
+| setup, func, SS | 0 ps or better | +27.6 ps | +6.1 ps |
+| hold, worst corner | 0 ps or better | +13.9 ps | +14.3 ps |
+| clock latency, skew, port skew at SS | port registers within 30 ps | 347, 42.7, 22.3 ps | 342, 32.8, 14.2 ps |
+| static IR drop | 2% a rail | 1.41% | 1.43% |
+| power at the workload | -- | 112.9 mW | 116.3 mW |
+| DRC, router violations | 0 | 0, 0 | 0, 0 |
+| coverage, lines and branches | 90% | 99.5%, 98.4% | 99.6%, 98.5% |
+| mutants caught, all and control | 85% and 70% | 90%, 100% | 87%, 100% |
+| utilisation at the floorplan (floorplan check) | 48% base, near 52% final; the check holds 52% | 48.8% | 53.2%, over the check |
+| port registers off the mean clock arrival (clock report) | within 30 ps | 14.7 ps | 10.5 ps |
+| SLVT share of cells (Vt check) | at most 35% | 0% | 0% |
+| signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
+| pins and outline | one for both revisions | frozen | frozen check passes |
+| scan shift through every chain (scan check) | every bit | 0 misses, 8 chains | 0 misses, 8 chains |
 
 ## Building and checking
 
 | command | what it does |
 |---|---|
 | `make synth floorplan place cts global-route route gds` | the layout, each stage from the saved database of the one before, into `build/dtlb/` |
+| `make signoff` | both revisions' layouts and hand-off views, the sign-off command's whole run of each configuration, one after the other, and the project's own checks on each layout; fails unless all pass (about three hours; `SIGNOFF_REVISIONS=dtlb_final` takes one) |
 | `make check-floorplan check-scan check-four-state check-vt report-clocks` | the project's own checks, each with a `-bad` twin that must fail |
+| `make handoff check-views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and their check |
+| `make final-tree` | the final revision's sources in `build/dtlb_final/tree`, where `make -C build/dtlb_final/tree synth ...` builds it |
 | `make model` | the protocol models, outside CI |
 | `bash .ci/run` | continuous integration, which is this repository's test command |
-| `signoff run signoff/dtlb.toml` | sign-off, a whole run of about an hour |
 
-The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the design off. Synthesis,
-layout, simulation and equivalence run on the tools that `tools/README.rst` names with their versions, and nothing
-outside `tools/` names them. `build/` is made by the build.
+The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the design off.
+`signoff/dtlb.toml` and `signoff/dtlb_final.toml` configure it, and `signoff/pending` is the one list of open
+sign-off items. Synthesis, layout, simulation and equivalence run on the tools that `tools/README.rst` names with
+their versions, and nothing outside `tools/` names them. `build/` is made by the build.
 
 ## Documents
 
+The documents lie in `doc/`, the bench's in `tb/` and the run records in `runs/`.
+
 | document | contents |
 |---|---|
-| `doc/specification.rst` | the plan: targets, units, pipeline, memories, budgets, area and outline |
-| `doc/interface.rst` | ports, registers and the behaviour at them, from which the testbench is written |
-| `doc/microarchitecture.rst` | how the RTL implements the interface |
-| `doc/ring_node.rst` | the ring node's transfers, resets and crossings |
-| `doc/floorplan.rst` | floorplan, pins, power grid, scan, clock tree, routing and CI |
-| `doc/design_review.rst` | review findings with the test or run that covers each |
-| `doc/protocol_models.rst` | the protocol models and what they found |
-| `doc/checks.rst` | the project's own checks |
-| `doc/integration.rst` | pins, clocks, resets, budgets, supplies and views for the chip's integrator |
-| `tb/README.rst` | the testbench's runs and surviving mutants |
-| `runs/README.rst` | the table of layout runs and their records |
+| Fretsaw-DTLB specification | the plan: targets, units, pipeline, memories, budgets, area and outline, the final revision |
+| Fretsaw-DTLB interface specification | ports, registers and the behaviour at them, from which the testbench is written |
+| Fretsaw-DTLB microarchitecture | how the RTL implements the interface |
+| Ring node | the ring node's transfers, resets and crossings |
+| Fretsaw-DTLB floorplan | floorplan, pins, port registers, power grid, scan, clock tree, routing and CI |
+| Fretsaw-DTLB integration notes | pins, clocks, resets, budgets, supplies, views, choice of revision |
+| Fretsaw-DTLB design review | review findings with the test or run that covers each |
+| Protocol models | the protocol models, what they found, and the bench case of each finding |
+| Fretsaw-DTLB project checks | the project's own checks |
+| Fretsaw-DTLB testbench | the testbench's runs and surviving mutants |
+| Layout runs | the table of layout and sign-off runs, and their records |
