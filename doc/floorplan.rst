@@ -251,7 +251,10 @@ database, so detailed routing starts only from a global route without overflow.
 checks antennas (the technology has no antenna rules, so the check only counts), fills the rows and writes the final
 database, DEF and netlist, without fill and tap cells, to ``build/dtlb/final``. The macros' signal pins stand
 within 0.024 um of their own M4 supply stripes, so while the router runs a V4 blockage over each pin edge makes it
-enter the pins along M4 from outside. ``make gds`` streams the DEF through KLayout with the platform's layer map and
+enter the pins along M4 from outside. ``flow/route_eco.tcl`` then reads the routed database with its extracted
+wires and, only where a pin is over its slew limit or an end misses setup, repairs slew and load with a tenth in hand
+and setup to 5 ps, legalises only the cells that it added or resized, and routes the touched nets again; otherwise it
+writes nothing. The base needs no repair; the final revision's run 27 needed 73 cells. ``make gds`` streams the DEF through KLayout with the platform's layer map and
 the cells' GDS, the cells kept as instances and the macros, which ship no layout, as empty cells of their own name.
 ``make route-pictures`` draws the routed layout with the supply nets hidden, and the congestion map.
 
