@@ -99,6 +99,7 @@ Sign-off runs
 - Sign-off 04: the final revision's netlist differs from its synthesis, on the layout of run 24
 - Sign-off 05: the final revision misses slew on one scan-enable net, on the layout of run 25
 - Sign-off 06: the final revision passes, on the layout of run 27
+- Sign-off 07: the base revision's release run passes, on the layout of run 22
 
 ``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-offs 03 (``dtlb``) and 06
 (``dtlb_final``), each by ``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs.

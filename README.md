@@ -16,8 +16,9 @@ east of them. The floorplan document and the layout runs describe it.
 
 ## Status
 
-Release 1.0 is not made: neither revision has had its `--release` run, and `make signoff` of both revisions together
-has not run once; its own checks would fail on the items below.
+Release 1.0 is not made. The base revision's `signoff run signoff/dtlb.toml --release` passed at commit f1ad736
+(sign-off 07, 28 checks, its figures within 2% of the record); the final revision's release run has not been made,
+and `make signoff` of both revisions together has not run once; its own checks would fail on the items below.
 
 The base revision `dtlb` is signed off. `make signoff` from a clean clone of commit 281f3d7 gave SIGNOFF PASS for
 `signoff/dtlb.toml` and passed the own checks that the target then ran: scan shift, four-state reset, Vt share, clock
@@ -36,7 +37,7 @@ Open items:
   47.8% to 48.8% with its closure RTL, and the prefetch patch came out 12% over its planned area. No area has been cut.
 - The SS timing model's setup budget for `ats_cpl_valid` lies 15.9 ps (base) and 13.6 ps (final) above the block's
   own, over the view check's 5 ps; the integration notes ask the top for 16 ps more on that input.
-- Release 1.0: no `signoff run --release` of either revision, and no single `make signoff` of both.
+- Release 1.0: no `signoff run --release` of the final revision, and no single `make signoff` of both.
 - The same-port rule for ordered writes (design review, F5) is not implemented: ordered writes of one stream leave
   one every three cycles on one bank.
 - Surviving mutants of sign-off's runs: three of the base's 30, whose reasons the testbench document gives, and four
