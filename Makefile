@@ -71,7 +71,7 @@ $(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) fl
 	@grep -E "CTS-0901|^clock tree: u_|^worst slack|^tns" $(LOGS)/cts.log
 
 global-route: $(BUILD)/global_route/dtlb.odb
-$(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/global_route.tcl flow/port_buffers.tcl flow/congestion.tcl tools/layout_settings.tcl)
+$(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/global_route.tcl flow/port_buffers.tcl flow/congestion.tcl tools/layout_settings.tcl)
 	@mkdir -p $(LOGS)
 	LAYOUT_SETTINGS=tools/layout_settings.tcl $(TIME) $(PNR) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1; \
 	    status=$$?; grep -E "^(congestion|M6 over|worst slack|tns|global route)|GRT-9011" $(LOGS)/global_route.log; \
@@ -80,7 +80,7 @@ $(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COM
 
 route: $(BUILD)/final/dtlb.def
 # the routed layout's last slew and setup misses are repaired on its extracted wires, where there are any
-$(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/route.tcl flow/route_eco.tcl)
+$(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/routed.tcl flow/route.tcl flow/route_eco.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 	@grep -E "DRT-0199|^route|^worst slack|^tns" $(LOGS)/route.log | tail -8

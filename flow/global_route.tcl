@@ -1,12 +1,5 @@
-source flow/corners.tcl
-read_db build/dtlb/cts/dtlb.odb
-source flow/timing_setup.tcl
-source flow/report_timing.tcl
-set ::clock_tree_built 1
-source constraints/dtlb_func.sdc
-set_propagated_clock [all_clocks]
-# scan_en is left free, as at the clock tree, so that repairs keep the shift paths' hold
-unset_case_analysis [get_ports scan_en]
+set database build/dtlb/cts/dtlb.odb
+source flow/session.tcl
 # settings of the router's own repairs come from the tools
 if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 file mkdir build/dtlb/global_route

@@ -2,14 +2,9 @@
 # slack: detailed routing detours nets in the crowded west beyond the fifth kept in hand at global routing, and
 # moves setup by up to 30 ps either way from global routing's estimate. Nothing is written when nothing misses, so
 # the routed files then stand as the route stage wrote them
-source flow/corners.tcl
-read_db build/dtlb/final/dtlb.odb
-source flow/timing_setup.tcl
-source flow/report_timing.tcl
-set ::clock_tree_built 1
-source constraints/dtlb_func.sdc
-set_propagated_clock [all_clocks]
-unset_case_analysis [get_ports scan_en]
+set database build/dtlb/final/dtlb.odb
+source flow/session.tcl
+source flow/routed.tcl
 read_spef -corner slow build/dtlb/route/dtlb.spef
 read_spef -corner fast build/dtlb/route/dtlb.spef
 set block [ord::get_db_block]
@@ -44,29 +39,6 @@ global_route -end_incremental
 puts "route eco: $moved cells added or resized"
 
 detailed_route -output_drc build/dtlb/route/violations.rpt -verbose 1
-set channel [open build/dtlb/route/violations.rpt]
-set left [regexp -all {violation type:} [read $channel]]
-close $channel
-puts "route eco route: $left violations left"
+puts "route eco route: [violations] violations left"
 
-filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
-global_connect
-check_placement -verbose
-
-write_db build/dtlb/route/dtlb.odb
-write_def build/dtlb/route/dtlb.def
-write_db build/dtlb/final/dtlb.odb
-write_def build/dtlb/final/dtlb.def
-write_verilog -remove_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L TAPCELL_ASAP7_75t_R} \
-    build/dtlb/final/dtlb.v
-report_design_area
-
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-    puts "route eco: no extraction, so no slack ($message)"
-} else {
-    write_spef build/dtlb/route/dtlb.spef
-    read_spef -corner slow build/dtlb/route/dtlb.spef
-    read_spef -corner fast build/dtlb/route/dtlb.spef
-    puts "route eco: [sta::max_slew_violation_count] pins over their slew limit after the repair"
-    report_stage_timing -hold
-}
+write_routed "route eco"
