@@ -280,27 +280,37 @@ $(HANDOFF)/views/dtlb_func.sdc: constraints/dtlb_func.sdc
 	sed '/^ *set_driving_cell /d' $< > $@
 	! grep -q set_driving_cell $@
 
-# one session a corner
-$(HANDOFF)/dtlb_%.lib: $(call stamps,$(BUILD)/final/dtlb.odb flow/view_setup.tcl flow/views.tcl) $(HANDOFF)/dtlb_%.spef \
-	    $(HANDOFF)/views/dtlb_func.sdc
+# one session a corner; make keeps these files, which later targets read
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/views/dtlb_$(corner)_written.lib $(HANDOFF)/views/block_timing_$(corner).txt)
+$(HANDOFF)/views/dtlb_%_written.lib: $(call stamps,$(BUILD)/final/dtlb.odb flow/view_setup.tcl flow/views.tcl) \
+	    $(HANDOFF)/dtlb_%.spef $(HANDOFF)/views/dtlb_func.sdc
 	@mkdir -p $(LOGS)
 	VIEW_BUILD=$(BUILD) VIEW_CORNER=$* $(TIME) $(PNR) flow/views.tcl > $(LOGS)/views_$*.log 2>&1 || (tail -20 $(LOGS)/views_$*.log; exit 1)
 	@grep -E "^worst slack" $(LOGS)/views_$*.log
 
-# the block's own timing at SS, with which the view check compares the SS model's port budgets
-$(HANDOFF)/views/block_timing_ss.txt: $(call stamps,$(BUILD)/final/dtlb.odb flow/view_setup.tcl flow/view_timing.tcl) \
-	    $(HANDOFF)/dtlb_ss.spef $(HANDOFF)/views/dtlb_func.sdc
+# the block's own timing at each corner, with which the models' port budgets are corrected and checked
+$(HANDOFF)/views/block_timing_%.txt: $(call stamps,$(BUILD)/final/dtlb.odb flow/view_setup.tcl flow/view_timing.tcl) \
+	    $(HANDOFF)/dtlb_%.spef $(HANDOFF)/views/dtlb_func.sdc
 	@mkdir -p $(LOGS)
-	VIEW_BUILD=$(BUILD) VIEW_CORNER=ss $(TIME) $(PNR) flow/view_timing.tcl > $(LOGS)/view_timing.log 2>&1 || (tail -20 $(LOGS)/view_timing.log; exit 1)
+	VIEW_BUILD=$(BUILD) VIEW_CORNER=$* $(TIME) $(PNR) flow/view_timing.tcl > $(LOGS)/view_timing_$*.log 2>&1 || (tail -20 $(LOGS)/view_timing_$*.log; exit 1)
+
+# the model writer left out a path through a full adder's carry-to-sum arcs, so each model's budgets are raised where
+# the block's own timing needs more
+$(HANDOFF)/dtlb_%.lib: $(HANDOFF)/views/dtlb_%_written.lib $(HANDOFF)/views/block_timing_%.txt \
+	    $(call stamps,flow/correct_model.py flow/check_views.py)
+	$(PYTHON_EXE) flow/correct_model.py $(HANDOFF)/views/dtlb_$*_written.lib $(HANDOFF)/views/block_timing_$*.txt $@ \
+	    > $(LOGS)/correct_model_$*.log 2>&1 || (cat $(LOGS)/correct_model_$*.log; rm -f $@; exit 1)
+	@tail -n 1 $(LOGS)/correct_model_$*.log
 
 # pins of the LEF, each Liberty and the netlist against the top module's ports, the LEF's pin shapes against the
-# DEF's, and the SS model's port budgets against the block's own timing
-check-views: handoff $(HANDOFF)/views/block_timing_ss.txt
+# DEF's, and each model's port budgets against the block's own timing at its corner
+check-views: handoff
 	$(PYTHON_EXE) flow/check_views.py $(BUILD) > $(LOGS)/check_views.log 2>&1; status=$$?; \
 	    cat $(LOGS)/check_views.log; test $$status -eq 0
 
-# the check must fail on a LEF with one pin moved and on an SS Liberty with one pin renamed, each on its own item
-check-views-bad: handoff $(HANDOFF)/views/block_timing_ss.txt
+# the check must fail on a LEF with one pin moved, on an SS model with it renamed, and on the SS model as written, each
+# on its own item
+check-views-bad: handoff
 	sed -f tests/cases/view_lef_pin_moved.sed $(HANDOFF)/dtlb.lef > $(HANDOFF)/views/pin_moved.lef
 	! cmp -s $(HANDOFF)/dtlb.lef $(HANDOFF)/views/pin_moved.lef
 	$(PYTHON_EXE) flow/check_views.py $(BUILD) --lef $(HANDOFF)/views/pin_moved.lef > $(LOGS)/check_views_moved.log 2>&1; \
@@ -313,3 +323,7 @@ check-views-bad: handoff $(HANDOFF)/views/block_timing_ss.txt
 	    > $(LOGS)/check_views_renamed.log 2>&1; test $$? -eq 1
 	grep -E "MISS$$|^view check" $(LOGS)/check_views_renamed.log
 	grep -q "^Liberty SS pins .*missing rsp0_valid.*MISS$$" $(LOGS)/check_views_renamed.log
+	$(PYTHON_EXE) flow/check_views.py $(BUILD) --liberty $(HANDOFF)/views/dtlb_ss_written.lib --every-port \
+	    > $(LOGS)/check_views_written.log 2>&1; test $$? -eq 1
+	grep -E "MISS$$|^view check" $(LOGS)/check_views_written.log
+	grep -q "^SS input ats_cpl_valid .*setup budget.*MISS$$" $(LOGS)/check_views_written.log

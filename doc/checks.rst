@@ -72,9 +72,10 @@ Views
 -----
 
 ``make check-views`` checks the integrator's views that ``make handoff`` builds: pins against the top module's ports,
-the LEF's pin shapes against the DEF's, and the SS timing model's port budgets against the block's own timing at SS.
-The Fretsaw-DTLB integration notes, section Views, give its items and its results on layout runs 22 and 23, where it
-fails on ``ats_cpl_valid``'s setup budget (15.9 and 8.2 ps apart) and, in run 23, on ``ats_req_ready``'s.
+the LEF's pin shapes against the DEF's, and each timing model's port budgets against the block's own timing at its
+corner. The Fretsaw-DTLB integration notes, section Views, give its items and its results. On the models as written
+it failed on ``ats_cpl_valid``'s setup budget in layout runs 22, 23 and 27, which led to the models' correction that
+the same section describes; on the corrected models of runs 22 and 27 every item passes.
 
 Results
 -------
@@ -102,7 +103,7 @@ Bad inputs
 ----------
 
 Each bad input failed its check, so each ``-bad`` target passed. ``check-scan-bad`` runs both scan cases and
-``check-views-bad`` both view cases, on the views of layout run 22 (and of run 23, with the same failures).
+``check-views-bad`` the three view cases, on the views of layout runs 22 and 27 with the same failures.
 
 ======================================== ================================== ================================== =======
 bad input                                change                             failure seen                       runtime
@@ -121,6 +122,9 @@ bad input                                change                             fail
                                          in a copy of the LEF abstract      differs from the DEF
 ``view_liberty_pin_renamed.sed``         ``rsp0_valid`` renamed in a copy   SS Liberty pins, ``rsp0_valid``
                                          of the SS timing model             missing
+the SS model as written, before its      ``ats_cpl_valid``'s setup budget   SS ``ats_cpl_valid``, setup budget
+correction                               16 ps (base), 14 ps (final) over   15.9 and 13.6 ps apart
+                                         the block's
 ======================================== ================================== ================================== =======
 
 The runtime of the scan cases is for both, on the global placement netlist. On the routed netlist they took 36 s and

@@ -155,20 +155,23 @@ The models hold these differences from the block's own timing, which the top has
 - The output figures carry no credit for the clock path that the launching register shares with the budgets'
   reference register, so they are pessimistic by that credit: up to 4 ps in the base revision and 33 ps (on
   ``ats_req_va``) in the final one, with derates.
-- ``ats_cpl_valid``: the SS model's setup constraint is 16 ps smaller than the block's own. The block's worst path
-  from this input runs through a full adder's internal carry-to-sum arc (CON to SN) into the miss file's
-  ``cpl_ready_q``, and the model's figure matches the next path, which does not. Give this input 16 ps more at the
-  top. In the final revision of run 27 the model is 14 ps short there; the final's layouts of runs 23 and 25 were also
-  5 to 10 ps long on ``ats_req_ready``, whose cause was not found. The TT and FF models were not compared.
+- The model writer leaves out a path through a full adder's carry-to-sum arcs: the block's worst path from
+  ``ats_cpl_valid`` runs through one into the miss file's ``cpl_ready_q``, and the written models gave this input 16
+  and 14 ps more than the block has at SS (base and final revision), 10 and 8 ps at TT, 7 and 5 ps at FF. ``make
+  handoff`` therefore compares each written model with the block's own timing at its corner, port by port, and shifts
+  a port's setup or hold tables, or its clock-to-output tables, by what the model lacks wherever it is more than 0.5
+  ps too generous; ``build/dtlb/logs/correct_model_CORNER.log`` lists each shift. A pessimistic model is left as
+  written. In both revisions this shifts ``ats_cpl_valid``'s setup tables and the clock-to-output tables of 1 to 11
+  outputs by 0.5 to 1.1 ps at each corner; no hold table needs a shift.
 - Exceptions with ``-to`` or ``-through`` (the scan outputs' bound) are left out of the models, which may be too tight
   on ``scan_out``.
 
 ``make check-views`` checks the views against each other: the pins of the LEF, each Liberty and the netlist against
 the top module's ports, the LEF's pin shapes against the DEF's, and, for the worst, first and last port of each
-interface and direction, the SS model's setup budget and hold slack against the block's own timing at SS, within
+interface and direction, each model's setup budget and hold slack against the block's own timing at its corner, within
 5 ps. The block's timing is read as the model carries it: with derates for the inputs, without for the outputs, and
 without the shared clock path's credit. ``make check-views-bad`` passes only if the check fails on a LEF with
-``rsp0_valid`` moved and on an SS model with it renamed.
+``rsp0_valid`` moved, on an SS model with it renamed, and on the SS model as written, on ``ats_cpl_valid``.
 
 =========================== ========================================================================================
 layout                      result
@@ -179,6 +182,8 @@ run 23, final revision      fails on ``ats_cpl_valid`` (model 600.1 ps, block 59
                             ps, 559.6 ps), the same over every budgeted port; every pin item passes
 run 27, final revision      fails on ``ats_cpl_valid`` alone (model 629.6 ps, block 616.0 ps), in sign-off 06's
                             ``make signoff``; every pin item passes
+run 22, corrected models    every item passes at SS, TT and FF, and so do all 10,441 items over every budgeted port
+run 27, corrected models    the same
 =========================== ========================================================================================
 
 Revisions

@@ -196,7 +196,7 @@ def model_timing(library, load_ff):
 
 
 def block_timing(path):
-    """the block's own timing at SS: reference arrivals and each port's slacks, with and without derates"""
+    """the block's own timing at one corner: reference arrivals and each port's slacks, with and without derates"""
     reference, ports = {}, {}
     for line in Path(path).read_text().splitlines():
         words = line.split()
@@ -214,6 +214,24 @@ def budget(limits, port, direction):
                 any(fnmatch.fnmatchcase(port, pattern) for pattern in entry["name"]):
             return [value * 1000 for value in entry[key]]
     return None
+
+
+def port_figures(port, direction, arcs, own, reference, limits, clocks):
+    """[(label, from model, from block)] for one port: the setup budget and the hold slack, inputs with the
+    constraints' derates, outputs without, neither with the shared clock path's credit"""
+    kinds = ("setup", "hold") if direction == "input" else ("late", "early")
+    low, high = budget(limits, port, direction)
+    clock = arcs[kinds[0]][0]
+    period = clocks[clock]["period_ns"] * 1000
+    hold_margin, setup_margin = (value * 1000 for value in clocks[clock]["uncertainty_ns"])
+    state = "derated" if direction == "input" else "nominal"
+    _, early, late = reference[state, clock]
+    setup_slack, hold_slack = own[state]
+    if direction == "input":
+        return [("setup budget", period - setup_margin - arcs["setup"][1] - late, high + setup_slack),
+                ("hold slack", early + low - arcs["hold"][1] - hold_margin, hold_slack)]
+    return [("setup budget", period - setup_margin - arcs["late"][1] + early, high + setup_slack),
+            ("hold slack", arcs["early"][1] - late - hold_margin + low, hold_slack)]
 
 
 def compare_names(item, found, expected):
@@ -265,42 +283,32 @@ def main():
     result("LEF pin shapes equal the DEF's", f"{len(lef) - len(moved)} of {len(layout)} pins" +
            (f", differ: {' '.join(moved[:3])}{' ...' if len(moved) > 3 else ''}" if moved else ""), not moved)
 
-    # port budgets of the SS model against the block's own timing at SS
-    reference, own = block_timing(handoff / "views" / "block_timing_ss.txt")
-    model = model_timing(libraries["ss"], limits["timing"]["port"][-1].get("load_ff", 0.0))
+    # port budgets of each model against the block's own timing at its corner
     clocks = {clock["name"]: clock for clock in limits["timing"]["clock"] if "func" in clock["modes"]}
-    classes = {}
-    for port, timing in own.items():
-        if (match := INTERFACE.match(port)) and budget(limits, port, timing["direction"]):
-            classes.setdefault((match.group(1), timing["direction"]), []).append(port)
-    print(f"port budgets at SS, model against the block, within {TOLERANCE_PS:g} ps "
-          "(inputs with the constraints' derates, outputs without, neither with the shared clock path's credit)")
-    for (interface, direction), names in sorted(classes.items()):
-        names = sorted(names)
-        worst = min(names, key=lambda name: own[name]["derated"][0])
-        for port in names if arguments.every_port else dict.fromkeys([worst, names[0], names[-1]]):
-            low, high = budget(limits, port, direction)
-            arcs = model.get(port, {})
-            kinds = ("setup", "hold") if direction == "input" else ("late", "early")
-            if not all(kind in arcs for kind in kinds):
-                result(f"{direction} {port}", f"no {' or '.join(k for k in kinds if k not in arcs)} arc in the model",
-                       False)
-                continue
-            clock = arcs[kinds[0]][0]
-            period = clocks[clock]["period_ns"] * 1000
-            hold_margin, setup_margin = (value * 1000 for value in clocks[clock]["uncertainty_ns"])
-            state = "derated" if direction == "input" else "nominal"
-            _, early, late = reference[state, clock]
-            setup_slack, hold_slack = own[port][state]
-            if direction == "input":
-                figures = [("setup budget", period - setup_margin - arcs["setup"][1] - late, high + setup_slack),
-                           ("hold slack", early + low - arcs["hold"][1] - hold_margin, hold_slack)]
-            else:
-                figures = [("setup budget", period - setup_margin - arcs["late"][1] + early, high + setup_slack),
-                           ("hold slack", arcs["early"][1] - late - hold_margin + low, hold_slack)]
-            for label, from_model, from_block in figures:
-                result(f"{direction} {port}", f"{label}: model {from_model:7.1f}, block {from_block:7.1f} ps",
-                       abs(from_model - from_block) <= TOLERANCE_PS)
+    for corner in CORNERS:
+        reference, own = block_timing(handoff / "views" / f"block_timing_{corner}.txt")
+        model = model_timing(libraries[corner], limits["timing"]["port"][-1].get("load_ff", 0.0))
+        classes = {}
+        for port, timing in own.items():
+            if (match := INTERFACE.match(port)) and budget(limits, port, timing["direction"]):
+                classes.setdefault((match.group(1), timing["direction"]), []).append(port)
+        print(f"port budgets at {corner.upper()}, model against the block, within {TOLERANCE_PS:g} ps "
+              "(inputs with the constraints' derates, outputs without, neither with the shared clock path's credit)")
+        for (interface, direction), names in sorted(classes.items()):
+            names = sorted(names)
+            worst = min(names, key=lambda name: own[name]["derated"][0])
+            for port in names if arguments.every_port else dict.fromkeys([worst, names[0], names[-1]]):
+                arcs = model.get(port, {})
+                kinds = ("setup", "hold") if direction == "input" else ("late", "early")
+                if not all(kind in arcs for kind in kinds):
+                    result(f"{corner.upper()} {direction} {port}",
+                           f"no {' or '.join(k for k in kinds if k not in arcs)} arc in the model", False)
+                    continue
+                for label, from_model, from_block in port_figures(port, direction, arcs, own[port], reference,
+                                                                  limits, clocks):
+                    result(f"{corner.upper()} {direction} {port}",
+                           f"{label}: model {from_model:7.1f}, block {from_block:7.1f} ps",
+                           abs(from_model - from_block) <= TOLERANCE_PS)
 
     print(f"view check: {misses} misses" if misses else "view check: every item passed")
     return 1 if misses else 0
