@@ -37,12 +37,14 @@ $(BUILD)/place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON
 	$(TIME) $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
 	@grep -E "^(worst slack|tns)" $(LOGS)/place.log
 
-# utilisation as the specification defines it on the floorplan, everything else on the placed design
+# utilisation as the specification defines it on the floorplan, everything else on the placed design; the second half
+# runs whatever the first finds
 check-floorplan: $(BUILD)/floorplan/dtlb.odb $(BUILD)/place/dtlb.odb
 	CHECK_DATABASE=$(BUILD)/floorplan/dtlb.odb CHECK_UTILISATION_MAX=52 $(PNR) flow/check_floorplan.tcl > $(LOGS)/check_floorplan.log 2>&1; \
-	    status=$$?; grep -E "pass$$|MISS$$|^core|^floorplan check|^  " $(LOGS)/check_floorplan.log; test $$status -eq 0
+	    floorplan=$$?; grep -E "pass$$|MISS$$|^core|^floorplan check|^  " $(LOGS)/check_floorplan.log; \
 	CHECK_DATABASE=$(BUILD)/place/dtlb.odb CHECK_UTILISATION_MAX=60 $(PNR) flow/check_floorplan.tcl > $(LOGS)/check_placement.log 2>&1; \
-	    status=$$?; grep -E "pass$$|MISS$$|^core|^floorplan check|^  " $(LOGS)/check_placement.log; test $$status -eq 0
+	    placement=$$?; grep -E "pass$$|MISS$$|^core|^floorplan check|^  " $(LOGS)/check_placement.log; \
+	    test $$floorplan -eq 0 -a $$placement -eq 0
 
 # the check must fail on a floorplan with a macro turned R180
 check-floorplan-bad: $(BUILD)/floorplan/dtlb.odb
