@@ -37,6 +37,7 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 25 final, scan reorder mended  1d7513d GDS          +10.7     0         +12.1     0        0          29,309 (73%) --
 26 final, prefetch denial      2d53a3f GDS          -19.5     -0.14     +15.0     0        0          29,214 (73%) --
 27 route repair round          b92a4cd GDS          +6.1 (4)  0 (4)     +14.3 (4) 0        0          29,214 (73%) 0 (4)
+28 final area attempts         a489273 placement    +35.0 (5) 0 (5)     --        --       --         26,962 (67%) --
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
@@ -45,7 +46,8 @@ on run 13 (latency 331 ps, skew 44 ps, port skew 21 ps at SS, clock slew 22 ps a
 after its 60 minutes, and was stopped before its end on runs 04, 06, 07 and 09. (2) DRC is sign-off's count of
 violations in the windows that its deck ran (sign-off 01 on run 12's first route: 87 of 432 windows); ``--`` where
 sign-off's DRC did not run. (3) Sign-off 03, the whole run, on run 22's layout rebuilt from a clean checkout. (4)
-Sign-off 06, the whole run; the flow's own figures after its repair round were +4.5 ps and +15.0 ps. Runs 16 to 21 ran
+Sign-off 06, the whole run; the flow's own figures after its repair round were +4.5 ps and +15.0 ps. (5) The best of
+run 28's six builds of the final revision, its two RTL cuts together, at four threads; its record gives the rest. Runs 16 to 21 ran
 with four threads, on flow changes not yet committed when they ran, which landed later with run 22's flow: runs 16,
 17, 19 and 20 the port registers, the scan order and the shared timing report, run 21 the power grid; run 18's early
 input clocks were not kept, and run 22 keeps only the output registers beside their pins. Runs 19 and 20 took
@@ -89,6 +91,7 @@ Records
 - Run 25: the final revision with the scan reorder mended
 - Run 26: the final revision with the prefetch denial left unstored
 - Run 27: a repair round on the routed layout
+- Run 28: three attempts at the final revision's area
 
 Sign-off runs
 -------------
