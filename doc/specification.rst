@@ -315,7 +315,9 @@ far from it. The miss file marks each entry that a probe allocates, so that a pr
 read is not stored. Measured in layout run 23, the patch came out 11.7% above the table (1,134 um2), and the base had
 grown to 82,389 cells and 48.8% with its reset registers, port registers and range copies. Synthesis counts 90,005
 cells and 19,239 registers for the final revision (9.2% over the base, layout run 26), and the floorplan check reads
-53.2% in the frozen outline, over its 52%.
+53.2% in the frozen outline, over its 52%, and 72.5% in the placed east region, over its 65%. Of three attempts to
+cut area (Layout runs, run 28), the RTL cuts reach 52.7%; only thin cells in synthesis reach 49.0%, for both
+revisions, and they were not routed.
 
 Prefetch cannot issue a page's ATS request before the cycle after the L2 of the miss on the page before, so on a
 sequential stream it saves at most the time between two pages, and only while the page's own lookup still finds the
