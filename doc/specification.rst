@@ -284,7 +284,8 @@ a miss of the other lane take the lowest and the highest free entry as two misse
 every allocation, the probe's included, so a miss of the probe's key one cycle behind it merges. The decision to the
 release unit and the event counts are registered and leave the probe out, and the detector reads only registered
 decisions. Placed timing of the loop with the probe term, at depth 24 and at depth 48, is the first check of the RTL
-patch.
+patch. Layout run 29 measured the loop into the entry registers at placement: +101 ps at depth 24 and +45 ps at depth
+48, where the rest of the design misses by up to 48 ps and the miss file's region is 88% dense.
 
 The area below is estimated from the base's trial synthesis (before scan insertion) and the kit's areas: a scan
 flip-flop of 0.36 um2 and 0.09 um2 for other cells.
