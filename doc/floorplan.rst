@@ -264,7 +264,8 @@ Floorplan check
 ``make check-floorplan`` runs ``flow/check_floorplan.tcl`` on the floorplan database for the utilisation, as the
 specification defines it, and on the placed database for the rest: macro count, orientation, rows and pin faces, the
 1 um keep-outs, pin sides and bus bit order, the top routing layer, scan flip-flops, and the density of each region
-with the share of its units' cell area inside it. ``make check-floorplan-bad`` turns one way to R180
+with the share of its units' cell area inside it. The placed half runs even where the floorplan half misses. ``make
+check-floorplan-bad`` turns one way to R180
 (``tests/cases/floorplan_macro_r180.tcl``) and passes only if the check then fails, which it does on orientation,
 row grid, row, pin face and keep-out.
 
