@@ -39,6 +39,8 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 27 route repair round          b92a4cd GDS          +6.1 (4)  0 (4)     +14.3 (4) 0        0          29,214 (73%) 0 (4)
 28 final area attempts         a489273 placement    +35.0 (5) 0 (5)     --        --       --         26,962 (67%) --
 29 final at depth 48           6523035 placement    -48.4     -2.47     --        --       --         --           --
+30 thin cells, base            657f031 route        +2.9      0         +11.2     0        0          --           --
+30 thin cells, final           657f031 route        +19.5     0         +15.1     0        0          --           --
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
@@ -94,6 +96,7 @@ Records
 - Run 27: a repair round on the routed layout
 - Run 28: three attempts at the final revision's area
 - Run 29: the final revision's miss-file loop at depth 48
+- Run 30: thin cells in synthesis, both revisions routed
 
 Sign-off runs
 -------------
