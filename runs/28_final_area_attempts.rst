@@ -53,6 +53,15 @@ was not run. Neither revision was changed: the release takes the final revision 
 open, and the next revision's candidates are attempts 1 and 2 in the patch and 3b with a routed layout of both
 revisions.
 
+East region
+-----------
+
+The final revision's placed cells east of x = 120 um, against the base's, both as layout run 27 and run 22 place them
+(rebuilt at commit b404187): the prefetch unit puts 584 um2 there (and 449 um2 in the middle), the release unit grows
+by 371 um2 with its replay stream, the ingress by 129 um2 and repair buffers by 76 um2. A fence that kept the prefetch
+unit out of the east region would leave it near 69%, so the region's 65% needs the floorplan's east region widened or
+release logic moved as well; neither was tried.
+
 Unchecked
 ---------
 
