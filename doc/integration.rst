@@ -115,11 +115,11 @@ Supply
 231.13 um: eight pairs at a pitch of 21.6 um from the west edge, VSS 3.2 um west of VDD, and one pair over the payload
 column (VSS at 165.36 um, VDD at 168.56 um). The top connects its M9 grid or bumps to every strap.
 
-At the sustained workload of the testbench the block takes 111 mW. Fed at its M9 pins, its own grid drops 1.40% of the
-supply on VDD and 1.29% on VSS (layout run 21's grid, against 2% each in the specification), so the top's grid up to
-the pins has the rest of its budget. Both figures rest on the memories' typical views and the specification's fixed
-memory power, and are estimates. The final figures come from the whole sign-off run on layout run 22, which is being
-recorded in Layout runs.
+At the sustained workload of the testbench the base revision takes 112.9 mW and the final revision 116.3 mW. Fed at
+its M9 pins, the block's own grid drops at most 1.41% (base) and 1.43% (final) of the supply on either rail, against
+2% each in the specification, so the top's grid up to the pins has the rest of its budget. These are sign-off 08's
+figures, on layout runs 22 and 27; they rest on the memories' typical views and the specification's fixed memory
+power, and are estimates.
 
 Views
 -----

@@ -44,17 +44,17 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
-in both modes at every corner. Violations are the detailed router's; hold is the worst at FF. The clocks check passed
-on run 13 (latency 331 ps, skew 44 ps, port skew 21 ps at SS, clock slew 22 ps at TT), ended in an error on run 12
-after its 60 minutes, and was stopped before its end on runs 04, 06, 07 and 09. (2) DRC is sign-off's count of
-violations in the windows that its deck ran (sign-off 01 on run 12's first route: 87 of 432 windows); ``--`` where
-sign-off's DRC did not run. (3) Sign-off 03, the whole run, on run 22's layout rebuilt from a clean checkout. (4)
-Sign-off 06, the whole run; the flow's own figures after its repair round were +4.5 ps and +15.0 ps. (5) The best of
-run 28's six builds of the final revision, its two RTL cuts together, at four threads; its record gives the rest. Runs 16 to 21 ran
-with four threads, on flow changes not yet committed when they ran, which landed later with run 22's flow: runs 16,
-17, 19 and 20 the port registers, the scan order and the shared timing report, run 21 the power grid; run 18's early
-input clocks were not kept, and run 22 keeps only the output registers beside their pins. Runs 19 and 20 took
-sign-off's ``--only slack,electrical``.
+in both modes at every corner. Violations are the detailed router's; hold is the worst at FF. The clocks check passed on
+run 13 (latency 331 ps, skew 44 ps, port skew 21 ps at SS, clock slew 22 ps at TT), ended in an error on run 12 after
+its 60 minutes, and was stopped before its end on runs 04, 06, 07 and 09. (2) DRC is sign-off's count of violations in
+the windows that its deck ran (sign-off 01 on run 12's first route: 87 of 432 windows); ``--`` where sign-off's DRC did
+not run. (3) Sign-off 03, the whole run, on run 22's layout rebuilt from a clean checkout; sign-off 08, the release run,
+gave the same figures for runs 22 and 27. (4) Sign-off 06, the whole run; the flow's own figures after its repair round
+were +4.5 ps and +15.0 ps. (5) The best of run 28's six builds of the final revision, its two RTL cuts together, at four
+threads; its record gives the rest. Runs 16 to 21 ran with four threads, on flow changes not yet committed when they
+ran, which landed later with run 22's flow: runs 16, 17, 19 and 20 the port registers, the scan order and the shared
+timing report, run 21 the power grid; run 18's early input clocks were not kept, and run 22 keeps only the output
+registers beside their pins. Runs 19 and 20 took sign-off's ``--only slack,electrical``.
 
 Runs 01 to 03 ran the RTL of commit 9e996eb with the flow as it stood before commit 7da8941, and run 04 the same RTL
 with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in run
@@ -108,6 +108,7 @@ Sign-off runs
 - Sign-off 05: the final revision misses slew on one scan-enable net, on the layout of run 25
 - Sign-off 06: the final revision passes, on the layout of run 27
 - Sign-off 07: the base revision's release run passes, on the layout of run 22
+- Sign-off 08: release 1.0, both revisions' release runs from one ``make signoff``, on the layouts of runs 22 and 27
 
 ``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-offs 03 (``dtlb``) and 06
 (``dtlb_final``), each by ``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs.

@@ -8,52 +8,60 @@ the responses in PCIe producer-consumer order for sixteen streams from 256 posit
 edge through two register stages. The final revision `dtlb_final` adds sequential prefetch in the same outline and
 pins; it is built from the base by the patch in `eco/`.
 
-![routed layout on the frozen outline](doc/images/dtlb_route.png)
+![base revision, routed](doc/images/dtlb_route.png)
+![final revision, routed](doc/images/dtlb_final_route.png)
 
-The picture is layout run 22 (commit 6dda4f7), the base revision as sign-off 03 judged it, on the frozen outline of
-174.96 x 228.96 um: the array rows in the middle, the miss file west of them, the release unit and the payload macros
-east of them. The floorplan document and the layout runs describe it.
+The pictures are the routed layouts that release 1.0 signed off, on the frozen outline of 174.96 x 228.96 um: the
+base revision from layout run 22 (commit 6dda4f7) and the final revision from layout run 27 (commit b92a4cd), each
+rebuilt byte for byte at commit ba11613 by sign-off 08. The array rows lie in the middle, the miss file west of them,
+the release unit and the payload macros east of them. The floorplan document and the layout runs describe them.
 
 ## Status
 
-Release 1.0 is not made. The base revision's `signoff run signoff/dtlb.toml --release` passed at commit f1ad736
-(sign-off 07, 28 checks, its figures within 2% of the record); the final revision's release run has not been made,
-and `make signoff` of both revisions together has not run once; its own checks would fail on the items below.
+Release 1.0 is commit ba11613. `make signoff SIGNOFF_FLAGS=--release` from a clean clone of it, with the locked
+limits beside the clone, built both revisions, their hand-off views and view checks, and ran `signoff run --release`
+on both configurations and the project's own checks on both layouts (sign-off 08):
 
-The base revision `dtlb` is signed off. `make signoff` from a clean clone of commit 281f3d7 gave SIGNOFF PASS for
-`signoff/dtlb.toml` and passed the own checks that the target then ran: scan shift, four-state reset, Vt share, clock
-report and floorplan (sign-off 03). The flow's later changes, the scan reorder's mended walk and the route stage's
-repair round, rebuild its clock tree and routed files byte for byte. The hand-off view check, which the target now
-runs too, fails on one input (below).
+| revision | sign-off (release bars, lock, record) | own checks | release 1.0 |
+|---|---|---|---|
+| `dtlb` | SIGNOFF PASS, 29 checks | every one passes | signed off |
+| `dtlb_final` | SIGNOFF PASS, 29 checks, `[frozen]` pins and outline among them | the floorplan check misses (below); the rest pass | not signed off |
 
-The final revision `dtlb_final` passes sign-off: `make signoff SIGNOFF_REVISIONS=dtlb_final` from a clean clone of
-commit b92a4cd gave SIGNOFF PASS for `signoff/dtlb_final.toml`, the `[frozen]` check of its pins and outline against
-the base's floorplan among its 28 checks (sign-off 06). The target itself failed on two of the project's own checks,
-so the final revision is signed off by the sign-off command but not by `make signoff`.
+The base revision is signed off. The final revision passes the sign-off command at the locked limits in the same
+outline and pins, but misses two of the project's own floorplan targets, so `make signoff` failed on it and release
+1.0 delivers it as not signed off:
 
-Open items:
+- Utilisation at the floorplan is 53.2% against the floorplan check's 52%, and the placed east region is 72.5% dense
+  against 65% (the base reads 48.8% and 63.7%). The base grew with its closure RTL and the prefetch patch came out 12%
+  over its planned area, and its logic lands in the release unit's region. Three attempts were measured: RTL cuts
+  reach 52.7% (run 28); thin cells in synthesis reach 49.0% and route clean in both revisions, but leave the east
+  region at 68.0%, change the signed-off base and would need both sign-offs again (run 30). The final revision routes
+  with no violation and meets timing at this density.
 
-- The final revision's utilisation is 53.2% at the floorplan, over the floorplan check's 52%: the base grew from
-  47.8% to 48.8% with its closure RTL, and the prefetch patch came out 12% over its planned area. No area has been cut.
-- The SS timing model's setup budget for `ats_cpl_valid` lies 15.9 ps (base) and 13.6 ps (final) above the block's
-  own, over the view check's 5 ps; the integration notes ask the top for 16 ps more on that input.
-- Release 1.0: no `signoff run --release` of the final revision, and no single `make signoff` of both.
+Other open items:
+
 - The same-port rule for ordered writes (design review, F5) is not implemented: ordered writes of one stream leave
   one every three cycles on one bank.
-- Surviving mutants of sign-off's runs: three of the base's 30, whose reasons the testbench document gives, and four
-  of the final's 30, which were not read.
+- Two mutants survive every run in both revisions: bit 23 of the `FAULTS` counter, which takes over four million
+  cycles to reach, and the main-ready reset register, whose one-cycle delay the specification does not bound. The
+  testbench document gives both. The round-robin phase that caught a third covers bank 0 only.
 - A 2 MB completion taken after an invalidation's acceptance, for a page outside the range of a region that the range
   meets, is stored as the 4 KB page that was asked for; the specification allows it, and whether a large translation
   should be judged at its own size there is open.
-- The lock was not compared in the clean clones of sign-offs 03 and 06, which had no locked limits beside them; CI's
-  function run compares it.
+- The miss file at depth 48 closes its loop at placement but not the rest of the design (run 29); neither revision
+  uses it.
 
-`signoff/pending` lists the first two items, as rows of the project's own checks.
+Since the release, commits have added the bench's round-robin and stream-modes phases (each failed on the mutant
+that it answers), corrected the floorplan check so that its placed half always runs, and added run records and
+documents. CI passed 6 of 6 on them; the release's sign-off did not run them.
+
+`signoff/pending` lists the two floorplan items as rows of the project's own check.
 
 ## Targets and results
 
-Base figures are sign-off 03's (commit 281f3d7, layout run 22); final figures are sign-off 06's (commit b92a4cd,
-layout run 27). A row that names one of the project's own checks gives that check's figure from the same run.
+Figures are sign-off 08's, the release run of commit ba11613, on layout runs 22 (base) and 27 (final); its record
+check found each within 2% of sign-offs 03 and 06, which recorded them. A row that names one of the project's own
+checks gives that check's figure from the same run.
 
 | target | specification | `dtlb` | `dtlb_final` |
 |---|---|---|---|
@@ -70,8 +78,10 @@ layout run 27). A row that names one of the project's own checks gives that chec
 | power at the workload | -- | 112.9 mW | 116.3 mW |
 | DRC, router violations | 0 | 0, 0 | 0, 0 |
 | coverage, lines and branches | 90% | 99.5%, 98.4% | 99.6%, 98.5% |
-| mutants caught, all and control | 85% and 70% | 90%, 100% | 87%, 100% |
+| mutants caught, all and control | 85% and 70% | 90%, 100% | 87%, 95% |
 | utilisation at the floorplan (floorplan check) | 48% base, near 52% final; the check holds 52% | 48.8% | 53.2%, over the check |
+| placed east region density (floorplan check) | at most 65% | 63.7% | 72.5%, over the check |
+| timing models against the block at SS, TT, FF (view check) | within 5 ps | every item passes | every item passes |
 | port registers off the mean clock arrival (clock report) | within 30 ps | 14.7 ps | 10.5 ps |
 | SLVT share of cells (Vt check) | at most 35% | 0% | 0% |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
@@ -85,7 +95,7 @@ layout run 27). A row that names one of the project's own checks gives that chec
 | `make synth floorplan place cts global-route route gds` | the layout, each stage from the saved database of the one before, into `build/dtlb/` |
 | `make signoff` | both revisions' layouts and hand-off views, the sign-off command's whole run of each configuration, one after the other, and the project's own checks on each layout; fails unless all pass (about three hours; `SIGNOFF_REVISIONS=dtlb_final` takes one) |
 | `make check-floorplan check-scan check-four-state check-vt report-clocks` | the project's own checks, each with a `-bad` twin that must fail |
-| `make handoff check-views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) and their check |
+| `make handoff check-views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF corrected against the block's own timing, netlist, SPEF, SDC) and their check |
 | `make final-tree` | the final revision's sources in `build/dtlb_final/tree`, where `make -C build/dtlb_final/tree synth ...` builds it |
 | `make model` | the protocol models, outside CI |
 | `bash .ci/run` | continuous integration, which is this repository's test command |
