@@ -25,7 +25,7 @@ on both configurations and the project's own checks on both layouts (sign-off 08
 | revision | sign-off (release bars, lock, record) | own checks | release 1.0 |
 |---|---|---|---|
 | `dtlb` | SIGNOFF PASS, 29 checks | every one passes | signed off |
-| `dtlb_final` | SIGNOFF PASS, 29 checks, `[frozen]` pins and outline among them | the floorplan check misses (below); the rest pass | not signed off |
+| `dtlb_final` | SIGNOFF PASS, 30 checks, `[frozen]` pins and outline among them | the floorplan check misses (below); the rest pass | not signed off |
 
 The base revision is signed off. The final revision passes the sign-off command at the locked limits in the same
 outline and pins, but misses two of the project's own floorplan targets, so `make signoff` failed on it and release
@@ -45,6 +45,10 @@ Other open items:
 - Two mutants survive every run in both revisions: bit 23 of the `FAULTS` counter, which takes over four million
   cycles to reach, and the main-ready reset register, whose one-cycle delay the specification does not bound. The
   testbench document gives both. The round-robin phase that caught a third covers bank 0 only.
+- Two of the final revision's mutants fail only its prefetch runs: stream 7's stored privileged bit and the probe
+  register of bank 0 that never loads its PASID. Sign-off takes the prefetch runs as an extra bench, which does not
+  count at a release, because the twelve base runs fill the design's own bench (at most twelve runs in 40 seconds).
+  At a release the final's own runs catch 27 of 30 mutants and 19 of 20 in control logic.
 - A 2 MB completion taken after an invalidation's acceptance, for a page outside the range of a region that the range
   meets, is stored as the 4 KB page that was asked for; the specification allows it, and whether a large translation
   should be judged at its own size there is open.
@@ -53,7 +57,9 @@ Other open items:
 
 Since the release, commits have added the bench's round-robin and stream-modes phases (each failed on the mutant
 that it answers), corrected the floorplan check so that its placed half always runs, and added run records and
-documents. CI passed 6 of 6 on them; the release's sign-off did not run them.
+documents. CI passed 6 of 6 on them; the release's sign-off did not run them. Sign-off's function checks on the
+final revision at commit 3d0a924 (design, bench, coverage, mutants) passed: 18 runs, lines 99.6% and branches 98.5%,
+mutants 28 of 30 and 20 of 20 with the prefetch runs.
 
 `signoff/pending` lists the two floorplan items as rows of the project's own check.
 
