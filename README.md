@@ -44,7 +44,7 @@ Other open items:
   one every three cycles on one bank.
 - Two mutants survive every run in both revisions: bit 23 of the `FAULTS` counter, which takes over four million
   cycles to reach, and the main-ready reset register, whose one-cycle delay the specification does not bound. The
-  testbench document gives both. The round-robin phase that caught a third covers bank 0 only.
+  testbench document gives both. The round-robin phase that caught a third places its waiters in rows 0 to 7 only.
 - Two of the final revision's mutants fail only its prefetch runs: stream 7's stored privileged bit and the probe
   register of bank 0 that never loads its PASID. Sign-off takes the prefetch runs as an extra bench, which does not
   count at a release, because the twelve base runs fill the design's own bench (at most twelve runs in 40 seconds).
