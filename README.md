@@ -57,9 +57,10 @@ Other open items:
 
 Since the release, commits have added the bench's round-robin and stream-modes phases (each failed on the mutant
 that it answers), corrected the floorplan check so that its placed half always runs, and added run records and
-documents. CI passed 6 of 6 on them; the release's sign-off did not run them. Sign-off's function checks on the
-final revision at commit 3d0a924 (design, bench, coverage, mutants) passed: 18 runs, lines 99.6% and branches 98.5%,
-mutants 28 of 30 and 20 of 20 with the prefetch runs.
+documents, and the round-robin phase runs on both banks. CI passed 6 of 6 at commit 55974c8; the release's sign-off
+did not run these changes. Sign-off's function checks on the final revision at the same commit (design, bench,
+coverage, mutants) passed: 18 runs, lines 99.6% and branches 98.5%, mutants 28 of 30 and 20 of 20 with the prefetch
+runs.
 
 `signoff/pending` lists the two floorplan items as rows of the project's own check.
 
