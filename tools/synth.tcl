@@ -43,8 +43,9 @@ read_liberty $library_folder/fakeram_256x128.lib
 read_liberty $library_folder/fakeregfile_128x64.lib
 read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
 
-# thin cells crowd the pins; flip-flops only of kinds that have a scan twin (DFFHQN to SDFH after the floorplan)
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
+# the thinnest cells (xp33, xp25, xp2) crowd the pins; from xp5 up they route clean and take 4 to 5% off the cell area
+# (layout runs 30 and 31). Flip-flops only of kinds that have a scan twin (DFFHQN to SDFH after the floorplan)
+set_dont_use {*xp33*_ASAP7* *xp25*_ASAP7* *xp2*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # registers keep their names, count and polarity, so that the RTL check can pair them
 set_register_policy keep
