@@ -5,13 +5,14 @@ BUILD := build/dtlb
 STAMPS := $(BUILD)/stamps
 LOGS := $(BUILD)/logs
 PYTHON_EXE ?= python3
+UNIT_PICTURE ?= doc/images/dtlb_place_units.png
 TIME := /usr/bin/time -f "%e s wall, %M kB peak"
 
 RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON) 2>/dev/null)
 FLOW_COMMON := flow/libraries.tcl flow/timing_setup.tcl constraints/dtlb_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/power.tcl flow/guides.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad pictures model test report-inputs FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad pictures unit-picture model test report-inputs FORCE
 
 # a stamp holds the checksum of its file and changes only with the content, so stages rerun on content alone
 $(STAMPS)/%.sha256: FORCE
@@ -57,6 +58,14 @@ pictures: $(BUILD)/place/dtlb.odb
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER PICTURE_STAGE=place PICTURE_FOLDER=doc/images \
 	    openroad -threads $(THREADS) -no_init -exit flow/picture.tcl > $(LOGS)/pictures.log 2>&1
 	$(PYTHON_EXE) flow/density_map.py $(BUILD)/place/density.csv doc/images/dtlb_place_density.png
+
+# placed cells coloured by unit over the floorplan's regions, with each unit's placed area by region, on request
+unit-picture: $(BUILD)/place/dtlb.odb
+	@mkdir -p $(LOGS)
+	UNIT_DATABASE=$(BUILD)/place/dtlb.odb UNIT_CSV=$(BUILD)/place/units.csv \
+	    openroad -threads $(THREADS) -no_init -exit flow/unit_cells.tcl > $(LOGS)/unit_picture.log 2>&1 || (tail -20 $(LOGS)/unit_picture.log; exit 1)
+	@grep -A15 "^placed cell area" $(LOGS)/unit_picture.log
+	$(PYTHON_EXE) flow/unit_map.py $(BUILD)/place/units.csv $(UNIT_PICTURE)
 
 # layout from placement to GDS; each stage starts from the database of the one before, and global routing stops
 # without a database where tracks overflow, its congestion map drawn either way

@@ -69,6 +69,7 @@ foreach inst $macros {
     set on_grid [expr {abs($offset - round($offset)) < 1e-6 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
     result "$name on the row grid, fixed" [format "%.3f" [um [$box yMin]]] "rows" $on_grid
     if {[regexp {u_array_b([01])_w([0-3])\.} $name -> bank way]} {
+        if {$way == 1} { set strip_split [um [$box xMin]] }
         set field_left [expr {min($field_left, [um [$box xMin]])}]
         set field_right [expr {max($field_right, [um [$box xMax]])}]
         set array_top [expr {max($array_top, [um [$box yMax]])}]
@@ -168,16 +169,16 @@ if {$placed == [llength $cells] && $placed > 0} {
             lappend channels [list [expr {[um [$box xMax]] + $halo}] [um [$box yMin]] [expr {[um [$box xMax]] + 12.0 - $halo}] [um [$box yMax]]]
         }
     }
-    set field_middle [expr {($field_left + $field_right) / 2.0}]
+    # the strip above the field splits at the west edge of way 1
     set ring_bottom [expr {$core_top - 2.7}]
     set regions [dict create \
         west [list [list $core_left $core_bottom [expr {$field_left - $halo}] $core_top] \
-            [list [expr {$field_left - $halo}] [expr {$array_top + $halo}] $field_middle $ring_bottom]] \
+            [list [expr {$field_left - $halo}] [expr {$array_top + $halo}] $strip_split $ring_bottom]] \
         bus_stage1 [list [list [expr {$field_left - $halo - $bus_width}] $core_bottom [expr {$field_left - $halo}] $array_top]] \
         channels $channels \
         bus_stage2 [list [list [expr {$field_right + $halo}] $core_bottom [expr {$field_right + $halo + $bus_width}] $array_top]] \
         east [list [list [expr {$field_right + $halo}] $core_bottom $core_right $core_top] \
-            [list $field_middle [expr {$array_top + $halo}] [expr {$field_right + $halo}] $ring_bottom]] \
+            [list $strip_split [expr {$array_top + $halo}] [expr {$field_right + $halo}] $ring_bottom]] \
         north [list [list $field_left $ring_bottom $field_right $core_top]]]
     set units [dict create west {^u_(miss_file|invalidate)\.|^u_bus_pipeline\.stage1_} bus_stage1 {^u_bus_pipeline\.stage1_} \
         channels {^u_lane[01]\.} bus_stage2 {^u_bus_pipeline\.stage2_} east {^u_(ingress|release)\.|^u_bus_pipeline\.stage2_} north {^u_ring_node\.}]

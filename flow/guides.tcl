@@ -55,14 +55,15 @@ foreach bank {0 1} {
     guide lane$bank [instances_named "^u_lane$bank\\."] $boxes
 }
 
-# the strip above the field: the ring node along the north edge under its pins, and below it the west half
-# for the west units and the east half for the east units, which outgrow their columns at 65%
+# the strip above the field: the ring node along the north edge under its pins, and below it the west units' part
+# up to the west edge of way 1 and the east units' part beyond it, since the east units outgrow their column at 65%.
+# Split at the field's middle, the strip left the final revision's east region 72.5% dense and the west 52.3%
 set strip_bottom [expr {$array_top + 1}]
 set ring_bottom [expr {$core_top - 2.7}]
-set field_middle [expr {($field_left + $field_right) / 2.0}]
+set strip_split [lindex $way_left 1]
 guide ring_node [instances_named {^u_ring_node\.}] [list [list $field_left $ring_bottom $field_right $core_top]]
 
 # the west units are fenced, since the placer otherwise draws the miss file into the field towards the lanes
 guide west_units [instances_named {^u_(miss_file|invalidate)\.}] [list \
     [list $core_left $core_bottom [expr {$field_left - 1 - $bus_column_width}] $core_top] \
-    [list [expr {$field_left - 1 - $bus_column_width}] $array_top $field_middle $ring_bottom]]
+    [list [expr {$field_left - 1 - $bus_column_width}] $array_top $strip_split $ring_bottom]]
