@@ -36,6 +36,11 @@ if {[info exists ::env(LAYOUT_SETTINGS)]} { source $::env(LAYOUT_SETTINGS) }
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable -repair_clock_nets \
     -sink_clustering_max_diameter 20 {*}$clock_tree_options
 set_propagated_clock [all_clocks]
+# the builder moves each clock gate to the middle of its registers, over a macro where they lie on both sides of one.
+# Legalized only at the end, such a gate landed in a fence that was not its own and was carried out of it, up to
+# 125 um, and the registers of the final revision's prefetch streams came 75 ps late (skew 90 ps at SS). The gates
+# and buffers are legalized here, so that the choices below see where they stand, and those in a fence join it
+detailed_placement
 
 proc restore_fences {} {
     set block [ord::get_db_block]
@@ -49,10 +54,10 @@ proc restore_fences {} {
         foreach inst $members { $group addInst $inst }
         lappend groups $group $boxes
     }
-    # buffers that now stand inside a fence join its group
+    # buffers and clock gates that now stand inside a fence join its group
     set joined 0
     foreach inst [$block getInsts] {
-        if {![string match BUF* [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
+        if {![regexp {^(BUF|ICG)} [[$inst getMaster] getName]] || [$inst getGroup] ne "NULL"} continue
         lassign [$inst getLocation] x y
         foreach {group boxes} $groups {
             foreach box $boxes {
@@ -237,7 +242,7 @@ foreach entry $port_buffers {
 }
 puts "clock tree: [llength $port_buffers] buffers for [tcl::mathop::+ 0 {*}[lmap entry $port_buffers { llength [lindex $entry 1] }]] port registers over 20 ps from the mean"
 
-puts "clock tree: [restore_fences] buffers inside the fences joined their groups"
+puts "clock tree: [restore_fences] buffers and gates inside the fences joined their groups"
 file mkdir build/dtlb/cts
 source flow/scan_reorder.tcl
 detailed_placement
