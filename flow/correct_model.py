@@ -1,7 +1,8 @@
-# a timing model as written, with its port budgets raised where the block's own timing at the same corner needs more:
-# correct_model.py WRITTEN BLOCK_TIMING OUTPUT [--limits FILE], which prints each change. The model writer left out a
-# path through a full adder's carry-to-sum arcs, so a budget can be too generous; a table is shifted as a whole, by
-# what its port lacks at zero slews, and a model that is pessimistic is left as it is
+# a timing model as written, with its port budgets moved to the block's own timing at the same corner where they
+# differ: correct_model.py WRITTEN BLOCK_TIMING OUTPUT [--limits FILE], which prints each change. The model writer left
+# out a path through a full adder's carry-to-sum arcs, so a budget can be too generous, and with thin cells it gave
+# rsp0_ready at SS a setup budget 15.8 ps short of the block's; a table is shifted as a whole, by what its port
+# differs at zero slews
 import argparse
 import re
 import sys
@@ -37,7 +38,7 @@ def main():
             sys.exit(f"correct_model: no {' or '.join(k for k in kinds if k not in arcs)} arc for {port}")
         figures = port_figures(port, direction, arcs, timing, reference, limits, clocks)
         for kind, (label, from_model, from_block) in zip(kinds, figures):
-            if from_model - from_block > SLACK_PS:
+            if abs(from_model - from_block) > SLACK_PS:
                 shift = from_model - from_block
                 shifts[port, kind] = -shift if kind == "early" else shift
                 print(f"{direction} {port:<28} {label}: model {from_model:7.1f}, block {from_block:7.1f} ps, "
