@@ -47,7 +47,7 @@ set array_top -1e9
 set channels {}
 foreach inst $macros {
     set box [$inst getBBox]
-    if {[regexp {u_array_b([01])_w([0-3])\.} [$inst getName]] -> bank way]} {
+    if {[regexp {u_array_b([01])_w([0-3])\.} [$inst getName] -> bank way]} {
         if {$way == 1} { set strip_split [um [$box xMin]] }
         set field_left [expr {min($field_left, [um [$box xMin]])}]
         set field_right [expr {max($field_right, [um [$box xMax]])}]
