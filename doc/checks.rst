@@ -75,7 +75,9 @@ Views
 the LEF's pin shapes against the DEF's, and each timing model's port budgets against the block's own timing at its
 corner. The Fretsaw-DTLB integration notes, section Views, give its items and its results. On the models as written
 it failed on ``ats_cpl_valid``'s setup budget in layout runs 22, 23 and 27, which led to the models' correction that
-the same section describes; on the corrected models of runs 22 and 27 every item passes.
+the same section describes; on the corrected models of runs 22 and 27 every item passes. In layout run 31 the written
+SS models were pessimistic instead (``rsp0_ready`` of the base 15.8 ps, ``ats_cpl_valid`` of the final 8.7 ps under
+the block's budget), which the correction then moved as well; the corrected models pass every item.
 
 Results
 -------
@@ -123,8 +125,9 @@ bad input                                change                             fail
 ``view_liberty_pin_renamed.sed``         ``rsp0_valid`` renamed in a copy   SS Liberty pins, ``rsp0_valid``
                                          of the SS timing model             missing
 the SS model as written, before its      ``ats_cpl_valid``'s setup budget   SS ``ats_cpl_valid``, setup budget
-correction                               16 ps (base), 14 ps (final) over   15.9 and 13.6 ps apart
-                                         the block's
+correction                               16 ps (base), 14 ps (final) over   15.9 and 13.6 ps apart (runs 22
+                                         the block's                        and 27); 5.7 ps apart in run 31's
+                                                                            base, with every port compared
 ======================================== ================================== ================================== =======
 
 The runtime of the scan cases is for both, on the global placement netlist. On the routed netlist they took 36 s and

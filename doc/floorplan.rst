@@ -45,18 +45,18 @@ macros stand in a column 6 um inside the east edge, bank 0 beside the north row 
 R0 so that their pins face the release logic. Every macro is fixed, and rows stop 1 um from it.
 
 The regions are sized from the measured area of their units at 65%. The release unit alone takes 8,182 um2, so the
-east units (9,132 um2 with ingress and bus stage 2) need the east column and the east half of the strip, and the west
-units (2,565 um2) the west column and the west half of the strip.
+east units (9,132 um2 with ingress and bus stage 2) need the east column and most of the strip, and the west units
+(2,565 um2) the west column and the strip's west part. The strip splits between them at the west edge of way 1.
 
 ================= ======================================= ============================== ============
 region            contents                                size (um)                      units (um2)
 ================= ======================================= ============================== ============
-west              miss file, ATS, invalidation, bus       17.3 x 229, and 45 x 43 of     2,565
+west              miss file, ATS, invalidation, bus       17.3 x 229, and 29 x 42 of     2,565
                   stage 1 at its east side                the strip
 compare channels  lane of the row's bank                  4 x 10 x 84                    682
 middle channel    fill and address wires, counters        91 x 15
 north             ring node, under its pins               91 x 2.7                       63
-east              ingress, release, payload macros, bus   66.8 x 229, and 45 x 43 of     9,132
+east              ingress, release, payload macros, bus   66.8 x 229, and 62 x 42 of     9,132
                   stage 2 at its west side                the strip
 ================= ======================================= ============================== ============
 
@@ -68,8 +68,17 @@ The east units follow their pins and macros, and the floorplan check holds every
 outline, after placement and repair, the west region was 55.0% dense with 99.8% of its units inside, and the east
 region 64.7% with 96.1% (commit 7328a7f). The reset registers, port registers and range copies took the east region
 to 65.8%, while the ring node's strip, then 10.8 um tall, stood 7% dense. The strip is now 2.7 um tall, and the 8.1 um
-freed joins the halves of the strip below it: after placement the west region is 52.3% dense, the east region 63.7%
+freed joins the halves of the strip below it: after placement the west region was 52.3% dense, the east region 63.7%
 and the ring node's strip 27.7% (layout run 22).
+
+The final revision's prefetch unit is not fenced and lands between the lanes and ingress: in the middle channel, in
+the strip and along the east column's west edge. With the strip split at the field's middle, it left the final's east
+region 72.5% dense and the west 52.3% (layout run 27). With the split at the west edge of way 1, 16.72 um further
+west, and thin cells in synthesis, the final's placed regions read 55.7% west and 64.2% east, and the base's 54.9%
+and 58.7% (layout run 31). The release unit hardly grows in the final revision: it places 8,275 um2 of cells in the
+base (run 22) and 8,301 um2 in the final (run 27). But the base places 232 um2 of them in the middle channel, which
+the final's prefetch unit takes, so in the final they stand in the east region. ``make unit-picture`` draws the
+placed cells by unit over the regions and tables each unit's placed area by region; layout run 31 gives both tables.
 
 Pins
 ----
@@ -215,7 +224,10 @@ with clock wires estimated on M5 (19 ohm/um, where the platform's clock estimate
 it without looking at the data paths, with its skew bounded to 30 ps and its leaves aimed at 40 ps of slew, and
 its sink clusters are at most 20 um wide. The placer closes the fenced regions (lanes, bus columns, west units,
 ring node) to clock buffers, which then land tens of microns from their registers, so the fences come off while
-the tree is built and return with the tree's buffers that stand inside them.
+the tree is built and return with the tree's buffers and clock gates that stand inside them. The builder moves each
+clock gate to the middle of its registers, over a macro where they lie on both sides of one, so the gates and buffers
+are legalized right after the tree is built: left to the stage's end, a prefetch stream's gate was carried out of a
+lane's fence, up to 125 um, and its registers came 75 ps after the mean at SS (layout run 31).
 
 The macros' clock pins leave clk while the tree is built, so that the builder makes no macro tree of its own.
 Since each loads 25 fF, as much as forty registers, each then gets a ``BUFx12`` 2 um outside its pin edge, fed from
@@ -252,9 +264,11 @@ checks antennas (the technology has no antenna rules, so the check only counts),
 database, DEF and netlist, without fill and tap cells, to ``build/dtlb/final``. The macros' signal pins stand
 within 0.024 um of their own M4 supply stripes, so while the router runs a V4 blockage over each pin edge makes it
 enter the pins along M4 from outside. ``flow/route_eco.tcl`` then reads the routed database with its extracted
-wires and, only where a pin is over its slew limit or an end misses setup, repairs slew and load with a tenth in hand
-and setup to 5 ps, legalises only the cells that it added or resized, and routes the touched nets again; otherwise it
-writes nothing. The base needs no repair; the final revision's run 27 needed 73 cells. ``make gds`` streams the DEF through KLayout with the platform's layer map and
+wires and, only where a pin is over its slew limit or an end has under 20 ps of setup slack, repairs slew and load
+with a tenth in hand and setup to 25 ps, legalises only the cells that it added or resized, and routes the touched
+nets again; otherwise it writes nothing. The margin keeps the setup slack that release 1.0 signed off: in layout run
+31 the round resized 3 cells of the base (+11.7 to +25.6 ps) and added or resized 47 of the final revision (-31.0 to
++25.2 ps). ``make gds`` streams the DEF through KLayout with the platform's layer map and
 the cells' GDS, the cells kept as instances and the macros, which ship no layout, as empty cells of their own name.
 ``make route-pictures`` draws the routed layout with the supply nets hidden, and the congestion map.
 

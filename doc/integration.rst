@@ -31,15 +31,17 @@ Clocks and resets
 
 ``clk`` (1.0 GHz) clocks every port except the ring, which runs on ``ring_clk`` (200 MHz, asynchronous to ``clk``).
 Each clock has its own tree inside the block from its north pin. The timing models carry each tree's insertion delay
-(``min_clock_tree_path``, ``max_clock_tree_path``), which the top's tree is balanced against; at zero input slew, on
-layout run 22:
+(``min_clock_tree_path``, ``max_clock_tree_path``), which the top's tree is balanced against; at the smallest input
+slew, on layout run 31 (release 1.1):
 
-============== ============= ============= =============
-clock          SS (ps)       TT (ps)       FF (ps)
-============== ============= ============= =============
-``clk``        270 to 347    198 to 257    158 to 206
-``ring_clk``   56 to 59      42 to 45      34 to 36
-============== ============= ============= =============
+======================= ============= ============= =============
+clock                   SS (ps)       TT (ps)       FF (ps)
+======================= ============= ============= =============
+``clk``, base           281 to 349    211 to 261    171 to 215
+``clk``, final          230 to 317    174 to 235    142 to 192
+``ring_clk``, base      55 to 61      42 to 46      34 to 37
+``ring_clk``, final     60 to 65      45 to 49      36 to 40
+======================= ============= ============= =============
 
 Both resets are active low, asserted asynchronously and released through a synchronizer of their own in the block,
 so they need no timing at the top beyond one ``clk`` period from the pin (the constraints bound them so and drop hold).
@@ -155,14 +157,15 @@ The models hold these differences from the block's own timing, which the top has
 - The output figures carry no credit for the clock path that the launching register shares with the budgets'
   reference register, so they are pessimistic by that credit: up to 4 ps in the base revision and 33 ps (on
   ``ats_req_va``) in the final one, with derates.
-- The model writer leaves out a path through a full adder's carry-to-sum arcs: the block's worst path from
-  ``ats_cpl_valid`` runs through one into the miss file's ``cpl_ready_q``, and the written models gave this input 16
-  and 14 ps more than the block has at SS (base and final revision), 10 and 8 ps at TT, 7 and 5 ps at FF. ``make
-  handoff`` therefore compares each written model with the block's own timing at its corner, port by port, and shifts
-  a port's setup or hold tables, or its clock-to-output tables, by what the model lacks wherever it is more than 0.5
-  ps too generous; ``build/dtlb/logs/correct_model_CORNER.log`` lists each shift. A pessimistic model is left as
-  written. In both revisions this shifts ``ats_cpl_valid``'s setup tables and the clock-to-output tables of 1 to 11
-  outputs by 0.5 to 1.1 ps at each corner; no hold table needs a shift.
+- The written models differ from the block's own timing by up to 16 ps. On layout runs 22 and 27 the writer left out
+  a path through a full adder's carry-to-sum arcs, the block's worst path from ``ats_cpl_valid`` into the miss file's
+  ``cpl_ready_q``, and gave this input 16 and 14 ps more than the block has at SS (base and final revision). On
+  layout run 31 the SS models are pessimistic instead: ``rsp0_ready`` of the base gets 15.8 ps less than the block
+  has, ``ats_cpl_valid`` of the final 8.7 ps less. ``make handoff`` therefore compares each written model with the
+  block's own timing at its corner, port by port, and shifts a port's setup or hold tables, or its clock-to-output
+  tables, to the block's figure wherever they differ by more than 0.5 ps either way;
+  ``build/dtlb/logs/correct_model_CORNER.log`` lists each shift. On run 31 this moves 23 to 109 budgets of 20 to 88
+  ports at each corner.
 - Exceptions with ``-to`` or ``-through`` (the scan outputs' bound) are left out of the models, which may be too tight
   on ``scan_out``.
 
@@ -184,6 +187,9 @@ run 27, final revision      fails on ``ats_cpl_valid`` alone (model 629.6 ps, bl
                             ``make signoff``; every pin item passes
 run 22, corrected models    every item passes at SS, TT and FF, and so do all 10,441 items over every budgeted port
 run 27, corrected models    the same
+run 31, base                fails on ``rsp0_ready``'s setup budget alone (model 456.5 ps, block 472.3 ps)
+run 31, final revision      fails on ``ats_cpl_valid``'s setup budget alone (model 581.9 ps, block 590.6 ps)
+run 31, corrected models    every item passes at SS, TT and FF in both revisions, over every budgeted port too
 =========================== ========================================================================================
 
 Revisions

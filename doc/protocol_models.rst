@@ -621,9 +621,10 @@ bench case with large pages can show what the RTL does.
 
 The protocol phase has that case, with a 2 MB completion taken from 3 cycles before to 450 cycles after the
 invalidation's handshake. When the invalidation covers the whole region or the page asked for, the miss and every
-later lookup get the new translation. When it covers another 4 KB page of the region, a completion taken from
-1 cycle after the handshake, the acceptance cycle itself, cycles after the handshake on is stored: the miss leaves after ``inv_cpl`` with the old address, and later
-lookups of the page asked for hit the old translation. The page asked for lies outside the range, so the bench
+later lookup get the new translation. When it covers another 4 KB page of the region, a completion taken from the
+acceptance cycle on, 1 cycle after the handshake, is stored in the row of the 4 KB page asked for with its 2 MB size
+kept: the miss leaves after ``inv_cpl`` with the old address, and later lookups of the page asked for hit the old
+translation. The page asked for lies outside the range, so the bench
 counts this as allowed, and the run passes. The translation overlaps the range at its own size, though, and the
 interface specification (Invalidation) says both that the invalidation clears such a translation and that a miss
 whose completion has been taken but not yet stored becomes stale when its translation overlaps. A completion taken

@@ -317,9 +317,9 @@ read is not stored. Measured in layout run 23, the patch came out 11.7% above th
 grown to 82,389 cells and 48.8% with its reset registers, port registers and range copies. Synthesis counts 90,005
 cells and 19,239 registers for the final revision (9.2% over the base, layout run 26), and the floorplan check reads
 53.2% in the frozen outline, over its 52%, and 72.5% in the placed east region, over its 65%. Of three attempts to
-cut area (Layout runs, run 28), the RTL cuts reach 52.7%; only thin cells in synthesis reach 49.0%, for both
-revisions. Routed in run 30, they leave no violation, but the east region stays at 68.0% and the signed-off base
-would change, so neither revision uses them.
+cut area (Layout runs, run 28), the RTL cuts reach 52.7%; only thin cells in synthesis reach 49.0%. Release 1.1
+takes them in both revisions, with the strip above the field split at the west edge of way 1 (Layout runs, run 31):
+45.2% and 49.0% at the floorplan, and the final's placed east region at 64.2%.
 
 Prefetch cannot issue a page's ATS request before the cycle after the L2 of the miss on the page before, so on a
 sequential stream it saves at most the time between two pages, and only while the page's own lookup still finds the

@@ -41,6 +41,8 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 29 final at depth 48           6523035 placement    -48.4     -2.47     --        --       --         --           --
 30 thin cells, base            657f031 route        +2.9      0         +11.2     0        0          --           --
 30 thin cells, final           657f031 route        +19.5     0         +15.1     0        0          --           --
+31 release 1.1 flow, base      55d0338 GDS          +25.6     0         +15.2     0        0          27,153 (68%) --
+31 release 1.1 flow, final     55d0338 GDS          +25.2     0         +13.5     0        0          28,477 (71%) --
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
@@ -97,6 +99,7 @@ Records
 - Run 28: three attempts at the final revision's area
 - Run 29: the final revision's miss-file loop at depth 48
 - Run 30: thin cells in synthesis, both revisions routed
+- Run 31: thin cells, the strip split at way 1, clock gates legalized with the tree (release 1.1's flow)
 
 Sign-off runs
 -------------

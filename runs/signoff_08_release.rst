@@ -129,7 +129,10 @@ the recipe run both halves.
 Failed or unchecked
 -------------------
 
-Both configurations pass the release bars, with the lock compared and every figure within 2% of its record. ``make
+Both configurations pass the release bars, with the lock compared and every figure within 2% of its record. The
+base's ``rtl`` check passed with a note that this record left out when it was written: 2 of its 54,969 compare points
+(``u_release.u_payload_b0_h1.u_macro/wdata_in[62]`` and ``u_miss_file.active_grant_parity[0]``) rested on 20,000
+random cycles, not a proof. Sign-off 01 had noted one such point; the records between said nothing of it. ``make
 signoff`` failed on the final revision's floorplan check, on utilisation and east region density, both listed as open
 items. The final revision's sign-off counted one control mutant that its bench does not catch (``u_prefetch.load[0]``
 stuck at 0 as the condition that loads ``probe_pasid``), which sign-off 06 also reported as missed by the design's
