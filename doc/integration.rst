@@ -117,11 +117,24 @@ Supply
 231.13 um: eight pairs at a pitch of 21.6 um from the west edge, VSS 3.2 um west of VDD, and one pair over the payload
 column (VSS at 165.36 um, VDD at 168.56 um). The top connects its M9 grid or bumps to every strap.
 
-At the sustained workload of the testbench the base revision takes 112.9 mW and the final revision 116.3 mW. Fed at
-its M9 pins, the block's own grid drops at most 1.41% (base) and 1.43% (final) of the supply on either rail, against
-2% each in the specification, so the top's grid up to the pins has the rest of its budget. These are sign-off 08's
-figures, on layout runs 22 and 27; they rest on the memories' typical views and the specification's fixed memory
-power, and are estimates.
+At the sustained workload of the testbench the base revision takes 112.6 mW and the final revision 115.0 mW. Fed at
+its M9 pins, the block's own grid drops at most 1.41% (base) and 1.40% (final) of the supply on either rail, against
+2% each in the specification, so the top's grid up to the pins has the rest of its budget. These are sign-off 09's
+figures, on layout run 31 (release 1.1); they rest on the memories' typical views and the specification's fixed
+memory power, and are estimates.
+
+=================== =================== =================== =================== ===================
+power (mW)          base, release 1.0   base, release 1.1   final, release 1.0  final, release 1.1
+=================== =================== =================== =================== ===================
+macros              79.2                79.3                79.3                79.3
+clock               7.3                 7.3                 8.5                 7.4
+logic               24.8                24.4                26.9                26.6
+leakage             1.6                 1.6                 1.6                 1.6
+all                 112.9               112.6               116.3               115.0
+=================== =================== =================== =================== ===================
+
+Logic is what the other rows leave. The final revision's clock power fell by 1.1 mW, and each revision's logic by
+0.3 to 0.4 mW, with thin cells and more hold buffers together; what each change moved was not measured apart.
 
 Views
 -----

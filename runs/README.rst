@@ -41,8 +41,8 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 29 final at depth 48           6523035 placement    -48.4     -2.47     --        --       --         --           --
 30 thin cells, base            657f031 route        +2.9      0         +11.2     0        0          --           --
 30 thin cells, final           657f031 route        +19.5     0         +15.1     0        0          --           --
-31 release 1.1 flow, base      55d0338 GDS          +25.6     0         +15.2     0        0          27,153 (68%) --
-31 release 1.1 flow, final     55d0338 GDS          +25.2     0         +13.5     0        0          28,477 (71%) --
+31 release 1.1 flow, base      55d0338 GDS          +42.5 (6) 0 (6)     +14.2 (6) 0        0          27,153 (68%) 0 (6)
+31 release 1.1 flow, final     55d0338 GDS          +13.3 (6) 0 (6)     +11.9 (6) 0        0          28,477 (71%) 0 (6)
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
@@ -53,7 +53,8 @@ the windows that its deck ran (sign-off 01 on run 12's first route: 87 of 432 wi
 not run. (3) Sign-off 03, the whole run, on run 22's layout rebuilt from a clean checkout; sign-off 08, the release run,
 gave the same figures for runs 22 and 27. (4) Sign-off 06, the whole run; the flow's own figures after its repair round
 were +4.5 ps and +15.0 ps. (5) The best of run 28's six builds of the final revision, its two RTL cuts together, at four
-threads; its record gives the rest. Runs 16 to 21 ran with four threads, on flow changes not yet committed when they
+threads; its record gives the rest. (6) Sign-off 09, the record runs; the flow's own figures after its repair round
+were +25.6 and +15.2 ps (base) and +25.2 and +13.5 ps (final). Runs 16 to 21 ran with four threads, on flow changes not yet committed when they
 ran, which landed later with run 22's flow: runs 16, 17, 19 and 20 the port registers, the scan order and the shared
 timing report, run 21 the power grid; run 18's early input clocks were not kept, and run 22 keeps only the output
 registers beside their pins. Runs 19 and 20 took sign-off's ``--only slack,electrical``.
@@ -112,6 +113,8 @@ Sign-off runs
 - Sign-off 06: the final revision passes, on the layout of run 27
 - Sign-off 07: the base revision's release run passes, on the layout of run 22
 - Sign-off 08: release 1.0, both revisions' release runs from one ``make signoff``, on the layouts of runs 22 and 27
+- Sign-off 09: release 1.1's figures recorded, both revisions, on the layouts of run 31
 
-``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-offs 03 (``dtlb``) and 06
-(``dtlb_final``), each by ``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs.
+``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 09 for both revisions, each by
+``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs; release 1.0's were
+sign-offs 03 (``dtlb``) and 06 (``dtlb_final``), and its commit ba11613 keeps them.
