@@ -75,11 +75,13 @@ Open items:
 
 Sign-off's `rtl` check proves the routed netlist equal to the RTL. On release 1.0's base it noted that 2 of 54,969
 compare points (`u_release.u_payload_b0_h1.u_macro/wdata_in[62]` and `u_miss_file.active_grant_parity[0]`) rested on
-20,000 random cycles, not a proof; no record said so from sign-off 01 (one point then) to sign-off 08. On release
-1.1 it proves every point in both revisions: all 809 outputs, 17,488 registers' next states and 1,696 macro inputs of
-the base, and all 809 outputs, 19,239 registers and 1,696 macro inputs of the final. The project's own equivalence run (CI, the netlist after global placement)
-proves the base equal to the RTL at its 809 outputs and 1,696 macro inputs, `wdata_in[62]` among them, with registers
-not paired; `active_grant_parity[0]` is not a compare point of its own there.
+20,000 random cycles, not a proof. Sign-off 01's record noted one such point; the records after it left the note out
+until sign-off 08's was amended. On release 1.1 the check proves every point in both revisions: all 809 outputs,
+17,488 registers' next states and 1,696 macro inputs of the base, and 809 outputs, 19,239 registers and 1,696 macro
+inputs of the final. The project's own equivalence run (the CI step, on the base's netlist after global placement, at
+commit 6c8cedb) proves that netlist equal to the RTL at its 809 outputs and 1,696 macro inputs, `wdata_in[62]` among
+them, with registers not paired one to one; `active_grant_parity[0]` is no compare point of its own there, so that
+run proves it only through the outputs and macro inputs that it reaches.
 
 `signoff/pending` is empty.
 
