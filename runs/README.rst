@@ -114,6 +114,7 @@ Sign-off runs
 - Sign-off 07: the base revision's release run passes, on the layout of run 22
 - Sign-off 08: release 1.0, both revisions' release runs from one ``make signoff``, on the layouts of runs 22 and 27
 - Sign-off 09: release 1.1's figures recorded, both revisions, on the layouts of run 31
+- Sign-off 10: release 1.1, both revisions' release runs from one ``make signoff``, on the layouts of run 31
 
 ``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 09 for both revisions, each by
 ``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs; release 1.0's were

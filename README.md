@@ -31,22 +31,22 @@ runs describe them.
 
 ## Status
 
-Release 1.1 recovers area in both revisions so that the final revision meets the floorplan check in the frozen
-outline and pins. Synthesis takes thin cells from `xp5` up, the strip above the array splits at the west edge of way 1,
-the clock tree stage legalizes the clock gates right after the tree, and the route stage repairs setup to a 25 ps
-margin (layout run 31). Function is unchanged: no RTL or bench file changed.
+Release 1.1 is commit 330f59a. It recovers area in both revisions so that the final revision meets the floorplan
+check in the frozen outline and pins: synthesis takes thin cells from `xp5` up, the strip above the array splits at
+the west edge of way 1, the clock tree stage legalizes the clock gates right after the tree, and the route stage
+repairs setup to a 25 ps margin (layout run 31). Function is unchanged: no RTL or bench file changed. `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone of it, with the locked limits beside the clone, built both revisions,
+their hand-off views and view checks, and ran `signoff run --release` on both configurations and the project's own
+checks on both layouts (sign-off 10):
 
-| revision | sign-off 09, `--record` | own checks | release 1.0 (sign-off 08) |
-|---|---|---|---|
-| `dtlb` | SIGNOFF PASS, 28 checks | every one passes | signed off |
-| `dtlb_final` | SIGNOFF PASS, 29 checks, `[frozen]` pins and outline among them | every one passes | not signed off: floorplan check missed |
+| revision | sign-off (release bars, lock, record) | own checks | release 1.1 | release 1.0 (commit ba11613, sign-off 08) |
+|---|---|---|---|---|
+| `dtlb` | SIGNOFF PASS, 29 checks | every one passes | signed off | signed off |
+| `dtlb_final` | SIGNOFF PASS, 30 checks, `[frozen]` pins and outline among them | every one passes | signed off | not signed off: floorplan check missed |
 
-Sign-off 09 ran `make signoff SIGNOFF_FLAGS=--record` for each revision on layout run 31 in this repository, and
-recorded the figures in `runs/signoff.csv`. Its base run ended FAILED on the view check alone, which missed by 15.8 ps
-on the SS model's `rsp0_ready` before the model correction was mended (commit 65cebb2); the mended views pass every
-item in both revisions. The release run of release 1.1, `make signoff SIGNOFF_FLAGS=--release` from a clean clone
-beside the locked limits, has not run yet, so release 1.1 is not declared; release 1.0 (commit ba11613, sign-off 08)
-stays the released design, and builds from its commit.
+Sign-off 09 recorded the figures in `runs/signoff.csv` with `make signoff SIGNOFF_FLAGS=--record` on the same layouts,
+and sign-off 10 found every figure equal to its record. Release 1.0 stays buildable from commit ba11613, and its
+records stay in `runs/`.
 
 Open items:
 
@@ -87,8 +87,8 @@ run proves it only through the outputs and macro inputs that it reaches.
 
 ## Targets and results
 
-Figures are sign-off 09's, on layout run 31 (commit 55d0338, its layout files unchanged since), and in brackets
-release 1.0's from sign-off 08 on layout runs 22 and 27. A row that names one of the project's own checks gives that
+Figures are sign-off 10's, the release run of commit 330f59a, on layout run 31, equal to sign-off 09's record; in
+brackets release 1.0's from sign-off 08 on layout runs 22 and 27. A row that names one of the project's own checks gives that
 check's figure from the same layout.
 
 | target | specification | `dtlb` 1.1 (1.0) | `dtlb_final` 1.1 (1.0) |
