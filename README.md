@@ -52,7 +52,7 @@ Open items:
 
 - Hold buffers were not cut: release 1.1 carries 5,138 in the base and 5,919 in the final against 4,601 and 4,837,
   3,207 and 3,684 of them in the bus stage 1 column. The column's clock reaches it 31 ps after the reference register's
-  at FF, almost all of it the 5% derates on two branches that share only the root; five attempts to take the column's
+  at FF, almost all of it the 5% derates on two branches that share only the root; four attempts to take the column's
   clock earlier, widen the column or free the hold cells missed other checks (layout run 31).
 - The final revision's hold slack at FF fell from +14.3 to +11.9 ps, while its setup slack at SS rose from +6.1 to
   +13.3 ps and the base's from +27.6 to +42.5 ps; the flow's hold margin of 15 ps is unchanged.
