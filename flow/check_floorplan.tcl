@@ -56,9 +56,6 @@ set arrays [lmap inst $macros { if {[[$inst getMaster] getName] eq "fakeram_256x
 set payloads [lmap inst $macros { if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} { set inst } else continue }]
 result "array macros" [llength $arrays] 8 [expr {[llength $arrays] == 8}]
 result "payload macros" [llength $payloads] 4 [expr {[llength $payloads] == 4}]
-set field_left 1e9
-set field_right -1e9
-set array_top -1e9
 set row_height [um [[[lindex [$block getRows] 0] getSite] getHeight]]
 foreach inst $macros {
     set name [$inst getName]
@@ -69,10 +66,6 @@ foreach inst $macros {
     set on_grid [expr {abs($offset - round($offset)) < 1e-6 && [$inst getPlacementStatus] in {FIRM LOCKED COVER}}]
     result "$name on the row grid, fixed" [format "%.3f" [um [$box yMin]]] "rows" $on_grid
     if {[regexp {u_array_b([01])_w([0-3])\.} $name -> bank way]} {
-        if {$way == 1} { set strip_split [um [$box xMin]] }
-        set field_left [expr {min($field_left, [um [$box xMin]])}]
-        set field_right [expr {max($field_right, [um [$box xMax]])}]
-        set array_top [expr {max($array_top, [um [$box yMax]])}]
         set north [expr {[um [$box yMin]] + [um [$box yMax]] > $core_bottom + $core_top}]
         result "$name row" [expr {$north ? "north" : "south"}] [expr {$bank ? "south" : "north"}] [expr {$north == !$bank}]
         set facing [lindex {MY R0 MY R0} $way]
@@ -161,25 +154,8 @@ foreach name [lrange $plain_flops 0 9] { puts "  $name" }
 # (the bus columns lie inside the west and east regions and are also shown alone)
 set placed [llength [lmap cell $cells { if {[$cell isPlaced]} { set cell } else continue }]]
 if {$placed == [llength $cells] && $placed > 0} {
-    set bus_width 3.5
-    set channels {}
-    foreach inst $arrays {
-        if {[$inst getOrient] eq "MY"} {
-            set box [$inst getBBox]
-            lappend channels [list [expr {[um [$box xMax]] + $halo}] [um [$box yMin]] [expr {[um [$box xMax]] + 12.0 - $halo}] [um [$box yMax]]]
-        }
-    }
-    # the strip above the field splits at the west edge of way 1
-    set ring_bottom [expr {$core_top - 2.7}]
-    set regions [dict create \
-        west [list [list $core_left $core_bottom [expr {$field_left - $halo}] $core_top] \
-            [list [expr {$field_left - $halo}] [expr {$array_top + $halo}] $strip_split $ring_bottom]] \
-        bus_stage1 [list [list [expr {$field_left - $halo - $bus_width}] $core_bottom [expr {$field_left - $halo}] $array_top]] \
-        channels $channels \
-        bus_stage2 [list [list [expr {$field_right + $halo}] $core_bottom [expr {$field_right + $halo + $bus_width}] $array_top]] \
-        east [list [list [expr {$field_right + $halo}] $core_bottom $core_right $core_top] \
-            [list $strip_split [expr {$array_top + $halo}] [expr {$field_right + $halo}] $ring_bottom]] \
-        north [list [list $field_left $ring_bottom $field_right $core_top]]]
+    source flow/regions.tcl
+    set regions [floorplan_regions $block $halo]
     set units [dict create west {^u_(miss_file|invalidate)\.|^u_bus_pipeline\.stage1_} bus_stage1 {^u_bus_pipeline\.stage1_} \
         channels {^u_lane[01]\.} bus_stage2 {^u_bus_pipeline\.stage2_} east {^u_(ingress|release)\.|^u_bus_pipeline\.stage2_} north {^u_ring_node\.}]
     proc inside {x y boxes} {

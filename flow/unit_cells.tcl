@@ -39,35 +39,8 @@ set unplaced [llength [lmap cell $cells { if {![$cell isPlaced]} { set cell } el
 if {$unplaced || ![llength $cells]} { error "unit map: $unplaced of [llength $cells] cells unplaced" }
 
 # regions as the floorplan check draws them after placement
-set halo 1.0
-set bus_width 3.5
-set field_left 1e9
-set field_right -1e9
-set array_top -1e9
-set channels {}
-foreach inst $macros {
-    set box [$inst getBBox]
-    if {[regexp {u_array_b([01])_w([0-3])\.} [$inst getName] -> bank way]} {
-        if {$way == 1} { set strip_split [um [$box xMin]] }
-        set field_left [expr {min($field_left, [um [$box xMin]])}]
-        set field_right [expr {max($field_right, [um [$box xMax]])}]
-        set array_top [expr {max($array_top, [um [$box yMax]])}]
-    }
-    if {[[$inst getMaster] getName] eq "fakeram_256x128" && [$inst getOrient] eq "MY"} {
-        lappend channels [list [expr {[um [$box xMax]] + $halo}] [um [$box yMin]] [expr {[um [$box xMax]] + 12.0 - $halo}] [um [$box yMax]]]
-    }
-}
-if {$field_left > $field_right} { error "unit map: no array macro named u_array_bB_wW" }
-set ring_bottom [expr {$core_top - 2.7}]
-set regions [dict create \
-    west [list [list $core_left $core_bottom [expr {$field_left - $halo}] $core_top] \
-        [list [expr {$field_left - $halo}] [expr {$array_top + $halo}] $strip_split $ring_bottom]] \
-    bus_stage1 [list [list [expr {$field_left - $halo - $bus_width}] $core_bottom [expr {$field_left - $halo}] $array_top]] \
-    channels $channels \
-    bus_stage2 [list [list [expr {$field_right + $halo}] $core_bottom [expr {$field_right + $halo + $bus_width}] $array_top]] \
-    east [list [list [expr {$field_right + $halo}] $core_bottom $core_right $core_top] \
-        [list $strip_split [expr {$array_top + $halo}] [expr {$field_right + $halo}] $ring_bottom]] \
-    north [list [list $field_left $ring_bottom $field_right $core_top]]]
+source flow/regions.tcl
+set regions [floorplan_regions $block 1.0]
 
 # first match wins; the pipeline's own logic outside its two register columns is a unit of its own, and taps are
 # told by their master's type
