@@ -150,7 +150,8 @@ for {set i 0} {$i < $clock_chains} {incr i} {
 }
 lappend chains [list ring_clk [dict get $orders ring_clk]]
 
-# the old links: every scan input off its net, then the buffers that now drive nothing
+# the old links: every scan input off its net, then the buffers that now drive nothing. Hold cells (HB) count as
+# buffers: where the layout's repairs may use them, the placement's setup repair sizes the scan_out buffers to HB1xp67
 foreach entry $chains {
     foreach inst [lindex $entry 1] { [$inst findITerm SI] disconnect }
 }
@@ -158,7 +159,7 @@ set removed 0
 for {set pass 0} {$pass < 8} {incr pass} {
     set dead {}
     foreach inst [$block getInsts] {
-        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [regexp {^(scan_in_buffer_|clkbuf|port_clock_buffer|macro_clock_buffer)} [$inst getName]]} continue
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [regexp {^(scan_in_buffer_|clkbuf|port_clock_buffer|macro_clock_buffer)} [$inst getName]]} continue
         set output [$inst findITerm Y]
         set net [$output getNet]
         if {$net eq "NULL" || [llength [$net getBTerms]]} continue
@@ -183,7 +184,7 @@ foreach entry $chains {
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     while {1} {
         set loads [lmap iterm [$previous getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-        if {[llength $loads] != 1 || ![regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
+        if {[llength $loads] != 1 || ![regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} break
         set previous [[[[lindex $loads 0] getInst] findITerm Y] getNet]
     }
     set leaf ""
@@ -213,7 +214,7 @@ foreach entry $chains {
             if {[llength $loads] || [llength [$net getBTerms]] != 1} break
         } elseif {[llength $loads] != 1 || [llength [$net getBTerms]]} break
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
         set buffer [$driver getInst]
         dict set scan_out_inputs [$buffer getName]/A 1
         set net [[$buffer findITerm A] getNet]
