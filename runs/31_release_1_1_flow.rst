@@ -108,8 +108,8 @@ prefetch        --            --            --            --            0       
 rest            172           855           156           987           197           1,089         173           1,150
 =============== ============= ============= ============= ============= ============= ============= ============= =============
 
-In brackets the unit's area in none. The bus columns, the lanes (all in the compare channels), the ring node (north)
-and the taps are left out.
+In brackets the unit's area in none. The invalidation unit (west), the bus columns, the lanes (all in the compare
+channels), the ring node (north) and the taps are left out.
 
 .. figure:: ../doc/images/dtlb_final_place_units_run27.png
 
@@ -130,7 +130,7 @@ buffer and get no credit for it. With 8 ps of uncertainty and 4.7 ps of hold tim
 the flow adds its 15 ps margin: five to seven buffers a bit, 3,166 in the column. After routing the bits keep 38 to
 52 ps of hold slack, 23 to 37 ps over the margin. At global routing, before its repair, the same bits read 10 to
 19 ps; after the repair and legalization they read 34 to 48 ps, so the buffers of that repair give about twice the
-delay that the repair counted on. That they land outside the full column, as the 92% density suggests, was not
+delay that the repair counted on. That they land outside the full column, as the 90% density suggests, was not
 checked.
 
 Attempts, each in a scratch clone with thin cells, both revisions routed unless stopped:

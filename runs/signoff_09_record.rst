@@ -4,7 +4,7 @@ Sign-off 09: release 1.1's figures recorded
 ``make signoff SIGNOFF_REVISIONS=dtlb SIGNOFF_FLAGS=--record``, then the same for ``dtlb_final``, in this repository
 on layout run 31 (commit 55d0338; the later commits change no layout file): for each revision its hand-off views and
 view check, ``signoff run signoff/NAME.toml -j 4 --record``, and the project's own checks on its routed layout. The
-base ran from 17:18 to 18:25, the final from 18:25 to 19:46. The runs were not from a clean clone and not beside
+base ran from 17:18 to 18:22, the final from 18:26 to 19:42. The runs were not from a clean clone and not beside
 the locked limits' own copy (the lock check compared the repository's copies, which equal the lock), and ``--record``
 wrote the figures to ``runs/signoff.csv`` instead of comparing them.
 
@@ -38,11 +38,11 @@ Report lines
     PASS  routing      5 of 5 items passed, 3012 s
     PASS  gatesim      24 of 24 items passed, 3055 s
     PASS  drc          3 of 3 items passed, 3399 s
+    PASS  mutants      2 of 2 items passed, 3725 s
     PASS  clocks       10 of 10 items passed, 3789 s
     PASS  exceptions   3 of 3 items passed, 3789 s
     PASS  constrained  19 of 19 items passed, 3790 s
     PASS  sdc          21 of 21 items passed, 3791 s
-    PASS  mutants      2 of 2 items passed, 3725 s
     PASS  goals        6 of 6 items passed, 0 s
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS dtlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record

@@ -4,7 +4,7 @@ Sign-off 10: release 1.1
 ``make signoff SIGNOFF_FLAGS=--release`` in a clean clone of commit 330f59a, placed beside the locked limits so that
 the lock check compared them: both revisions' synthesis and layout with the Makefile's eight threads, then for each
 revision its hand-off views and view check, ``signoff run signoff/NAME.toml -j 4 --release``, and the project's own
-checks on its routed layout. The target ran from 19:47 to 22:01. The routed DEF and netlist of both revisions came out
+checks on its routed layout. The target ran from 19:47 to 21:49. The routed DEF and netlist of both revisions came out
 byte for byte as layout run 31 built them in the repository, and the record check held each run to the figures that
 sign-off 09 recorded. CI passed 6 of 6 on the same commit in a clean clone with an empty HOME, beside this run.
 
