@@ -4,7 +4,7 @@
 # the sign-off command builds and runs the same bench itself; these targets are for work on one run
 
 BENCH_DESIGN_JSON ?= designs/dtlb.json
-BENCH_BUILD := build/bench/make
+BENCH_BUILD ?= build/bench/make
 BENCH_KIT_CELLS = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 BENCH_RTL = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(BENCH_DESIGN_JSON))
 BENCH_MACROS = rtl/macros/fakeram_256x128.sv rtl/macros/fakeregfile_128x64.sv
