@@ -80,8 +80,11 @@ F3   serious   a response selected during an invalidation left after  no release
                ``inv_cpl`` with the old address                       acceptance to its completion
 F4   serious   two forced fills under sustained same-bank hits made a a forced lane cycle lowers both request readies    bench ``latency``
                hit wait three cycles for its lane                     the cycle before
-F5   moderate  ordered writes of one stream released one per three    not taken: the rule as proposed lets a read pass a open; message model counterexample
-               cycles and filled the positions                        write when a relaxed write stands between them     (``SAME_PORT_RULE``)
+F5   moderate  ordered writes of one stream released one per three    same-port rule in the corrected form: only a write bench ``ordering`` (ordered-write rate,
+               cycles and filled the positions                        with no older write left behind it releases its    case F5), pipeline model
+                                                                      successors on its port (release 1.2); the form     (``SAME_PORT_RULE``)
+                                                                      first written let a read pass an older write
+                                                                      through a relaxed write
 F6   moderate  ready inputs seen only through a register halved the   ready inputs drive register enables directly       bench protocol assertions on every port
                response rate or let a request in after an
                invalidation's acceptance

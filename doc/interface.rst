@@ -195,7 +195,13 @@ Ordering
 Requests are ordered by their acceptance: in one cycle, port 0's request is older than port 1's. Within a stream, a
 response is held while an older request of the stream that is a write has not yet completed its response handshake,
 unless the held request is itself a write with ``relaxed`` set. Reads never hold other requests. A request counts as
-unreleased until its response handshake, faults included. Among requests that are not held the order of responses is
+unreleased until its response handshake, faults included.
+
+A response leaves on the port that ``va[12]`` names, and each port sends its responses in the order in which the block
+selects them. So a held request is released once the youngest older write of its stream has been selected on the same
+port and no older write of the stream is left behind that write (the same-port rule): every older write then completes
+its handshake on that port before it. A relaxed write selected while an older write of its stream still waits
+releases nothing. The rule changes no order at the ports, only how soon a held response may follow. Among requests that are not held the order of responses is
 free, so reads pass reads, writes and relaxed writes pass reads, and relaxed writes pass writes. Streams never hold each
 other. No numbering limits how far a stream's requests may pass an older write or how long a write may wait.
 
@@ -227,8 +233,9 @@ waiters, requests whose hold ended, replays) are selected round robin, and if on
 takes no request for one cycle. A replay that waits for its payload read counts in that valve too. Hits to
 alternating banks from both ports are accepted at two a cycle.
 
-A write's hold on younger requests of its stream ends at its response handshake, so ordered writes of one stream
-leave one every three cycles.
+Ordered writes of one stream that hit and leave on one port are selected one a cycle, each in the cycle after the write
+before it, so they leave one a cycle while that port's ``rspN_ready`` is high. A request held by a write that leaves on
+the other port waits for that write's handshake.
 
 Invalidation
 ------------

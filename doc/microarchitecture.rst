@@ -248,7 +248,9 @@ Release unit
 ==================== ======= ======================================================================
 position register     bits    written
 ==================== ======= ======================================================================
-link                 9       at allocation and at each release of the write that it names
+link                 9       at allocation, at each release of the write that it names, and cleared
+                             when the position is passed
+match                1       each cycle: the link names the row selected in this bank
 entry or size        6       the miss entry by the miss decision, then the translation's size by the
                              lookup that ends in L2 or by the wake-up, through a clock gate
 stream, tag          14      by the first lookup's L2, through a clock gate
@@ -287,8 +289,8 @@ chosen waiter is registered for the miss file as the record's waiter flag.
 
 Selection in R1 takes, for each payload bank, the lowest urgent eligible position, else a replay read when the replay
 buffer is free, else a non-urgent eligible position round robin from a pointer. A position is eligible when it is
-ready and not held, and held when its link is valid and it is not a relaxed write. The row is chosen from registered
-state. The row read is registered, and in R2 the position's stream, tag, write bit and link are read by it through
+ready and not held, and held when its link is valid, it is not a relaxed write and it is not being passed. The row is
+chosen from registered state. The row read is registered, and in R2 the position's stream, tag, write bit and link are read by it through
 AND-OR trees. The link is resolved against the releases of the cycle by the position's own comparisons, which the
 same trees read.
 
@@ -313,6 +315,15 @@ links back:
   stream tail that names a released write takes that write's effective link,
 * a link written into a position in this cycle is resolved in the same way before it is stored, because ingress
   formed it a cycle earlier.
+
+The same-port rule passes a position whose link names a write selected in its own bank, which is the port its response
+leaves on, when that write was ordered at its selection: its link was empty or it was being passed. Each position
+registers whether its link names the row selected in the cycle, and each bank registers the selection and whether the
+selected position was ordered, so both compares end in registers and R1 grows by one gate. In the next cycle the
+position is passed: it is eligible at once, counts as ordered for its own successors, and its link is cleared. A
+chain of ordered writes on one port is so selected one a cycle. A relaxed write that passed an older write is not
+ordered and passes no one, so a read behind it waits for the older write's handshake (design review, F5). A link
+written in the selection cycle is not compared, and its position waits for the handshake.
 
 No number wraps: a write may wait for its translation for any time while later relaxed writes and reads of other
 streams pass it.

@@ -48,6 +48,8 @@ static IR drop                              2% on each rail, with 3.5 mW a ``fak
                                             ``fakeregfile_128x64``
 throughput                                  two lookups a cycle on hits to different banks
 latency                                     an unheld hit leaves within 8 cycles of acceptance
+ordered writes                              writes of one stream that hit, on one response port, leave one a
+                                            cycle while it is ready: at least 0.95 a cycle over 256 writes
 bus pass-through                            exactly two ``clk`` cycles
 outline                                     a rectangle about 1.3 times as tall as wide, 48% utilisation with
                                             the base netlist, the same outline and pins for both revisions

@@ -401,8 +401,31 @@ module dtlb_release (
     logic         owed_any;
     logic         flight_owed;
 
+    // same-port rule: a position whose link names a write selected on this port, with no older write of the stream
+    // left behind that write, is passed and its link cleared, since its response then leaves after the write's. The
+    // link is compared with the selected row in the selection cycle and passed in the next, so that neither step
+    // lengthens R1.
+    logic [127:0] passing;
+    logic [127:0] ordered;
+    logic         select_taken;
+    logic         select_ordered;
+
     for (genvar r = 0; r < 128; r++) begin : g_eligible
-      assign eligible[r] = state_ready[r] & !(link_valid[r] & !(write[r] & relaxed[r]));
+      assign eligible[r] = state_ready[r] & !(link_valid[r] & !(write[r] & relaxed[r]) & !passing[r]);
+      assign ordered[r] = !link_valid[r] | passing[r];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        select_taken <= 1'b0;
+      end
+      else begin
+        select_taken <= select_valid;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      select_ordered <= |(select_here & ordered);
     end
 
     assign pointer_mask = ~((128'd1 << pointer) - 128'd1);
@@ -838,12 +861,17 @@ module dtlb_release (
       logic       privileged_q;
       logic       execute_q;
 
-      // link: written at allocation, moved back at each release of the write that it names
+      logic       match;
+      logic       pass;
+
+      // link: written at allocation, moved back at each release of the write that it names, cleared when passed
       assign unlink0 = link_q[8] & unlink[0] & (link_q[7:0] == hs_position[0]);
       assign unlink1 = link_q[8] & unlink[1] & (link_q[7:0] == hs_position[1]);
-      assign link_enable = alloc_here[r] | unlink0 | unlink1 | !reset_n;
+      assign pass = match & select_taken & select_ordered;
+      assign link_enable = alloc_here[r] | unlink0 | unlink1 | pass | !reset_n;
       assign link_released[0][r] = unlink0;
       assign link_released[1][r] = unlink1;
+      assign passing[r] = pass;
 
       dtlb_clock_gate u_link_clock_gate (
         .clk       (clk),
@@ -859,6 +887,11 @@ module dtlb_release (
         else begin
           link_q <= ({9{unlink0}} & effective[0]) | ({9{unlink1}} & effective[1]);
         end
+      end
+
+      // a link written in the selection cycle is not compared
+      always_ff @(posedge clk) begin
+        match <= link_q[8] & !alloc_here[r] & (link_q[7:0] == {1'(b), select_row});
       end
 
       assign link_valid[r] = link_q[8];
