@@ -53,7 +53,7 @@ region            contents                                size (um)             
 ================= ======================================= ============================== ============
 west              miss file, ATS, invalidation, bus       17.3 x 229, and 29 x 42 of     2,565
                   stage 1 at its east side                the strip
-compare channels  lane of the row's bank                  4 x 10 x 84                    682
+compare channels  lane of the row's bank                  4 x 10 x 84, the lane in 60    682
 middle channel    fill and address wires, counters        91 x 15
 north             ring node, under its pins               91 x 2.7                       63
 east              ingress, release, payload macros, bus   66.8 x 229, and 62 x 42 of     9,132
@@ -71,14 +71,45 @@ to 65.8%, while the ring node's strip, then 10.8 um tall, stood 7% dense. The st
 freed joins the halves of the strip below it: after placement the west region was 52.3% dense, the east region 63.7%
 and the ring node's strip 27.7% (layout run 22).
 
-The final revision's prefetch unit is not fenced and lands between the lanes and ingress: in the middle channel, in
-the strip and along the east column's west edge. With the strip split at the field's middle, it left the final's east
+The lanes' fences leave free the 24 um of each compare channel next to the middle channel, which the lanes did not
+fill (25% dense), and nothing is fenced there. The final revision's prefetch unit is not fenced and lands between the
+lanes and ingress: in the middle channel, in those channel ends, in the strip and along the east column's west edge. With the strip split at the field's middle, it left the final's east
 region 72.5% dense and the west 52.3% (layout run 27). With the split at the west edge of way 1, 16.72 um further
 west, and thin cells in synthesis, the final's placed regions read 55.7% west and 64.2% east, and the base's 54.9%
 and 58.7% (layout run 31). The release unit hardly grows in the final revision: it places 8,275 um2 of cells in the
 base (run 22) and 8,301 um2 in the final (run 27). But the base places 232 um2 of them in the middle channel, which
-the final's prefetch unit takes, so in the final they stand in the east region. ``make unit-picture`` draws the
-placed cells by unit over the regions and tables each unit's placed area by region; layout run 31 gives both tables.
+the final's prefetch unit takes, so in the final they stand in the east region. With the same-port rule the release
+unit grew by 425 um2, and on release 1.1's floorplan the final's east region read 67.0%. With the channel ends free
+the prefetch unit moves 234 um2 into them, and the placed regions read 55.7% west, 62.8% east and 41.0% in the
+compare channels in the final, 56.3%, 58.0% and 38.8% in the base (layout run 32). A fence for the prefetch unit in
+the middle channel and the channel ends took it from the miss file and ingress, and the final missed setup by 978 ps
+at global routing. ``make unit-picture`` draws the placed cells by unit over the regions and tables each unit's placed
+area by region; layout runs 31 and 32 give the tables.
+
+Spare cells
+-----------
+
+The layouts carry no spare cells, so a change after routing needs new placement. The release that adds them will
+place them as planned here; release 1.2 adds none, because its layouts were made again from the floorplan.
+
+============== ============================================================== =====================
+region         per cluster                                                    clusters
+============== ============================================================== =====================
+east           2 ``NAND2xp5``, 2 ``NOR2x1``, ``AOI22xp5``, ``OAI22xp5``,       24, over the release
+               ``XNOR2xp5``, ``INVx2``, ``BUFx4``, ``SDFHx1``                  and ingress rows
+west           the same                                                       8, over the miss file
+compare and    the same                                                       4, one at each lane
+middle channel                                                                channel's end
+north          ``NAND2xp5``, ``NOR2x1``, ``INVx2``                             1, beside the ring node
+============== ============================================================== =====================
+
+The 37 clusters hold 336 cells, about 100 um2, or 0.4% of the outline's free area. The clusters are spread by the
+regions' logic area at placement, each on free sites near its centre, and created after global placement, before the
+scan chains are stitched. Each cluster has its own ``TIELOx1``, which ties every spare input, so that a used cell
+needs only its signal wires changed. The gates take ``dont_touch``, so that repair neither sizes nor removes them.
+The spare flip-flops do not: a ``dont_touch`` flip-flop stops the tree builder, so they stay free, with D and the
+scan inputs tied low, the clock pin on ``clk`` and no chain, and the scan check lists them as unstitched.
+A metal-only change then uses spare cells and fill alone, and sign-off's ``[frozen]`` keeps ``base_layers``.
 
 Pins
 ----

@@ -43,17 +43,24 @@ guide bus_stage1 [bus_column 1] \
 guide bus_stage2 [bus_column 2] \
     [list [list [expr {$field_right + 1}] $core_bottom [expr {$field_right + 1 + $bus_column_width}] $array_top]]
 
-# lanes in the compare channels of their bank's row
+# lanes in the compare channels of their bank's row, less the ends beside the channel between the rows
+set lane_end 24.0
 foreach bank {0 1} {
     set bottom [lindex $bank_bottom $bank]
+    set top [expr {$bottom + 84.0}]
     set boxes {}
     foreach pair {0 2} {
         set left [expr {[lindex $way_left $pair] + $macro_width + 1}]
         set right [expr {[lindex $way_left [expr {$pair + 1}]] - 1}]
-        lappend boxes [list $left $bottom $right [expr {$bottom + 84.0}]]
+        if {$bank == 0} {
+            lappend boxes [list $left [expr {$bottom + $lane_end}] $right $top]
+        } else {
+            lappend boxes [list $left $bottom $right [expr {$top - $lane_end}]]
+        }
     }
     guide lane$bank [instances_named "^u_lane$bank\\."] $boxes
 }
+
 
 # the strip above the field: the ring node along the north edge under its pins, and below it the west units' part
 # up to the west edge of way 1 and the east units' part beyond it, since the east units outgrow their column at 65%.
