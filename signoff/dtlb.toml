@@ -9,6 +9,14 @@ synth = "build/dtlb/synth/dtlb.v"
 def = "build/dtlb/final/dtlb.def"
 gds = "build/dtlb/final/dtlb.gds"
 
+# release 1.1's floorplan, rebuilt from its commit by make release-start. The same-port rule changed the fan-in cones of
+# 26% of the cells, so the layout was made again from the frozen floorplan rather than patched, and only pins and
+# outline are kept
+[frozen]
+start = "build/release_1_1/tree/build/dtlb/floorplan/dtlb.def"
+keep = ["pins", "outline"]
+reason = "release 1.2 keeps release 1.1's outline and pin placement"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dtlb_func.sdc"]
@@ -34,6 +42,13 @@ reason = "scan chains are stitched after the first placement"
 [power]
 mode = "func"
 workload = "test=workload"
+
+# ordered writes of one stream that hit, on one response port, bounded in the interface specification (Latency and
+# throughput)
+[[goal]]
+figure = "bench_ordered_writes_per_cycle"
+min = 0.95
+max = 1.0
 
 [[crossing]]
 scheme = "reset"

@@ -9,11 +9,13 @@ synth = "build/dtlb_final/build/dtlb/synth/dtlb.v"
 def = "build/dtlb_final/build/dtlb/final/dtlb.def"
 gds = "build/dtlb_final/build/dtlb/final/dtlb.gds"
 
-# the same outline and pins as the base revision's floorplan
+# release 1.1's base floorplan, rebuilt from its commit by make release-start, which the base revision's [frozen] also
+# compares with, so that both revisions keep one outline and one pin placement. The same-port rule changed the fan-in
+# cones of 24% of the cells, so the layout was made again from the frozen floorplan rather than patched
 [frozen]
-start = "build/dtlb/floorplan/dtlb.def"
+start = "build/release_1_1/tree/build/dtlb/floorplan/dtlb.def"
 keep = ["pins", "outline"]
-reason = "both revisions share one outline and one pin placement"
+reason = "both revisions keep release 1.1's outline and pin placement"
 
 [[mode]]
 name = "func"
@@ -49,6 +51,12 @@ inc = []
 timescale = "1ns/1ps"
 plusargs = ["+test=prefetch +seed=1", "+test=prefetch_invalidate +seed=1", "+test=prefetch_reset +seed=1",
             "+test=prefetch_workload +seed=1", "+test=prefetch_random +seed=1", "+test=prefetch_random +seed=2"]
+
+# ordered writes of one stream on one port, bounded in the interface specification (Latency and throughput)
+[[goal]]
+figure = "bench_ordered_writes_per_cycle"
+min = 0.95
+max = 1.0
 
 # gain on a sequential stream, bounded in the specification (Final revision)
 [[goal]]
