@@ -12,7 +12,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_COMMON := flow/libraries.tcl flow/timing_setup.tcl constraints/dtlb_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/power.tcl flow/guides.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad pictures unit-picture model test report-inputs FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad pictures unit-picture model model-same-port test report-inputs FORCE
 
 # a stamp holds the checksum of its file and changes only with the content, so stages rerun on content alone
 $(STAMPS)/%.sha256: FORCE
@@ -194,6 +194,44 @@ include tools/checks.mk
 model:
 	bash protocol/run.sh build/model
 
+# the design's same-port rule alone, and the rule as first written, which must fail
+model-same-port:
+	bash protocol/run.sh build/model_same_port --only pipeline
+	bash protocol/run.sh build/model_same_port --bug SAME_PORT_RULE
+
+# release 1.1 (commit 330f59a) rebuilt from its own sources: its base floorplan is the start that both revisions'
+# [frozen] pins and outline compare with, and its netlists are the start of the patch count
+RELEASE_START := 330f59a
+START_TREE := build/release_1_1/tree
+START_FINAL := $(START_TREE)/build/dtlb_final/build/dtlb
+.PHONY: release-start eco-cones eco-cones-same
+release-start: $(START_TREE)/.built
+$(START_TREE)/.built:
+	rm -rf $(START_TREE)
+	mkdir -p $(START_TREE)
+	git archive $(RELEASE_START) | tar -x -C $(START_TREE)
+	for stage in synth floorplan; do $(MAKE) --no-print-directory -C $(START_TREE) $$stage || exit 1; done
+	$(MAKE) --no-print-directory -C $(START_TREE) final-tree
+	$(MAKE) --no-print-directory -C $(START_TREE)/build/dtlb_final/tree synth
+	touch $@
+
+# size of a functional patch on release 1.1's netlists: the changed registers' fan-in cones in each revision's netlist
+eco-cones: release-start
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) flow/eco_cones.py $(START_TREE)/build/dtlb/synth/dtlb.v $(BUILD)/synth/dtlb.v \
+	    > $(LOGS)/eco_cones_dtlb.log 2>&1 || (cat $(LOGS)/eco_cones_dtlb.log; exit 1)
+	$(PYTHON_EXE) flow/eco_cones.py $(START_FINAL)/synth/dtlb.v build/dtlb_final/build/dtlb/synth/dtlb.v \
+	    > $(LOGS)/eco_cones_dtlb_final.log 2>&1 || (cat $(LOGS)/eco_cones_dtlb_final.log; exit 1)
+	cat $(LOGS)/eco_cones_dtlb.log $(LOGS)/eco_cones_dtlb_final.log
+
+# a netlist against itself has no changed endpoint, and a netlist that cannot be read stops the count
+eco-cones-same: release-start
+	$(PYTHON_EXE) flow/eco_cones.py $(START_TREE)/build/dtlb/synth/dtlb.v $(START_TREE)/build/dtlb/synth/dtlb.v \
+	    | tee $(LOGS)/eco_cones_same.log
+	grep -q "^changed endpoints: 0 " $(LOGS)/eco_cones_same.log
+	! $(PYTHON_EXE) flow/eco_cones.py $(START_TREE)/build/dtlb/synth/dtlb.v Makefile > $(LOGS)/eco_cones_bad.log 2>&1
+	cat $(LOGS)/eco_cones_bad.log
+
 # the testbench's runs with coverage and mutants, as CI runs them
 test: ci-function
 
@@ -217,6 +255,7 @@ SIGNOFF_REVISIONS ?= dtlb dtlb_final
 LAYOUT_STAGES := synth floorplan place cts global-route route gds
 revision_tree = $(if $(filter dtlb_final,$(1)),$(FINAL_TREE),.)
 signoff:
+	$(MAKE) --no-print-directory release-start
 	for stage in synth floorplan; do $(MAKE) --no-print-directory $$stage || exit 1; done
 	$(if $(filter dtlb_final,$(SIGNOFF_REVISIONS)),$(MAKE) --no-print-directory final-tree)
 	for tree in $(foreach revision,$(SIGNOFF_REVISIONS),$(call revision_tree,$(revision))); do \

@@ -12,6 +12,7 @@ final revision's prefetch. Both run in the explicit-state model checker rumur
 Each model holds the design as the reviewed plan describes it (see the design review), with the points that the plan
 leaves open settled as the interface specification settles them, at the smallest size at which requests collide. Each model also keeps broken variants, one constant each, which reproduce failures of the design review and the
 models' own findings. Every variant was run and fails, and its counterexample is written below as a bench case.
+The pipeline model's same-port rule is the design's, not the plan's hold, see the findings.
 
 Running
 -------
@@ -25,6 +26,9 @@ nothing, so the ``rumur`` package and a C compiler must be present.
 ``protocol/run.sh BUILD --bug NAME`` sets the constant ``NAME`` to 1 in the model that has it and passes only when the
 checker then reports an error, in the prefetch configuration for a constant whose name starts with ``PREFETCH_``. The
 trace is left in ``BUILD/<model>_<name>.log``.
+
+``protocol/run.sh BUILD --only NAME`` checks one configuration. ``make model-same-port`` checks ``pipeline`` alone and
+then the same-port rule as first written (``--bug SAME_PORT_RULE``), both in ``build/model_same_port``.
 
 ================================ ===================== ===========================================================
 configuration                    model                 constants changed
@@ -203,6 +207,8 @@ data            a woken write's entry asked for write                           
 order           no response passes an older unreleased write of its stream unless it is a relaxed write; both
                 every link names an older unreleased write of the same stream; a position in lookup or
                 later with an older unreleased write is linked
+order           a position with the flag passed set has every write up its link chain selected on its    pipeline
+                port, the last without a link
 deadlock        once the requester and the host have sent all they may, every state can move on; a state both
                 whose only moves change nothing is reported, and the run starts again from reset when
                 everything has been answered
@@ -275,23 +281,24 @@ Prefetch (final revision) states:
 Results
 -------
 
-Measured with ``make model`` (8 threads) on the 15-core build machine while other jobs used it (load average 17 to
-21), with ``rumur`` 2025.02.02. Times are the checker's own. Generating and compiling each verifier takes another 20 s
-to 60 s, and the whole script took 12 min 2 s.
+Measured with ``protocol/run.sh`` as ``make model`` runs it (8 threads) on the 15-core build machine while other jobs
+used it (load average 8 to 9), with ``rumur`` 2025.02.02. Times are the checker's own. Generating and compiling the
+five verifiers took under 2 min in all, and the whole script took 6 min 11 s.
 
 ========================== ============ ============ ========== ======= ==========
 configuration              states       rules fired  state bits time    verdict
 ========================== ============ ============ ========== ======= ==========
-``messages``               3,075,543    13,867,569   173        45 s    no error
+``messages``               3,075,543    13,867,569   173        20 s    no error
 ``messages_r5``            152,146      477,525      117        1 s     no error
-``pipeline``               4,622,683    11,800,776   478        134 s   no error
-``pipeline_capture_wake``  1,192,390    2,870,841    456        20 s    no error
-``pipeline_prefetch``      9,235,091    25,548,831   481        313 s   no error
+``pipeline``               4,798,565    12,245,380   502        74 s    no error
+``pipeline_capture_wake``  1,248,357    3,007,540    480        13 s    no error
+``pipeline_prefetch``      9,902,798    27,551,740   505        160 s   no error
 ========================== ============ ============ ========== ======= ==========
 
-Every cover of every configuration is hit. The base configurations reach the same states and fire the same rules as
-before the prefetch was added to the model, which shows that ``PREFETCH=0`` leaves the base model's behaviour as it
-was; only their state grew by the prefetch's fields. While the models were built, a message model with two streams
+Every cover of every configuration is hit. With the plan's hold, before the design's same-port rule, ``pipeline`` took
+4,622,683 states, and the base configurations reached the same states and fired the same rules as before the prefetch
+was added to the model, which showed that ``PREFETCH=0`` leaves the base model's behaviour as it was; only their state
+grew by the prefetch's fields. While the models were built, a message model with two streams
 took 8,399,435 states and 110 s to 220 s depending on the machine's load, and a pipeline model with four requests took
 12,891,455 states and 250 s, so both were cut to the sizes above. A first prefetch configuration with relaxed writes,
 whose probe took one cycle more, was stopped unfinished after 19,340,000 states and 410 s, which is why the
@@ -301,8 +308,9 @@ which is why the script allows 600 s.
 Broken variants
 ---------------
 
-Each variant is one constant, 0 in the committed models, and each fails when set to 1. The last column names the check
-that stops the committed model. With the order invariants removed, ``ORDER_BUG`` and ``ALLOC_BUG`` stop instead at the
+Each variant is one constant, 0 in the committed models, and each fails when set to 1. ``SAME_PORT_RULE`` is 2, the
+design's rule, in the committed model. With it, every pipeline variant was run again and fails at the check that the
+table names. The last column names the check that stops the committed model. With the order invariants removed, ``ORDER_BUG`` and ``ALLOC_BUG`` stop instead at the
 handshake check, one response passing an older unreleased write, and those traces give the bench cases below.
 
 ======================== ========== ===================================================== ==========================================
@@ -327,8 +335,9 @@ constant                 model      what it changes                             
 ``INVALIDATION_BUG``     pipeline   ``inv_cpl`` does not wait for selected responses      a response carries a covered translation
                                     (R6, F3)
 ``STALE_FILL_BUG``       pipeline   a stale entry's queued fill writes the array (F8)     no row holds a covered translation
-``SAME_PORT_RULE``       pipeline   the interface specification's same-port rule as       a response passed an older unreleased
-                                    written (F5), see the findings                        write
+``SAME_PORT_RULE``       pipeline   the same-port rule as first written (F5): a write     a response passed an older unreleased
+                                    selected unheld on the port passes its successors,    write
+                                    see the findings
 ``PREFETCH_ROOM_BUG``    pipeline   a probe allocates while one entry is free             a miss replays in the cycle a probe
                                                                                           allocates
 ``PREFETCH_BYPASS_BUG``  pipeline   the bypass register takes misses' allocations only,   one live miss entry per key and asked
@@ -339,9 +348,9 @@ constant                 model      what it changes                             
                                     entries                                               completed invalidation covered
 ======================== ========== ===================================================== ==========================================
 
-The prefetch variants run in the prefetch configuration, and stopped after 1,727,931 states and 36 s
-(``PREFETCH_ROOM_BUG``), 2,806,576 states and 45 s (``PREFETCH_BYPASS_BUG``), 2,623,589 states and 52 s
-(``PREFETCH_RELEASE_BUG``), and 371,810 states and 13 s (``PREFETCH_STALE_BUG``).
+The prefetch variants run in the prefetch configuration, and stopped after 1,768,255 states and 20 s
+(``PREFETCH_ROOM_BUG``), 2,772,578 states and 33 s (``PREFETCH_BYPASS_BUG``), 2,772,170 states and 33 s
+(``PREFETCH_RELEASE_BUG``), and 4,953,855 states and 72 s (``PREFETCH_STALE_BUG``).
 
 Counterexamples as bench cases
 ------------------------------
@@ -607,10 +616,34 @@ Findings
 The interface specification's rule that a write selected unheld on a response port no longer holds its successors on
 that port (design review F5) lets a read pass an older write when the write in between is relaxed. A relaxed write
 with a link is not held, so it is selected while the older write still waits, and the read behind it then counts as
-not held. The counterexample is the bench case with the relaxed write above. The fix assumed is to apply the rule only
-to a write whose own link is empty, so that no older write of the stream is unreleased (``SAME_PORT_RULE=2``). That
-form passes at the pipeline model's size (4,641,017 states). The committed models keep the plan's hold, in which a held
-request waits for the handshake.
+not held. The counterexample is the bench case with the relaxed write above.
+
+The design applies the rule through ordered writes. A position is ordered when its link is empty or when it passes in
+the cycle. When a port selects an ordered write, every position of the port's payload bank whose link names that write
+in the selection cycle passes in the next: it is eligible in that cycle as if it had no link, and its link is cleared
+at the cycle's end. A link written in the selection cycle is not compared. A response takes its position's link in
+R2 and resolves it at each release, so its handshake moves its successors' links as before. In its recursive form the
+rule lets a request pass when the write that its link names is selected on the same port and either has no link or
+passes by the same rule. A chain of writes of one stream on one port so leaves one write a cycle, and one port's
+responses leave in the order of their selection.
+
+The pipeline model checks the design's form (``SAME_PORT_RULE=2``). Its flag passed is set from the pass cycle on
+until the position is allocated again, which makes the same positions eligible and ordered in each cycle as the
+design's pass and cleared link. The model keeps the link itself, which also stands for the response's copy, and a
+second flag marks the cleared link register, from which a first lookup's hit is urgent. An invariant checks that every
+position with the flag set meets the recursive form. A mutant that sets the flag whatever the selected write's own
+link, run once, breaks that invariant after 795,426 states and 9 s.
+
+The design allows fewer releases than the recursive form: a request accepted in or after its write's selection cycle,
+or linked to a relaxed write that was selected before the write that it names, waits for the handshake. The recursive
+form in place of the flag, run once, also passes, with 4,813,267 states in 79 s. The plan's hold
+(``SAME_PORT_RULE=0``) allows fewer releases still, and no configuration runs it, since the RTL no longer has it.
+
+The rule as first written (``SAME_PORT_RULE=1``) still fails, on the bench case's sequence. An older write W of the
+stream waits in the stalled response register of one port. A relaxed write V linked to W is selected on the other port,
+the read R behind V counts as not held and is selected next, and R's handshake follows V's while W still waits. The
+run stopped after 3,051,155 states and 41 s. Where it stops, and which such sequence it shows, varies with the order of
+the checker's threads.
 
 The models do not cover translations larger than 4 KB. A completion that the host sent before its change can reach the
 block after the invalidation has been accepted, because a posted request may pass a completion. The microarchitecture

@@ -18,8 +18,8 @@ const
   INVALIDATION_BUG: 0;
   STALE_FILL_BUG: 0;
 
-  -- 0 the plan's hold; 1 and 2 see port_keeps_order
-  SAME_PORT_RULE: 0;
+  -- 2 the design's; 0 the plan's hold; 1 see port_keeps_order
+  SAME_PORT_RULE: 2;
 
   -- wake-ups after the array write (0, the plan) or from the capture on (1)
   WAKE_AT_CAPTURE: 0;
@@ -72,6 +72,10 @@ type
     kind: kind_t;
     linked: boolean;
     link: position_id_t;
+    -- passed from the cycle after the linked write's selection on; the design clears its link register a
+    -- cycle later (link_cleared), and the link kept here stands for the copy that the response carries
+    passed: boolean;
+    link_cleared: boolean;
     entry: entry_t;
     age: age_t;
     urgent: boolean;
@@ -244,10 +248,14 @@ begin
 end;
 
 -- the interface specification lets a request pass a hold whose write is already selected on
--- the same port; as written (1) the write need only be unheld, which a relaxed write with a
--- link is, while (2) asks for a write without a link
+-- the same port; as first written (1) the write need only be unheld, which a relaxed write with
+-- a link is; the design (2) marks a write's successors in its bank passed when it selects the
+-- write ordered, without a link or itself passed
 function port_keeps_order(x: state_t; b: bank_t; i: slot_t): boolean;
 begin
+  if SAME_PORT_RULE = 2 then
+    return x.positions[b][i].passed;
+  end;
   if SAME_PORT_RULE = 0 | !x.positions[b][i].linked | x.positions[b][i].link.bank != b then
     return false;
   end;
@@ -255,11 +263,28 @@ begin
     if write.state != SELECTED & write.state != RESPONSE then
       return false;
     end;
-    if SAME_PORT_RULE = 1 then
-      return !held(x, b, x.positions[b][i].link.slot);
-    end;
-    return !write.linked;
+    return !held(x, b, x.positions[b][i].link.slot);
   end;
+end;
+
+-- the rule's recursive form: every write up the link chain is selected on the same port, the
+-- last without a link
+function chain_selected(x: state_t; b: bank_t; i: slot_t): boolean;
+begin
+  if !x.positions[b][i].linked | x.positions[b][i].link.bank != b then
+    return false;
+  end;
+  alias write: x.positions[b][x.positions[b][i].link.slot] do
+    if write.state != SELECTED & write.state != RESPONSE then
+      return false;
+    end;
+    return !write.linked | chain_selected(x, b, x.positions[b][i].link.slot);
+  end;
+end;
+
+function ordered(x: state_t; b: bank_t; i: slot_t): boolean;
+begin
+  return !x.positions[b][i].linked | x.positions[b][i].passed;
 end;
 
 function free_slot_exists(b: bank_t; skip: boolean; skipped: slot_t): boolean;
@@ -377,6 +402,8 @@ begin
     position.kind := kind;
     position.urgent := false;
     position.owed := false;
+    position.passed := false;
+    position.link_cleared := false;
     position.linked := tail_valid[stream] & ALLOC_BUG = 0;
     if tail_valid[stream] & ALLOC_BUG = 0 then
       position.link := tail[stream];
@@ -505,11 +532,30 @@ begin
               n.positions[b][i].urgent := false;
               n.ports[b].selected := true;
               n.ports[b].selected_slot := i;
+              if SAME_PORT_RULE = 2 & ordered(s, b, i) then
+                for j: slot_t do
+                  if s.positions[b][j].state != POSITION_FREE & s.positions[b][j].linked
+                     & s.positions[b][j].link.bank = b & s.positions[b][j].link.slot = i then
+                    n.positions[b][j].passed := true;
+                  end;
+                end;
+              end;
               if ORDER_BUG = 1 & is_write(s.positions[b][i].kind) then
                 resolve_links(n, b, i);
               end;
             end;
           end;
+        end;
+      end;
+    end;
+  end;
+
+  -- a pass cycle ends
+  if SAME_PORT_RULE = 2 then
+    for b: bank_t do
+      for i: slot_t do
+        if s.positions[b][i].state != POSITION_FREE & s.positions[b][i].passed then
+          n.positions[b][i].link_cleared := true;
         end;
       end;
     end;
@@ -588,7 +634,8 @@ begin
         if result.hit then
           position.state := READY;
           position.age := result.age;
-          position.urgent := !result.replay & !held(s, b, result.slot);
+          position.urgent := !result.replay
+                             & (!held(s, b, result.slot) | s.positions[b][result.slot].link_cleared);
           payload_busy[b] := true;
         else
           found := false;
@@ -1308,6 +1355,12 @@ invariant "a position in lookup or later with an older unreleased write is linke
   forall b: bank_t do forall i: slot_t do
     s.positions[b][i].state = POSITION_FREE | s.positions[b][i].state = ACCEPTED | s.positions[b][i].linked
     | !exists c: bank_t do exists j: slot_t do s.positions[b][i].older_writes[c][j] end end
+  end end;
+
+invariant "a passed position's linked writes are all selected on its port"
+  forall b: bank_t do forall i: slot_t do
+    s.positions[b][i].state = POSITION_FREE | !s.positions[b][i].linked | !s.positions[b][i].passed
+    | chain_selected(s, b, i)
   end end;
 
 -- data

@@ -1,19 +1,27 @@
 #!/bin/bash
-# usage: protocol/run.sh [BUILD_DIR] [--bug NAME]
-#   without --bug: check every model configuration, fail on any error or time-out
+# usage: protocol/run.sh [BUILD_DIR] [--bug NAME | --only CONFIGURATION]
+#   without an option: check every model configuration, fail on any error or time-out
 #   with --bug NAME: set the broken-variant constant NAME to 1 in the model that has it,
 #   and pass only if the checker then reports an error
+#   with --only CONFIGURATION: check that configuration alone
 set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${1:-build/model}
 bug=
-if [ "$2" = "--bug" ]; then
-    bug=$3
-    if [ -z "$bug" ]; then
-        echo "run.sh: --bug needs a constant name" >&2
+only=
+case "$2" in
+    "") ;;
+    --bug) bug=$3 ;;
+    --only) only=$3 ;;
+    *)
+        echo "run.sh: unknown option $2" >&2
         exit 2
-    fi
+        ;;
+esac
+if [ -n "$2" ] && [ -z "$3" ]; then
+    echo "run.sh: $2 needs a name" >&2
+    exit 2
 fi
 
 threads=8
@@ -112,9 +120,18 @@ if [ -n "$bug" ]; then
 fi
 
 failed=0
+checked=0
 for configuration in "${configurations[@]}"; do
+    if [ -n "$only" ] && [ "${configuration%% *}" != "$only" ]; then
+        continue
+    fi
     check $configuration || failed=1
+    checked=$((checked + 1))
 done
+if [ $checked -eq 0 ]; then
+    echo "run.sh: no configuration $only" >&2
+    exit 2
+fi
 if [ $failed -ne 0 ]; then
     echo "protocol models: FAIL"
     exit 1
