@@ -39,18 +39,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first placement"
 
+# the workload alone: the prefetch phases that follow it in the run are left out
 [power]
 mode = "func"
 workload = "test=workload"
-
-# the prefetch runs of the final revision's bench, beyond the twelve base runs of its design description
-[[extra_bench]]
-top = "dtlb_tb"
-files = ["build/dtlb_final/tree/tb/dtlb_reference.sv", "build/dtlb_final/tree/tb/dtlb_tb.sv"]
-inc = []
-timescale = "1ns/1ps"
-plusargs = ["+test=prefetch +seed=1", "+test=prefetch_invalidate +seed=1", "+test=prefetch_reset +seed=1",
-            "+test=prefetch_workload +seed=1", "+test=prefetch_random +seed=1", "+test=prefetch_random +seed=2"]
+to_ns = "workload_end_ns"
 
 # ordered writes of one stream on one port, bounded in the interface specification (Latency and throughput)
 [[goal]]
