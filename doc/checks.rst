@@ -79,6 +79,17 @@ the same section describes; on the corrected models of runs 22 and 27 every item
 SS models were pessimistic instead (``rsp0_ready`` of the base 15.8 ps, ``ats_cpl_valid`` of the final 8.7 ps under
 the block's budget), which the correction then moved as well; the corrected models pass every item.
 
+Patch count
+-----------
+
+``make eco-cones`` counts what a functional patch on release 1.1's routed layouts would copy in (``flow/eco_cones.py``,
+on the synthesised netlists of release 1.1, rebuilt by ``make release-start``, and of this checkout): the registers
+that the new netlist adds, every register, clock gate and macro input that they reach through logic, and the fan-in
+cones of those endpoints back to registers, macros and ports. It stops on a file that holds no netlist and on a cell
+that no Liberty file names. ``make eco-cones-same`` passes only when release 1.1's base netlist against itself gives
+no changed endpoint and the Makefile in place of a netlist stops the count; both held. Layout run 32 gives the
+figures.
+
 Results
 -------
 

@@ -32,15 +32,15 @@ Clocks and resets
 ``clk`` (1.0 GHz) clocks every port except the ring, which runs on ``ring_clk`` (200 MHz, asynchronous to ``clk``).
 Each clock has its own tree inside the block from its north pin. The timing models carry each tree's insertion delay
 (``min_clock_tree_path``, ``max_clock_tree_path``), which the top's tree is balanced against; at the smallest input
-slew, on layout run 31 (release 1.1):
+slew, on layout run 32 (release 1.2):
 
 ======================= ============= ============= =============
 clock                   SS (ps)       TT (ps)       FF (ps)
 ======================= ============= ============= =============
-``clk``, base           281 to 349    211 to 261    171 to 215
-``clk``, final          230 to 317    174 to 235    142 to 192
-``ring_clk``, base      55 to 61      42 to 46      34 to 37
-``ring_clk``, final     60 to 65      45 to 49      36 to 40
+``clk``, base           262 to 314    197 to 235    160 to 193
+``clk``, final          281 to 344    210 to 256    169 to 206
+``ring_clk``, base      55 to 60      42 to 45      34 to 37
+``ring_clk``, final     60 to 65      46 to 50      37 to 40
 ======================= ============= ============= =============
 
 Both resets are active low, asserted asynchronously and released through a synchronizer of their own in the block,
@@ -178,7 +178,7 @@ The models hold these differences from the block's own timing, which the top has
   block's own timing at its corner, port by port, and shifts a port's setup or hold tables, or its clock-to-output
   tables, to the block's figure wherever they differ by more than 0.5 ps either way;
   ``build/dtlb/logs/correct_model_CORNER.log`` lists each shift. On run 31 this moves 23 to 109 budgets of 20 to 88
-  ports at each corner.
+  ports at each corner, on run 32 15 to 69 budgets of 12 to 50 ports.
 - Exceptions with ``-to`` or ``-through`` (the scan outputs' bound) are left out of the models, which may be too tight
   on ``scan_out``.
 
@@ -203,6 +203,8 @@ run 27, corrected models    the same
 run 31, base                fails on ``rsp0_ready``'s setup budget alone (model 456.5 ps, block 472.3 ps)
 run 31, final revision      fails on ``ats_cpl_valid``'s setup budget alone (model 581.9 ps, block 590.6 ps)
 run 31, corrected models    every item passes at SS, TT and FF in both revisions, over every budgeted port too
+run 32, corrected models    every item passes at SS, TT and FF in both revisions (``make check-views``; not run over
+                            every budgeted port)
 =========================== ========================================================================================
 
 Revisions

@@ -321,11 +321,13 @@ cells and 19,239 registers for the final revision (9.2% over the base, layout ru
 53.2% in the frozen outline, over its 52%, and 72.5% in the placed east region, over its 65%. Of three attempts to
 cut area (Layout runs, run 28), the RTL cuts reach 52.7%; only thin cells in synthesis reach 49.0%. Release 1.1
 takes them in both revisions, with the strip above the field split at the west edge of way 1 (Layout runs, run 31):
-45.2% and 49.0% at the floorplan, and the final's placed east region at 64.2%.
+45.2% and 49.0% at the floorplan, and the final's placed east region at 64.2%. Release 1.2 adds the same-port rule
+(4,635 cells in the base, 4,279 in the final) and frees the compare channels' ends next to the middle channel for
+unfenced cells (Layout runs, run 32): 46.9% and 50.6% at the floorplan, and the final's placed east region at 62.8%.
 
 Prefetch cannot issue a page's ATS request before the cycle after the L2 of the miss on the page before, so on a
 sequential stream it saves at most the time between two pages, and only while the page's own lookup still finds the
-prefetch outstanding. The bench's prefetch run measures this on a stream of one read to each of 64 consecutive pages,
+prefetch outstanding. The final revision's workload run measures this, after the workload, on a stream of one read to each of 64 consecutive pages,
 one every 32 cycles whatever the responses, with the host answering 200 cycles after each ATS request and every ready
 high. It runs the stream with prefetch disabled and again on fresh pages with it enabled, and prints ``FIGURE
 prefetch_latency_saving_cycles``: the mean cycles from acceptance to ``rspN_valid`` over pages 3 to 64 of the first

@@ -43,6 +43,8 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 30 thin cells, final           657f031 route        +19.5     0         +15.1     0        0          --           --
 31 release 1.1 flow, base      55d0338 GDS          +42.5 (6) 0 (6)     +14.2 (6) 0        0          27,153 (68%) 0 (6)
 31 release 1.1 flow, final     55d0338 GDS          +13.3 (6) 0 (6)     +11.9 (6) 0        0          28,477 (71%) 0 (6)
+32 same-port rule, base        45948bc GDS          +38.9 (7) 0 (7)     +12.0 (7) 0        0          27,647 (69%) 0 (7)
+32 same-port rule, final       45948bc GDS          +24.5 (7) 0 (7)     +12.3 (7) 0        0          28,920 (72%) 0 (7)
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
@@ -54,7 +56,9 @@ not run. (3) Sign-off 03, the whole run, on run 22's layout rebuilt from a clean
 gave the same figures for runs 22 and 27. (4) Sign-off 06, the whole run; the flow's own figures after its repair round
 were +4.5 ps and +15.0 ps. (5) The best of run 28's six builds of the final revision, its two RTL cuts together, at four
 threads; its record gives the rest. (6) Sign-off 09, the record runs; the flow's own figures after its repair round
-were +25.6 and +15.2 ps (base) and +25.2 and +13.5 ps (final). Runs 16 to 21 ran with four threads, on flow changes not yet committed when they
+were +25.6 and +15.2 ps (base) and +25.2 and +13.5 ps (final). (7) Sign-off 11, the record runs, with ``[frozen]`` pins
+and outline passing against release 1.1's floorplan; the flow's own figures after its repair round were +31.1 and
++13.4 ps (base) and +23.6 and +13.9 ps (final). Runs 16 to 21 ran with four threads, on flow changes not yet committed when they
 ran, which landed later with run 22's flow: runs 16, 17, 19 and 20 the port registers, the scan order and the shared
 timing report, run 21 the power grid; run 18's early input clocks were not kept, and run 22 keeps only the output
 registers beside their pins. Runs 19 and 20 took sign-off's ``--only slack,electrical``.
@@ -101,6 +105,8 @@ Records
 - Run 29: the final revision's miss-file loop at depth 48
 - Run 30: thin cells in synthesis, both revisions routed
 - Run 31: thin cells, the strip split at way 1, clock gates legalized with the tree (release 1.1's flow)
+- Run 32: the same-port rule, its patch counted and both revisions laid out again from the frozen floorplan (release
+  1.2's layouts, and the plain flow's record for the next derivative)
 
 Sign-off runs
 -------------
@@ -115,7 +121,10 @@ Sign-off runs
 - Sign-off 08: release 1.0, both revisions' release runs from one ``make signoff``, on the layouts of runs 22 and 27
 - Sign-off 09: release 1.1's figures recorded, both revisions, on the layouts of run 31
 - Sign-off 10: release 1.1, both revisions' release runs from one ``make signoff``, on the layouts of run 31
+- Sign-off 11: release 1.2's figures recorded, both revisions, on the layouts of run 32, with ``[frozen]`` pins and
+  outline against release 1.1
+- Sign-off 12: release 1.2, both revisions' release runs from one ``make signoff``, on the layouts of run 32
 
-``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 09 for both revisions, each by
-``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs; release 1.0's were
-sign-offs 03 (``dtlb``) and 06 (``dtlb_final``), and its commit ba11613 keeps them.
+``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 11 for both revisions, each by
+``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs; release 1.1's were sign-off 09's, which its commit 330f59a keeps,
+and release 1.0's sign-offs 03 (``dtlb``) and 06 (``dtlb_final``), which its commit ba11613 keeps.
