@@ -155,7 +155,7 @@ e       --       --        --       --         --        --        --       --  
 ======= ======== ========= ======== ========== ========= ========= ======== ========== ========= ==========================
 
 Setup is after routing before the repair round, except d's, at global routing (TNS -1.32 ns). In e the clock tree
-stage's scan reorder found no port ``scan_in`` for one chain and stopped.
+stage's scan reorder stopped (on the ``scan_out`` side, as run 32 found).
 
 The column's early clock came from a buffer fed one level higher in its branch of the tree (``flow/cts.tcl``, port
 registers), and that step is 30 to 50 ps at SS: aimed at 10 or 20 ps early, the column came 23 to 38 ps early, over
@@ -168,7 +168,8 @@ Failed or unchecked
 
 - Hold buffers were not cut; the attempts above are the evidence. A column clock aimed by a buffer of its own,
   rather than by a net of the tree, was not tried, nor a repair of the hold buffers on the routed layout.
-- The hold cells' stop in the scan reorder was not diagnosed; it may hide a fault that a repair on ``scan_in`` could
-  trigger in the flow as it stands.
+- The hold cells' stop in the scan reorder was not diagnosed here. Run 32 found the cause on the ``scan_out`` side,
+  not ``scan_in``: repair had sized a ``scan_out`` buffer to ``HB1xp67``, which the reorder did not take for a
+  buffer.
 - The attempts ran before the route stage's margin existed, so their setup figures are those of the old round.
 - Sign-off, the hand-off views and the own checks of this run's layouts are sign-off 09's.
