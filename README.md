@@ -41,12 +41,15 @@ cells and 23.7% of the final's (`make eco-cones`), so both revisions were laid o
 with the plain flow (layout run 32), with the lanes' fences shortened so that the final revision's east region stays
 under 65%. Sign-off compares each layout's pins and outline with release 1.1's floorplan (`[frozen]`).
 
-`make signoff SIGNOFF_FLAGS=--record` on layout run 32 gave (sign-off 11; its figures are in `runs/signoff.csv`):
+Release 1.2 is commit 7afd444. `make signoff SIGNOFF_FLAGS=--release` from a clean clone of it, with the locked
+limits beside the clone, rebuilt both layouts byte for byte as layout run 32, their hand-off views and view checks,
+and ran `signoff run --release` on both configurations and the project's own checks on both layouts (sign-off 12),
+which held every figure to sign-off 11's record:
 
-| revision | sign-off (record) | own checks | release 1.2 | release 1.1 (commit 330f59a, sign-off 10) | release 1.0 (commit ba11613, sign-off 08) |
+| revision | sign-off (release bars, lock, record) | own checks | release 1.2 | release 1.1 (commit 330f59a, sign-off 10) | release 1.0 (commit ba11613, sign-off 08) |
 |---|---|---|---|---|---|
-| `dtlb` | SIGNOFF PASS, 29 checks, `[frozen]` pins and outline among them | every one passes | candidate: commit 7afd444, its release run not yet made | signed off | signed off |
-| `dtlb_final` | SIGNOFF PASS, 29 checks, `[frozen]` pins and outline among them | every one passes | candidate: commit 7afd444, its release run not yet made | signed off | not signed off: floorplan check missed |
+| `dtlb` | SIGNOFF PASS, 30 checks, `[frozen]` pins and outline among them | every one passes | signed off | signed off | signed off |
+| `dtlb_final` | SIGNOFF PASS, 30 checks, `[frozen]` pins and outline among them | every one passes | signed off | signed off | not signed off: floorplan check missed |
 
 Open items:
 
@@ -87,7 +90,7 @@ points rested on random cycles (sign-off 08's record gives them).
 
 ## Targets and results
 
-Figures are sign-off 11's, the record runs on layout run 32; in brackets release 1.1's from sign-off 10 on layout run
+Figures are sign-off 11's, the record runs on layout run 32, which sign-off 12 held to; in brackets release 1.1's from sign-off 10 on layout run
 31. A row that names one of the project's own checks gives that check's figure from the same layout.
 
 | target | specification | `dtlb` 1.2 (1.1) | `dtlb_final` 1.2 (1.1) |
