@@ -73,7 +73,7 @@ LAYOUT_COMMON := flow/corners.tcl flow/timing_setup.tcl flow/report_timing.tcl c
 # the clock report judges the clock tree stage unless told another
 CLOCK_STAGE ?= cts
 
-.PHONY: cts global-route route gds final report-clocks report-clocks-bad route-pictures
+.PHONY: cts global-route route gds final report-clocks report-clocks-bad report-hold route-pictures
 
 cts: $(BUILD)/cts/dtlb.odb
 $(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_reorder.tcl tools/layout_settings.tcl)
@@ -91,10 +91,12 @@ $(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COM
 
 route: $(BUILD)/final/dtlb.def
 # the routed layout's last slew and setup misses are repaired on its extracted wires, where there are any
-$(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/routed.tcl flow/route.tcl flow/route_eco.tcl)
+$(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/routed.tcl flow/route.tcl flow/hold_trim.tcl flow/route_eco.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 	@grep -E "DRT-0199|^route|^worst slack|^tns" $(LOGS)/route.log | tail -8
+	$(TIME) $(PNR) flow/hold_trim.tcl > $(LOGS)/hold_trim.log 2>&1 || (tail -20 $(LOGS)/hold_trim.log; exit 1)
+	@grep -E "^hold trim|^worst slack|^tns" $(LOGS)/hold_trim.log
 	$(TIME) $(PNR) flow/route_eco.tcl > $(LOGS)/route_eco.log 2>&1 || (tail -20 $(LOGS)/route_eco.log; exit 1)
 	@grep -E "^route eco|^worst slack|^tns" $(LOGS)/route_eco.log
 
@@ -110,6 +112,16 @@ report-clocks: $(BUILD)/$(CLOCK_STAGE)/dtlb.odb
 	    > $(LOGS)/report_clocks_$(CLOCK_STAGE).log 2>&1; status=$$?; \
 	    grep -E "pass$$|MISS$$|^(clk|ring_clk|hold buffers|clock report|  |u_)" $(LOGS)/report_clocks_$(CLOCK_STAGE).log; \
 	    test $$status -eq 0
+
+# hold at FF by cause on a stage's database: ends under the margin by unit and class, each group's worst path taken
+# apart, and the hold buffers by the ends they serve; before the clock tree stage's hold repair by default
+HOLD_DATABASE ?= $(BUILD)/cts/dtlb_before_hold.odb
+HOLD_MARGIN ?= 15
+report-hold: $(BUILD)/cts/dtlb.odb
+	REPORT_DATABASE=$(HOLD_DATABASE) REPORT_MARGIN=$(HOLD_MARGIN) REPORT_CSV=$(basename $(HOLD_DATABASE))_hold.csv \
+	    $(if $(HOLD_SPEF),REPORT_SPEF=$(HOLD_SPEF)) $(PNR) flow/report_hold.tcl > $(LOGS)/report_hold.log 2>&1 \
+	    || (tail -20 $(LOGS)/report_hold.log; exit 1)
+	grep -E "^hold (ends|group|path|buffers)" $(LOGS)/report_hold.log
 
 # the report must fail on a skew limit of 5 ps, below what any tree here reaches
 report-clocks-bad: $(BUILD)/$(CLOCK_STAGE)/dtlb.odb

@@ -262,7 +262,12 @@ report_tns
 
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 15
+# the hold paths before their repair, for make report-hold
+write_db build/dtlb/cts/dtlb_before_hold.odb
+# the hold cells serve hold repair alone: one gives the delay of two or three of the smallest buffers
+unset_dont_use {HB*xp67_ASAP7*}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*xp67_ASAP7*}
 detailed_placement
 check_placement -verbose
 

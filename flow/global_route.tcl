@@ -21,7 +21,10 @@ global_route -end_incremental -allow_congestion
 
 estimate_parasitics -global_routing
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin 15
+# the hold cells serve hold repair alone: one gives the delay of two or three of the smallest buffers
+unset_dont_use {HB*xp67_ASAP7*}
+repair_timing -hold -hold_margin 5
+set_dont_use {HB*xp67_ASAP7*}
 global_route -start_incremental
 # port buffers come after the last repair, which could otherwise take some out again
 source flow/port_buffers.tcl

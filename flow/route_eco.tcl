@@ -12,8 +12,9 @@ set block [ord::get_db_block]
 
 set misses [sta::max_slew_violation_count]
 set setup [sta::worst_slack_cmd max]
-puts "route eco: $misses pins over their slew limit on the extracted wires, worst setup slack [format %.1f [expr {$setup * 1e12}]] ps"
-if {$misses == 0 && $setup >= 20e-12} { exit }
+set hold [sta::worst_slack_cmd min]
+puts "route eco: $misses pins over their slew limit on the extracted wires, worst setup slack [format %.1f [expr {$setup * 1e12}]] ps, worst hold slack [format %.1f [expr {$hold * 1e12}]] ps"
+if {$misses == 0 && $setup >= 20e-12 && $hold >= 0} { exit }
 
 # every placed cell keeps its place; only the cells that repair adds or resizes are legalised
 set masters [dict create]
@@ -39,7 +40,10 @@ foreach inst [$block getInsts] { if {[$inst getPlacementStatus] eq "LOCKED"} { $
 global_route -end_incremental
 puts "route eco: $moved cells added or resized"
 
+set pin_blockages [macro_pin_blockages]
 detailed_route -output_drc build/dtlb/route/violations.rpt -verbose 1
+if {[violations]} { detailed_route -output_drc build/dtlb/route/violations.rpt -verbose 1 }
+foreach blockage $pin_blockages { odb::dbObstruction_destroy $blockage }
 puts "route eco route: [violations] violations left"
 
 write_routed "route eco"

@@ -7,6 +7,25 @@ proc violations {} {
     return $count
 }
 
+# the macros' signal pins on M4 stand within 0.05 um of their own M4 supply stripes, so the router enters them
+# along M4 from outside: a blockage of V4 over each pin edge keeps vias, and the metal around them, off the pins.
+# The blockages guide one route and are removed after it
+proc macro_pin_blockages {} {
+    set block [ord::get_db_block]
+    set cut [[ord::get_db_tech] findLayer V4]
+    set blockages {}
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        if {[$inst getOrient] eq "MY"} {
+            lappend blockages [odb::dbObstruction_create $block $cut [expr {[$box xMax] - 100}] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            lappend blockages [odb::dbObstruction_create $block $cut [$box xMin] [$box yMin] [expr {[$box xMin] + 100}] [$box yMax]]
+        }
+    }
+    return $blockages
+}
+
 # fill cells close the rows, which the rules on the wells and the sign-off's placement check want. Timing is read on
 # extracted wires after the files are written, since extraction drops the router's patches; a short left by the
 # router stops the extraction, and then the stage reports no slack
