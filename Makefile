@@ -12,7 +12,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_COMMON := flow/libraries.tcl flow/timing_setup.tcl constraints/dtlb_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/power.tcl flow/guides.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad pictures unit-picture model model-same-port test report-inputs FORCE
+.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-unloaded check-unloaded-bad pictures unit-picture model model-same-port test report-inputs FORCE
 
 # a stamp holds the checksum of its file and changes only with the content, so stages rerun on content alone
 $(STAMPS)/%.sha256: FORCE
@@ -33,10 +33,10 @@ $(BUILD)/floorplan/dtlb.odb: $(call stamps,$(BUILD)/synth/dtlb.v $(FLOW_COMMON) 
 	$(TIME) $(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
 
 place: $(BUILD)/place/dtlb.odb
-$(BUILD)/place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/report_timing.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl)
+$(BUILD)/place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/report_timing.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/unloaded.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
-	@grep -E "^(worst slack|tns)" $(LOGS)/place.log
+	@grep -E "^(worst slack|tns)|drive nothing$$" $(LOGS)/place.log
 
 # utilisation as the specification defines it on the floorplan, everything else on the placed design; the second half
 # runs whatever the first finds
@@ -52,6 +52,25 @@ check-floorplan-bad: $(BUILD)/floorplan/dtlb.odb
 	CHECK_DATABASE=$(BUILD)/floorplan/dtlb.odb CHECK_UTILISATION_MAX=52 CHECK_EDIT=tests/cases/floorplan_macro_r180.tcl \
 	    $(PNR) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_bad.log 2>&1; \
 	    status=$$?; grep -E "MISS$$|^floorplan check" $(LOGS)/check_floorplan_bad.log; test $$status -eq 1
+
+# cells whose outputs drive nothing, on a stage's database; each layout stage makes the same check before it writes
+UNLOADED_STAGE ?= final
+check-unloaded: $(BUILD)/$(UNLOADED_STAGE)/dtlb.odb
+	@mkdir -p $(LOGS)
+	UNLOADED_DATABASE=$< $(PNR) flow/unloaded.tcl > $(LOGS)/unloaded_$(UNLOADED_STAGE).log 2>&1; \
+	    status=$$?; grep -E "^  |drive nothing$$" $(LOGS)/unloaded_$(UNLOADED_STAGE).log; test $$status -eq 0
+
+# the check must fail on the global placement with a buffer added that drives nothing and a scan output taken off its
+# buffer, naming both, and must pass over an added spare buffer
+check-unloaded-bad: $(BUILD)/global_place/dtlb.odb
+	@mkdir -p $(LOGS)
+	UNLOADED_DATABASE=$< UNLOADED_EDIT=tests/cases/cell_unloaded.tcl $(PNR) flow/unloaded.tcl \
+	    > $(LOGS)/unloaded_bad.log 2>&1; status=$$?; grep -E "^edit|^  |drive nothing$$" $(LOGS)/unloaded_bad.log; \
+	    test $$status -eq 1
+	grep -qx "unloaded check: 2 cells whose outputs drive nothing" $(LOGS)/unloaded_bad.log
+	grep -q "^  unloaded_buffer " $(LOGS)/unloaded_bad.log
+	grep -q "^  $$(sed -n 's/^edit: scan_out\[3\] taken off //p' $(LOGS)/unloaded_bad.log) " $(LOGS)/unloaded_bad.log
+	! grep -q "^  spare_" $(LOGS)/unloaded_bad.log
 
 # layout pictures for the documents, written only on request
 pictures: $(BUILD)/place/dtlb.odb
@@ -76,25 +95,25 @@ CLOCK_STAGE ?= cts
 .PHONY: cts global-route route gds final report-clocks report-clocks-bad report-hold route-pictures
 
 cts: $(BUILD)/cts/dtlb.odb
-$(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_reorder.tcl tools/layout_settings.tcl)
+$(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) flow/cts.tcl flow/scan_reorder.tcl flow/unloaded.tcl tools/layout_settings.tcl)
 	@mkdir -p $(LOGS)
 	LAYOUT_SETTINGS=tools/layout_settings.tcl $(TIME) $(PNR) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
-	@grep -E "CTS-0901|^clock tree: u_|^worst slack|^tns" $(LOGS)/cts.log
+	@grep -E "CTS-0901|^clock tree: u_|^worst slack|^tns|drive nothing$$" $(LOGS)/cts.log
 
 global-route: $(BUILD)/global_route/dtlb.odb
-$(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/global_route.tcl flow/port_buffers.tcl flow/congestion.tcl tools/layout_settings.tcl)
+$(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/global_route.tcl flow/port_buffers.tcl flow/congestion.tcl flow/unloaded.tcl tools/layout_settings.tcl)
 	@mkdir -p $(LOGS)
 	LAYOUT_SETTINGS=tools/layout_settings.tcl $(TIME) $(PNR) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1; \
-	    status=$$?; grep -E "^(congestion|M6 over|worst slack|tns|global route)|GRT-9011" $(LOGS)/global_route.log; \
+	    status=$$?; grep -E "^(congestion|M6 over|worst slack|tns|global route)|GRT-9011|drive nothing$$" $(LOGS)/global_route.log; \
 	    $(PYTHON_EXE) flow/density_map.py $(BUILD)/global_route/congestion.csv $(BUILD)/global_route/congestion.png 1.0; \
 	    test $$status -eq 0 || (tail -20 $(LOGS)/global_route.log; exit 1)
 
 route: $(BUILD)/final/dtlb.def
 # the routed layout's last slew and setup misses are repaired on its extracted wires, where there are any
-$(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/routed.tcl flow/route.tcl flow/hold_trim.tcl flow/route_eco.tcl)
+$(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/routed.tcl flow/route.tcl flow/hold_trim.tcl flow/route_eco.tcl flow/unloaded.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
-	@grep -E "DRT-0199|^route|^worst slack|^tns" $(LOGS)/route.log | tail -8
+	@grep -E "DRT-0199|^route|^worst slack|^tns" $(LOGS)/route.log | tail -9
 	$(TIME) $(PNR) flow/hold_trim.tcl > $(LOGS)/hold_trim.log 2>&1 || (tail -20 $(LOGS)/hold_trim.log; exit 1)
 	@grep -E "^hold trim|^worst slack|^tns" $(LOGS)/hold_trim.log
 	$(TIME) $(PNR) flow/route_eco.tcl > $(LOGS)/route_eco.log 2>&1 || (tail -20 $(LOGS)/route_eco.log; exit 1)
@@ -157,9 +176,10 @@ ci-function:
 	    status=$$?; cat $(CI)/function.log; test $$status -eq 0 && $(call signoff_passed,$(CI)/function.log)
 
 global-place: $(BUILD)/global_place/dtlb.odb
-$(BUILD)/global_place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/global_place.tcl flow/port_registers.tcl flow/scan_stitch.tcl)
+$(BUILD)/global_place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/global_place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/unloaded.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
+	@grep -E "drive nothing$$" $(LOGS)/global_place.log
 
 # every check in both modes, then each bad input, which must fail its own item
 ci-place: $(CI_FLOW)
@@ -168,7 +188,7 @@ ci-place: $(CI_FLOW)
 	    CHECK_SDC=constraints/dtlb_$$mode.sdc $(PNR) flow/check_global_place.tcl > $(CI)/place/check_$$mode.log 2>&1 || failed=1; \
 	    echo "$$mode mode"; grep -E "MISS$$|^  |^global placement check" $(CI)/place/check_$$mode.log; \
 	done; \
-	for target in $(CI_PLACE_BAD); do $(MAKE) --no-print-directory $$target || failed=1; done; \
+	for target in $(CI_PLACE_BAD) check-unloaded-bad; do $(MAKE) --no-print-directory $$target || failed=1; done; \
 	test $$failed -eq 0
 
 ci-place-bad-unmatched-constraint: CHECK_SETTINGS = CHECK_SDC="constraints/dtlb_func.sdc tests/cases/constraint_unmatched_port.sdc"

@@ -2,10 +2,10 @@ Fretsaw-DTLB project checks
 ===========================
 
 These checks cover what the sign-off command does not check: the scan chains in shift, unknown values after reset, the
-Vt mix and the integrator's views. Each is a make target that fails on a miss. Each has a bad input in ``tests/cases/``
-and a target ``NAME-bad`` that passes only when the check fails on it. A missing input, a line that can't be parsed, a
-crash, a time-out or a simulation that ends without its verdict fails the check. Generated files go to
-``build/checks/``, and the view check's beside the views.
+Vt mix, cells that drive nothing and the integrator's views. Each is a make target that fails on a miss. Each has a bad
+input in ``tests/cases/`` and a target ``NAME-bad`` that passes only when the check fails on it. A missing input, a line
+that can't be parsed, a crash, a time-out or a simulation that ends without its verdict fails the check. Generated files
+go to ``build/checks/``, and the view check's beside the views.
 
 Scan shift
 ----------
@@ -67,6 +67,15 @@ Vt mix
 instances by the suffix of their names, ``_R``, ``_L`` and ``_SL``, and fails where SLVT cells exceed the
 specification's 35% of cells. Taps, fill and decap cells carry no logic, so they are not counted, and neither are
 the macros. An instance of any other cell fails the check.
+
+Unloaded cells
+--------------
+
+Each layout stage, from global placement to the route stage's repair round, runs ``flow/unloaded.tcl`` before it
+writes its database, and stops, naming the cells, where a cell's outputs drive nothing: no output pin is on a net with
+a load or a port. One used output of a cell with several is enough, fill, tap and decap cells have no outputs, and
+cells whose names start with ``spare_`` are left out. ``make check-unloaded`` runs it on a stage's database
+(``UNLOADED_STAGE``, ``final`` by default).
 
 Views
 -----
@@ -131,6 +140,10 @@ bad input                                change                             fail
                                          of the RTL
 ``netlist_half_slvt.awk``                every second logic cell of the     SLVT share 50.0%                   3 s
                                          routed netlist renamed to SLVT
+``cell_unloaded.tcl``                    on the global placement, a buffer  the added buffer and the port's    1 s
+                                         on ``scan_en`` that drives         buffer ``_08595_``, 2 cells; the
+                                         nothing, ``scan_out[3]`` off its   spare buffer not named
+                                         buffer, and a ``spare_`` buffer
 ``view_lef_pin_moved.sed``               ``rsp0_valid`` moved 180 um south  LEF pin shapes, ``rsp0_valid``     16 s
                                          in a copy of the LEF abstract      differs from the DEF
 ``view_liberty_pin_renamed.sed``         ``rsp0_valid`` renamed in a copy   SS Liberty pins, ``rsp0_valid``

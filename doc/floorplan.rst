@@ -226,7 +226,11 @@ port that its clock pin traces back to, through clock gates and buffers. The clk
 of equal count from west to east, chains 0 to 6, and the ring_clk flip-flops form chain 7, so no chain crosses a
 domain. In a strip the chain runs south through the west half and north through the east half, in bands of eight
 rows, so that both ends lie north near the scan pins. ``scan_in[i]`` enters chain i through a buffer beside its pin,
-and the last flip-flop drives ``scan_out[i]`` through the buffer that held it low. The first stages of the six
+and the last flip-flop drives ``scan_out[i]`` through the buffer that held it low, an ``HB1xp67`` hold cell from
+synthesis. Up to release 1.2 the stitch took only ``BUF`` cells for that buffer, so the eight hold cells stayed in
+every layout with nothing on their outputs. Buffers and inverters that the timing-driven placement's repair left
+feeding only a flip-flop's own scan input drive nothing once the chains stand, and the stitch removes them (85 on the
+base). The first stages of the six
 synchronizers stay out of the chains and keep their own output on the scan input, so no chain ends on one. ``SDFH``
 has only QN, so every flip-flop passes its bit on inverted. ``build/dtlb/place/scan_chains.txt`` lists chain, order,
 instance, domain and inversion for the shift simulation.
@@ -326,7 +330,8 @@ target              what it checks
 ``ci-install``      installs the Debian packages that CI uses and the machine lacks, and nothing when all are there
 ``ci-function``     sign-off's lock, design, bench and mutants checks
 ``ci-place``        synthesis, floorplan with scan swap, global placement with the scan stitch
-                    (``flow/global_place.tcl``), the global placement check in both modes, and its four bad inputs
+                    (``flow/global_place.tcl``), the global placement check in both modes, and its four bad inputs,
+                    and ``check-unloaded-bad``
 ``ci-equivalence``  the netlist after global placement equals the RTL, with ``scan_en`` and ``test_mode`` at 0 and
                     the scan outputs left out
 ``ci-early``        sign-off's early run on the DEF after global placement

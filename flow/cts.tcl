@@ -270,6 +270,8 @@ repair_timing -hold -hold_margin 5
 set_dont_use {HB*xp67_ASAP7*}
 detailed_placement
 check_placement -verbose
+source flow/unloaded.tcl
+check_unloaded "clock tree"
 
 write_db build/dtlb/cts/dtlb.odb
 write_def build/dtlb/cts/dtlb.def

@@ -11,6 +11,8 @@ foreach inst $held { $inst setPlacementStatus PLACED }
 source flow/scan_stitch.tcl
 # the stitch adds buffers, whose supply pins join their nets only here
 global_connect
+source flow/unloaded.tcl
+check_unloaded "global placement"
 
 file mkdir build/dtlb/global_place
 write_db build/dtlb/global_place/dtlb.odb

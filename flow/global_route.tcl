@@ -31,6 +31,8 @@ source flow/port_buffers.tcl
 detailed_placement
 global_route -end_incremental -allow_congestion -verbose -congestion_report_file build/dtlb/global_route/congestion.rpt
 check_placement -verbose
+source flow/unloaded.tcl
+check_unloaded "global route"
 
 write_def build/dtlb/global_route/dtlb.def
 write_guides build/dtlb/global_route/dtlb.guide

@@ -16,6 +16,8 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 improve_placement
 check_placement -verbose
+source flow/unloaded.tcl
+check_unloaded place
 
 file mkdir build/dtlb/place
 write_db build/dtlb/place/dtlb.odb

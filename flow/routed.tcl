@@ -1,4 +1,5 @@
 # the routed stages' writes and reports, for the route stage and its repair round
+source flow/unloaded.tcl
 
 proc violations {} {
     set channel [open build/dtlb/route/violations.rpt]
@@ -33,6 +34,7 @@ proc write_routed {stage} {
     filler_placement {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
     global_connect
     check_placement -verbose
+    check_unloaded $stage
 
     write_db build/dtlb/route/dtlb.odb
     write_def build/dtlb/route/dtlb.def

@@ -131,22 +131,14 @@ foreach entry $chains {
         incr order
     }
 
-    # scan_out[i] from the buffer that drove it low, or a new one
+    # scan_out[i] from the buffer that drove it low, or a new one; synthesis drives them low through hold cells
+    # (HB1xp67), which are buffers too
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set out_net [$out_port getNet]
     set driver [$out_net getFirstOutput]
-    if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+    if {$driver ne "NULL" && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
         set out_buffer [$driver getInst]
-        set old_net [[$out_buffer findITerm A] getNet]
         connect [$out_buffer findITerm A] $previous
-        # the tie cell that held the scan outputs low goes once nothing reads it
-        if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
-            set tie [[lindex [$old_net getITerms] 0] getInst]
-            if {[string match TIE* [[$tie getMaster] getName]]} {
-                odb::dbInst_destroy $tie
-                odb::dbNet_destroy $old_net
-            }
-        }
     } else {
         if {$driver ne "NULL"} { $driver disconnect }
         set pin_box [[lindex [$out_port getBPins] 0] getBBox]
@@ -159,6 +151,22 @@ foreach entry $chains {
     incr chain
 }
 close $listing
+
+# what the stitch has left driving nothing goes: buffers and inverters that the timing-driven placement's repair put
+# between a flip-flop's output and its own scan input, and a tie cell that held only the scan outputs low
+source flow/unloaded.tcl
+set removed 0
+while {1} {
+    set dead [lmap inst [unloaded_cells] { if {[regexp {^(BUF|INV|HB|TIE)} [[$inst getMaster] getName]]} { set inst } else continue }]
+    if {![llength $dead]} break
+    foreach inst $dead {
+        set nets [lmap iterm [$inst getITerms] { if {[$iterm isOutputSignal]} { $iterm getNet } else continue }]
+        odb::dbInst_destroy $inst
+        foreach net $nets { if {$net ne "NULL" && ![llength [$net getITerms]]} { odb::dbNet_destroy $net } }
+        incr removed
+    }
+}
+puts "scan stitch: $removed buffers, inverters and tie cells that drove nothing removed"
 
 # scan_en: where the placer's repair has not yet done so, a tree of buffers, each driving at most 24 pins,
 # clustered by halving the longer side
