@@ -12,7 +12,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_COMMON := flow/libraries.tcl flow/timing_setup.tcl constraints/dtlb_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/power.tcl flow/guides.tcl
 
-.PHONY: synth floorplan place check-floorplan check-floorplan-bad check-unloaded check-unloaded-bad pictures unit-picture model model-same-port test report-inputs FORCE
+.PHONY: hold-picture synth floorplan place check-floorplan check-floorplan-bad check-unloaded check-unloaded-bad pictures unit-picture model model-same-port test report-inputs FORCE
 
 # a stamp holds the checksum of its file and changes only with the content, so stages rerun on content alone
 $(STAMPS)/%.sha256: FORCE
@@ -85,6 +85,15 @@ unit-picture: $(BUILD)/place/dtlb.odb
 	    openroad -threads $(THREADS) -no_init -exit flow/unit_cells.tcl > $(LOGS)/unit_picture.log 2>&1 || (tail -20 $(LOGS)/unit_picture.log; exit 1)
 	@grep -A15 "^placed cell area" $(LOGS)/unit_picture.log
 	$(PYTHON_EXE) flow/unit_map.py $(BUILD)/place/units.csv $(UNIT_PICTURE)
+
+# the routed layout's hold buffers over the floorplan, on request
+HOLD_PICTURE ?= doc/images/dtlb_hold_buffers.png
+hold-picture: $(BUILD)/final/dtlb.odb
+	@mkdir -p $(LOGS)
+	UNIT_HOLD=1 UNIT_DATABASE=$(BUILD)/final/dtlb.odb UNIT_CSV=$(BUILD)/final/hold_buffers.csv \
+	    openroad -threads $(THREADS) -no_init -exit flow/unit_cells.tcl > $(LOGS)/hold_picture.log 2>&1 || (tail -20 $(LOGS)/hold_picture.log; exit 1)
+	@grep -A15 "^placed cell area" $(LOGS)/hold_picture.log
+	$(PYTHON_EXE) flow/unit_map.py $(BUILD)/final/hold_buffers.csv $(HOLD_PICTURE)
 
 # layout from placement to GDS; each stage starts from the database of the one before, and global routing stops
 # without a database where tracks overflow, its congestion map drawn either way

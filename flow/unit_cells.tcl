@@ -32,6 +32,8 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         lappend macros $inst
     } elseif {[$master getType] ni {CORE_SPACER CORE_ANTENNACELL}} {
+        # UNIT_HOLD draws the hold buffers alone
+        if {[info exists ::env(UNIT_HOLD)] && ![regexp {^hold[0-9]+$} [$inst getName]]} continue
         lappend cells $inst
     }
 }
@@ -79,13 +81,15 @@ dict for {region boxes} $regions {
 }
 set columns [concat [dict keys $regions] none]
 set area [dict create]
-foreach unit [concat [dict keys $units] rest taps] {
+foreach unit [concat [dict keys $units] rest taps hold] {
     foreach region $columns { dict set area $unit $region 0.0 }
 }
 foreach cell $cells {
     set name [$cell getName]
     set unit rest
-    if {[[$cell getMaster] getType] eq "CORE_WELLTAP"} {
+    if {[info exists ::env(UNIT_HOLD)]} {
+        set unit hold
+    } elseif {[[$cell getMaster] getType] eq "CORE_WELLTAP"} {
         set unit taps
     } else {
         foreach {candidate pattern} $units {

@@ -21,6 +21,7 @@ colours = {
     "u_prefetch": 0x00a89d,
     "rest": 0x9a6324,
     "taps": 0x505050,
+    "hold": 0xff3030,
 }
 core_colour, macro_colour, paper, ink = 0x303030, 0xc8c8c8, 0xffffff, 0x000000
 region_colours = 0xffffff, 0x000000
