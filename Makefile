@@ -33,7 +33,8 @@ $(BUILD)/floorplan/dtlb.odb: $(call stamps,$(BUILD)/synth/dtlb.v $(FLOW_COMMON) 
 	$(TIME) $(PNR) flow/floorplan.tcl > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
 
 place: $(BUILD)/place/dtlb.odb
-$(BUILD)/place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/report_timing.tcl flow/place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/unloaded.tcl)
+$(BUILD)/place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/report_timing.tcl flow/place.tcl flow/port_registers.tcl \
+	flow/spare_cells.tcl flow/regions.tcl flow/scan_stitch.tcl flow/unloaded.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
 	@grep -E "^(worst slack|tns)|drive nothing$$" $(LOGS)/place.log
@@ -185,7 +186,8 @@ ci-function:
 	    status=$$?; cat $(CI)/function.log; test $$status -eq 0 && $(call signoff_passed,$(CI)/function.log)
 
 global-place: $(BUILD)/global_place/dtlb.odb
-$(BUILD)/global_place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/global_place.tcl flow/port_registers.tcl flow/scan_stitch.tcl flow/unloaded.tcl)
+$(BUILD)/global_place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/global_place.tcl flow/port_registers.tcl \
+	flow/spare_cells.tcl flow/regions.tcl flow/scan_stitch.tcl flow/unloaded.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
 	@grep -E "drive nothing$$" $(LOGS)/global_place.log

@@ -89,27 +89,72 @@ area by region; layout runs 31 and 32 give the tables.
 Spare cells
 -----------
 
-The layouts carry no spare cells, so a change after routing needs new placement. The release that adds them will
-place them as planned here; release 1.2 adds none, because its layouts were made again from the floorplan.
+Each layout carries 37 clusters of spare cells, so that a change after routing can use cells already in place.
+``flow/spare_cells.tcl`` makes them after global placement and before the scan stitch, in the placement stage and in
+its copy for the checks (``flow/global_place.tcl``), so that the final revision has them too. The names start with
+``spare_`` and give region, cluster and cell (``spare_east_3_nand2_0``, the cluster's tie ``spare_east_3_tie``).
 
-============== ============================================================== =====================
-region         per cluster                                                    clusters
-============== ============================================================== =====================
-east           2 ``NAND2xp5``, 2 ``NOR2x1``, ``AOI22xp5``, ``OAI22xp5``,       24, over the release
-               ``XNOR2xp5``, ``INVx2``, ``BUFx4``, ``SDFHx1``                  and ingress rows
-west           the same                                                       8, over the miss file
-compare and    the same                                                       4, one at each lane
-middle channel                                                                channel's end
-north          ``NAND2xp5``, ``NOR2x1``, ``INVx2``                             1, beside the ring node
-============== ============================================================== =====================
+================ ============================================================ ======== ===== ==========
+region           cells of a cluster                                           clusters cells area (um2)
+================ ============================================================ ======== ===== ==========
+east             2 ``NAND2xp5``, 2 ``NOR2x1``, ``AOI22xp5``, ``OAI22xp5``,     24       264   28.0
+                 ``XNOR2xp5``, ``INVx2``, ``BUFx4``, ``SDFHx1``, ``TIELOx1``
+west             the same                                                     8        88    9.3
+compare channels the same                                                     4        44    4.7
+north            ``NAND2xp5``, ``NOR2x1``, ``INVx2``, ``TIELOx1``              1        4     0.2
+all                                                                           37       400   42.2
+================ ============================================================ ======== ===== ==========
 
-The 37 clusters hold 336 cells, about 100 um2, or 0.4% of the outline's free area. The clusters are spread by the
-regions' logic area at placement, each on free sites near its centre, and created after global placement, before the
-scan chains are stitched. Each cluster has its own ``TIELOx1``, which ties every spare input, so that a used cell
-needs only its signal wires changed. The gates take ``dont_touch``, so that repair neither sizes nor removes them.
-The spare flip-flops do not: a ``dont_touch`` flip-flop stops the tree builder, so they stay free, with D and the
-scan inputs tied low, the clock pin on ``clk`` and no chain, and the scan check lists them as unstitched.
-A metal-only change then uses spare cells and fill alone, and sign-off's ``[frozen]`` keeps ``base_layers``.
+Each cluster stands by the logic that it serves: the east clusters by the release and ingress units, the west ones
+by the miss file and the north one by the ring node. The script splits a region's cells of those units into as many
+parts of equal area as the region has clusters, halving across the longer side, and puts each cluster in the least
+dense bin of 2.16 um within 10 um of its part's centre, inside the fence that holds most of the part, which the
+cluster joins (the west units' fence for the west clusters, the ring node's for the north one). The channel clusters
+stand one in the free end of each compare channel, beside the middle channel, where the final revision's prefetch
+unit also lands. The bins are read from the placement as it stands, so each revision's clusters follow its own
+logic. The spare cells are then legalised alone, every other cell held where global placement left it.
+
+Each cluster's ``TIELOx1`` ties every spare input low and the outputs stay open, so that a used cell needs only its
+signal wires changed. The gates, the ties and the tie nets take ``dont_touch``, so that repair neither sizes,
+buffers nor removes them; the repairs report each tie as a constant output with too many pins, which they leave as
+it is. The repairs may not use the thin ``xp5`` kinds, but the script makes the spare instances itself. The spare
+flip-flops do not take ``dont_touch``, since a ``dont_touch`` flip-flop stops the tree builder. They stay free, with
+D, SI and SE on the tie and the clock pin on ``clk``, so the tree builder reaches them as it reaches every register,
+and the scan stitch and the scan reorder leave them out of the chains. A metal-only change then uses spare cells and
+fill alone, and sign-off's ``[frozen]`` keeps ``base_layers``.
+
+The layouts with spare cells were built from layout run 32's netlists and floorplans through routing. Setup is at SS
+and hold at FF on the flow's own extraction, after the routing stage's repair round, and power at TT with the timer's
+default activity, since the flow sets none.
+
+===================================== ============ ============ ============ ============
+figure                                base, run 32 base, spares final,       final,
+                                                                run 32       spares
+===================================== ============ ============ ============ ============
+placed utilisation                    51.3%        51.4%        54.7%        54.9%
+setup WNS after routing               +31.1 ps     +25.4 ps     +23.6 ps     +25.4 ps
+cells changed by the repair round     0            8            1,994        27
+hold WNS after routing                +13.4 ps     +14.2 ps     +13.9 ps     +14.1 ps
+clk registers                         17,678       17,714       19,396       19,432
+clk register skew at SS               30.2 ps      29.2 ps      31.4 ps      38.1 ps
+power at TT                           138.9 mW     140.4 mW     152.4 mW     149.9 mW
+leakage at TT                         1.595 mW     1.596 mW     1.597 mW     1.596 mW
+spare cells' power at TT                           43.8 uW                   44.0 uW
+spare cells' leakage at TT                         39.7 nW                   39.7 nW
+===================================== ============ ============ ============ ============
+
+The spare cells' power is the clock pins of the 36 flip-flops, 1.2 uW each; the gates and ties only leak. The other
+differences from run 32 come from the placement and repairs around the spare cells, not from the cells themselves.
+
+With the spare cells in, the equivalence proof after global placement passes in both revisions: its netlist holds
+them, and the 36 spare flip-flops stand as registers that nothing reads. The floorplan check, the clock report, the
+Vt share and the four-state check pass in both revisions; the four-state check simulates the RTL, which has no spare
+cells. Sign-off's rtl and lvs checks pass on both revisions' routed layouts; as on run 32, the base's rtl check rests
+one compare point on random cycles, while the final revision's is now a whole proof. The scan check (``make
+check-scan``) fails in both revisions: it fails on a scan flip-flop of the netlist that is in no chain and is not a
+synchronizer's first stage, and names ``spare_channels_0_flip_flop_0``, the first of the 36 spare flip-flops. ``make
+signoff`` therefore fails until the scan check takes a flip-flop named ``spare_*`` as unstitched where its D, SI and
+SE are on a tie cell's output, and fails on one that is not.
 
 Pins
 ----
@@ -230,16 +275,16 @@ and the last flip-flop drives ``scan_out[i]`` through the buffer that held it lo
 synthesis. Up to release 1.2 the stitch took only ``BUF`` cells for that buffer, so the eight hold cells stayed in
 every layout with nothing on their outputs. Buffers and inverters that the timing-driven placement's repair left
 feeding only a flip-flop's own scan input drive nothing once the chains stand, and the stitch removes them (85 on the
-base). The first stages of the six
-synchronizers stay out of the chains and keep their own output on the scan input, so no chain ends on one. ``SDFH``
-has only QN, so every flip-flop passes its bit on inverted. ``build/dtlb/place/scan_chains.txt`` lists chain, order,
-instance, domain and inversion for the shift simulation.
+base). The first stages of the six synchronizers stay out of the chains and keep their own output on the scan input,
+so no chain ends on one. The spare flip-flops stay out too, their scan inputs tied low (section Spare cells).
+``SDFH`` has only QN, so every flip-flop passes its bit on inverted. ``build/dtlb/place/scan_chains.txt`` lists
+chain, order, instance, domain and inversion for the shift simulation.
 
 Once the clock tree stands, ``flow/scan_reorder.tcl`` orders the chains again. It walks each clock's tree depth
 first from its port and, from where the walk stands, takes the nearest of a net's own flip-flops and of the branches
 below it, so that neighbours in a chain share a leaf buffer or clock gate and a step to another leaf goes to a
 near one. The clk order is cut into seven chains of equal count and ring_clk stays chain 7, with the same scan ports
-and the same synchronizer stages left out. Buffers that fed only the old links go. Each scan output's buffer is
+and the same synchronizer stages and spare flip-flops left out. Buffers that fed only the old links go. Each scan output's buffer is
 moved to the chain's new last flip-flop only over nets that lead to the port alone; where repair has shared a buffer
 between the old last flip-flop's functional loads and the scan output, the port gets a buffer of its own. The stage
 traces the source of every other input pin through buffers before and after, and fails if any changed. On the frozen netlist 2,207 of
@@ -344,8 +389,8 @@ The global placement check (``flow/check_global_place.tcl``) reads one mode's SD
 reading it, which is how the timer reports an object that matches nothing, on an unconstrained endpoint or unclocked
 register (``check_setup``), on a supply pin off its net or a supply grid in pieces, and on a macro that is not fixed,
 is turned by 90 degrees, lies outside the core or fails ``check_placement``. The standard cells are not legalized
-yet, so ``check_placement`` sees only the macros and taps. Each check has a bad input in ``tests/cases/``, and its
-target passes only if the check fails on that input.
+yet, so ``check_placement`` sees only the macros, the taps and the spare cells, which are legalised when they are
+made. Each check has a bad input in ``tests/cases/``, and its target passes only if the check fails on that input.
 
 ========================================= ============================================ =============================
 target                                    bad input                                    item that fails

@@ -74,9 +74,13 @@ result "macros turned by 90 degrees" [llength $turned] 0 [expr {![llength $turne
 listing $turned
 result "macros outside the core" [llength $outside] 0 [expr {![llength $outside]}]
 listing $outside
-# the standard cells are not legalized before detailed placement, so they leave this session's copy
+# the standard cells are not legalized before detailed placement, so they leave this session's copy; the spare
+# cells are legalized when they are made, and the database refuses to destroy those under dont_touch, so they stay
+# and are judged with the macros and taps
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} { odb::dbInst_destroy $inst }
+    if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED" && ![string match spare_* [$inst getName]]} {
+        odb::dbInst_destroy $inst
+    }
 }
 set failed [catch {check_placement -verbose} message]
 result "macros and taps legal" [expr {$failed ? "no" : "yes"}] yes [expr {!$failed}]

@@ -7,6 +7,7 @@ source flow/port_registers.tcl
 set held [place_port_registers]
 global_placement -timing_driven -routability_driven -density 0.6
 foreach inst $held { $inst setPlacementStatus PLACED }
+source flow/spare_cells.tcl
 source flow/scan_stitch.tcl
 estimate_parasitics -placement
 repair_design

@@ -122,10 +122,10 @@ set drivers_before [functional_drivers $block]
 set scan_out_inputs [dict create]
 
 # the flip-flops of the chains as the stitch after global placement left them: every scan flip-flop but the
-# synchronizers' first stages
+# synchronizers' first stages and the spare flip-flops
 set chained [dict create]
 foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]] && ![regexp {_sync\.stage1(\[[0-9]+\])?\$} [$inst getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![regexp {_sync\.stage1(\[[0-9]+\])?\$|^spare_} [$inst getName]]} {
         dict set chained $inst 1
     }
 }

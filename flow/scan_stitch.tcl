@@ -66,13 +66,18 @@ proc chain_order {flops} {
     concat [serpentine [lrange $sorted 0 [expr {$half - 1}]] south] [serpentine [lrange $sorted $half end] north]
 }
 
-# flip-flops by domain; the first stages of the synchronizers stay out of the chains, and the reset
-# synchronizers have no scan twin
+# flip-flops by domain; the first stages of the synchronizers and the spare flip-flops stay out of the chains, and
+# the reset synchronizers have no scan twin
 set domains [dict create clk {} ring_clk {}]
 set excluded {}
+set spares 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
     set name [$inst getName]
+    if {[string match spare_* $name]} {
+        incr spares
+        continue
+    }
     if {[regexp {_sync\.stage1(\[[0-9]+\])?\$} $name]} {
         lappend excluded $name
         continue
@@ -81,7 +86,7 @@ foreach inst [$block getInsts] {
     if {![dict exists $domains $port]} { error "scan flip-flop $name is clocked from '$port', not clk or ring_clk" }
     dict lappend domains $port [concat [centre $inst] [list $inst]]
 }
-puts "scan: [llength [dict get $domains clk]] clk and [llength [dict get $domains ring_clk]] ring_clk flip-flops, [llength $excluded] synchronizer first stages left out"
+puts "scan: [llength [dict get $domains clk]] clk and [llength [dict get $domains ring_clk]] ring_clk flip-flops, [llength $excluded] synchronizer first stages and $spares spare flip-flops left out"
 foreach name $excluded { puts "  left out $name" }
 
 # chains 0 to 6 in strips of equal count from west to east, chain 7 the ring_clk domain
