@@ -2,7 +2,8 @@
 
 Writes FOLDER/chains.svh (length, offset, clock, inversions up to each flip-flop) and FOLDER/probes.svh (each
 flip-flop's output in chain order). Fails on a line it can't parse, a chain out of order, chains other than seven on
-clk and one on ring_clk, and a scan flip-flop of the netlist in no chain that is not a synchronizer's first stage."""
+clk and one on ring_clk, and a scan flip-flop of the netlist in no chain that is not a synchronizer's first stage or a
+spare flip-flop (spare_*) with D, SI and SE on a TIELO output."""
 import os
 import re
 import sys
@@ -38,10 +39,24 @@ for chain, domain in enumerate(domains):
 listed = [instance for chain in range(chain_count) for instance, _ in chains[chain]["flops"]]
 if len(set(listed)) != len(listed):
     sys.exit(f"{chain_list}: a flip-flop is listed twice")
-scan_flops = re.findall(r"^\s*SDFH\w+\s+\\?(\S+)\s*\(", open(netlist).read(), re.M)
+text = open(netlist).read()
+scan_flops = re.findall(r"^\s*SDFH\w+\s+\\?(\S+)\s*\(", text, re.M)
 if not scan_flops:
     sys.exit(f"{netlist}: no scan flip-flop")
-outside = sorted(set(scan_flops) - set(listed))
+# spare flip-flops wait outside the chains with every data input tied low
+instances = re.findall(r"^\s*(\w+)\s+\\?(\S+)\s*\((.*?)\);", text, re.M | re.S)
+low = {pins["L"] for master, name, body in instances if master.startswith("TIELO")
+       for pins in [dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body))] if "L" in pins}
+spares = []
+for master, name, body in instances:
+    if not (master.startswith("SDFH") and name.startswith("spare_")):
+        continue
+    pins = dict(re.findall(r"\.(\w+)\(\s*([^()]*?)\s*\)", body))
+    loose = [pin for pin in ("D", "SI", "SE") if pins.get(pin) not in low]
+    if loose:
+        sys.exit(f"{netlist}: spare flip-flop {name} has {', '.join(loose)} off a tie-low output")
+    spares.append(name)
+outside = sorted(set(scan_flops) - set(listed) - set(spares))
 unlisted = [name for name in outside if not re.search(r"_sync\.stage1(\[[0-9]+\])?\$", name)]
 if unlisted:
     sys.exit(f"{netlist}: {len(unlisted)} scan flip-flops in no chain, first {unlisted[0]}")
@@ -73,4 +88,5 @@ with open(f"{folder}/probes.svh", "w") as out:
     for index, instance in enumerate(listed):
         out.write(f"assign flop_state[{index}] = dut.\\{instance} .QN;\n")
 print(f"scan chains: {', '.join(str(length) for length in lengths)} flip-flops, {flop_count} in all; "
-      f"{len(scan_flops)} scan flip-flops in the netlist, {len(outside)} synchronizer first stages left out")
+      f"{len(scan_flops)} scan flip-flops in the netlist, {len(outside)} synchronizer first stages and "
+      f"{len(spares)} spare flip-flops left out")
