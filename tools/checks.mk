@@ -30,9 +30,10 @@ check-scan: $(SCAN)/cell_models.v
 	    grep -hE "^chain|SCAN|wall" $(SCAN)/stitched/simulation.log; \
 	    test $$status -eq 0 && grep -qx "SCAN PASS" $(SCAN)/stitched/simulation.log
 
-# a chain list with two flip-flops of chain 3 swapped, and a netlist with one scan input tied low
+# a chain list with two flip-flops of chain 3 swapped, a netlist with one scan input tied low, and one with a spare
+# flip-flop's scan input off its tie
 check-scan-bad: $(SCAN)/cell_models.v
-	@mkdir -p $(SCAN)/swapped $(SCAN)/tied
+	@mkdir -p $(SCAN)/swapped $(SCAN)/tied $(SCAN)/spare
 	awk -f tests/cases/scan_chain_swapped.awk $(SCAN_CHAINS) > $(SCAN)/swapped/scan_chains.txt
 	$(call scan_shift,$(SCAN)/swapped,$(SCAN)/swapped/scan_chains.txt,$(SCAN_NETLIST)); test $$? -eq 1
 	grep -hE "^chain 3|SCAN" $(SCAN)/swapped/simulation.log
@@ -41,6 +42,10 @@ check-scan-bad: $(SCAN)/cell_models.v
 	$(call scan_shift,$(SCAN)/tied,$(SCAN_CHAINS),$(SCAN)/tied/dtlb.v); test $$? -eq 1
 	grep -hE "[1-9][0-9]* output misses|SCAN" $(SCAN)/tied/simulation.log
 	grep -q "SCAN FAIL: [1-9]" $(SCAN)/tied/simulation.log
+	awk -f tests/cases/scan_spare_untied.awk $(SCAN_NETLIST) > $(SCAN)/spare/dtlb.v
+	python3 tests/scan/scan_chains.py $(SCAN_CHAINS) $(SCAN)/spare/dtlb.v $(SCAN)/spare > $(SCAN)/spare/chains.log 2>&1; test $$? -eq 1
+	cat $(SCAN)/spare/chains.log
+	grep -q "spare flip-flop spare_.* has SI off a tie-low output" $(SCAN)/spare/chains.log
 
 # four-state simulation of the RTL from X through reset, with the inputs idle
 FOUR_STATE := $(CHECKS)/four_state
