@@ -116,31 +116,13 @@ if {[info exists ::env(REPORT_ENDS)]} {
     close $file
 }
 
-# hold buffers by the class of the ends they serve: a chain of hold buffers is followed to its loads
+# hold buffers by the class of the ends they serve, through any logic after them
 set served [dict create]
 foreach inst [$block getInsts] {
     if {![regexp {^hold[0-9]+$} [$inst getName]]} continue
-    set net [[$inst findITerm Y] getNet]
     set classes {}
-    set seen 0
-    while {$net ne "NULL" && [incr seen] < 50} {
-        set next "NULL"
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set load [$iterm getInst]
-            if {[regexp {^hold[0-9]+$} [$load getName]]} { set next [[$load findITerm Y] getNet]; continue }
-            if {[[$load getMaster] isBlock]} {
-                set class macro
-            } elseif {[$load getGroup] ne "NULL" && [[$load getGroup] getName] eq "bus_stage1"} {
-                set class column
-            } elseif {[[$iterm getMTerm] getName] eq "SI"} {
-                set class scan
-            } else {
-                set class register
-            }
-            lappend classes [list [unit_of [$load getName]] $class]
-        }
-        set net $next
+    foreach end [get_fanout -from [get_pins [$inst getName]/Y] -endpoints_only -flat] {
+        lappend classes [list [unit_of [get_full_name $end]] [end_class $end]]
     }
     # the chain's head: a port or a cell's output
     set head [[$inst findITerm A] getNet]
