@@ -1,6 +1,7 @@
 # top-level testbench in Verilator, from the repository root:
 #   make -f tools/bench.mk bench-run TEST=ordering SEED=1     one run
 #   make -f tools/bench.mk bench-all                          every run of the sign-off list
+#   make -f tools/bench.mk bench-other BENCH_OTHER_RUNS=...   runs outside it, side by side, as CI runs them
 # the sign-off command builds and runs the same bench itself; these targets are for work on one run
 
 BENCH_DESIGN_JSON ?= designs/dtlb.json
@@ -14,6 +15,7 @@ BENCH_RUNS = workload:1 random:1 random:2 ordering:1 permissions:1 latency:1 dea
 TEST ?= workload
 SEED ?= 1
 PERIOD_NS ?= 1
+BENCH_OPTIMIZE ?= OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0
 
 .PHONY: bench-build bench-run bench-all
 
@@ -22,7 +24,7 @@ $(BENCH_BUILD)/obj/bench: $(BENCH_FILES) $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_DE
 	printf '`verilator_config\nlint_off -file "%s"\n' "$(BENCH_KIT_CELLS)" > $(BENCH_BUILD)/kit.vlt
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-SPECIFYIGN \
 	    --x-initial unique --x-assign unique --top-module dtlb_tb -o bench -j 4 --Mdir $(BENCH_BUILD)/obj \
-	    -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1 OPT_SLOW=-O0" $(BENCH_BUILD)/kit.vlt -v $(BENCH_KIT_CELLS) \
+	    -MAKEFLAGS "$(BENCH_OPTIMIZE)" $(BENCH_BUILD)/kit.vlt -v $(BENCH_KIT_CELLS) \
 	    $(BENCH_MACROS) $(BENCH_RTL) $(BENCH_FILES) > $(BENCH_BUILD)/build.log 2>&1 \
 	    || (grep %Error $(BENCH_BUILD)/build.log | head -20; exit 1)
 
@@ -39,5 +41,20 @@ bench-all: $(BENCH_BUILD)/obj/bench
 	  $(BENCH_BUILD)/obj/bench +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/$${test}_$$seed.log 2>&1; \
 	  verdict=$$(grep -h '^BENCH' $(BENCH_BUILD)/$${test}_$$seed.log | tail -n 1); \
 	  echo "test=$$test,seed=$$seed: $$verdict"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status
+
+# runs outside the sign-off list, BENCH_JOBS at a time; a run without a verdict fails
+BENCH_OTHER_RUNS ?= way_choice:1 protocol:1
+BENCH_JOBS ?= 4
+.PHONY: bench-other
+bench-other: $(BENCH_BUILD)/obj/bench
+	printf '%s\n' $(BENCH_OTHER_RUNS) | xargs -P $(BENCH_JOBS) -I RUN sh -c 'test=$${0%%:*}; seed=$${0##*:}; \
+	    $(BENCH_BUILD)/obj/bench +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/$${test}_$$seed.log 2>&1; \
+	    true' RUN
+	status=0; for run in $(BENCH_OTHER_RUNS); do \
+	  test=$${run%%:*}; seed=$${run##*:}; \
+	  verdict=$$(grep -h '^BENCH' $(BENCH_BUILD)/$${test}_$$seed.log | tail -n 1); \
+	  echo "test=$$test,seed=$$seed: $${verdict:-no verdict}"; \
 	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
 	done; exit $$status
