@@ -175,7 +175,7 @@ CI_FLOW := synth floorplan global-place
 CI_PLACE_BAD := ci-place-bad-unmatched-constraint ci-place-bad-unconstrained-endpoint ci-place-bad-turned-macro \
 	ci-place-bad-unconnected-supply
 
-.PHONY: ci-install ci-function global-place ci-place $(CI_PLACE_BAD) ci-equivalence ci-equivalence-bad ci-early ci-floorplan
+.PHONY: ci-install ci-function ci-final-function ci-bench-other global-place ci-place $(CI_PLACE_BAD) ci-equivalence ci-equivalence-bad ci-early ci-floorplan
 
 ci-install:
 	bash .ci/install
@@ -184,6 +184,29 @@ ci-function:
 	@mkdir -p $(CI)
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI)/function > $(CI)/function.log 2>&1; \
 	    status=$$?; cat $(CI)/function.log; test $$status -eq 0 && $(call signoff_passed,$(CI)/function.log)
+
+# the final revision's patch applied and its sign-off list run as the base's
+ci-final-function: final-tree
+	@mkdir -p $(CI)
+	signoff run signoff/dtlb_final.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/final_function \
+	    > $(CI)/final_function.log 2>&1; \
+	    status=$$?; cat $(CI)/final_function.log; test $$status -eq 0 && $(call signoff_passed,$(CI)/final_function.log)
+
+# bench runs outside the sign-off list, in both revisions; an unknown run must fail. Unoptimised, the final's bench
+# compiles in about two minutes, against over twelve at -O1
+BENCH_UNOPTIMIZED := BENCH_OPTIMIZE="OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0"
+BASE_OTHER_RUNS := way_choice:1 protocol:1
+FINAL_OTHER_RUNS := $(BASE_OTHER_RUNS) prefetch:1 prefetch_invalidate:1 prefetch_reset:1 prefetch_workload:1 \
+	prefetch_random:1 prefetch_random:2
+ci-bench-other: final-tree
+	failed=0; \
+	$(MAKE) --no-print-directory -f tools/bench.mk bench-other BENCH_BUILD=$(CURDIR)/$(CI)/bench_base \
+	    BENCH_OTHER_RUNS="$(BASE_OTHER_RUNS)" BENCH_JOBS=$(THREADS) $(BENCH_UNOPTIMIZED) || failed=1; \
+	$(MAKE) --no-print-directory -C $(FINAL_TREE) -f tools/bench.mk bench-other BENCH_BUILD=$(CURDIR)/$(CI)/bench_final \
+	    BENCH_OTHER_RUNS="$(FINAL_OTHER_RUNS)" BENCH_JOBS=$(THREADS) $(BENCH_UNOPTIMIZED) || failed=1; \
+	! $(MAKE) --no-print-directory -f tools/bench.mk bench-other BENCH_BUILD=$(CURDIR)/$(CI)/bench_base \
+	    BENCH_OTHER_RUNS="no_such_run:1" $(BENCH_UNOPTIMIZED) > $(CI)/bench_other_bad.log 2>&1 || failed=1; \
+	grep "^test=" $(CI)/bench_other_bad.log; test $$failed -eq 0
 
 global-place: $(BUILD)/global_place/dtlb.odb
 $(BUILD)/global_place/dtlb.odb: $(call stamps,$(BUILD)/floorplan/dtlb.odb $(FLOW_COMMON) flow/global_place.tcl flow/port_registers.tcl \
