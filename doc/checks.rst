@@ -2,10 +2,11 @@ Fretsaw-DTLB project checks
 ===========================
 
 These checks cover what the sign-off command does not check: the scan chains in shift, unknown values after reset, the
-Vt mix, cells that drive nothing and the integrator's views. Each is a make target that fails on a miss. Each has a bad
-input in ``tests/cases/`` and a target ``NAME-bad`` that passes only when the check fails on it. A missing input, a line
-that can't be parsed, a crash, a time-out or a simulation that ends without its verdict fails the check. Generated files
-go to ``build/checks/``, and the view check's beside the views.
+Vt mix, cells that drive nothing, the integrator's views and the bench runs outside sign-off's list. Each is a make
+target that fails on a miss. Each has a bad input in ``tests/cases/`` and a target ``NAME-bad`` that passes only when
+the check fails on it; the bench runs' bad input is a run name. A missing input, a line that can't be parsed, a crash,
+a time-out or a simulation that ends without its verdict fails the check. Generated files go to ``build/checks/``,
+and the view check's beside the views.
 
 Scan shift
 ----------
@@ -18,7 +19,8 @@ described in the Fretsaw-DTLB floorplan, section Scan.
 
 ``tests/scan/scan_chains.py`` reads the chain list. It fails on a line it can't parse, on chains out of order, on
 any chain set other than seven chains on ``clk`` and one on ``ring_clk``, and on a scan flip-flop of the netlist that
-is in no chain and is not a synchronizer's first stage. It writes each chain's length and clock, the number of
+is in no chain and is not a synchronizer's first stage or a spare flip-flop. A spare flip-flop (``spare_*``) stands
+outside the chains only with D, SI and SE on a ``TIELO`` cell's output, and fails the check otherwise. It writes each chain's length and clock, the number of
 inversions up to each flip-flop, and a probe of each flip-flop's output in chain order.
 
 ``tests/scan/scan_shift_tb.sv`` starts from X. Into each ``scan_in`` it shifts a pattern as long as the chain plus
@@ -99,6 +101,16 @@ that no Liberty file names. ``make eco-cones-same`` passes only when release 1.1
 no changed endpoint and the Makefile in place of a netlist stops the count; both held. Layout run 32 gives the
 figures.
 
+Bench runs outside sign-off
+---------------------------
+
+``make ci-bench-other`` compiles the bench of each revision without optimisation and runs, side by side, the runs
+that sign-off's list leaves out: ``way_choice`` and ``protocol`` in both, and the six prefetch runs with
+``prefetch_random`` at seeds 1 and 2 in the final revision. Each run passes only when its log's last ``BENCH`` line
+reads ``BENCH PASS``; a run that ends without one fails. It then runs ``no_such_run``, which the bench fails as an
+unknown run, and passes only if that run fails. In CI every run passed and ``no_such_run`` failed (``test=no_such_run,
+seed=1: BENCH FAIL``).
+
 Results
 -------
 
@@ -124,7 +136,7 @@ target                    input                 result                          
 Bad inputs
 ----------
 
-Each bad input failed its check, so each ``-bad`` target passed. ``check-scan-bad`` runs both scan cases and
+Each bad input failed its check, so each ``-bad`` target passed. ``check-scan-bad`` runs the three scan cases and
 ``check-views-bad`` the three view cases, on the views of layout runs 22 and 27 with the same failures.
 
 ======================================== ================================== ================================== =======
@@ -135,6 +147,8 @@ bad input                                change                             fail
                                          list
 ``scan_input_tied.awk``                  the netlist's 5000th scan input    chain 0, 1,272 bits out wrong and
                                          tied low                           20,901 flip-flop misses
+``scan_spare_untied.awk``                the first spare flip-flop's scan   ``spare_channels_0_flip_flop_0``   1 s
+                                         input on ``scan_en``               has SI off a tie-low output
 ``invalidate_ready_without_reset.patch`` the invalidation unit's ready      ``inv_req_ready`` unknown in cycle 2 s
                                          register without reset, in a copy  10, the first after the release
                                          of the RTL

@@ -123,9 +123,10 @@ D, SI and SE on the tie and the clock pin on ``clk``, so the tree builder reache
 and the scan stitch and the scan reorder leave them out of the chains. A metal-only change then uses spare cells and
 fill alone, and sign-off's ``[frozen]`` keeps ``base_layers``.
 
-The layouts with spare cells were built from layout run 32's netlists and floorplans through routing. Setup is at SS
-and hold at FF on the flow's own extraction, after the routing stage's repair round, and power at TT with the timer's
-default activity, since the flow sets none.
+Their cost was measured apart from the hold work: trial builds of layout run 32's netlists and floorplans with the
+spare cells alone (the script of release 1.3 on the flow of release 1.2, at 4 threads), through routing and the
+routing stage's repair round. Setup is at SS and hold at FF on the flow's own extraction, and power at TT with the
+timer's default activity, since the flow sets none.
 
 ===================================== ============ ============ ============ ============
 figure                                base, run 32 base, spares final,       final,
@@ -145,16 +146,13 @@ spare cells' leakage at TT                         39.7 nW                   39.
 
 The spare cells' power is the clock pins of the 36 flip-flops, 1.2 uW each; the gates and ties only leak. The other
 differences from run 32 come from the placement and repairs around the spare cells, not from the cells themselves.
+The plan first gave 336 cells and about 100 um2, which its own cluster list does not add up to; the list stands.
 
-With the spare cells in, the equivalence proof after global placement passes in both revisions: its netlist holds
-them, and the 36 spare flip-flops stand as registers that nothing reads. The floorplan check, the clock report, the
-Vt share and the four-state check pass in both revisions; the four-state check simulates the RTL, which has no spare
-cells. Sign-off's rtl and lvs checks pass on both revisions' routed layouts; as on run 32, the base's rtl check rests
-one compare point on random cycles, while the final revision's is now a whole proof. The scan check (``make
-check-scan``) fails in both revisions: it fails on a scan flip-flop of the netlist that is in no chain and is not a
-synchronizer's first stage, and names ``spare_channels_0_flip_flop_0``, the first of the 36 spare flip-flops. ``make
-signoff`` therefore fails until the scan check takes a flip-flop named ``spare_*`` as unstitched where its D, SI and
-SE are on a tie cell's output, and fails on one that is not.
+The spare cells pass every check. The equivalence proof counts the 36 spare flip-flops as registers that nothing
+reads. The scan check takes a spare flip-flop as unstitched only with D, SI and SE on its cluster's tie, and the
+unloaded-cell check leaves ``spare_*`` cells out. The four-state check simulates the RTL, which has no spare cells.
+The global placement check keeps them with the macros and taps, since the database will not destroy a ``dont_touch``
+cell, and finds them legal.
 
 Pins
 ----
@@ -318,8 +316,34 @@ late path, gained nothing after routing, so every macro sits at the mean. Port r
 from the mean move, up to 16 at a time, onto a buffer of their own fed from their own branch of the tree.
 
 The constraints are then read again with ``clock_tree_built`` set, so that the port budgets count from the built
-tree's mean arrival. Setup is repaired at SS and hold at FF, with a hold margin of 15 ps. ``scan_en`` stays free
-during the repairs, unlike in the functional mode, so that the chains' shift paths get hold repair as well.
+tree's mean arrival. Setup is repaired at SS and hold at FF. ``scan_en`` stays free during the repairs, unlike in
+the functional mode, so that the chains' shift paths get hold repair as well. Before the hold repair the stage saves
+its database as ``dtlb_before_hold.odb``, which ``make report-hold`` reads.
+
+Hold repair
+-----------
+
+Most hold buffers serve ports: 91% of the base's and 75% of the final revision's in layout run 32. A port's input and output delays count from the reference register nearest the
+mean clock arrival, and the timer gives a port's launch no common-path credit, so the reference register's and the
+port register's clock branches carry their 5% derates whole, about 10 ps each at FF. With sign-off's 8 ps of hold
+uncertainty, a bit whose port stands beside its register lacks about 30 ps. Layout run 33 takes the paths apart.
+
+The hold repairs take the hold cells ``HB1xp67`` to ``HB4xp67``, 12 to 35 ps each at FF, which no other repair may
+use; one gives the delay of two or three of the smallest buffers, in less area. The clock tree and global routing
+stages repair hold to a margin of 5 ps on estimated wires. Sign-off's uncertainty and derates are in the flow's own
+timing, so the margin covers only what the estimate misses: in layout run 32 the worst hold end lost 1.8 ps from
+global routing to the routed extraction, and the flow's routed slack stood 1.4 ps above sign-off's (sign-off 11).
+
+The repairs overshoot all the same, since their buffers land beside full rows and their wires run long; after run
+32's routing the repaired ends kept 20 to 48 ps. ``flow/hold_trim.tcl`` therefore reads the routed layout with its
+extraction and takes each chain of hold buffers apart from its last buffer back, removing buffers while every end in
+the chain's fan-out keeps 8 ps at FF without them. Each end has one budget, its slack less the margin, and every chain
+in its fan-in spends from it, so that a path through several chains with logic between them keeps the margin; a
+buffer counts its own delay and its output wire's, since the joined net runs straight. The joined nets are routed
+again with the route stage's pin blockages, and the trim stops where a net is left without wires. Of the margin,
+1.4 ps is the difference from sign-off; the rest covers the joined nets' new wires and the first estimate's error,
+which without the budget per end reached 13.6 ps in a trial of the final revision (two chains on one path). The route
+stage's repair round then mends any end under zero, and any setup or slew that the trim spoiled.
 
 ``make report-clocks`` reads one stage's database (``CLOCK_STAGE``, the clock tree by default) and gives for each
 clock and corner the registers' insertion delay and skew, how far the registers at the ports lie from the mean
@@ -343,8 +367,9 @@ database, so detailed routing starts only from a global route without overflow.
 checks antennas (the technology has no antenna rules, so the check only counts), fills the rows and writes the final
 database, DEF and netlist, without fill and tap cells, to ``build/dtlb/final``. The macros' signal pins stand
 within 0.024 um of their own M4 supply stripes, so while the router runs a V4 blockage over each pin edge makes it
-enter the pins along M4 from outside. ``flow/route_eco.tcl`` then reads the routed database with its extracted
-wires and, only where a pin is over its slew limit or an end has under 20 ps of setup slack, repairs slew and load
+enter the pins along M4 from outside; the hold trim and the repair round route with the same blockages. After the
+hold trim, ``flow/route_eco.tcl`` reads the routed database with its extracted wires and, only where a pin is over
+its slew limit, an end has under 20 ps of setup slack or any hold slack under zero, repairs slew and load
 with a tenth in hand and setup to 25 ps, legalises only the cells that it added or resized, and routes the touched
 nets again; otherwise it writes nothing. The margin keeps the setup slack that release 1.0 signed off: in layout run
 31 the round resized 3 cells of the base (+11.7 to +25.6 ps) and added or resized 47 of the final revision (-31.0 to
@@ -366,22 +391,28 @@ row grid, row, pin face and keep-out.
 Continuous integration
 ----------------------
 
-``.ci/run`` runs six make targets in a fresh clone and fails if any of them fails. While the netlist outgrows the
-planned outline, ``ci-place`` and ``ci-floorplan`` build the floorplan on the trial core (``CI_FLOORPLAN_CORE``).
+``.ci/run`` runs eight make targets in a fresh clone and fails if any of them fails; the three function targets run
+side by side. While the netlist outgrows the planned outline, ``ci-place`` and ``ci-floorplan`` build the floorplan on
+the trial core (``CI_FLOORPLAN_CORE``).
 
-=================== ================================================================================================
-target              what it checks
-=================== ================================================================================================
-``ci-install``      installs the Debian packages that CI uses and the machine lacks, and nothing when all are there
-``ci-function``     sign-off's lock, design, bench and mutants checks
-``ci-place``        synthesis, floorplan with scan swap, global placement with the scan stitch
-                    (``flow/global_place.tcl``), the global placement check in both modes, and its four bad inputs,
-                    and ``check-unloaded-bad``
-``ci-equivalence``  the netlist after global placement equals the RTL, with ``scan_en`` and ``test_mode`` at 0 and
-                    the scan outputs left out
-``ci-early``        sign-off's early run on the DEF after global placement
-``ci-floorplan``    ``check-floorplan`` and ``check-floorplan-bad``
-=================== ================================================================================================
+===================== ==============================================================================================
+target                what it checks
+===================== ==============================================================================================
+``ci-install``        installs the Debian packages that CI uses and the machine lacks, and nothing when all are there
+``ci-function``       sign-off's lock, design, bench, coverage and mutants checks
+``ci-final-function`` the same on the final revision, its patch applied (``make final-tree``)
+``ci-bench-other``    the bench runs outside the sign-off list, compiled without optimisation: ``way_choice`` and
+                      ``protocol`` in both revisions, and ``prefetch``, ``prefetch_invalidate``, ``prefetch_reset``,
+                      ``prefetch_workload`` and ``prefetch_random`` at seeds 1 and 2 in the final; an unknown run,
+                      ``no_such_run``, must fail
+``ci-place``          synthesis, floorplan with scan swap, global placement with the scan stitch
+                      (``flow/global_place.tcl``), the global placement check in both modes, and its four bad inputs,
+                      and ``check-unloaded-bad``
+``ci-equivalence``    the netlist after global placement equals the RTL, with ``scan_en`` and ``test_mode`` at 0 and
+                      the scan outputs left out
+``ci-early``          sign-off's early run on the DEF after global placement
+``ci-floorplan``      ``check-floorplan`` and ``check-floorplan-bad``
+===================== ==============================================================================================
 
 A sign-off step fails on a FAIL or ERROR verdict, and on a log that ends without a verdict.
 
@@ -423,22 +454,24 @@ check)                                                                          
 Bounding the functional inputs in shift by exceptions instead of case analysis also passed, but the early run then
 traces each excepted input alone and took 23 minutes instead of 7.
 
-A run of ``.ci/run`` in a fresh clone with an empty home folder, on the shared machine at a load of about 20, took
-22.5 minutes.
+A run of ``.ci/run`` at commit 27c2d1e, in a fresh clone with an empty home folder on a machine of 15 cores with
+nothing else running, passed in 567 s, against CI's 20 minutes.
 
-========================= ========== =============================================================================
-step                      time (s)   result
-========================= ========== =============================================================================
-install                   1          pass, nothing missing
-function                  620        fail: lock, design and bench pass, mutants 21 of 30 caught (at least 85%)
-flow to global placement  98         pass, and each bad input fails its check
-equivalence               65         pass, proof in 30 s
-early sign-off            444        pass (PARTIAL): lock, placement, exceptions, constrained and sdc
-floorplan check           123        fail: east units 61% and ring node 1% inside their regions on the trial core;
-                                     the bad floorplan fails as it should
-========================= ========== =============================================================================
+======================================================== ========== ==============================================
+step                                                     time (s)   result
+======================================================== ========== ==============================================
+install                                                  0          pass, nothing missing
+function, both revisions, and the bench runs outside     354        pass: the base's checks in 274 s, the final's
+sign-off                                                            in 352 s, every other run, and
+                                                                    ``no_such_run`` failed
+flow to global placement                                 39         pass, and each bad input fails its check
+equivalence                                              30         pass
+early sign-off                                           114        pass (PARTIAL): lock, placement, exceptions,
+                                                                    constrained and sdc
+floorplan check                                          30         pass, and the bad floorplan fails
+======================================================== ========== ==============================================
 
-The mutants check takes nearly all of the function step.
+The mutants checks take most of the function step.
 
 Trial netlist
 -------------

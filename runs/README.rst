@@ -45,6 +45,8 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 31 release 1.1 flow, final     55d0338 GDS          +13.3 (6) 0 (6)     +11.9 (6) 0        0          28,477 (71%) 0 (6)
 32 same-port rule, base        45948bc GDS          +38.9 (7) 0 (7)     +12.0 (7) 0        0          27,647 (69%) 0 (7)
 32 same-port rule, final       45948bc GDS          +24.5 (7) 0 (7)     +12.3 (7) 0        0          28,920 (72%) 0 (7)
+33 hold by cause, base         eb05e03 GDS          +22.2 (8) 0 (8)     +9.5 (8)  0        0          27,513 (69%) 0 (8)
+33 hold by cause, final        eb05e03 GDS          +30.2 (8) 0 (8)     +6.7 (8)  0        0          28,602 (71%) 0 (8)
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
@@ -58,7 +60,8 @@ were +4.5 ps and +15.0 ps. (5) The best of run 28's six builds of the final revi
 threads; its record gives the rest. (6) Sign-off 09, the record runs; the flow's own figures after its repair round
 were +25.6 and +15.2 ps (base) and +25.2 and +13.5 ps (final). (7) Sign-off 11, the record runs, with ``[frozen]`` pins
 and outline passing against release 1.1's floorplan; the flow's own figures after its repair round were +31.1 and
-+13.4 ps (base) and +23.6 and +13.9 ps (final). Runs 16 to 21 ran with four threads, on flow changes not yet committed when they
++13.4 ps (base) and +23.6 and +13.9 ps (final). (8) Sign-off 13, the record runs, ``[frozen]`` passing; the flow's own
+figures after its hold trim and repair round were +19.4 and +9.6 ps (base) and +27.9 and +8.1 ps (final). Runs 16 to 21 ran with four threads, on flow changes not yet committed when they
 ran, which landed later with run 22's flow: runs 16, 17, 19 and 20 the port registers, the scan order and the shared
 timing report, run 21 the power grid; run 18's early input clocks were not kept, and run 22 keeps only the output
 registers beside their pins. Runs 19 and 20 took sign-off's ``--only slack,electrical``.
@@ -107,6 +110,8 @@ Records
 - Run 31: thin cells, the strip split at way 1, clock gates legalized with the tree (release 1.1's flow)
 - Run 32: the same-port rule, its patch counted and both revisions laid out again from the frozen floorplan (release
   1.2's layouts, and the plain flow's record for the next derivative)
+- Run 33: hold repair by cause, the hold trim and the spare cells, both revisions laid out again (release 1.3's
+  layouts)
 
 Sign-off runs
 -------------
@@ -124,7 +129,9 @@ Sign-off runs
 - Sign-off 11: release 1.2's figures recorded, both revisions, on the layouts of run 32, with ``[frozen]`` pins and
   outline against release 1.1
 - Sign-off 12: release 1.2, both revisions' release runs from one ``make signoff``, on the layouts of run 32
+- Sign-off 13: release 1.3's figures recorded, both revisions, on the layouts of run 33
 
-``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 11 for both revisions, each by
-``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs; release 1.1's were sign-off 09's, which its commit 330f59a keeps,
+``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 13 for both revisions, each by
+``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs; release 1.2's were sign-off 11's, which its commit 7afd444 keeps,
+release 1.1's sign-off 09's, which its commit 330f59a keeps,
 and release 1.0's sign-offs 03 (``dtlb``) and 06 (``dtlb_final``), which its commit ba11613 keeps.

@@ -3,35 +3,35 @@ dtlb,bench_bus_latency_cycles,2
 dtlb,bench_hit_lookups_per_cycle,2
 dtlb,bench_max_hit_latency_cycles,6
 dtlb,bench_ordered_writes_per_cycle,1
-dtlb,cell_area_um2,15054.8
+dtlb,cell_area_um2,14920.7
 dtlb,core_area_um2,40058.8
 dtlb,die_area_um2,41822.4
 dtlb,excepted_endpoints,1892
 dtlb,exceptions,26
-dtlb,hold_slack_ns,0.011955
+dtlb,hold_slack_ns,0.009456
 dtlb,max_delays_ns,11
 dtlb,period_ns,1
-dtlb,power_mw,114.93
-dtlb,setup_slack_ns,0.038863
+dtlb,power_mw,114.549
+dtlb,setup_slack_ns,0.022174
 dtlb,synth_cells,91291
 dtlb,timed_endpoints,76581
-dtlb,wire_length_um,1.20866e+06
+dtlb,wire_length_um,1.24718e+06
 dtlb_final,bench_bus_latency_cycles,2
 dtlb_final,bench_hit_lookups_per_cycle,2
 dtlb_final,bench_max_hit_latency_cycles,6
 dtlb_final,bench_ordered_writes_per_cycle,1
 dtlb_final,bench_prefetch_latency_saving_cycles,28
 dtlb_final,bench_workload_end_ns,7370.37
-dtlb_final,cell_area_um2,16327.7
+dtlb_final,cell_area_um2,16009.9
 dtlb_final,core_area_um2,40058.8
 dtlb_final,die_area_um2,41822.4
 dtlb_final,excepted_endpoints,1958
 dtlb_final,exceptions,26
-dtlb_final,hold_slack_ns,0.01233
+dtlb_final,hold_slack_ns,0.006668
 dtlb_final,max_delays_ns,11
 dtlb_final,period_ns,1
-dtlb_final,power_mw,117.09
-dtlb_final,setup_slack_ns,0.02455
+dtlb_final,power_mw,116.11
+dtlb_final,setup_slack_ns,0.030169
 dtlb_final,synth_cells,97316
 dtlb_final,timed_endpoints,83619
-dtlb_final,wire_length_um,1.31374e+06
+dtlb_final,wire_length_um,1.27672e+06
