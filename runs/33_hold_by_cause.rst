@@ -22,7 +22,7 @@ about 30 ps of data delay and has 3.5.
 Base, at FF, in ps. Before repair the wires are estimated, after it they are run 32's extraction; "to add" is what
 repair had to add to reach zero, and the flow added its 15 ps margin on top.
 
-==================================== ======== ========= ===== ===== ===== ======== ======= ======== ======== =======
+==================================== ======== ========= =========== ===== ======== ======= ======== ======== =======
 end                                  launch   capture   derate      hold  data     slack   to add   routed   routed
                                      clock    clock     (l, c)      time  before   before           data     slack
 ==================================== ======== ========= =========== ===== ======== ======= ======== ======== =======
@@ -165,7 +165,7 @@ output ports                           510            0              737        
 ``u_ingress`` and others from ports    21             39             126            118
 scan inputs                            143            17             213            15
 other ends                             179            95             1,047          135
-on macro inputs (clock report)         24             8              60             --
+on macro inputs (clock report)         24             8              60             1
 cell area                              303.9 um2      122.5 um2      427.2 um2      132.3 um2
 hold cells, buffers                    0, 3,622       1,505, 26      0, 5,095       1,719, 13
 ====================================== ============== ============== ============== ==============
@@ -209,8 +209,9 @@ Review findings
   mutated netlists, one in the register's next state and one on its path to the macros, each ended undecided rather
   than with a counterexample (820 s and 784 s). So the project's run does not prove that point on its own, as it did
   not for release 1.0's two points. On run 33, sign-off's rtl check notes ``u_miss_file.active_grant_parity[0]`` in
-  the base as resting on random cycles. The final's point, and its hold buffers on macro inputs in the table above,
-  were not copied before the machine that ran sign-off 13 was replaced.
+  the base and ``u_miss_file.active_grant_parity[1]`` in the final as resting on random cycles. The final's point
+  and its hold buffers on macro inputs above are from sign-off 14, which built the same layouts again, since sign-off
+  13's were not copied before its machine was replaced.
 
 - CI now applies the final revision's patch and runs its sign-off list, and runs ``way_choice`` and ``protocol`` in
   both revisions and the six prefetch runs with ``prefetch_random`` at seeds 1 and 2 in the final (Fretsaw-DTLB

@@ -60,7 +60,7 @@ were +4.5 ps and +15.0 ps. (5) The best of run 28's six builds of the final revi
 threads; its record gives the rest. (6) Sign-off 09, the record runs; the flow's own figures after its repair round
 were +25.6 and +15.2 ps (base) and +25.2 and +13.5 ps (final). (7) Sign-off 11, the record runs, with ``[frozen]`` pins
 and outline passing against release 1.1's floorplan; the flow's own figures after its repair round were +31.1 and
-+13.4 ps (base) and +23.6 and +13.9 ps (final). (8) Sign-off 13, the record runs, ``[frozen]`` passing; the flow's own
++13.4 ps (base) and +23.6 and +13.9 ps (final). (8) Sign-off 13, the record runs, ``[frozen]`` passing, which sign-off 14, the release run, held to; the flow's own
 figures after its hold trim and repair round were +19.4 and +9.6 ps (base) and +27.9 and +8.1 ps (final). Runs 16 to 21 ran with four threads, on flow changes not yet committed when they
 ran, which landed later with run 22's flow: runs 16, 17, 19 and 20 the port registers, the scan order and the shared
 timing report, run 21 the power grid; run 18's early input clocks were not kept, and run 22 keeps only the output
@@ -130,6 +130,7 @@ Sign-off runs
   outline against release 1.1
 - Sign-off 12: release 1.2, both revisions' release runs from one ``make signoff``, on the layouts of run 32
 - Sign-off 13: release 1.3's figures recorded, both revisions, on the layouts of run 33
+- Sign-off 14: release 1.3, both revisions' release runs from one ``make signoff``, on the layouts of run 33
 
 ``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 13 for both revisions, each by
 ``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs; release 1.2's were sign-off 11's, which its commit 7afd444 keeps,

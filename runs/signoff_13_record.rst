@@ -10,7 +10,7 @@ Both revisions ended ``SIGNOFF PASS`` with 29 checks passed (not applicable: ant
 record), the view check passed, and every own check passed: scan, four-state, Vt share, clock report, floorplan. The
 machine that ran it was replaced before its logs were copied, so this record keeps no report lines of its own; the
 figures below are those that ``--record`` wrote and the checks' closing lines as read at the time. Sign-off 14, the
-release run, gives the report lines.
+release run, built the same layouts again and gives the report lines and what is marked not kept here.
 
 Figures
 -------

@@ -39,12 +39,17 @@ whose outputs drive nothing. The 37 spare-cell clusters that the floorplan docum
 400 cells and 42.2 um2 each, inputs tied, outputs open, for a later metal-only change. Both revisions were laid out
 again from the frozen floorplan (layout run 33, commit eb05e03) and signed off with their figures recorded (sign-off
 13). CI now applies the final revision's patch and runs its bench, and every bench run outside the sign-off list, in
-both revisions.
+both revisions; a whole CI run took 567 s.
 
-| revision | sign-off (record, layout run 33) | own checks | release 1.3 | release 1.2 (commit 7afd444, sign-off 12) | release 1.1 (commit 330f59a, sign-off 10) | release 1.0 (commit ba11613, sign-off 08) |
+Release 1.3 is commit c3bdefb. `make signoff SIGNOFF_FLAGS=--release` from a clean clone of it, with the locked
+limits beside the clone and an empty home folder, rebuilt both layouts with every flow figure equal to layout run
+33's, their hand-off views and view checks, and ran `signoff run --release` on both configurations and the project's
+own checks on both layouts in 7,692 s (sign-off 14), which held every figure to sign-off 13's record:
+
+| revision | sign-off (release run, sign-off 14) | own checks | release 1.3 | release 1.2 (commit 7afd444, sign-off 12) | release 1.1 (commit 330f59a, sign-off 10) | release 1.0 (commit ba11613, sign-off 08) |
 |---|---|---|---|---|---|---|
-| `dtlb` | SIGNOFF PASS, 29 checks, `[frozen]` pins and outline among them | every one passes | sign-off 13 | signed off | signed off | signed off |
-| `dtlb_final` | SIGNOFF PASS, 29 checks, `[frozen]` pins and outline among them | every one passes | sign-off 13 | signed off | signed off | not signed off: floorplan check missed |
+| `dtlb` | SIGNOFF PASS, 30 checks, `[frozen]` pins and outline and the record among them | every one passes | signed off | signed off | signed off | signed off |
+| `dtlb_final` | SIGNOFF PASS, 30 checks, `[frozen]` pins and outline and the record among them | every one passes | signed off | signed off | signed off | not signed off: floorplan check missed |
 
 Hold buffers, by `make report-hold` on the routed layouts (macro inputs by the clock report), and sign-off's power at
 the workload, release 1.2 (layout run 32, sign-off 11) against release 1.3 (layout run 33, sign-off 13):
@@ -54,7 +59,7 @@ the workload, release 1.2 (layout run 32, sign-off 11) against release 1.3 (layo
 | hold buffers, all (target at most 1,811 and 2,547) | 3,622 | 1,531 | 5,095 | 1,732 |
 | in the bus stage 1 column | 2,239 | 1,142 | 2,464 | 1,185 |
 | on scan inputs | 143 | 17 | 213 | 15 |
-| on macro inputs | 24 | 8 | 60 | not kept |
+| on macro inputs | 24 | 8 | 60 | 1 |
 | hold buffers' area | 303.9 um2 | 122.5 um2 | 427.2 um2 | 132.3 um2 |
 | hold buffers' power | 1.073 mW | 0.258 mW | 1.332 mW | 0.256 mW |
 | power: all | 114.93 mW | 114.55 mW | 117.09 mW | 116.11 mW |
@@ -64,8 +69,7 @@ the workload, release 1.2 (layout run 32, sign-off 11) against release 1.3 (layo
 | leakage | 1.60 mW | 1.60 mW | 1.60 mW | 1.60 mW |
 | cell area, placed and routed | 15,054.8 um2 | 14,920.7 um2 | 16,327.7 um2 | 16,009.9 um2 |
 
-The final's count on macro inputs and its `rtl` point below were not copied before the machine that ran sign-off 13
-was replaced. The hold buffers gave back 0.8 and 1.1 mW of logic power. The base's clock power rose by 0.45 mW with a deeper tree
+The hold buffers gave back 0.8 and 1.1 mW of logic power. The base's clock power rose by 0.45 mW with a deeper tree
 (latency 360 against 320 ps at SS), which came with the placement that the new scan stitch gave. The spare cells are
 inside these figures: each revision's 400 draw about 44 uW at the workload, nearly all in the 36 flip-flops' clock
 pins, and leak about 40 nW. Layout run 33's record takes the hold paths apart, says where the buffers stand and why
@@ -80,10 +84,11 @@ Open items:
   `HB1xp67` that its hold needs.
 - Why the base's placement lost 36 ps of setup with the scan stitch's change, and why its tree grew 40 ps at SS, was
   not traced. A clock structure that gives the column and the reference register a longer common path was not built.
-- Sign-off's `rtl` check rests one compare point a revision on 20,000 random cycles: `u_miss_file.active_grant_parity[0]`
-  in the base; the final's was not kept (release 1.2: `active_grant_parity[1]` in both). The project's equivalence
-  proof passes on both routed netlists but covers such a register only through the macro write data that it reaches,
-  and runs that pair registers or mutate it ended undecided, so it does not prove the point alone.
+- Sign-off's `rtl` check rests one compare point a revision on 20,000 random cycles:
+  `u_miss_file.active_grant_parity[0]` in the base and `active_grant_parity[1]` in the final (release 1.2:
+  `active_grant_parity[1]` in both). The project's equivalence proof passes on both routed netlists but covers such a
+  register only through the macro write data that it reaches, and runs that pair registers or mutate it ended
+  undecided, so it does not prove the point alone.
 - The thinnest cells (`xp33`, `xp25`, `xp2`) stay barred in synthesis: with thin cells from `xp5` up the final
   revision's router starts with 42% more violations and takes 355 s against 45 s, though it ends with none.
 - Two mutants survive in both revisions, and the interface cannot reach either: bit 23 of the `FAULTS` counter,
@@ -107,8 +112,8 @@ stay buildable from their commits, and their records stay in `runs/`.
 
 ## Targets and results
 
-Figures are sign-off 13's, the record runs on layout run 33; in brackets release 1.2's from sign-off 11 on layout run
-32. A row that names one of the project's own checks gives that check's figure from the same layout.
+Figures are sign-off 13's, the record runs on layout run 33, which sign-off 14 held to; in brackets release 1.2's from
+sign-off 11 on layout run 32. A row that names one of the project's own checks gives that check's figure from the same layout.
 
 | target | specification | `dtlb` 1.3 (1.2) | `dtlb_final` 1.3 (1.2) |
 |---|---|---|---|
@@ -130,6 +135,7 @@ Figures are sign-off 13's, the record runs on layout run 33; in brackets release
 | utilisation at the floorplan (floorplan check) | 48% base, near 52% final; the check holds 52% | 46.9% (46.9%) | 50.6% (50.6%) |
 | placed east region density (floorplan check) | at most 65% | 58.5% (58.0%) | 62.9% (62.8%) |
 | timing models against the block at SS, TT, FF (view check) | within 5 ps | every item passes | every item passes |
+| port registers off the mean clock arrival at SS (clock report, sign-off 14) | within 30 ps | 17.8 ps (9.6) | 13.9 ps (12.7) |
 | SLVT share of cells (Vt check) | at most 35% | 0% | 0% |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
 | pins and outline | one for both revisions | frozen check passes against release 1.1 | frozen check passes against release 1.1 |
