@@ -173,10 +173,39 @@ hold cells, buffers                    0, 3,622       1,505, 26      0, 5,095   
 Both revisions stand under half of release 1.2's count (1,811 and 2,547). The column holds the most still: its bits
 need their delay, now in one or two hold cells a bit. The output ports keep none, since their ends had 30 to 48 ps
 after routing without help. Before the trim, at global routing, run 33 had 3,232 and 3,983 hold buffers, 2,130 and
-2,532 of them in the column, against 2,196 and 3,242 in the trial on run 32's placement: the scan stitch's change moves
-the placement, and the base's placement setup fell from +38.5 to +2.8 ps (the final's stood at +44.0), so its tree and
-repairs differ. The base's clock tree is also deeper: its registers' mean insertion at SS is 370.3 ps against 331.7 in
-run 32, and 220.2 against 195.9 at FF. Why the placement's setup repair takes that turn was not traced further.
+2,532 of them in the column, against 2,196 and 3,242 in the trial on run 32's placement: the base's placement setup
+fell from +38.5 to +2.8 ps (the final's stood at +44.0), for the reason below, so its tree and repairs differ. The
+base's clock tree is also deeper: its registers' mean insertion at SS is 370.3 ps against 331.7 in run 32, and 220.2
+against 195.9 at FF.
+
+The base's placement setup
+--------------------------
+
+The base was built to placement at 8 threads at the three commits between run 32 and run 33 that touch the placement
+stage, in clean trees from ``git archive``, and each placed database timed at SS on estimated wires:
+
+============================================ ========== ========== ========== ========== ========== ==========
+commit                                       placement  miss file  release    ingress    lane 0     setup
+                                             setup      worst      worst      worst      worst      repair
+============================================ ========== ========== ========== ========== ========== ==========
+d27db45 hold cells (run 32's placement)      +38.5      +69.7      +38.5      +57.9      +75.6      buffers
+78055a5 scan stitch mended                   +15.5      +15.5      +19.2      +34.9      +38.1      sizes only
+71a7e19 spare cells (run 33, sign-off 14)    +2.8       +2.8       +11.4      +31.7      +54.7      sizes only
+============================================ ========== ========== ========== ========== ========== ==========
+
+The stage's first global placement is the same in all three (the same final wire length, 1,034,902 um). The stitch then
+removes the 85 buffers and inverters that the placement's repair had put between a flip-flop's output and its own scan
+input, and the spare cells add 400 cells; the slew repair that follows differs by one buffer. The setup repair then
+starts from nearly the same worst slack, -249.9, -249.9 and -252.6 ps, with 516, 512 and 510 failing ends. On run 32's
+netlist its first round of buffering worsened the worst slack by 0.8 ps, was kept, and the repair went on to remove
+2,165 buffers, insert 2,231 and end at +26.7 ps. On the two later netlists the same round worsened it by 7.5 and 5.5 ps,
+was taken back, and the repair buffered no more: it only resized cells (12,965 and 12,725) and ended at -11.2 and -16.1
+ps, which the later legalisation and improvement left at +15.5 and +2.8 ps. The final revision's repair took the
+buffering course in run 33 (2,809 buffers removed, 2,233 inserted, +23.1 ps). So the base's setup at placement hangs on
+one accept-or-take-back decision of the repair, which small changes of the netlist turned; the worst path moved from the
+release unit into the miss file's ATS request address (``skid_tag`` to ``ats_req_va``, through five inverters of a
+rebuffered fan-out). The tools document gives the repair's behaviour. Whether the deeper tree follows from the
+sized-only placement was not traced.
 
 Spare cells
 -----------
@@ -228,6 +257,7 @@ Failed or unchecked
 - The base's setup at sign-off is +22.2 ps, near the +20 ps asked: its worst path runs from ``req1_stream[3]``
   through two ``HB1xp67`` that its hold needs (55 ps each at SS) into the ingress unit, and the repair round cannot
   remove them. A second round changed nothing.
-- Why the base's placement lost 36 ps of setup with the stitch's change, and why its tree grew 39 ps at SS, was not
-  traced.
+- The base's placement setup fell because the placement stage's setup repair took back its buffering round and
+  only resized cells (section above); the flow does not yet guard against that turn. Why its tree grew 39 ps at SS
+  was not traced.
 - The clock structure candidate was not built (section above).

@@ -82,8 +82,11 @@ Open items:
   sign-off's hold passed, but not by the trim's own estimate.
 - The base's setup is +22.2 ps at SS, near the +20 ps asked: its worst path runs from `req1_stream[3]` through two
   `HB1xp67` that its hold needs.
-- Why the base's placement lost 36 ps of setup with the scan stitch's change, and why its tree grew 40 ps at SS, was
-  not traced. A clock structure that gives the column and the reference register a longer common path was not built.
+- The base's placement setup fell from +38.5 to +2.8 ps because the placement stage's setup repair took back its
+  first buffering round, which small changes of the netlist had made 5.5 to 7.5 ps worse, and then only resized cells
+  (layout run 33, section The base's placement setup); the flow does not yet guard against that turn. Why the base's
+  tree grew 40 ps at SS was not traced. A clock structure that gives the column and the reference register a longer
+  common path was not built.
 - Sign-off's `rtl` check rests one compare point a revision on 20,000 random cycles:
   `u_miss_file.active_grant_parity[0]` in the base and `active_grant_parity[1]` in the final (release 1.2:
   `active_grant_parity[1]` in both). The project's equivalence proof passes on both routed netlists but covers such a
