@@ -35,26 +35,25 @@ bench-run: $(BENCH_BUILD)/obj/bench
 	    grep -h '^error\|^FIGURE\|^BENCH' $(BENCH_BUILD)/$(TEST)_$(SEED).log | head -40; \
 	    tail -n 20 $(BENCH_BUILD)/$(TEST)_$(SEED).log | grep -qx 'BENCH PASS'
 
-bench-all: $(BENCH_BUILD)/obj/bench
-	status=0; for run in $(BENCH_RUNS); do \
-	  test=$${run%%:*}; seed=$${run##*:}; \
-	  $(BENCH_BUILD)/obj/bench +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/$${test}_$$seed.log 2>&1; \
-	  verdict=$$(grep -h '^BENCH' $(BENCH_BUILD)/$${test}_$$seed.log | tail -n 1); \
-	  echo "test=$$test,seed=$$seed: $$verdict"; \
-	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
-	done; exit $$status
+# the runs $(1), $(2) at a time, then each one's last BENCH line; a run without one fails
+define bench_runs
+printf '%s\n' $(1) | xargs -P $(2) -I RUN sh -c 'test=$${0%%:*}; seed=$${0##*:}; \
+    $(BENCH_BUILD)/obj/bench +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/$${test}_$$seed.log 2>&1; \
+    true' RUN
+status=0; for run in $(1); do \
+  test=$${run%%:*}; seed=$${run##*:}; \
+  verdict=$$(grep -h '^BENCH' $(BENCH_BUILD)/$${test}_$$seed.log | tail -n 1); \
+  echo "test=$$test,seed=$$seed: $${verdict:-no verdict}"; \
+  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+done; exit $$status
+endef
 
-# runs outside the sign-off list, BENCH_JOBS at a time; a run without a verdict fails
+bench-all: $(BENCH_BUILD)/obj/bench
+	$(call bench_runs,$(BENCH_RUNS),1)
+
+# runs outside the sign-off list, BENCH_JOBS at a time
 BENCH_OTHER_RUNS ?= way_choice:1 protocol:1
 BENCH_JOBS ?= 4
 .PHONY: bench-other
 bench-other: $(BENCH_BUILD)/obj/bench
-	printf '%s\n' $(BENCH_OTHER_RUNS) | xargs -P $(BENCH_JOBS) -I RUN sh -c 'test=$${0%%:*}; seed=$${0##*:}; \
-	    $(BENCH_BUILD)/obj/bench +test=$$test +seed=$$seed +period_ns=$(PERIOD_NS) > $(BENCH_BUILD)/$${test}_$$seed.log 2>&1; \
-	    true' RUN
-	status=0; for run in $(BENCH_OTHER_RUNS); do \
-	  test=$${run%%:*}; seed=$${run##*:}; \
-	  verdict=$$(grep -h '^BENCH' $(BENCH_BUILD)/$${test}_$$seed.log | tail -n 1); \
-	  echo "test=$$test,seed=$$seed: $${verdict:-no verdict}"; \
-	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
-	done; exit $$status
+	$(call bench_runs,$(BENCH_OTHER_RUNS),$(BENCH_JOBS))
