@@ -180,17 +180,19 @@ CI_PLACE_BAD := ci-place-bad-unmatched-constraint ci-place-bad-unconstrained-end
 ci-install:
 	bash .ci/install
 
+# sign-off's function checks of configuration $(1) into $(CI)/$(2)
+ci_signoff_function = signoff run signoff/$(1).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	--out $(CI)/$(2) > $(CI)/$(2).log 2>&1; \
+	status=$$?; cat $(CI)/$(2).log; test $$status -eq 0 && $(call signoff_passed,$(CI)/$(2).log)
+
 ci-function:
 	@mkdir -p $(CI)
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI)/function > $(CI)/function.log 2>&1; \
-	    status=$$?; cat $(CI)/function.log; test $$status -eq 0 && $(call signoff_passed,$(CI)/function.log)
+	$(call ci_signoff_function,dtlb,function)
 
 # the final revision's patch applied and its sign-off list run as the base's
 ci-final-function: final-tree
 	@mkdir -p $(CI)
-	signoff run signoff/dtlb_final.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out $(CI)/final_function \
-	    > $(CI)/final_function.log 2>&1; \
-	    status=$$?; cat $(CI)/final_function.log; test $$status -eq 0 && $(call signoff_passed,$(CI)/final_function.log)
+	$(call ci_signoff_function,dtlb_final,final_function)
 
 # bench runs outside the sign-off list, in both revisions; an unknown run must fail. Unoptimised, the final's bench
 # compiles in about two minutes, against over twelve at -O1
