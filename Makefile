@@ -194,16 +194,6 @@ ci-final-function: final-tree
 	@mkdir -p $(CI)
 	$(call ci_signoff_function,dtlb_final,final_function)
 
-# the ECO patches applied and their sign-off function lists run, in both revisions
-.PHONY: ci-eco-function ci-final-eco-function
-ci-eco-function: eco-tree
-	@mkdir -p $(CI)
-	$(call ci_signoff_function,dtlb_eco1,eco_function)
-
-ci-final-eco-function: final-eco-tree
-	@mkdir -p $(CI)
-	$(call ci_signoff_function,dtlb_final_eco1,final_eco_function)
-
 # bench runs outside the sign-off list, in both revisions; an unknown run must fail. Unoptimised, the final's bench
 # compiles in about two minutes, against over twelve at -O1
 BENCH_UNOPTIMIZED := BENCH_OPTIMIZE="OPT_FAST=-O0 OPT_GLOBAL=-O0 OPT_SLOW=-O0"
@@ -321,45 +311,33 @@ report-inputs: $(BUILD)/$(INPUT_STAGE)/dtlb.odb
 	    $(PNR) flow/report_inputs.tcl > $(LOGS)/report_inputs_$(INPUT_STAGE).log 2>&1; \
 	    status=$$?; sed -n '/^input /,/^inputs listed/p' $(LOGS)/report_inputs_$(INPUT_STAGE).log; test $$status -eq 0
 
-# sign-off of the four levels built from this checkout: both revisions' layouts, side by side, then the ECO on each,
-# then for every level, two at a time, its hand-off views, the sign-off command's whole run of its configuration and the
-# project's own checks on the same layout (scan shift through every chain of the routed netlist, four-state reset, Vt
-# share, clock report, floorplan and utilisation). Each runs even when another fails, and the target fails unless all
-# pass. SIGNOFF_REVISIONS takes some levels; an ECO level needs its revision's layout, and the final's sign-off reads
-# the base's floorplan, for its frozen pins and outline. The ECO changes no cell, so an ECO level's floorplan check
-# reads its revision's floorplan and placement, and its scan check the chain list of its revision's clock tree stage.
-# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv
+# sign-off of both revisions built from this checkout: their layouts side by side, then for each, two at a time, its
+# hand-off views, the sign-off command's whole run of its configuration and the project's own checks on the same layout
+# (scan shift through every chain of the routed netlist, four-state reset, Vt share, clock report, floorplan and
+# utilisation). Each runs even when another fails, and the target fails unless all pass. SIGNOFF_REVISIONS takes one;
+# the final's sign-off reads the base's floorplan, for its frozen pins and outline. SIGNOFF_FLAGS=--record writes the
+# figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
-SIGNOFF_REVISIONS ?= dtlb dtlb_final dtlb_eco1 dtlb_final_eco1
+SIGNOFF_REVISIONS ?= dtlb dtlb_final
 SIGNOFF_JOBS ?= 4
 # a sign-off run of one level peaks near 11 GB, so two run at a time on this machine's 47 GB
 SIGNOFF_PARALLEL ?= 2
 .PHONY: signoff signoff-level
 # stamps hash files that must exist already, so the stages run one by one
 LAYOUT_STAGES := synth floorplan place cts global-route route gds
-revision_tree = $(or $(if $(filter dtlb_final,$(1)),$(FINAL_TREE)),$(if $(filter dtlb_eco1,$(1)),$(ECO_TREE)),$(if $(filter dtlb_final_eco1,$(1)),$(FINAL_ECO_TREE)),.)
-# the revision that an ECO level starts from
-start_revision = $(patsubst %_eco1,%,$(1))
-signoff_layouts = $(sort $(foreach level,$(SIGNOFF_REVISIONS),$(call start_revision,$(level))))
-signoff_ecos = $(filter %_eco1,$(SIGNOFF_REVISIONS))
+revision_tree = $(if $(filter dtlb_final,$(1)),$(FINAL_TREE),.)
 signoff:
 	$(MAKE) --no-print-directory release-start
 	for stage in synth floorplan; do $(MAKE) --no-print-directory $$stage || exit 1; done
-	$(if $(filter dtlb_final,$(signoff_layouts)),$(MAKE) --no-print-directory final-tree)
-	$(if $(signoff_ecos),$(MAKE) --no-print-directory eco-tree final-eco-tree)
+	$(if $(filter dtlb_final,$(SIGNOFF_REVISIONS)),$(MAKE) --no-print-directory final-tree)
 	@mkdir -p $(LOGS)
-	pids=; for revision in $(signoff_layouts); do \
+	pids=; for revision in $(SIGNOFF_REVISIONS); do \
 	    tree=$(FINAL_TREE); test $$revision = dtlb && tree=.; \
 	    (for stage in $(LAYOUT_STAGES); do $(MAKE) --no-print-directory -C $$tree $$stage || exit 1; done) \
 	        > $(LOGS)/layout_$$revision.log 2>&1 & pids="$$pids $$!"; \
 	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	    for revision in $(signoff_layouts); do echo "== $$revision: layout"; grep -E "^(worst slack|route|gds)" $(LOGS)/layout_$$revision.log | tail -4; done; \
+	    for revision in $(SIGNOFF_REVISIONS); do echo "== $$revision: layout"; grep -E "^(worst slack|route|gds)" $(LOGS)/layout_$$revision.log | tail -4; done; \
 	    test $$failed -eq 0 || (tail -20 $(LOGS)/layout_*.log; exit 1)
-	pids=; for level in $(signoff_ecos); do \
-	    $(MAKE) --no-print-directory eco-level ECO_LEVEL=$$level > $(LOGS)/eco_$$level.log 2>&1 & pids="$$pids $$!"; \
-	done; failed=0; for pid in $$pids; do wait $$pid || failed=1; done; \
-	    for level in $(signoff_ecos); do echo "== $$level: eco"; grep -E "^(eco|masks|nets changed|gds:)" $(LOGS)/eco_$$level.log; done; \
-	    test $$failed -eq 0 || (tail -20 $(LOGS)/eco_*.log; exit 1)
 	printf '%s\n' $(SIGNOFF_REVISIONS) | xargs -P $(SIGNOFF_PARALLEL) -I {} sh -c \
 	    '$(MAKE) --no-print-directory signoff-level LEVEL={} > $(LOGS)/signoff_level_{}.log 2>&1; true'; \
 	failed=0; for revision in $(SIGNOFF_REVISIONS); do \
@@ -368,11 +346,9 @@ signoff:
 	done; \
 	test $$failed -eq 0 && echo "make signoff: every check passed" || (echo "make signoff: FAILED"; exit 1)
 
-# one level's views, sign-off run and own checks, as make signoff runs them
+# one revision's views, sign-off run and own checks, as make signoff runs them
 LEVEL ?= dtlb
-level_start = $(call revision_tree,$(call start_revision,$(LEVEL)))
-level_checks = SCAN_NETLIST=$(BUILD)/final/dtlb.v CLOCK_STAGE=final \
-	$(if $(filter %_eco1,$(LEVEL)),SCAN_CHAINS=$(CURDIR)/$(level_start)/$(BUILD)/cts/scan_chains.txt)
+level_checks = SCAN_NETLIST=$(BUILD)/final/dtlb.v CLOCK_STAGE=final
 signoff-level:
 	@failed=0; tree=$(call revision_tree,$(LEVEL)); \
 	echo "== $(LEVEL): hand-off views"; \
@@ -385,9 +361,8 @@ signoff-level:
 	    echo "== $(LEVEL): $$check"; \
 	    $(MAKE) --no-print-directory -C $$tree $$check $(level_checks) || failed=1; \
 	done; \
-	echo "== $(LEVEL): check-floorplan$(if $(filter %_eco1,$(LEVEL)), of $(call start_revision,$(LEVEL)))"; \
-	$(MAKE) --no-print-directory -C $(level_start) check-floorplan \
-	    $(if $(filter %_eco1,$(LEVEL)),LOGS=$(CURDIR)/$(call revision_tree,$(LEVEL))/$(LOGS)) || failed=1; \
+	echo "== $(LEVEL): check-floorplan"; \
+	$(MAKE) --no-print-directory -C $$tree check-floorplan || failed=1; \
 	test $$failed -eq 0 && echo "signoff level $(LEVEL): every check passed" || (echo "signoff level $(LEVEL): FAILED"; exit 1)
 
 # final revision: the sources with the prefetch patch applied, in a tree with a build folder of its own, so that
@@ -519,103 +494,3 @@ check-views-bad: handoff
 	    > $(LOGS)/check_views_written.log 2>&1; test $$? -eq 1
 	grep -E "MISS$$|^view check" $(LOGS)/check_views_written.log
 	grep -q "^SS input ats_cpl_valid .*setup budget.*MISS$$" $(LOGS)/check_views_written.log
-
-# ECO levels: release 1.3's sources with a patch of eco/ on top, each in a tree with a build folder of its own, so
-# that make -C $(ECO_TREE) synth builds the patched RTL as the base is built. The root's sources stay as released in
-# 1.3, so that make still rebuilds release 1.3's routed databases, which are the ECOs' start
-ECO_TREE := build/dtlb_eco1/tree
-FINAL_ECO_TREE := build/dtlb_final_eco1/tree
-
-.PHONY: eco-tree final-eco-tree
-eco-tree: $(ECO_TREE)/.patched
-$(ECO_TREE)/.patched: eco/dtlb_eco1.patch $(shell find $(FINAL_SOURCES) -type f 2>/dev/null)
-	$(call patched_tree,$(ECO_TREE),$(FINAL_SOURCES),eco/dtlb_eco1.patch)
-
-final-eco-tree: $(FINAL_ECO_TREE)/.patched
-$(FINAL_ECO_TREE)/.patched: eco/dtlb_final_eco1.patch $(FINAL_TREE)/.patched
-	$(call patched_tree,$(FINAL_ECO_TREE),$(addprefix $(FINAL_TREE)/,$(FINAL_SOURCES)),eco/dtlb_final_eco1.patch)
-
-# the ECO patches are generated as the final revision's is: make eco-edit ECO_LEVEL=dtlb_eco1 lays out the level's
-# start (a: the base sources, or the final revision's tree) and the start with the patch (b) in build/LEVEL/edit;
-# after edits in b, make eco-patch ECO_LEVEL=... writes the patch again as their difference
-ECO_LEVEL ?= dtlb_eco1
-ECO_EDIT := build/$(ECO_LEVEL)/edit
-eco_start = $(if $(filter dtlb_final_eco1,$(ECO_LEVEL)),$(addprefix $(FINAL_TREE)/,$(FINAL_SOURCES)),$(FINAL_SOURCES))
-
-.PHONY: eco-edit eco-patch
-eco-edit: $(if $(filter dtlb_final_eco1,$(ECO_LEVEL)),final-tree)
-	rm -rf $(ECO_EDIT)
-	mkdir -p $(ECO_EDIT)/a $(ECO_EDIT)/b
-	cp -a $(eco_start) $(ECO_EDIT)/a/
-	cp -a $(eco_start) $(ECO_EDIT)/b/
-	test ! -s eco/$(ECO_LEVEL).patch || patch -d $(ECO_EDIT)/b -p1 --quiet --no-backup-if-mismatch < eco/$(ECO_LEVEL).patch
-
-eco-patch:
-	test -d $(ECO_EDIT)/b
-	cd $(ECO_EDIT) && diff -ruN a b > differences.txt; test $$? -eq 1
-	(echo "$(ECO_LEVEL) as a patch on $(if $(filter dtlb_final_eco1,$(ECO_LEVEL)),the final revision's sources,the base sources), generated by make eco-patch (diff -ruN, timestamps left"; \
-	    echo "out); edit it in the tree of make eco-edit"; \
-	    sed -E 's/^((---|\+\+\+) [^\t]+)\t.*$$/\1/' $(ECO_EDIT)/differences.txt) > eco/$(ECO_LEVEL).patch
-
-# the ECO on release 1.3's routed database of each revision, run by make eco after the layouts: the patched RTL's
-# synthesis, the gate-level edits that flow/eco_rectify.py derives from it, the edits on the spare cells with the
-# changed nets routed again (flow/eco.tcl), the check that no other net's wires moved, with the masks changed, and the
-# GDS. make eco-level ECO_LEVEL=... runs one level's stages, in order
-eco_start_build = $(if $(filter dtlb_final_eco1,$(1)),build/dtlb_final/build/dtlb,build/dtlb)
-ECO_BUILD := build/$(ECO_LEVEL)/build/dtlb
-ECO_START := $(call eco_start_build,$(ECO_LEVEL))
-TECH_LEF := /opt/orfs/flow/platforms/asap7/lef/asap7_tech_1x_201209.lef
-# the highest metal on which the constant nets are routed again
-ECO_TOP_LAYER := M3
-
-.PHONY: eco eco-level eco-edits eco-route eco-gds
-eco: eco-tree final-eco-tree
-	$(MAKE) --no-print-directory eco-level ECO_LEVEL=dtlb_eco1
-	$(MAKE) --no-print-directory eco-level ECO_LEVEL=dtlb_final_eco1
-
-eco-level:
-	$(MAKE) --no-print-directory -C $(call revision_tree,$(ECO_LEVEL)) synth
-	for stage in eco-edits eco-route eco-gds; do $(MAKE) --no-print-directory $$stage ECO_LEVEL=$(ECO_LEVEL) || exit 1; done
-
-eco-edits: $(ECO_BUILD)/eco/edits.tcl
-$(ECO_BUILD)/eco/edits.tcl: $(call stamps,$(ECO_START)/final/dtlb.v $(ECO_BUILD)/synth/dtlb.v flow/eco_rectify.py flow/eco_cones.py)
-	@mkdir -p $(ECO_BUILD)/logs $(dir $@)
-	$(TIME) $(PYTHON_EXE) flow/eco_rectify.py $(ECO_START)/final/dtlb.v $(ECO_BUILD)/synth/dtlb.v $@ \
-	    > $(ECO_BUILD)/logs/eco_rectify.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_rectify.log; rm -f $@; exit 1)
-	@grep -E "^(registers|readers|constants|edit)" $(ECO_BUILD)/logs/eco_rectify.log
-
-eco-route: $(ECO_BUILD)/final/dtlb.def
-$(ECO_BUILD)/final/dtlb.def: $(call stamps,$(ECO_START)/final/dtlb.odb $(ECO_START)/final/dtlb.def $(ECO_BUILD)/eco/edits.tcl \
-	    $(LAYOUT_COMMON) flow/session.tcl flow/routed.tcl flow/unloaded.tcl flow/eco.tcl flow/eco_wires.tcl \
-	    flow/eco_constant.tcl flow/eco_finish.tcl flow/eco_masks.py)
-	@mkdir -p $(ECO_BUILD)/logs
-	ECO_START=$(ECO_START)/final/dtlb.odb ECO_EDITS=$(ECO_BUILD)/eco/edits.tcl ECO_OUT=$(ECO_BUILD)/final \
-	    $(TIME) $(PNR) flow/eco.tcl > $(ECO_BUILD)/logs/eco.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco.log; rm -f $@; exit 1)
-	ECO_OUT=$(ECO_BUILD)/final ECO_TOP_LAYER=$(ECO_TOP_LAYER) $(TIME) $(PNR) flow/eco_constant.tcl \
-	    > $(ECO_BUILD)/logs/eco_constant.log 2>&1 || (tail -20 $(ECO_BUILD)/logs/eco_constant.log; rm -f $@; exit 1)
-	ECO_OUT=$(ECO_BUILD)/final $(TIME) $(PNR) flow/eco_finish.tcl > $(ECO_BUILD)/logs/eco_finish.log 2>&1 \
-	    || (tail -20 $(ECO_BUILD)/logs/eco_finish.log; rm -f $@; exit 1)
-	@grep -E "^eco" $(ECO_BUILD)/logs/eco.log $(ECO_BUILD)/logs/eco_constant.log $(ECO_BUILD)/logs/eco_finish.log
-	$(PYTHON_EXE) flow/eco_masks.py $(ECO_START)/final/dtlb.def $@ $(TECH_LEF) --expect $(ECO_BUILD)/final/rerouted.txt \
-	    > $(ECO_BUILD)/logs/eco_masks.log 2>&1; status=$$?; cat $(ECO_BUILD)/logs/eco_masks.log; \
-	    test $$status -eq 0 || (rm -f $@; exit 1)
-
-eco-gds: $(ECO_BUILD)/final/dtlb.gds
-$(ECO_BUILD)/final/dtlb.gds: $(call stamps,$(ECO_BUILD)/final/dtlb.def flow/gds.py)
-	$(TIME) $(PYTHON_EXE) flow/gds.py $(ECO_BUILD)/final/dtlb.def $@ > $(ECO_BUILD)/logs/gds.log 2>&1 \
-	    || (tail -20 $(ECO_BUILD)/logs/gds.log; exit 1)
-	@grep "^gds:" $(ECO_BUILD)/logs/gds.log
-
-# the ECO checks must fail on bad inputs: the nets check when one rerouted net is left off its list, and the
-# derivation when the new netlist is release 1.3's own synthesis, which removes no register
-.PHONY: eco-bad
-eco-bad:
-	@mkdir -p $(ECO_BUILD)/bad
-	sed 1d $(ECO_BUILD)/final/rerouted.txt > $(ECO_BUILD)/bad/rerouted_short.txt
-	$(PYTHON_EXE) flow/eco_masks.py $(ECO_START)/final/dtlb.def $(ECO_BUILD)/final/dtlb.def $(TECH_LEF) \
-	    --expect $(ECO_BUILD)/bad/rerouted_short.txt > $(ECO_BUILD)/bad/masks.log 2>&1; test $$? -eq 1
-	grep "^nets changed that the ECO did not route: 1 $$(head -n 1 $(ECO_BUILD)/final/rerouted.txt)$$" $(ECO_BUILD)/bad/masks.log
-	$(PYTHON_EXE) flow/eco_rectify.py $(ECO_START)/final/dtlb.v $(ECO_START)/synth/dtlb.v $(ECO_BUILD)/bad/edits.tcl \
-	    > $(ECO_BUILD)/bad/rectify.log 2>&1; test $$? -eq 1
-	grep -E "^registers removed: 0|^eco rectify:" $(ECO_BUILD)/bad/rectify.log
-	test ! -e $(ECO_BUILD)/bad/edits.tcl

@@ -205,7 +205,7 @@ module dtlb #(
   logic              mark_busy;
   logic              range_accepted;
   logic              range_active;
-  logic              old_completions;
+  logic              completions_waiting;
   logic              walk_start;
   logic [1:0]        lane_walk_busy;
   logic              position_walk_busy;
@@ -553,9 +553,8 @@ module dtlb #(
     .mark_page_in       (range_page),
     .mark_mask_in       (range_mask),
     .mark_busy          (mark_busy),
-    .range_accepted     (range_accepted),
     .range_active       (range_active),
-    .old_completions    (old_completions),
+    .completions_waiting    (completions_waiting),
     .miss_event         (miss_event),
     .merge_event        (merge_event),
     .ats_request_event  (ats_request_event)
@@ -663,7 +662,7 @@ module dtlb #(
     .mark_busy          (mark_busy),
     .accepted           (range_accepted),
     .range_active       (range_active),
-    .old_completions    (old_completions),
+    .completions_waiting    (completions_waiting),
     .walk_start         (walk_start),
     .lane_walk_busy     (lane_walk_busy),
     .position_walk_busy (position_walk_busy),

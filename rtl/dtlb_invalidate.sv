@@ -29,7 +29,7 @@ module dtlb_invalidate (
   input  logic        mark_busy,
   output logic        accepted,
   output logic        range_active,
-  input  logic        old_completions,
+  input  logic        completions_waiting,
 
   // array walks in both lanes, position walk in the release unit
   output logic        walk_start,
@@ -161,7 +161,7 @@ module dtlb_invalidate (
           end
         end
         SETTLE: begin
-          if (!replays_pending & !selected_pending & !old_completions) begin
+          if (!replays_pending & !selected_pending & !completions_waiting) begin
             state <= COMPLETE;
             inv_cpl_valid <= 1'b1;
           end

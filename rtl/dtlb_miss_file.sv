@@ -74,9 +74,8 @@ module dtlb_miss_file #(
   input  logic [51:0]      mark_page_in,
   input  logic [51:0]      mark_mask_in,
   output logic             mark_busy,
-  input  logic             range_accepted,
   input  logic             range_active,
-  output logic             old_completions,
+  output logic             completions_waiting,
 
   // events
   output logic [1:0]       miss_event,
@@ -468,7 +467,6 @@ module dtlb_miss_file #(
   logic [1:0]       skid_write;
   logic [1:0]       skid_execute;
   logic [1:0]       skid_privileged;
-  logic [1:0]       skid_old;
   logic             cpl_ready_q;
   logic             cpl_push;
   logic             cpl_pop;
@@ -517,19 +515,9 @@ module dtlb_miss_file #(
     end
   end
 
-  // completions taken before the invalidation's acceptance
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (!skid_valid[i]) begin
-        skid_old[i] <= 1'b0;
-      end
-      else if (range_accepted) begin
-        skid_old[i] <= 1'b1;
-      end
-    end
-  end
-
-  assign old_completions = |(skid_valid & skid_old);
+  // the settle state waits for an empty skid buffer, so that every completion taken before it is compared with the
+  // range in an active record
+  assign completions_waiting = |skid_valid;
 
   // completion head state, through the head's decoded tag; a tag at or above MISS_DEPTH names no entry
   logic [EW-1:0]              head_tag;
@@ -661,7 +649,7 @@ module dtlb_miss_file #(
                     & (((mark_compare_page ^ mark_page) & ~mark_mask) == 52'd0);
   assign mark_busy = marking | mark_start | mark_compare;
 
-  // an active record taken before the invalidation's acceptance is stale when its translation overlaps the range
+  // an active record is stale when its translation overlaps the range, whenever its completion was taken
   logic [1:0]                 record_clear;
   logic [1:0][MISS_DEPTH-1:0] record_clear_here;
 
@@ -694,7 +682,6 @@ module dtlb_miss_file #(
   logic [1:0]         active_filled;
   logic [1:0][1:0]    active_age;
   logic [1:0]         active_stale;
-  logic [1:0]         active_old;
   logic [1:0]         active_hold;
   logic [1:0]         active_load;
   logic [1:0]         active_free;
@@ -721,20 +708,11 @@ module dtlb_miss_file #(
       assign record_mask[i] = (active_size[b] > 6'(i)) | mark_mask[i];
     end
 
-    assign record_clear[b] = range_active & active_valid[b] & active_old[b] & active_success[b]
+    assign record_clear[b] = range_active & active_valid[b] & active_success[b]
                            & (active_pasid[b] == mark_pasid)
                            & (((active_page[b] ^ mark_page) & ~record_mask) == 52'd0);
     assign record_clear_here[b] = {MISS_DEPTH{record_clear[b]}} & active_onehot;
     assign active_hold[b] = range_active & (active_age[b] == 2'd0) & !active_filled[b];
-
-    always_ff @(posedge clk) begin
-      if (active_load[b]) begin
-        active_old[b] <= skid_old[skid_head] | range_accepted;
-      end
-      else if (range_accepted) begin
-        active_old[b] <= 1'b1;
-      end
-    end
 
     assign match_active[b] = |(match_q[b] & active_onehot);
 
