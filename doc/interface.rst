@@ -127,8 +127,9 @@ In the functional mode ``scan_en`` and ``test_mode`` are low and ``scan_in`` is 
 Translation
 -----------
 
-A translation is looked up by the key (PASID, page ``va[63:12]``, privileged). A translation fetched for one privilege
-mode never serves the other mode, so a privileged and a non-privileged request to one page are two lookups, two misses
+A translation is looked up by the key (PASID, page ``va[63:12]``, privileged). The set of a key is ``va[20:13]`` in the
+bank that ``va[12]`` names, whatever the PASID. A translation fetched for one privilege mode never serves the other
+mode, so a privileged and a non-privileged request to one page are two lookups, two misses
 and two ATS requests. The array keeps, with each translation, the permissions granted (read, write, execute), the
 translation's size, and the permissions that its ATS request asked for (write when ``no_write`` was low, execute).
 
@@ -156,7 +157,9 @@ outstanding together may choose the same way, so the later fill replaces the ear
 fetched again at its next miss.
 
 A miss merges into an outstanding miss entry with the same key that is not stale and whose ATS request asked for at
-least the permissions that the new request needs (write, execute). Otherwise it allocates a free entry and the block
+least the permissions that the new request needs (write, execute). A miss also merges into an entry whose completion
+has arrived, until the entry is freed once every request merged into it has its outcome, and it gets that outcome.
+Otherwise it allocates a free entry and the block
 sends one ATS request with ``no_write`` low if the request is a write, ``execute`` as the request's, ``privileged`` as
 the request's and ``tag`` the entry index. Requests that merge share that ATS request. When no entry is free, or the
 number of entries in use has reached ``MISS_LIMIT``, the request is replayed (when both lanes allocate in one
@@ -210,6 +213,7 @@ Latency and throughput
 
 Cycle 0 is the cycle in which ``reqN_valid`` and ``reqN_ready`` are both high. A hit that no older write holds has
 ``rspN_valid`` high in cycle 6 when nothing waits, and in cycle 8 at the latest while every ``rspN_ready`` is high.
+After a stall of its port, a hit can also wait for the responses of its bank that became ready before it, one a cycle.
 
 ============ ========== ===============================================================================
 cycle        stage      bound on waiting
@@ -242,11 +246,13 @@ Invalidation
 
 The block accepts one invalidation at a time, with ``inv_req_ready`` low until ``inv_cpl`` has been taken. The request
 passes a port register beside the pins, so the engine takes it in the cycle after the handshake (its acceptance).
-From the acceptance to the completion no response is selected for release and no request is accepted, except that
-requests accepted in the acceptance cycle and the two cycles after it are older than the invalidation. An
+Requests accepted up to the acceptance cycle are looked up before the invalidation starts. From the next cycle until
+the ``inv_cpl`` handshake no request is accepted and no response is selected; responses selected up to the acceptance
+cycle still leave, at most three on each port. An
 invalidation clears every translation of its PASID whose range overlaps the invalidation's range, each translation by
 its own size, in both privilege modes. Outstanding misses of that PASID whose 4 KB page lies in the range become stale. From the acceptance
-to ``inv_cpl``, every completion is compared with the range at the larger of its own size and the range's, whenever
+to ``inv_cpl``, every completion of the invalidation's PASID is compared with the range at the larger of its own
+size and the range's, whenever
 it was taken: one that overlaps is discarded, its miss becomes stale and its waiting requests are replayed. A miss
 of a page in the range that is fetched while the invalidation runs is therefore fetched again, once per round trip
 to the host, until ``inv_cpl``, since the block cannot tell the host's answer after its change from one before it. A miss entry and its ATS tag are freed only after its completion has arrived, so a tag
@@ -297,7 +303,7 @@ bits    field         meaning
 31      response      set by the node that served the packet
 30      write         write (1) or read (0)
 29:24   hop count     nodes to pass before the one addressed
-23      error         set with response when the address is not mapped
+23      error         set with response when the address is not mapped, cleared otherwise
 22:16   zero
 15:0    address       byte address, a multiple of 4
 ======= ============= ===================================================================
@@ -318,7 +324,8 @@ address      register        access reset       fields
                                                 for stream ``s``
 0x010        STATUS          ro                 bit 0 main domain ready, bit 1 configuration transfer in progress,
                                                 bit 2 snapshot in progress
-0x014        SNAPSHOT        wo                 writing bit 0 as 1 copies every counter into its snapshot register
+0x014        SNAPSHOT        wo                 reads zero; writing bit 0 as 1 copies every counter into its
+                                                snapshot register
 0x020        LOOKUPS         ro     0           requests accepted
 0x024        HITS            ro     0           requests whose first lookup hit with every permission granted
 0x028        MISSES          ro     0           lookups that allocated or merged, upgrades included
@@ -339,7 +346,9 @@ bits 22:16 pass unchanged.
 Counters are 32 bits wide, wrap, count on ``clk`` while CONTROL bit 0 is set, and read as their snapshot. A read
 returns the snapshot taken by the last completed SNAPSHOT write, so software writes SNAPSHOT, waits for STATUS bit 2 to
 clear and then reads. Counter reads return zero while a snapshot is in progress (STATUS bit 2 high) and while the main domain is in reset
-or in its clear walk (STATUS bit 0 low). Configuration written over the ring reaches the main domain at most 10 ``ring_clk`` cycles after the later of the
+or in its clear walk (STATUS bit 0 low), except that a read served within three ``ring_clk`` cycles of the assertion of
+``rst_n`` can return the old snapshot, zero or a mix of the two.
+Configuration written over the ring reaches the main domain at most 10 ``ring_clk`` cycles after the later of the
 write and the release of either reset.
 
 Resets

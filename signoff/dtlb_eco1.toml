@@ -74,7 +74,7 @@ reason = "held configuration copy, stable while the request is high, loaded only
 [[crossing]]
 scheme = "qualified"
 from = ["u_counters.snapshot"]
-reason = "snapshot registers, stable while the snapshot handshake is idle, read only while the synchronized main ready is high and no snapshot is in progress"
+reason = "snapshot registers, stable while the snapshot handshake is idle and no main reset is asserted, read only while the synchronized main ready is high and no snapshot is in progress; a read served within three ring_clk cycles of a main reset's assertion can return the old snapshot, zero or a mix, since the reset clears the registers before the synchronized main ready falls"
 
 # a metal-only change: no cell added, removed, moved or resized
 [[goal]]
