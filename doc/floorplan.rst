@@ -392,8 +392,7 @@ Continuous integration
 ----------------------
 
 ``.ci/run`` runs eight make targets in a fresh clone and fails if any of them fails; the three function targets run
-side by side. While the netlist outgrows the planned outline, ``ci-place`` and ``ci-floorplan`` build the floorplan on
-the trial core (``CI_FLOORPLAN_CORE``).
+side by side.
 
 ===================== ==============================================================================================
 target                what it checks
