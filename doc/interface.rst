@@ -248,27 +248,36 @@ The block accepts one invalidation at a time, with ``inv_req_ready`` low until `
 passes a port register beside the pins, so the engine takes it in the cycle after the handshake (its acceptance).
 Requests accepted up to the acceptance cycle are looked up before the invalidation starts. From the next cycle until
 the ``inv_cpl`` handshake no request is accepted and no response is selected; responses selected up to the acceptance
-cycle still leave, at most three on each port. An
-invalidation clears every translation of its PASID whose range overlaps the invalidation's range, each translation by
-its own size, in both privilege modes. Outstanding misses of that PASID whose 4 KB page lies in the range become stale. From the acceptance
-to ``inv_cpl``, every completion of the invalidation's PASID is compared with the range at the larger of its own
-size and the range's, whenever
-it was taken: one that overlaps is discarded, its miss becomes stale and its waiting requests are replayed. A miss
-of a page in the range that is fetched while the invalidation runs is therefore fetched again, once per round trip
-to the host, until ``inv_cpl``, since the block cannot tell the host's answer after its change from one before it. A miss entry and its ATS tag are freed only after its completion has arrived, so a tag
-is never reused while the host may still answer it. Requests that hold a translation
-from before the invalidation that overlaps the range at its own size, have status 0 and have not been selected for
-response are replayed too. Faulted requests
-carry no translation and are not replayed. ``inv_cpl`` is sent when the
-array and every request have been cleared, every replay that was pending when both walks ended has re-entered lookup, every response selected before the
-invalidation began has completed its handshake, and no completion waits unstored.
+cycle still leave, at most three on each port.
 
-The link side changes the host's mapping before it sends the invalidation. A completion that the host sent before
-its change may reach ``ats_cpl`` after the acceptance, since a posted request may pass a completion, but it must
-arrive at least two cycles before ``inv_cpl_valid`` rises, which comes 500 cycles or more after the acceptance: the block does not wait for the answers to requests outstanding at the
-acceptance, and it would store a later one for a page outside the range with its size. Responses that complete their handshake
-before ``inv_cpl`` may carry the old or the new translation. No response after the ``inv_cpl`` handshake carries a
-translation that the invalidation covered. A full invalidation takes about 800 cycles.
+An invalidation clears every translation of its PASID whose range overlaps the invalidation's range, each translation
+by its own size, in both privilege modes. Requests that hold a translation from before the invalidation that overlaps
+the range at its own size, have status 0 and have not been selected for response are replayed too. Faulted requests
+carry no translation and are not replayed.
+
+Every miss of the invalidation's PASID that is outstanding at the acceptance becomes stale, whatever its page, since
+its completion may carry a translation that the host has changed, of a size not known before it arrives; a miss is
+outstanding until its entry is freed, so the requests still waiting on a completion that arrived before the
+acceptance are replayed too. The
+completion of a stale miss is discarded whenever it is taken, before or after ``inv_cpl``, and the miss's waiting
+requests are replayed, so that a fetch made after the acceptance answers them; a stale miss takes no new request.
+Until the stale marking has passed every miss entry, at most ``MISS_DEPTH`` + 16 cycles after the acceptance, a miss of that PASID allocated after the acceptance may become stale too, and a completion of that PASID
+taken in that time may be discarded in the same way. A completion taken before the acceptance may still reach its
+waiters. Once the marking has passed, a completion of a miss that is not stale reaches its waiters whatever its
+outcome, a failure or a grant of the other mode included, since its ATS request left after the host's change. A miss
+entry and its ATS tag are freed only after its completion has arrived, so a tag is never reused while the host may
+still answer it.
+
+``inv_cpl`` is sent when the array and every request have been cleared, every replay that was pending when both walks
+ended has re-entered lookup, and every response selected before the invalidation began has completed its handshake;
+it does not wait for completions. While every ``rspN_ready`` is high, ``inv_cpl_valid`` rises at most 1,000 cycles
+after the acceptance, whatever the misses outstanding and the host's latency.
+
+The link side changes the host's mapping before it sends the invalidation, so the completion of an ATS request that
+left after the acceptance carries the new translation, while one that the host sent before its change may reach
+``ats_cpl`` at any time, since a posted request may pass a completion. Responses that complete their handshake before
+``inv_cpl`` may carry the old or the new translation. No response after the ``inv_cpl`` handshake carries a
+translation that the invalidation covered, or the outcome of a discarded completion.
 
 Where requests meet
 -------------------
@@ -286,7 +295,7 @@ a completion for a stale entry                                        discarded,
 requests of one bank on both ports in one cycle                       port 0 is looked up first
 two responses ready in one bank                                       one per cycle, an unheld hit first, otherwise order free
 an invalidation and a request in one cycle                            the request is looked up before the invalidation starts
-an ATS completion and an invalidation of its page                     the entry is stale, so the completion is discarded
+an ATS completion and an invalidation of its PASID                    the entry is stale, so the completion is discarded
 two invalidations                                                     the second waits for the first's completion
 ===================================================================== ============================================================
 
@@ -313,30 +322,30 @@ read it replaces the data word with the register's value (zero for an unmapped a
 header it forwards. A node that sees response clear and a hop count above zero decrements the hop count and forwards
 the packet. Packets with response set pass unchanged.
 
-============ =============== ====== =========== ==================================================================
-address      register        access reset       fields
-============ =============== ====== =========== ==================================================================
-0x000        ID              ro     0xD71B0001  revision in bits 7:0 (1 base, 2 final)
-0x004        CONTROL         rw     0x1         bit 0 counter enable
-0x008        MISS_LIMIT      rw     MISS_DEPTH  bits 5:0, entries usable for misses; 0 acts as 1, values above
-                                                ``MISS_DEPTH`` act as ``MISS_DEPTH``
-0x00C        PREFETCH_ENABLE rw     0           final revision only: bit ``s`` of bits 15:0 enables prefetch
-                                                for stream ``s``
-0x010        STATUS          ro                 bit 0 main domain ready, bit 1 configuration transfer in progress,
-                                                bit 2 snapshot in progress
-0x014        SNAPSHOT        wo                 reads zero; writing bit 0 as 1 copies every counter into its
-                                                snapshot register
-0x020        LOOKUPS         ro     0           requests accepted
-0x024        HITS            ro     0           requests whose first lookup hit with every permission granted
-0x028        MISSES          ro     0           lookups that allocated or merged, upgrades included
-0x02C        MERGES          ro     0           misses merged into an outstanding entry
-0x030        ATS_REQUESTS    ro     0           ATS requests sent
-0x034        FAULTS          ro     0           responses with nonzero status
-0x038        INVALIDATIONS   ro     0           invalidations completed
-0x03C        REPLAYS         ro     0           replays that re-entered lookup
-0x040        PREFETCHES      ro     0           final revision only: probes that allocated a miss entry
-0x044        PREFETCH_DROPS  ro     0           final revision only: probes dropped
-============ =============== ====== =========== ==================================================================
+============ =============== ============== =========== ==================================================================
+address      register        access         reset       fields
+============ =============== ============== =========== ==================================================================
+0x000        ID              ro             0xD71B0001  revision in bits 7:0 (1 base, 2 final)
+0x004        CONTROL         rw             0x1         bit 0 counter enable
+0x008        MISS_LIMIT      rw             MISS_DEPTH  bits 5:0, entries usable for misses; 0 acts as 1, values above
+                                                        ``MISS_DEPTH`` act as ``MISS_DEPTH``
+0x00C        PREFETCH_ENABLE rw             0           final revision only: bit ``s`` of bits 15:0 enables prefetch
+                                                        for stream ``s``
+0x010        STATUS          ro                         bit 0 main domain ready, bit 1 configuration transfer in progress,
+                                                        bit 2 snapshot in progress
+0x014        SNAPSHOT        wo, reads zero             writing bit 0 as 1 copies every counter into its
+                                                        snapshot register
+0x020        LOOKUPS         ro             0           requests accepted
+0x024        HITS            ro             0           requests whose first lookup hit with every permission granted
+0x028        MISSES          ro             0           lookups that allocated or merged, upgrades included
+0x02C        MERGES          ro             0           misses merged into an outstanding entry
+0x030        ATS_REQUESTS    ro             0           ATS requests sent
+0x034        FAULTS          ro             0           responses with nonzero status
+0x038        INVALIDATIONS   ro             0           invalidations completed
+0x03C        REPLAYS         ro             0           replays that re-entered lookup
+0x040        PREFETCHES      ro             0           final revision only: probes that allocated a miss entry
+0x044        PREFETCH_DROPS  ro             0           final revision only: probes dropped
+============ =============== ============== =========== ==================================================================
 
 An address is mapped when it is word aligned and names a register of the table. Writes to read-only registers are
 ignored and answered without error. Bits outside the listed fields read zero and ignore writes. A header whose data

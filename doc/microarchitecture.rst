@@ -235,16 +235,13 @@ are freed when all of the following hold:
 The last condition lets a miss in the completion cycle merge and be served.
 
 A completion taken after the host's change is indistinguishable from one taken before it, and it may be larger than
-the 4 KB page that its entry asked for. From the mark state to ``inv_cpl`` every record is compared with the range
-above the larger of the range's size and its own, and its entry is marked stale when they overlap, so that it neither
-fills nor serves its waiters. In that time a record neither fills nor wakes in its first cycle, so that the
-comparison comes first. The settle state waits until the skid buffer is empty, so that every completion taken before
-it reaches a record while the comparison runs.
-
-Release 1.3 compared only records whose completion was taken before the acceptance (an old flag in the record and in
-each skid entry), and its settle state waited only for old completions. ECO 1 took both flags out of the
-comparison and the settle condition on the routed layouts; their registers stay in
-place, read only by their own next-state logic and the scan chain.
+the 4 KB page that its entry asked for. The mark state therefore marks stale every entry of the invalidation's PASID,
+whatever its page, and a completion for a stale entry neither fills nor serves its waiters, whenever it arrives. From
+the second cycle after the acceptance until the marking has passed every entry (``record_compare``), each record of
+that PASID is marked stale too, since its completion may have reached the record before the marking reached its
+entry; in that time a record neither fills nor wakes in its first cycle, so that the compare comes first. Once the
+marking has passed, an entry that is not stale was allocated after the acceptance, so its ATS request left after the
+host's change and its completion needs no compare.
 
 Release unit
 ------------
@@ -353,19 +350,18 @@ idle        ``inv_req_ready`` high; the port register beside the pins loads the 
 drain       ingress issues the requests in its buffers; replays and fills continue
 stop        ingress issues nothing for four cycles, so lanes, decisions and position updates settle
 mark        the miss file reads each entry through its read port, compares it a cycle later, and marks it
-            stale when the PASID matches and the page lies in the range
+            stale when the PASID matches
 walk        both lanes walk the array and the release unit walks every payload row of both banks; a ready
             row with status 0 and the range's PASID whose translation overlaps the range, compared above
             the larger of the range's size and the translation's, is sent to replay
 settle      replays re-enter lookup; waiting until every replay owed to the invalidation has been taken by
-            its lane, every response selected before the invalidation has completed its handshake and no
-            completion taken before the acceptance waits in the skid buffer
+            its lane and every response selected before the invalidation has completed its handshake
 complete    ``inv_cpl_valid`` high until the handshake
 =========== ============================================================================================
 
 Release selection is stalled from the acceptance of ``inv_req`` until the handshake of ``inv_cpl``. The range is
-copied, a cycle later, into registers beside the compares in each lane, the miss file and the release unit; it
-changes only at the acceptance and in the drain state, at least four cycles before the mark state. The position walk pauses
+copied, a cycle later, into registers beside the compares in each lane and the release unit, and its PASID into the
+miss file; it changes only at the acceptance and in the drain state, at least four cycles before the mark state. The position walk pauses
 while a response waits in R2, because the walk's reads would replace R2's data in the payload macro. A full
 invalidation takes about 560 cycles when nothing else waits.
 

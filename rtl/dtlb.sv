@@ -204,8 +204,7 @@ module dtlb #(
   logic              mark_start;
   logic              mark_busy;
   logic              range_accepted;
-  logic              range_active;
-  logic              completions_waiting;
+  logic              record_compare;
   logic              walk_start;
   logic [1:0]        lane_walk_busy;
   logic              position_walk_busy;
@@ -550,11 +549,8 @@ module dtlb #(
     .waiters_present    (waiters_present),
     .mark_start         (mark_start),
     .mark_pasid_in      (range_pasid),
-    .mark_page_in       (range_page),
-    .mark_mask_in       (range_mask),
     .mark_busy          (mark_busy),
-    .range_active       (range_active),
-    .completions_waiting    (completions_waiting),
+    .record_compare     (record_compare),
     .miss_event         (miss_event),
     .merge_event        (merge_event),
     .ats_request_event  (ats_request_event)
@@ -661,8 +657,7 @@ module dtlb #(
     .mark_start         (mark_start),
     .mark_busy          (mark_busy),
     .accepted           (range_accepted),
-    .range_active       (range_active),
-    .completions_waiting    (completions_waiting),
+    .record_compare     (record_compare),
     .walk_start         (walk_start),
     .lane_walk_busy     (lane_walk_busy),
     .position_walk_busy (position_walk_busy),

@@ -28,8 +28,7 @@ module dtlb_invalidate (
   output logic        mark_start,
   input  logic        mark_busy,
   output logic        accepted,
-  output logic        range_active,
-  input  logic        completions_waiting,
+  output logic        record_compare,
 
   // array walks in both lanes, position walk in the release unit
   output logic        walk_start,
@@ -100,7 +99,6 @@ module dtlb_invalidate (
   assign accept_hold = accept | (state != IDLE);
   assign issue_hold = (state == STOP) | (state == MARK) | (state == WALK);
   assign selection_stall = state != IDLE;
-  assign range_active = (state == MARK) | (state == WALK) | (state == SETTLE) | (state == COMPLETE);
   assign settle_start = (state == WALK) & !walking & (lane_walk_busy == 2'd0) & !position_walk_busy;
 
   always_ff @(posedge clk) begin
@@ -114,8 +112,12 @@ module dtlb_invalidate (
       walking <= 1'b0;
       inv_cpl_valid <= 1'b0;
       invalidation_event <= 1'b0;
+      record_compare <= 1'b0;
     end
     else begin
+      // from the second cycle after the acceptance, when the miss file's copy of the PASID is valid, until the
+      // stale marking has passed every entry
+      record_compare <= (state == DRAIN) | (state == STOP) | (state == MARK);
       mark_start <= 1'b0;
       walk_start <= 1'b0;
       invalidation_event <= inv_cpl_valid & inv_cpl_ready;
@@ -161,7 +163,7 @@ module dtlb_invalidate (
           end
         end
         SETTLE: begin
-          if (!replays_pending & !selected_pending & !completions_waiting) begin
+          if (!replays_pending & !selected_pending) begin
             state <= COMPLETE;
             inv_cpl_valid <= 1'b1;
           end

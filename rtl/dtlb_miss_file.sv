@@ -71,11 +71,8 @@ module dtlb_miss_file #(
   // invalidation
   input  logic             mark_start,
   input  logic [19:0]      mark_pasid_in,
-  input  logic [51:0]      mark_page_in,
-  input  logic [51:0]      mark_mask_in,
   output logic             mark_busy,
-  input  logic             range_active,
-  output logic             completions_waiting,
+  input  logic             record_compare,
 
   // events
   output logic [1:0]       miss_event,
@@ -90,16 +87,12 @@ module dtlb_miss_file #(
     reset_n <= reset_in_n;
   end
 
-  // the invalidation's range, copied beside its compare; the range changes only at the acceptance and in the drain
-  // state, at least four cycles before the mark state, where the compares begin
+  // the invalidation's PASID, copied beside its compares; it changes only at the acceptance, a cycle before the
+  // compares begin
   logic [19:0] mark_pasid;
-  logic [51:0] mark_page;
-  logic [51:0] mark_mask;
 
   always_ff @(posedge clk) begin
     mark_pasid <= mark_pasid_in;
-    mark_page <= mark_page_in;
-    mark_mask <= mark_mask_in;
   end
 
   localparam int EW = 6;
@@ -515,10 +508,6 @@ module dtlb_miss_file #(
     end
   end
 
-  // the settle state waits for an empty skid buffer, so that every completion taken before it is compared with the
-  // range in an active record
-  assign completions_waiting = |skid_valid;
-
   // completion head state, through the head's decoded tag; a tag at or above MISS_DEPTH names no entry
   logic [EW-1:0]              head_tag;
   logic [1:0][MISS_DEPTH-1:0] skid_onehot;
@@ -613,7 +602,6 @@ module dtlb_miss_file #(
   logic          mark_compare;
   logic [EW-1:0] mark_compare_index;
   logic          mark_compare_valid;
-  logic [51:0]   mark_compare_page;
   logic [19:0]   mark_compare_pasid;
   logic          mark_match;
 
@@ -641,15 +629,15 @@ module dtlb_miss_file #(
   always_ff @(posedge clk) begin
     mark_compare_index <= mark_index;
     mark_compare_valid <= read_valid;
-    mark_compare_page <= read_page;
     mark_compare_pasid <= read_pasid;
   end
 
-  assign mark_match = mark_compare & mark_compare_valid & (mark_compare_pasid == mark_pasid)
-                    & (((mark_compare_page ^ mark_page) & ~mark_mask) == 52'd0);
+  // every entry of the PASID is stale, whatever its page: its completion may carry a translation that the host
+  // changed, whose size is not known before it arrives
+  assign mark_match = mark_compare & mark_compare_valid & (mark_compare_pasid == mark_pasid);
   assign mark_busy = marking | mark_start | mark_compare;
 
-  // an active record is stale when its translation overlaps the range, whenever its completion was taken
+  // until the marking has passed every entry, an active record of the PASID is stale too
   logic [1:0]                 record_clear;
   logic [1:0][MISS_DEPTH-1:0] record_clear_here;
 
@@ -700,19 +688,11 @@ module dtlb_miss_file #(
 
     assign active_stale[b] = |(entry_stale & active_onehot);
 
-    // compared above the larger of the range's size and the translation's; while the range is in force, a record
-    // neither fills nor wakes in its first cycle, so that this comparison marks it stale first
-    logic [51:0] record_mask;
-
-    for (genvar i = 0; i < 52; i++) begin : g_record_mask
-      assign record_mask[i] = (active_size[b] > 6'(i)) | mark_mask[i];
-    end
-
-    assign record_clear[b] = range_active & active_valid[b] & active_success[b]
-                           & (active_pasid[b] == mark_pasid)
-                           & (((active_page[b] ^ mark_page) & ~record_mask) == 52'd0);
+    // while the records are compared, a record neither fills nor wakes in its first cycle, so that the compare
+    // marks it stale first
+    assign record_clear[b] = record_compare & active_valid[b] & (active_pasid[b] == mark_pasid);
     assign record_clear_here[b] = {MISS_DEPTH{record_clear[b]}} & active_onehot;
-    assign active_hold[b] = range_active & (active_age[b] == 2'd0) & !active_filled[b];
+    assign active_hold[b] = record_compare & (active_age[b] == 2'd0) & !active_filled[b];
 
     assign match_active[b] = |(match_q[b] & active_onehot);
 
