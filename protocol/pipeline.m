@@ -41,16 +41,20 @@ const
   -- the model. The completion then passes the RTL's skid buffer and its bank's active record, and the invalidation
   -- engine runs the RTL's mark, walk, settle and complete states. With 0 the model is the one without sizes
   SIZES: 0;
-  -- host assumption on a completion that the host sent before its change: it may reach the block (its ats_cpl
-  -- handshake) at any time (0), only before inv_cpl_valid rises (1), only at least two cycles before inv_cpl_valid
-  -- rises, that is not in the cycle in which the settle state ends (2), or only before the invalidation's walks end,
-  -- that is before the settle state (3)
-  OLD_COMPLETION_DEADLINE: 0;
+  -- the host answers every ATS request within this many cycles of its allocation while the skid buffer has room
+  -- (0: at any time or never)
+  HOST_LATENCY: 0;
+  -- with sizes, a bound on an invalidation: with every rspN_ready high, inv_cpl_valid rises within this many cycles
+  -- of the acceptance (0: not checked)
+  INVALIDATION_CYCLE_LIMIT: 0;
 
-  -- broken variant of the sizes, 0 here: release 1.3's rule, under which an active record is compared with the range
-  -- at the larger of its own size and the range's only when its completion was taken before the acceptance, and the
-  -- settle state waits only for such old completions in the skid buffer; the ECO dtlb_eco1 compares every record and
-  -- waits for an empty skid buffer
+  -- broken variants of the sizes, 0 here. The ECO dtlb_eco1's rule: the marking makes stale only the entries whose
+  -- 4 KB page lies in the range, an active record is compared with the range at the larger of its own size and the
+  -- range's from the mark state to inv_cpl and held in its first cycle then, and the settle state waits for an empty
+  -- skid buffer
+  SIZE_ECO_BUG: 0;
+  -- release 1.3's rule: as the ECO's, but only a record whose completion was taken before the acceptance is compared,
+  -- and the settle state waits only for such completions in the skid buffer
   SIZE_OLD_RECORD_BUG: 0;
 
 type
@@ -78,6 +82,8 @@ type
   phase_t: enum { IDLE, OPEN, DRAIN, STOP, POSITION_WALK, FINISH,
                   MARK_START, MARKING, MARK_END, WALK, SETTLE, COMPLETE };
   record_age_t: 0..3;
+  latency_t: 0..HOST_LATENCY;
+  invalidation_cycles_t: 0..INVALIDATION_CYCLE_LIMIT;
 
   position_id_t: record
     bank: bank_t;
@@ -166,6 +172,10 @@ type
     large: boolean;
     old: boolean;
     record_age: record_age_t;
+    -- sizes, the checker's own: the record's completion may have left the host before its change, and the cycles
+    -- that the ATS request has waited for its answer
+    before_change: boolean;
+    latency: latency_t;
   end;
 
   -- sizes: one entry of the completion skid buffer, ordered from the head
@@ -176,6 +186,7 @@ type
     age: age_t;
     -- release 1.3's skid_old: the completion was in the buffer in the invalidation's acceptance cycle
     old: boolean;
+    before_change: boolean;
   end;
 
   -- a miss decided in L2, registered for the prefetch detector
@@ -203,6 +214,8 @@ type
     phase: phase_t;
     page: page_t;
     walk_slot: slot_t;
+    -- the checker's own: cycles since the acceptance
+    cycles: invalidation_cycles_t;
   end;
 
   state_t: record
@@ -383,10 +396,22 @@ begin
   row.valid := false;
 end;
 
--- sizes: the invalidation's range is in force (range_active: mark, walk, settle and complete)
-function range_active(phase: phase_t): boolean;
+-- sizes: the ECO's rule or release 1.3's instead of the RTL's
+function eco_rule(): boolean;
 begin
-  return phase = MARK_START | phase = MARKING | phase = MARK_END | phase = WALK | phase = SETTLE | phase = COMPLETE;
+  return SIZE_ECO_BUG = 1 | SIZE_OLD_RECORD_BUG = 1;
+end;
+
+-- sizes: active records are compared (record_compare: from the second cycle after the acceptance, drain, stop and
+-- mark, and the walk's first cycle, a register later); the ECO's range_active: mark, walk, settle and complete
+function record_compare(x: state_t): boolean;
+begin
+  if eco_rule() then
+    return x.engine.phase = MARK_START | x.engine.phase = MARKING | x.engine.phase = MARK_END | x.engine.phase = WALK
+           | x.engine.phase = SETTLE | x.engine.phase = COMPLETE;
+  end;
+  return x.engine.phase = DRAIN | x.engine.phase = STOP | x.engine.phase = MARK_START | x.engine.phase = MARKING
+         | x.engine.phase = MARK_END | (x.engine.phase = WALK & x.engine.walk_slot = 0);
 end;
 
 -- sizes: ingress issues no request, replay or fill (issue_hold: stop, mark and walk)
@@ -406,10 +431,10 @@ begin
   return exists e: entry_t do is_record(x.entries[e].state) & x.entries[e].page % 2 = b end;
 end;
 
--- sizes: a record neither fills nor wakes in its first cycle while the range is in force (active_hold)
+-- sizes: a record neither fills nor wakes in its first cycle while records are compared (active_hold)
 function record_held(x: state_t; e: entry_t): boolean;
 begin
-  return SIZES = 1 & range_active(x.engine.phase) & x.entries[e].state = CAPTURED & x.entries[e].record_age = 0;
+  return SIZES = 1 & record_compare(x) & x.entries[e].state = CAPTURED & x.entries[e].record_age = 0;
 end;
 
 -- a translation of a page overlaps the range of one page at its own size; a large one covers the whole region
@@ -527,11 +552,11 @@ begin
   end;
 end;
 
--- sizes: the settle state waits for a completion in the skid buffer (completions_waiting); release 1.3 waits only
--- for the completions that were in the buffer at the acceptance
+-- sizes: the ECO's settle state waits for a completion in the skid buffer (completions_waiting), release 1.3's only
+-- for the completions that were in the buffer at the acceptance; the RTL's waits for none
 function skid_waits_settle(x: state_t): boolean;
 begin
-  return exists k: 0..1 do x.skid[k].valid & (SIZE_OLD_RECORD_BUG = 0 | x.skid[k].old) end;
+  return eco_rule() & exists k: 0..1 do x.skid[k].valid & (SIZE_OLD_RECORD_BUG = 0 | x.skid[k].old) end;
 end;
 
 -- sizes: the settle state ends in this cycle, and inv_cpl_valid rises in the next
@@ -543,11 +568,12 @@ begin
          & !skid_waits_settle(x);
 end;
 
--- the marking: every entry whose 4 KB page is the range's becomes stale
+-- the marking: every entry whose 4 KB page is the range's becomes stale; with sizes every entry of the PASID, that is
+-- every entry, whatever its page
 procedure mark_entries(var n: state_t; page: page_t; var marked_cover: boolean);
 begin
   for e: entry_t do
-    if n.entries[e].state != ENTRY_FREE & n.entries[e].page = page
+    if n.entries[e].state != ENTRY_FREE & (n.entries[e].page = page | (SIZES = 1 & !eco_rule()))
        & !(PREFETCH_STALE_BUG = 1 & n.entries[e].by_probe) then
       n.entries[e].stale := true;
       marked_cover := marked_cover | PREFETCH = 0 | n.entries[e].by_probe;
@@ -627,9 +653,12 @@ var
   late_large_cleared: boolean;
   walk_replayed_large: boolean;
   settle_waits_skid: boolean;
+  settle_skips_skid: boolean;
   walk_cleared_large: boolean;
   large_stored: boolean;
   taken_at_acceptance: boolean;
+  late_discarded: boolean;
+  uncovered_replayed: boolean;
   pushed: boolean;
   marked_cover: boolean;
   completion_waits: boolean;
@@ -647,9 +676,12 @@ begin
   late_large_cleared := false;
   walk_replayed_large := false;
   settle_waits_skid := false;
+  settle_skips_skid := false;
   walk_cleared_large := false;
   large_stored := false;
   taken_at_acceptance := false;
+  late_discarded := false;
+  uncovered_replayed := false;
   marked_cover := false;
   completion_waits := false;
   lookup_at_completion := false;
@@ -659,6 +691,10 @@ begin
     for e: entry_t do
       if is_record(s.entries[e].state) & s.entries[e].record_age < 3 then
         n.entries[e].record_age := s.entries[e].record_age + 1;
+      end;
+      if HOST_LATENCY > 0 & s.entries[e].state = SENT & !s.entries[e].answered
+         & s.entries[e].latency < HOST_LATENCY then
+        n.entries[e].latency := s.entries[e].latency + 1;
       end;
     end;
   end;
@@ -812,6 +848,7 @@ begin
             if SIZES = 1 then
               n.entries[chosen].answered := false;
               n.entries[chosen].region_changed := false;
+              n.entries[chosen].latency := 0;
             end;
             if PREFETCH_BYPASS_BUG = 0 then
               n.lanes[b].allocated := true;
@@ -875,6 +912,7 @@ begin
               if SIZES = 1 then
                 n.entries[chosen].answered := false;
                 n.entries[chosen].region_changed := false;
+                n.entries[chosen].latency := 0;
               end;
               if PREFETCH = 1 then
                 n.entries[chosen].by_probe := false;
@@ -1141,7 +1179,11 @@ begin
           if s.entries[position.entry].stale then
             n.positions[b][i].state := REPLAY;
             cover true "waiter of an entry that turned stale replays at wake-up";
+            uncovered_replayed := uncovered_replayed
+              | (SIZES = 1 & s.entries[position.entry].before_change & s.entries[position.entry].age = FRESH);
           else
+            assert SIZES = 0 | !s.entries[position.entry].before_change
+              "a waiter was given the outcome of a completion that left the host before its change";
             assert !is_write(position.kind) | s.entries[position.entry].asked_write
               "write woken by an entry that did not ask for write";
             assert s.entries[position.entry].age != DEAD
@@ -1210,6 +1252,7 @@ begin
         else
           -- a stale entry's completion is captured too: its record fills nothing and sends its waiters to replay
           stale_absorbed := entry.stale;
+          late_discarded := entry.stale & head.before_change & s.engine.phase = IDLE;
           stale_absorbed_by_probe := entry.stale & (PREFETCH = 0 | entry.by_probe);
           n.entries[head.entry].state := CAPTURED;
           n.entries[head.entry].answered := false;
@@ -1218,6 +1261,7 @@ begin
           n.entries[head.entry].record_age := 0;
           n.entries[head.entry].large := head.large;
           n.entries[head.entry].age := head.age;
+          n.entries[head.entry].before_change := head.before_change;
           old_taken := old_taken | head.age = DOOMED;
           -- active_old: skid_old, or taken in the acceptance cycle
           n.entries[head.entry].old := head.old | invalidate != 0;
@@ -1248,7 +1292,10 @@ begin
           n.skid[k].entry := completion;
           n.skid[k].large := large;
           n.skid[k].old := false;
-          if !old then
+          -- a completion taken in the acceptance cycle may have left the host before its change too
+          n.skid[k].before_change := old | invalidate != 0;
+          -- an old 4 KB translation of a page outside the range is not covered and equals a current one
+          if !old | (s.entries[completion].region_changed & !large) then
             n.skid[k].age := FRESH;
           elsif s.engine.phase != IDLE then
             n.skid[k].age := DOOMED;
@@ -1263,12 +1310,13 @@ begin
       n.entries[completion].answered := true;
     end;
 
-    -- record_clear: while the range is in force, a record is compared with the range at the larger of its own size
-    -- and the range's, and its entry becomes stale when they overlap; release 1.3 compares only old records
-    if range_active(s.engine.phase) then
+    -- record_clear: while records are compared, every record of the PASID becomes stale, whatever its size and
+    -- outcome; the ECO's only when it overlaps the range at the larger of its own size and the range's, and release
+    -- 1.3's only when it is also old
+    if record_compare(s) then
       for e: entry_t do
         if is_record(s.entries[e].state) & !s.entries[e].stale
-           & overlaps(s.entries[e].page, s.entries[e].large, s.engine.page)
+           & (!eco_rule() | overlaps(s.entries[e].page, s.entries[e].large, s.engine.page))
            & (SIZE_OLD_RECORD_BUG = 0 | s.entries[e].old) then
           n.entries[e].stale := true;
           if record_held(s, e) then
@@ -1297,6 +1345,10 @@ begin
   cover SIZES = 0 | late_large_cleared
     "a large completion for another page, taken from the acceptance on, is marked stale";
   cover SIZES = 0 | taken_at_acceptance "a completion taken in the acceptance cycle";
+  cover SIZES = 0 | eco_rule() | late_discarded
+    "a completion that left the host before its change, taken after inv_cpl, is discarded";
+  cover SIZES = 0 | eco_rule() | uncovered_replayed
+    "a waiter of a completion that left the host before its change and covers nothing is replayed";
 
   -- an entry is freed once no waiting position refers to it, this cycle's merges included
   for e: entry_t do
@@ -1328,6 +1380,9 @@ begin
       n.engine.phase := OPEN;
       n.engine.page := invalidate - 1;
       undefine n.engine.walk_slot;
+      if INVALIDATION_CYCLE_LIMIT > 0 then
+        n.engine.cycles := 1;
+      end;
       -- probes still waiting for their lane are dropped
       for b: bank_t do
         cover PREFETCH = 0 | s.probes[b].valid & n.probes[b].valid "a waiting probe dropped by an invalidation";
@@ -1444,6 +1499,7 @@ begin
     completion_waits := !exists b: bank_t do exists i: slot_t do s.positions[b][i].owed end end
                         & exists b: bank_t do s.ports[b].response & !handshake[b] end;
     settle_waits_skid := skid_waits_settle(s);
+    settle_skips_skid := settle_ends(s) & s.skid[0].valid;
     if settle_ends(s) then
       n.engine.phase := COMPLETE;
     end;
@@ -1455,11 +1511,17 @@ begin
     undefine n.engine;
     n.engine.phase := IDLE;
   end;
+  if INVALIDATION_CYCLE_LIMIT > 0 & s.engine.phase != IDLE & s.engine.phase != COMPLETE then
+    assert s.engine.cycles < INVALIDATION_CYCLE_LIMIT
+      "inv_cpl_valid did not rise within INVALIDATION_CYCLE_LIMIT cycles of the acceptance";
+    n.engine.cycles := s.engine.cycles + 1;
+  end;
   cover marked_cover "a probe's entry turns stale";
   cover walk_replayed "position walk replays a ready position";
   cover completion_waits "invalidation completion waits for a stalled response";
   cover lookup_at_completion "replays still in lookup at the invalidation completion";
-  cover SIZES = 0 | settle_waits_skid "the settle state waits for a completion in the skid buffer";
+  cover SIZES = 0 | !eco_rule() | settle_waits_skid "the settle state waits for a completion in the skid buffer";
+  cover SIZES = 0 | eco_rule() | settle_skips_skid "the settle state ends while a completion waits in the skid buffer";
   cover SIZES = 0 | walk_replayed_large "the position walk replays a large translation of another page";
   cover SIZES = 0 | walk_cleared_large "the array walk clears a large translation of another page";
   cover SIZES = 0 | large_stored "a large translation is stored";
@@ -1594,6 +1656,19 @@ begin
   if (!ready0 & !s.ports[0].response) | (!ready1 & !s.ports[1].response) then
     return false;
   end;
+  if INVALIDATION_CYCLE_LIMIT > 0 & ((!ready0 & s.ports[0].response) | (!ready1 & s.ports[1].response)) then
+    return false;
+  end;
+  -- a request that has waited for HOST_LATENCY cycles is answered in this cycle when the skid buffer has room
+  if HOST_LATENCY > 0 & !(s.skid[0].valid & s.skid[1].valid)
+     & exists e: entry_t do
+         s.entries[e].state = SENT & !s.entries[e].answered & s.entries[e].latency = HOST_LATENCY
+       end
+     & (completion = 4 * ENTRY_COUNT
+        | !(s.entries[completion % ENTRY_COUNT].state = SENT & !s.entries[completion % ENTRY_COUNT].answered
+            & s.entries[completion % ENTRY_COUNT].latency = HOST_LATENCY)) then
+    return false;
+  end;
   if invalidate != 0 & (s.invalidations_left = 0 | s.engine.phase != IDLE) then
     return false;
   end;
@@ -1613,17 +1688,10 @@ begin
     if entry.answered | (s.skid[0].valid & s.skid[1].valid) then
       return false;
     end;
-    if !old then
-      return true;
-    end;
-    -- the host assumption (a completion taken in the acceptance cycle, with the current mapping, is doomed by the
-    -- change in that cycle and so is one from before the change too)
-    if s.engine.phase = IDLE | s.engine.phase = COMPLETE
-       | (OLD_COMPLETION_DEADLINE = 2 & settle_ends(s))
-       | (OLD_COMPLETION_DEADLINE = 3 & s.engine.phase = SETTLE) then
-      return OLD_COMPLETION_DEADLINE = 0 & (entry.mapping_changed | (large & entry.region_changed));
-    end;
-    return entry.mapping_changed | (large & entry.region_changed);
+    -- a request that raced the change may be answered from before it at any time, also after inv_cpl (a completion
+    -- taken in the acceptance cycle, with the current mapping, is doomed by the change in that cycle and may have
+    -- left the host before it too)
+    return !old | entry.mapping_changed | entry.region_changed;
   end;
   end;
   end;
