@@ -258,9 +258,10 @@ ci-floorplan: synth floorplan
 
 include tools/checks.mk
 
-# protocol models, outside CI: every configuration, then release 1.3's rule for old records, which must fail
+# protocol models, outside CI: every configuration, then the ECO's invalidation rule and release 1.3's, which must fail
 model:
 	bash protocol/run.sh build/model
+	bash protocol/run.sh build/model_size --bug SIZE_ECO_BUG
 	bash protocol/run.sh build/model_size --bug SIZE_OLD_RECORD_BUG
 
 # the design's same-port rule alone, and the rule as first written, which must fail

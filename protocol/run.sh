@@ -1,23 +1,20 @@
 #!/bin/bash
-# usage: protocol/run.sh [BUILD_DIR] [--bug NAME | --only CONFIGURATION | --finding NAME]
+# usage: protocol/run.sh [BUILD_DIR] [--bug NAME | --only CONFIGURATION]
 #   without an option: check every model configuration, fail on any error or time-out
 #   with --bug NAME: set the broken-variant constant NAME to 1 in the model that has it,
 #   and pass only if the checker then reports an error
 #   with --only CONFIGURATION: check that configuration alone
-#   with --finding NAME: check a configuration in which the RTL fails, and pass only if the
-#   checker reports an error
+#   MODEL_THREADS sets the checker's threads (8)
 set -e
 
 here=$(cd "$(dirname "$0")" && pwd)
 build=${1:-build/model}
 bug=
 only=
-finding=
 case "$2" in
     "") ;;
     --bug) bug=$3 ;;
     --only) only=$3 ;;
-    --finding) finding=$3 ;;
     *)
         echo "run.sh: unknown option $2" >&2
         exit 2
@@ -28,7 +25,7 @@ if [ -n "$2" ] && [ -z "$3" ]; then
     exit 2
 fi
 
-threads=8
+threads=${MODEL_THREADS:-8}
 limit_seconds=600
 
 for tool in rumur cc timeout; do
@@ -43,9 +40,13 @@ mkdir -p "$build"
 # the final revision's prefetch, at the size where a probe and a miss meet on one key and on the last entries
 prefetch_settings="PREFETCH=1 PAGE_COUNT=3 STREAM_COUNT=1 ENTRY_COUNT=3 RELAXED_WRITES=0"
 
-# translation sizes with the RTL's skid buffer, active records and invalidation states, with the host assumption that
-# a completion sent before the host's change reaches the block at least two cycles before inv_cpl_valid rises
-size_settings="SIZES=1 STREAM_COUNT=1 RELAXED_WRITES=0 OLD_COMPLETION_DEADLINE=2"
+# translation sizes with the RTL's skid buffer, active records and invalidation states; the host may answer a request
+# from before its change at any time
+size_settings="SIZES=1 STREAM_COUNT=1 RELAXED_WRITES=0"
+
+# the host answers every request within a cycle of its allocation and every rspN_ready is high while a response
+# waits; inv_cpl_valid must then rise within the bound's cycles of the acceptance
+bound_settings="HOST_LATENCY=1 INVALIDATION_CYCLE_LIMIT=17"
 
 # name, model file, constant overrides
 configurations=(
@@ -55,12 +56,7 @@ configurations=(
     "pipeline_capture_wake pipeline.m WAKE_AT_CAPTURE=1 STREAM_COUNT=1"
     "pipeline_prefetch pipeline.m $prefetch_settings"
     "pipeline_size pipeline.m $size_settings"
-)
-
-# configurations in which the RTL with the ECO dtlb_eco1 still fails (doc/protocol_models.rst, Findings): an old
-# completion taken in the cycle before inv_cpl_valid rises, which the interface specification's assumption allows
-findings=(
-    "pipeline_size_late pipeline.m $size_settings OLD_COMPLETION_DEADLINE=1"
+    "pipeline_size_bound pipeline.m $size_settings $bound_settings"
 )
 
 set_constant() {
@@ -121,6 +117,8 @@ if [ -n "$bug" ]; then
             settings=
             if [[ $bug == PREFETCH_* ]]; then
                 settings=$prefetch_settings
+            elif [[ $bug == SIZE_SETTLE_* ]]; then
+                settings="$size_settings $bound_settings"
             elif [[ $bug == SIZE_* ]]; then
                 settings=$size_settings
             fi
@@ -133,21 +131,6 @@ if [ -n "$bug" ]; then
         fi
     done
     echo "run.sh: no model has a constant $bug" >&2
-    exit 2
-fi
-
-if [ -n "$finding" ]; then
-    for configuration in "${findings[@]}"; do
-        if [ "${configuration%% *}" = "$finding" ]; then
-            if check $configuration; then
-                echo "run.sh: $finding found no error"
-                exit 1
-            fi
-            echo "run.sh: $finding fails as expected, trace in $build/$finding.log"
-            exit 0
-        fi
-    done
-    echo "run.sh: no finding $finding" >&2
     exit 2
 fi
 
