@@ -56,6 +56,9 @@ const
   -- release 1.3's rule: as the ECO's, but only a record whose completion was taken before the acceptance is compared,
   -- and the settle state waits only for such completions in the skid buffer
   SIZE_OLD_RECORD_BUG: 0;
+  -- the RTL's rule, but after the marking a record is still compared with the range at the larger of the two sizes
+  -- until inv_cpl, and the settle state waits for an empty skid buffer, as in the ECO
+  SIZE_SETTLE_BUG: 0;
 
 type
   stream_t: scalarset(STREAM_COUNT);
@@ -402,16 +405,23 @@ begin
   return SIZE_ECO_BUG = 1 | SIZE_OLD_RECORD_BUG = 1;
 end;
 
--- sizes: active records are compared (record_compare: from the second cycle after the acceptance, drain, stop and
--- mark, and the walk's first cycle, a register later); the ECO's range_active: mark, walk, settle and complete
+-- sizes: the ECO's range in force (range_active: mark, walk, settle and complete)
+function range_active(x: state_t): boolean;
+begin
+  return x.engine.phase = MARK_START | x.engine.phase = MARKING | x.engine.phase = MARK_END | x.engine.phase = WALK
+         | x.engine.phase = SETTLE | x.engine.phase = COMPLETE;
+end;
+
+-- sizes: active records are compared (record_compare: from the second cycle after the acceptance, that is drain,
+-- stop and mark, and a register later the walk's first cycle); the ECO's while its range is in force
 function record_compare(x: state_t): boolean;
 begin
   if eco_rule() then
-    return x.engine.phase = MARK_START | x.engine.phase = MARKING | x.engine.phase = MARK_END | x.engine.phase = WALK
-           | x.engine.phase = SETTLE | x.engine.phase = COMPLETE;
+    return range_active(x);
   end;
   return x.engine.phase = DRAIN | x.engine.phase = STOP | x.engine.phase = MARK_START | x.engine.phase = MARKING
-         | x.engine.phase = MARK_END | (x.engine.phase = WALK & x.engine.walk_slot = 0);
+         | x.engine.phase = MARK_END | (x.engine.phase = WALK & x.engine.walk_slot = 0)
+         | (SIZE_SETTLE_BUG = 1 & range_active(x));
 end;
 
 -- sizes: ingress issues no request, replay or fill (issue_hold: stop, mark and walk)
@@ -441,6 +451,22 @@ end;
 function overlaps(page: page_t; large: boolean; range: page_t): boolean;
 begin
   return page = range | (SIZES = 1 & large);
+end;
+
+-- sizes: a record that is compared becomes stale: under the RTL's rule whatever its size and outcome, under the ECO's
+-- when it overlaps the range at the larger of its own size and the range's, and under release 1.3's only when it is
+-- also old
+function record_clear(x: state_t; e: entry_t): boolean;
+begin
+  if SIZE_OLD_RECORD_BUG = 1 & !x.entries[e].old then
+    return false;
+  end;
+  if eco_rule() | (SIZE_SETTLE_BUG = 1 & x.engine.phase != DRAIN & x.engine.phase != STOP
+                   & x.engine.phase != MARK_START & x.engine.phase != MARKING & x.engine.phase != MARK_END
+                   & !(x.engine.phase = WALK & x.engine.walk_slot = 0)) then
+    return overlaps(x.entries[e].page, x.entries[e].large, x.engine.page);
+  end;
+  return true;
 end;
 
 -- a waiter of entry e may be written in this cycle
@@ -556,7 +582,8 @@ end;
 -- for the completions that were in the buffer at the acceptance; the RTL's waits for none
 function skid_waits_settle(x: state_t): boolean;
 begin
-  return eco_rule() & exists k: 0..1 do x.skid[k].valid & (SIZE_OLD_RECORD_BUG = 0 | x.skid[k].old) end;
+  return (eco_rule() | SIZE_SETTLE_BUG = 1)
+         & exists k: 0..1 do x.skid[k].valid & (SIZE_OLD_RECORD_BUG = 0 | x.skid[k].old) end;
 end;
 
 -- sizes: the settle state ends in this cycle, and inv_cpl_valid rises in the next
@@ -703,7 +730,9 @@ begin
   handshake[0] := s.ports[0].response & ready0;
   handshake[1] := s.ports[1].response & ready1;
   cover handshake[0] & handshake[1] "two responses in one cycle";
-  cover exists b: bank_t do
+  -- the bound configuration keeps every ready high, so the covers of a stalled port and of a late host are left to the others
+  cover INVALIDATION_CYCLE_LIMIT > 0
+    | exists b: bank_t do
       s.ports[b].response & !handshake[b] & is_write(s.positions[b][s.ports[b].response_slot].kind)
       & exists i: slot_t do
         s.positions[1 - b][i].state = READY & s.positions[1 - b][i].linked
@@ -1310,14 +1339,10 @@ begin
       n.entries[completion].answered := true;
     end;
 
-    -- record_clear: while records are compared, every record of the PASID becomes stale, whatever its size and
-    -- outcome; the ECO's only when it overlaps the range at the larger of its own size and the range's, and release
-    -- 1.3's only when it is also old
+    -- record_clear
     if record_compare(s) then
       for e: entry_t do
-        if is_record(s.entries[e].state) & !s.entries[e].stale
-           & (!eco_rule() | overlaps(s.entries[e].page, s.entries[e].large, s.engine.page))
-           & (SIZE_OLD_RECORD_BUG = 0 | s.entries[e].old) then
+        if is_record(s.entries[e].state) & !s.entries[e].stale & record_clear(s, e) then
           n.entries[e].stale := true;
           if record_held(s, e) then
             record_first_cleared := true;
@@ -1345,7 +1370,7 @@ begin
   cover SIZES = 0 | late_large_cleared
     "a large completion for another page, taken from the acceptance on, is marked stale";
   cover SIZES = 0 | taken_at_acceptance "a completion taken in the acceptance cycle";
-  cover SIZES = 0 | eco_rule() | late_discarded
+  cover SIZES = 0 | eco_rule() | HOST_LATENCY > 0 | late_discarded
     "a completion that left the host before its change, taken after inv_cpl, is discarded";
   cover SIZES = 0 | eco_rule() | uncovered_replayed
     "a waiter of a completion that left the host before its change and covers nothing is replayed";
@@ -1518,10 +1543,12 @@ begin
   end;
   cover marked_cover "a probe's entry turns stale";
   cover walk_replayed "position walk replays a ready position";
-  cover completion_waits "invalidation completion waits for a stalled response";
+  cover INVALIDATION_CYCLE_LIMIT > 0 | completion_waits "invalidation completion waits for a stalled response";
   cover lookup_at_completion "replays still in lookup at the invalidation completion";
-  cover SIZES = 0 | !eco_rule() | settle_waits_skid "the settle state waits for a completion in the skid buffer";
-  cover SIZES = 0 | eco_rule() | settle_skips_skid "the settle state ends while a completion waits in the skid buffer";
+  cover SIZES = 0 | (!eco_rule() & SIZE_SETTLE_BUG = 0) | INVALIDATION_CYCLE_LIMIT > 0 | settle_waits_skid
+    "the settle state waits for a completion in the skid buffer";
+  cover SIZES = 0 | eco_rule() | SIZE_SETTLE_BUG = 1 | HOST_LATENCY > 0 | settle_skips_skid
+    "the settle state ends while a completion waits in the skid buffer";
   cover SIZES = 0 | walk_replayed_large "the position walk replays a large translation of another page";
   cover SIZES = 0 | walk_cleared_large "the array walk clears a large translation of another page";
   cover SIZES = 0 | large_stored "a large translation is stored";
