@@ -12,32 +12,30 @@ buffer, active records and invalidation states. Both run in the explicit-state m
 
 Each model holds the design as the reviewed plan describes it (see the design review), with the points that the plan
 leaves open settled as the interface specification settles them, at the smallest size at which requests collide. Each model also keeps broken variants, one constant each, which reproduce failures of the design review and the
-models' own findings. Every variant was run and fails, and its counterexample is written below as a bench case.
+models' own findings. Every variant but one was run and fails, and its counterexample is written below as a bench
+case; ``SIZE_SETTLE_BUG`` is not caught, see the findings.
 The pipeline model's same-port rule is the design's, not the plan's hold, see the findings.
 
 Running
 -------
 
 ``make model`` runs ``protocol/run.sh``, which takes the build folder as its argument (``build/model`` by default). For
-each configuration it generates the verifier with 8 threads and stuttering deadlock detection, compiles it with
-``cc -O2 -mcx16``, runs it for at most 600 s and prints the state count and the verdict. The script fails when a model
-reports an error, when a cover is not hit, when a run does not finish, or when a log has no verdict. It installs
-nothing, so the ``rumur`` package and a C compiler must be present.
+each configuration it generates the verifier with 8 threads (``MODEL_THREADS`` sets another count) and stuttering
+deadlock detection, compiles it with ``cc -O2 -mcx16``, runs it for at most 600 s and prints the state count and the
+verdict. The script fails when a model reports an error, when a cover is not hit, when a run does not finish, or when
+a log has no verdict. It installs nothing, so the ``rumur`` package and a C compiler must be present.
 
 ``protocol/run.sh BUILD --bug NAME`` sets the constant ``NAME`` to 1 in the model that has it and passes only when the
 checker then reports an error, in the prefetch configuration for a constant whose name starts with ``PREFETCH_``. The
 trace is left in ``BUILD/<model>_<name>.log``.
 
-For a constant whose name starts with ``SIZE_`` it does so in ``pipeline_size``. ``make model`` runs the
-configurations in ``build/model`` and then release 1.3's rule for old records (``--bug SIZE_OLD_RECORD_BUG``) in
-``build/model_size``, which must fail.
+For a constant whose name starts with ``SIZE_SETTLE_`` it does so in ``pipeline_size_bound``, for any other starting
+with ``SIZE_`` in ``pipeline_size``. ``make model`` runs the configurations in ``build/model`` and then, in
+``build/model_size``, the size variants, which must fail: the ECO's rule (``SIZE_ECO_BUG``) and release 1.3's
+(``SIZE_OLD_RECORD_BUG``).
 
 ``protocol/run.sh BUILD --only NAME`` checks one configuration. ``make model-same-port`` checks ``pipeline`` alone and
 then the same-port rule as first written (``--bug SAME_PORT_RULE``), both in ``build/model_same_port``.
-
-``protocol/run.sh BUILD --finding NAME`` checks a configuration in which the RTL with the ECO's fix still fails. It
-passes only when the checker reports an error. ``pipeline_size_late`` is such a configuration, see the findings.
-``make model`` does not run it.
 
 ================================ ===================== ===========================================================
 configuration                    model                 constants changed
@@ -48,16 +46,9 @@ configuration                    model                 constants changed
 ``pipeline_capture_wake``        ``pipeline.m``        ``WAKE_AT_CAPTURE=1``, ``STREAM_COUNT=1``
 ``pipeline_prefetch``            ``pipeline.m``        ``PREFETCH=1``, ``PAGE_COUNT=3``, ``STREAM_COUNT=1``,
                                                        ``ENTRY_COUNT=3``, ``RELAXED_WRITES=0``
-``pipeline_size``                ``pipeline.m``        ``SIZES=1``, ``STREAM_COUNT=1``, ``RELAXED_WRITES=0``,
-                                                       ``OLD_COMPLETION_DEADLINE=2``
-================================ ===================== ===========================================================
-
-The finding configuration, which ``--finding`` checks and which must fail:
-
-================================ ===================== ===========================================================
-finding                          model                 constants changed
-================================ ===================== ===========================================================
-``pipeline_size_late``           ``pipeline.m``        as ``pipeline_size``, with ``OLD_COMPLETION_DEADLINE=1``
+``pipeline_size``                ``pipeline.m``        ``SIZES=1``, ``STREAM_COUNT=1``, ``RELAXED_WRITES=0``
+``pipeline_size_bound``          ``pipeline.m``        as ``pipeline_size``, with ``HOST_LATENCY=1``,
+                                                       ``INVALIDATION_CYCLE_LIMIT=17``
 ================================ ===================== ===========================================================
 
 Message model
@@ -209,29 +200,20 @@ Translation sizes in the pipeline model
 
 With ``SIZES`` set, the pipeline model gives each translation a size: 4 KB or large. Pages 0 and 1 lie in one large
 region, and they use banks 0 and 1. So this is the smallest configuration where sizes collide: a large translation for
-one page holds the other page, which an invalidation names. The ECO's 2 MB completion for a page outside a 4 KB range
-is this case. A row keeps a translation as the page that was asked for, with its size, so a lookup of the other page
-misses. Each page has a row of its own. A translation overlaps an invalidation of page R at its own size when it is
-R's, or when it is large.
+one page holds the other page, which an invalidation names. A row keeps a translation as the page that was asked for,
+with its size, so a lookup of the other page misses. Each page has a row of its own. A translation overlaps an
+invalidation of page R at its own size when it is R's, or when it is large. The model has one PASID, so every miss
+entry is of the invalidation's PASID.
 
 The host answers an outstanding ATS request with 4 KB or large, with the current mapping or with the mapping from
-before its change. It sends the old mapping only to a request that raced the change: at any size for the range's page,
-and only large for the other page. An old 4 KB translation of the other page is not covered, so it equals a current
-one. The host changes its mapping and then sends the invalidation, which the model takes in the same cycle (its
-acceptance). A completion taken in that cycle may therefore still carry the old mapping: the change dooms it as it
-dooms every other copy. How late an old completion may arrive is a host assumption, set by
-``OLD_COMPLETION_DEADLINE``. Each value names when the completion, sent before the change, reaches the block (its
-``ats_cpl`` handshake):
+before its change. It changes its mapping and then sends the invalidation, which the model takes in the same cycle
+(its acceptance). A request outstanding then may be answered from before the change at any time, also after
+``inv_cpl``: for the range's page at either size, for the other page large, which the invalidation covers, or 4 KB,
+which equals a current translation. A completion taken in the acceptance cycle may have left the host before the
+change too. With ``HOST_LATENCY`` set to N, the host answers every request within N cycles of its allocation whenever
+the skid buffer has room.
 
-=== =====================================================================================================
-0   at any time, also after ``inv_cpl``
-1   before ``inv_cpl_valid`` rises: the interface specification's wording (Invalidation)
-2   at least two cycles before ``inv_cpl_valid`` rises, that is not in the cycle in which the settle state ends
-3   before the invalidation's walks end, that is before the settle state
-=== =====================================================================================================
-
-The completion's path follows the RTL with the ECO ``dtlb_eco1`` (``dtlb_miss_file``, ``dtlb_invalidate``), cycle by
-cycle:
+The completion's path follows the RTL (``dtlb_miss_file``, ``dtlb_invalidate``), cycle by cycle:
 
 * ``ats_cpl_ready`` is low while the two-entry skid buffer is full. A completion enters the buffer in its handshake
   cycle. The buffer's head is captured into its bank's active record in the next cycle or later. It is not captured
@@ -239,42 +221,46 @@ cycle:
   during the marking and behind another entry's record.
 * The active record is the entry in states ``CAPTURED``, ``FILLING`` and ``FILLED``, one a bank. It keeps the size and
   its age (``active_age``, the cycles since its capture or its fill, up to 3). A stale entry's completion is captured
-  too, and its record fills nothing.
-* The range is in force (``range_active``) from the mark state to the cycle of ``inv_cpl``. In that time a record
-  neither fills nor wakes in its first cycle (``active_hold``). In every cycle it is compared with the range at the
-  larger of its own size and the range's, and its entry becomes stale when they overlap (``record_clear``).
+  too, and its record fills nothing and sends its waiters to replay, whenever it arrives.
+* From the second cycle after the acceptance until the marking has passed every entry, records are compared
+  (``record_compare``): in the model the drain, stop and mark states and, a register later, the walk state's first
+  cycle. Every record compared becomes stale, whatever its size (``record_clear``), and in that time a record neither
+  fills nor wakes in its first cycle (``active_hold``). A completion taken in the acceptance cycle has its record's
+  first cycle in the drain at the earliest.
 * A record that is not stale requests a fill, which takes a lane cycle that no request and no replay takes, and none
   in the stop, mark and walk states (``issue_hold``). Waiters are written from the capture on, as the
-  microarchitecture writes them. A stale record sends its waiters to replay. A record is freed at age 3 when it is
-  settled (filled three cycles ago, or stale and not filled) and no position waits on it. The merges of the cycle
-  count as waiters.
-
-``SIZE_OLD_RECORD_BUG`` puts back release 1.3's rule. A completion that is in the skid buffer in the acceptance cycle
-is old (``skid_old``). A record is old when its completion was old, when it is captured in the acceptance cycle, or
-when it is in use at the acceptance (``active_old``). Only old records are compared, and the settle state waits only
-for old completions in the buffer.
+  microarchitecture writes them. A record is freed at age 3 when it is settled (filled three cycles ago, or stale and
+  not filled) and no position waits on it. The merges of the cycle count as waiters.
 
 The engine runs the RTL's states. Open and drain are as in the base model, and stop lasts until the lanes are empty.
 The mark state has three parts. In its first cycle (``mark_start``) capture still goes on. The marking follows: one
-cycle in the model for the RTL's 32, in which capture waits and every entry whose 4 KB page is the range's becomes
-stale. In the last compare cycle capture goes on again. The walk state clears, in its first cycle, every row that
-overlaps the range above the larger of the two sizes: no fill can come in the walk. Its position walk takes one
-position of each bank a cycle and replays a ready position whose translation overlaps the range at its own size. It
-also sees a wake-up written in its own cycle, as the RTL's walk does. The replays pending when the walks end are owed.
-The settle state lasts until no replay is owed, no response selected before the invalidation waits, and the skid
-buffer is empty (``completions_waiting``). The complete state holds ``inv_cpl_valid`` for one cycle, in which the
-handshake falls, since ``inv_cpl_ready`` is always high. The range is still in force in that cycle.
+cycle in the model for the RTL's 32, in which capture waits and every entry becomes stale, whatever its page. In the
+last compare cycle capture goes on again. So every entry outstanding at the acceptance is stale by the end of the mark
+state, and a completion that left the host before its change reaches no waiter. The walk state clears, in its first
+cycle, every row that overlaps the range above the larger of the two sizes: no fill can come in the walk. Its position
+walk takes one position of each bank a cycle and replays a ready position whose translation overlaps the range at its
+own size. It also sees a wake-up written in its own cycle, as the RTL's walk does. The replays pending when the walks
+end are owed. The settle state lasts until no replay is owed and no response selected before the invalidation waits;
+it does not wait for the skid buffer. The complete state holds ``inv_cpl_valid`` for one cycle, in which the
+handshake falls, since ``inv_cpl_ready`` is always high.
 
 At the acceptance every copy that overlaps the range at its own size becomes doomed: rows, hits in L2, positions,
-records and completions in the skid buffer. At ``inv_cpl`` every doomed copy becomes dead. An old completion taken
-after ``inv_cpl`` is dead from the start. The checks of the base model apply: no row holds a dead translation and no
-response handshake carries one. Two assertions are added for every configuration: no lookup finds a dead row, and no
-waiter is written a dead translation. So after ``inv_cpl`` no lookup and no response finds a translation that the
-invalidation covered. Every invalidation completing and every replay ending are checked as in the base model: the
-reset rule needs an idle engine, free positions and an empty skid buffer, and stuttering deadlock detection reports
-any state that cannot move on. That misses a cycle of states that never returns to reset. So ``pipeline_size`` was
-run once more with two of rumur's ``liveness`` properties: from every state, an idle engine and a state without a
-replay are reachable. It passed in 528 s, and the script leaves these properties out for that time.
+records and completions in the skid buffer. At ``inv_cpl`` every doomed copy becomes dead. A covered completion from
+before the change taken after ``inv_cpl`` is dead from the start. The checks of the base model apply: no row holds a
+dead translation and no response handshake carries one. Two assertions are added for every configuration: no lookup
+finds a dead row, and no waiter is written a dead translation. The size configurations add a third: no waiter is
+given the outcome of a completion that may have left the host before its change (``before_change``). The host grants
+what was asked, so the outcome is a translation; a failure or a denial would take the same path. So after ``inv_cpl``
+no lookup and no response finds a translation that the invalidation covered, and no waiter of a miss outstanding at
+the acceptance gets an outcome decided before the change.
+
+The reset rule needs an idle engine, free positions and an empty skid buffer, and stuttering deadlock detection
+reports any state that cannot move on. A livelock, a cycle of states in which ``inv_cpl`` never comes, passes both,
+and it would pass rumur's ``liveness`` properties too, which ask only that an idle engine stays reachable: the
+model's host may always wait, and the invalidation then ends. ``pipeline_size_bound`` therefore bounds the host
+(``HOST_LATENCY=1``), keeps every ``rspN_ready`` high while a response waits, and asserts that ``inv_cpl_valid`` rises
+within ``INVALIDATION_CYCLE_LIMIT`` cycles of the acceptance. Its covers of a stalled response port and of a late
+host are left to ``pipeline_size``. Whether the model can show the ECO's livelock is in the findings.
 
 ================================ ====== =====================================================================
 item                             size   reason
@@ -292,24 +278,23 @@ invalidations in a run           1
 skid buffer entries              2      the RTL's
 ================================ ====== =====================================================================
 
-``pipeline_size`` checks the ECO's rule with the host assumption that old completions reach the block at least two
-cycles before ``inv_cpl_valid`` rises (``OLD_COMPLETION_DEADLINE=2``). That is the latest bound under which the rule
-holds: with the interface specification's bound, one cycle later, it fails (``pipeline_size_late``, see the findings).
-Release 1.3's rule fails with the same assumption (``SIZE_OLD_RECORD_BUG``).
-
-The size configuration leaves out, besides what the base configuration leaves out:
+The size configurations leave out, besides what the base configuration leaves out:
 
 * The RTL's lengths. The marking takes one cycle instead of 32 and the walks three positions instead of 128 rows and
   256 sets, and stop lasts until the lanes are empty instead of four cycles. A record's age saturates at 3, so a
-  longer marking only lets records finish what they do in the model's later cycles.
+  longer marking only lets records finish what they do in the model's later cycles. The bound is the model's, not
+  the interface specification's 1,000 cycles.
 * In the free condition of a record, the registered waiter flag and the three cycles of CAM matches. The model frees a
-  record as soon as no position waits, this cycle's merges counted, so the RTL holds a record at least as long. In the
-  RTL a completion can therefore wait in the skid buffer longer than in the model. The settle state waits for it in
-  both.
-* Invalidation ranges larger than 4 KB (an invalidation names one page), sizes between 4 KB and the region, a later
-  invalidation of a new large translation (one invalidation a run), failed completions, ``inv_cpl_ready`` low (which
-  only lengthens the complete state, in which records are still compared), PASID, a second stream, relaxed writes and
-  the prefetch, which ``SIZES`` is not combined with.
+  record as soon as no position waits, this cycle's merges counted, so the RTL holds a record at least as long.
+* The port register in front of the engine. The model's host changes its mapping in the acceptance cycle; in the
+  block the acceptance is a cycle after the handshake, and a completion taken in the handshake cycle, which may have
+  left the host before its change, is captured before ``record_compare`` rises and reaches its waiters, as the
+  interface specification allows for a completion taken before the acceptance. A translation it writes is replayed
+  by the position walk; a fault stays.
+* Invalidation ranges larger than 4 KB (an invalidation names one page), sizes between 4 KB and the region, a second
+  PASID (whose entries the marking would pass over), a later invalidation of a new large translation (one
+  invalidation a run), failed completions, ``inv_cpl_ready`` low (which only lengthens the complete state), a second
+  stream, relaxed writes and the prefetch, which ``SIZES`` is not combined with.
 
 Checks
 ------
@@ -333,6 +318,10 @@ data            a translated response has its own mode and every permission it n
 data            a woken write's entry asked for write                                                    pipeline
 data            no lookup finds a row that holds a translation that a completed invalidation covered;    pipeline
                 no waiter is written such a translation
+data            no waiter is given the outcome of a completion that may have left the host before its    pipeline
+                change
+bound           with the host answering within a cycle and every ready high, ``inv_cpl_valid`` rises     pipeline
+                within ``INVALIDATION_CYCLE_LIMIT`` cycles of the acceptance
 sizes           a completion enters the skid buffer only while it has room, and its head names an entry  pipeline
                 that waits for it
 order           no response passes an older unreleased write of its stream unless it is a relaxed write; both
@@ -363,11 +352,13 @@ pipeline model has three. The prefetch configuration adds covers for a probe dro
 entry, through the bypass and for want of room, a probe that allocates, a probe and a miss that allocate in one cycle,
 a miss that merges into a probe's entry through the CAM and through the bypass, two consecutive misses decided in one
 cycle, a waiting probe dropped by an invalidation, and a probe's entry that turns stale and absorbs its completion.
-The size configuration adds covers for a completion that waits in the skid buffer during the marking and for its
+The size configurations add covers for a completion that waits in the skid buffer during the marking and for its
 bank's record, a completion taken in the acceptance cycle, a record marked stale in its held first cycle, a large
-completion for the other page taken from the acceptance on and marked stale, the settle state waiting for a completion
-in the skid buffer, a large translation stored, and the walks replaying a large position and clearing a large row of
-the other page. A stale entry's completion is absorbed through its record there.
+completion for the other page taken from the acceptance on and marked stale, the settle state ending while a
+completion waits in the skid buffer, a completion from before the change taken after ``inv_cpl`` and discarded, the
+waiter of a completion from before the change that covers nothing replayed, a large translation stored, and the walks
+replaying a large position and clearing a large row of the other page. A stale entry's completion is absorbed through
+its record there.
 
 Decisions the models fix
 ------------------------
@@ -398,14 +389,15 @@ microarchitecture state most of them by now. The specification and the RTL must 
    them has re-entered lookup once, whatever it finds there. It does not wait for a replay that finds no free entry
    again, so ``inv_cpl`` never waits for an ATS completion.
 #. A completion with the mapping from before the host's change is told apart by nothing but the stale bit of its entry,
-   so every entry of the covered page that exists at the marking is stale.
-#. With sizes, the interface specification's Invalidation settles (the settled rule of the ECO ``dtlb_eco1``) that a
-   translation the host sent before its change is covered when it overlaps the range at its own size, also for a
-   4 KB page outside the range. From the mark state to ``inv_cpl`` every active record is compared with the range at
-   the larger of its size and the range's, whenever its completion was taken, and neither fills nor wakes in its
-   first cycle. The settle state waits until the skid buffer is empty, so that every completion taken before it is
-   compared in a record (``SIZE_OLD_RECORD_BUG`` is release 1.3's rule). The host must deliver its old completions
-   early enough, see the findings.
+   so every entry of the covered page that exists at the marking is stale; with sizes every entry of the PASID,
+   whatever its page (the next point).
+#. With sizes, a translation that the host sent before its change is covered when it overlaps the range at its own
+   size, also for a 4 KB page outside the range, and its size is not known before it arrives. The interface
+   specification's Invalidation therefore makes every miss of the PASID outstanding at the acceptance stale, whatever
+   its page, and discards its completion whenever it arrives. From the second cycle after the acceptance until the
+   marking has passed, every active record of the PASID becomes stale too and neither fills nor wakes in its first
+   cycle. The settle state waits for no completion, and the host needs no deadline (``SIZE_ECO_BUG`` is the ECO's
+   rule, ``SIZE_OLD_RECORD_BUG`` release 1.3's).
 
 The prefetch configuration settles these points of the final revision, which the interface specification's section
 Prefetch (final revision) states:
@@ -436,14 +428,30 @@ configuration              states       rules fired  state bits time    verdict
 ``pipeline``               4,798,565    12,245,380   565        92 s    no error
 ``pipeline_capture_wake``  1,248,357    3,007,540    543        16 s    no error
 ``pipeline_prefetch``      9,902,798    27,551,740   581        216 s   no error
-``pipeline_size``          4,761,911    10,811,253   543        68 s    no error
 ========================== ============ ============ ========== ======= ==========
+
+The size configurations were measured after the RTL's invalidation rule was modelled, with 3 threads
+(``MODEL_THREADS=3``) while other jobs used the machine:
+
+========================== ============ ============ ========== ======= ==========
+configuration              states       rules fired  state bits time    verdict
+========================== ============ ============ ========== ======= ==========
+``pipeline_size``          6,711,049    14,839,608   554        416 s   no error
+``pipeline_size_bound``    1,146,662    1,697,990    560        57 s    no error
+========================== ============ ============ ========== ======= ==========
+
+The size part of ``make model`` (these two and the two variants that must fail, with the generating and compiling of
+four verifiers) took 855 s with 3 threads, so ``make model`` as a whole now takes longer than before; it was not run
+whole with the RTL's rule. ``pipeline_size_bound`` with a bound of 16 fails after 116,534 states. With 3 threads on
+a shared machine, ``pipeline_size`` comes nearest to the script's limit of 600 s.
 
 ``SIZES=0`` leaves the model's behaviour as it was: the three pipeline configurations reach the same states and fire
 the same rules as before the sizes were added. Only their state grew by the size fields, from 502, 480 and 505 bits,
 and ``pipeline`` and ``pipeline_prefetch`` took 74 s and 160 s before, measured then while other jobs used the
-machine. Each broken variant of the pipeline model was run again after the change and fails at the check that its
-table names.
+machine. Each broken variant of the pipeline model was run again after the sizes were added and fails at the check
+that its table names. With the RTL's invalidation rule, ``pipeline`` again reached 4,798,565 states and fired
+12,245,380 rules, with its state grown to 576 bits, in 261 s with 4 threads; the other configurations without sizes
+and their variants were not run again.
 
 Every cover of every configuration is hit. With the plan's hold, before the design's same-port rule, ``pipeline`` took
 4,622,683 states, and the base configurations reached the same states and fired the same rules as before the prefetch
@@ -458,8 +466,8 @@ which is why the script allows 600 s.
 Broken variants
 ---------------
 
-Each variant is one constant, 0 in the committed models, and each fails when set to 1. ``SAME_PORT_RULE`` is 2, the
-design's rule, in the committed model. With it, every pipeline variant was run again and fails at the check that the
+Each variant is one constant, 0 in the committed models, and each but ``SIZE_SETTLE_BUG`` fails when set to 1.
+``SAME_PORT_RULE`` is 2, the design's rule, in the committed model. With it, every pipeline variant was run again and fails at the check that the
 table names. The last column names the check that stops the committed model. With the order invariants removed, ``ORDER_BUG`` and ``ALLOC_BUG`` stop instead at the
 handshake check, one response passing an older unreleased write, and those traces give the bench cases below.
 
@@ -496,18 +504,27 @@ constant                 model      what it changes                             
                                     when its completion is captured                       own page
 ``PREFETCH_STALE_BUG``   pipeline   the invalidation's marking passes over probes'        no row holds a translation that a
                                     entries                                               completed invalidation covered
-``SIZE_OLD_RECORD_BUG``  pipeline   release 1.3's rule: an active record is compared at   no row holds a translation that a
-                                    the larger of its own size and the range's only when  completed invalidation covered, or a
-                                    its completion was taken before the acceptance, and   waiter was written one
-                                    the settle state waits only for such completions
+``SIZE_ECO_BUG``         pipeline   the ECO's rule: the marking makes stale only entries  no waiter is given the outcome of a
+                                    of the range's page, a record is compared with the    completion that may have left the host
+                                    range at the larger of the two sizes from the mark    before its change
+                                    state to ``inv_cpl``, and the settle state waits for
+                                    an empty skid buffer
+``SIZE_OLD_RECORD_BUG``  pipeline   release 1.3's rule: as the ECO's, but a record is     no waiter is given the outcome of a
+                                    compared only when its completion was taken before    completion that may have left the host
+                                    the acceptance, and the settle state waits only for   before its change
+                                    such completions
+``SIZE_SETTLE_BUG``      pipeline   the RTL's rule, but a record is still compared with   none: not caught, see the findings
+                                    the range at the larger of the two sizes until
+                                    ``inv_cpl``, and the settle state waits for an empty
+                                    skid buffer
 ======================== ========== ===================================================== ==========================================
 
 The prefetch variants run in the prefetch configuration, and stopped after 1,768,255 states and 20 s
 (``PREFETCH_ROOM_BUG``), 2,772,578 states and 33 s (``PREFETCH_BYPASS_BUG``), 2,772,170 states and 33 s
-(``PREFETCH_RELEASE_BUG``), and 4,953,855 states and 72 s (``PREFETCH_STALE_BUG``). ``SIZE_OLD_RECORD_BUG`` runs in
-``pipeline_size`` and stopped after 220,755 states in 3 s, and in another run after 63,590 states in under 1 s, both
-times at the row check. Which of its two checks stops it, and after how many states, varies with the order of the
-checker's threads.
+(``PREFETCH_RELEASE_BUG``), and 4,953,855 states and 72 s (``PREFETCH_STALE_BUG``). ``SIZE_ECO_BUG`` and
+``SIZE_OLD_RECORD_BUG`` run in ``pipeline_size`` and stopped after 22,615 states in 1 s and 5,162 states in under
+1 s, at the outcome check. ``SIZE_SETTLE_BUG`` runs in ``pipeline_size_bound`` and passed with 1,146,989 states in
+52 s, so ``run.sh --bug`` reports it as not caught, and ``make model`` does not run it.
 
 Counterexamples as bench cases
 ------------------------------
@@ -706,7 +723,9 @@ carries the new address. With the fault, the old completion fills the array afte
 2 MB completion taken after the acceptance (``SIZE_OLD_RECORD_BUG``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The model's sequence (pages A and B lie in one 2 MB region):
+The checker stops release 1.3's rule first at the outcome check, on the sequence of the next case, since release 1.3
+compares no record before the mark state either. The sequence below, on which it fails the row check, is the one the
+bench reproduces (pages A and B lie in one 2 MB region):
 
 #. A read R of page A misses, and its ATS request leaves.
 #. The host answers it with a 2 MB translation of the region. It then changes the mapping of page B, another 4 KB
@@ -726,11 +745,11 @@ The model's sequence (pages A and B lie in one 2 MB region):
 
 When the completion is taken later, in the mark or walk state, it is captured after the marking and held in its
 record's first cycle. Release 1.3 does not compare it there either. Its record then also wakes R after the position
-walk has passed R, and R leaves after ``inv_cpl`` with the old address. With the ECO's rule the record is compared
-from the mark state on, or in its held first cycle, and its entry turns stale. It fills nothing, its waiters are
-replayed, and they are answered through a new ATS request with the new mapping. In the RTL the marking takes 32 cycles
-and the walks about 512, and a completion taken anywhere from the acceptance cycle to the end of the walks takes one
-of these paths.
+walk has passed R, and R leaves after ``inv_cpl`` with the old address. With the RTL's rule a record captured from the
+drain on is marked stale in its held first cycle, and A's entry is stale from the marking. It fills nothing, its
+waiters are replayed, and they are answered through a new ATS request with the new mapping. In the RTL the marking
+takes 32 cycles and the walks about 512, and a completion taken anywhere from the acceptance cycle to the end of the
+walks takes one of these paths.
 
 Stimulus: a read R of page A of a 2 MB region misses, and its ATS request leaves. The host holds its answer, a 2 MB
 translation of the region from before the change. It changes the mapping of page B, another 4 KB page of the region,
@@ -739,16 +758,35 @@ invalidation's handshake. Repeat with an invalidation of the whole region and of
 a read of B.
 
 Expected: no response after ``inv_cpl`` carries the old translation. A completion taken from the acceptance cycle on
-is compared with the range in its record and discarded, R is replayed and leaves with the new address, and the read
-of A misses. With the fault (release 1.3), a completion taken from the acceptance cycle on, 1 cycle after the
+is discarded, R is replayed and leaves with the new address, and the read of A misses. With the fault (release 1.3), a completion taken from the acceptance cycle on, 1 cycle after the
 handshake, is stored under the invalidation of B with its 2 MB size kept. R leaves after ``inv_cpl`` with the old
 address, or the read of A hits the old translation.
+
+Completion taken as the invalidation is accepted (``SIZE_ECO_BUG``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The model's sequence: three reads of page A share one entry, whose ATS request leaves. An invalidation of A is
+accepted, and in the same cycle the host's answer, which may have left it before its change, is taken. It is captured
+in the next cycle, so its record's first cycle falls in the drain. The ECO compares records only from the mark state
+on, so the record is not held, and it writes the first read the completion's outcome. With the RTL's rule the record
+is held and marked stale in that cycle, and all three reads are replayed.
+
+Stimulus: a read R of page A misses, and the host holds its answer. An invalidation of A with a 4 KB size is
+handshaked in cycle h, so it is accepted in h + 1. The answer is taken in h + 2, with status 2. Sweep it over h + 1 to
+h + 8, and repeat with status 0 and ``ats_cpl_privileged`` set for R's non-privileged read, and with status 0, read but
+no write, for a write W of A. After ``inv_cpl``, a read of A.
+
+Expected: the completion is discarded and R (or W) is replayed, and it is answered through a new ATS request with the
+host's answer after its change, status 0 here. With the ECO's rule, a completion taken within 5 cycles of the
+acceptance writes R its fault (status 2, or status 1 in the other two cases), which stands after ``inv_cpl``.
 
 Counterexamples in the bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The protocol phase of the bench's merge run (``+test=merge +seed=1``, or ``+test=protocol`` alone) makes each case above happen and prints its events; the
-cycles below are from its log on the current RTL, counted from the bench's start. Its phase lines name the cases.
+The protocol phase of the bench's merge run (``+test=merge +seed=1``, or ``+test=protocol`` alone) makes each case
+above but the last happen and prints its events; the cycles below were read from its log before the RTL took its
+present invalidation rule, counted from the bench's start, and were not read again since. The protocol phase has no
+case of a completion taken as the invalidation is accepted yet. Its phase lines name the cases.
 Each case also stands under the bench's general checks: the order of responses, the translation of every response,
 ATS requests that an outstanding entry could have merged, and the watchdog. The last column names the case's own
 check, which was seen to fail on a mutant or a bad input (Fretsaw-DTLB testbench, Check of the checker).
@@ -849,51 +887,31 @@ the read R behind V counts as not held and is selected next, and R's handshake f
 run stopped after 3,051,155 states and 41 s. Where it stops, and which such sequence it shows, varies with the order of
 the checker's threads.
 
-The pipeline model covers translation sizes with ``SIZES`` (see Translation sizes in the pipeline model). A
-completion that the host sent before its change can reach the block after the invalidation has been accepted, because
-a posted request may pass a completion. Release 1.3 compares such an old completion with the range above its own size
-only when it was taken before the acceptance. So a large translation for a page outside the range that arrives later
-is stored with its size, although it overlaps the range at that size. The bench's protocol phase showed this on the
-RTL: with a 2 MB completion for page A taken from the acceptance cycle on, and an invalidation of another 4 KB page of
-A's region, the miss left after ``inv_cpl`` with the old address and later lookups of A hit the old translation. The
-point is now settled. A translation that the host sent before its change and that overlaps the range at its own size
-is covered, also when its 4 KB page lies outside the range. The ECO ``dtlb_eco1`` compares every active record from
-the mark state to ``inv_cpl``, whenever its completion was taken, and its settle state waits for an empty skid buffer.
-The model's release 1.3 variant (``SIZE_OLD_RECORD_BUG``) fails on the bench case's sequence, and the ECO's rule
-passes in ``pipeline_size``.
+The pipeline model covers translation sizes with ``SIZES`` (see Translation sizes in the pipeline model). A completion
+that the host sent before its change can reach the block after the invalidation has been accepted, because a posted
+request may pass a completion, and it may be large, so that it is covered although its 4 KB page lies outside the range.
+Release 1.3 compares such a completion with the range only when it was taken before the acceptance. The ECO
+``dtlb_eco1`` compares every active record with the range from the mark state to ``inv_cpl`` and lets the settle state
+wait for an empty skid buffer. The RTL's rule marks every entry of the PASID stale at the marking, whatever its page,
+and every record stale from the second cycle after the acceptance until the marking has passed. ``pipeline_size`` passes
+with it, with no host deadline, and both older rules fail at the check that no waiter is given the outcome of a
+completion from before the change (Broken variants, and the bench case of a completion taken as the invalidation is
+accepted).
 
-The ECO's first version compared every record but kept release 1.3's settle condition, which waits only for
-completions that were in the skid buffer at the acceptance. At two entries the model failed it. A read R and a write W
-of one page miss into two entries, and an invalidation of the other page of the region is accepted. R's 4 KB answer is
-taken after the acceptance and captured in the drain, and its record cannot fill before the settle state. W's old
-2 MB answer is taken in the mark state and waits in the skid buffer behind R's record. Nothing holds the settle state,
-so ``inv_cpl`` leaves while R's record fills. W's completion is then captured in the idle state, where it is never
-compared, and writes W the old translation. The host assumption that old completions arrive before the walks end did
-not rule this out. A settle state that waits for an empty skid buffer does, and the ECO now has it
-(``completions_waiting``).
+Under the rule a completion of an entry that is not stale reaches its waiters whatever its outcome, a failure or a grant
+of the other mode included. Such an entry was allocated after the acceptance, so its ATS request left after the host's
+change. The model's host grants what was asked, so it checks this for translations only.
 
-The ECO's rule still needs a host assumption, and the interface specification's (Invalidation: an old completion
-arrives before ``inv_cpl_valid`` rises) is one cycle short. ``pipeline_size_late`` (``OLD_COMPLETION_DEADLINE=1``)
-fails after 446,007 states in 5 s, at the check that no waiter is written a covered translation:
-
-#. Two reads R1 and R2 of page 1 miss and share one entry, whose ATS request leaves.
-#. An invalidation of page 0 is accepted. The mark state and the walks pass, and the walks leave no replay.
-#. In the settle state's first cycle no replay is owed, no response is selected and the skid buffer is empty, so the
-   state ends, and ``inv_cpl_valid`` rises in the next cycle. In that cycle, still before ``inv_cpl_valid`` rises,
-   the host's 2 MB answer to R1's request, sent before its change, is taken.
-#. The completion is captured in the complete state's cycle, which is also ``inv_cpl``'s handshake. Its record's first
-   cycle falls in the idle state, so it is neither held nor compared.
-#. The record writes R1 and R2 the old 2 MB translation, which overlaps page 0 at its own size, and would fill page 1's
-   row with it.
-
-The ECO's rule passes when the host's old completions are taken at least two cycles before ``inv_cpl_valid`` rises,
-that is in a cycle before the one in which the settle state ends (``OLD_COMPLETION_DEADLINE=2``, ``pipeline_size``).
-A host cannot see that cycle, so in practice the bound is a latency. The stop, the marking and the walks take over
-500 cycles after the acceptance before the settle state can end. So a host whose old completions reach the block
-within some hundred cycles of the invalidation's handshake meets the bound. The specification's sentence should ask
-for two cycles before ``inv_cpl_valid`` rises. Letting ``inv_cpl_valid`` rise a cycle later would not help, since the
-bound moves with it. For the bench, a 2 MB answer taken in the cycle before ``inv_cpl_valid`` rises is a case that
-fails on the ECO's RTL.
+The model does not show the livelock in which ``inv_cpl`` never comes while misses of the range are fetched again, and
+so it does not check that invalidations complete in bounded time at the block's sizes. In the block the loop needs many
+misses and a fast host (twelve misses answered a cycle after each request, but not eight), so that some completion
+always waits in the skid buffer while the settle state waits for it; the model has two miss entries and three requests.
+A variant with the ECO's settle on the RTL's rule, in which records are still compared with the range until ``inv_cpl``
+and the settle state waits for an empty skid buffer (``SIZE_SETTLE_BUG``), passes ``pipeline_size_bound``. It passes
+with ``HOST_LATENCY=3`` and a bound of 60 cycles too, where the settle state does wait for completions, with 5,342,859
+states in 196 s. ``pipeline_size_bound`` checks a bound at the model's sizes only: with the RTL's rule and every ready
+high, ``inv_cpl_valid`` rises at most 17 cycles after the acceptance. The bound at the block's sizes, with many misses
+and a fast host, is left to the bench: the testbench's invalidation-livelock case.
 
 The design review's R14 is closed by either of two rules: writing waiters only after the array write, or counting the
 merges of the cycle when an entry is freed. Each alone passes the pipeline model, and only dropping both fails
