@@ -730,7 +730,8 @@ begin
   handshake[0] := s.ports[0].response & ready0;
   handshake[1] := s.ports[1].response & ready1;
   cover handshake[0] & handshake[1] "two responses in one cycle";
-  -- the bound configuration keeps every ready high, so the covers of a stalled port and of a late host are left to the others
+  -- the bound configuration keeps every ready high and the host quick, so it leaves the covers of a stalled port
+  -- and of a late host to the others
   cover INVALIDATION_CYCLE_LIMIT > 0
     | exists b: bank_t do
       s.ports[b].response & !handshake[b] & is_write(s.positions[b][s.ports[b].response_slot].kind)
