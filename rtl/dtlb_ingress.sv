@@ -410,6 +410,7 @@ module dtlb_ingress (
   logic [1:0]      take_request;
   logic [1:0]      take_port1;
   logic [1:0]      lane_free;
+  logic [1:0]      lookup_yield;
 
   for (genvar b = 0; b < 2; b++) begin : g_lane
     assign wants[b][0] = head_valid[0] & (head[0].va[12] == 1'(b));
@@ -417,8 +418,8 @@ module dtlb_ingress (
     assign lane_free[b] = !issue_hold & !lane_busy[b];
     assign take_request[b] = lane_free[b] & (wants[b] != 2'd0);
     assign take_port1[b] = wants[b][1] & (!wants[b][0] | !port0_older);
-    assign replay_taken[b] = lane_free[b] & (wants[b] == 2'd0) & replay_valid[b];
-    assign fill_grant[b] = lane_free[b] & (wants[b] == 2'd0) & !replay_valid[b] & fill_valid[b];
+    assign replay_taken[b] = lane_free[b] & (wants[b] == 2'd0) & replay_valid[b] & !lookup_yield[b];
+    assign fill_grant[b] = lane_free[b] & (wants[b] == 2'd0) & (!replay_valid[b] | lookup_yield[b]) & fill_valid[b];
 
     always_comb begin
       issue_valid[b] = take_request[b] | replay_taken[b];
@@ -453,36 +454,63 @@ module dtlb_ingress (
   assign issue_port[0] = (take_request[0] & !take_port1[0]) | (take_request[1] & !take_port1[1]);
   assign issue_port[1] = (take_request[0] & take_port1[0]) | (take_request[1] & take_port1[1]);
 
-  // lane starvation: replays, fills and wake-ups passed over for 32 cycles pause acceptance for two cycles
-  logic [1:0][4:0] lane_wait;
-  logic [1:0]      lane_starved;
-  logic            pause;
+  // lane starvation: a replay, a fill or a wake-up waits while requests or another kind take its bank's lane cycles;
+  // each kind counts its own wait, and one that has waited 32 cycles pauses acceptance for two cycles. A wake-up needs
+  // a lane cycle without a lookup, whose L2 then leaves the payload row free.
+  logic [1:0] lane_starved;
+  logic       pause;
 
   for (genvar b = 0; b < 2; b++) begin : g_starve
-    logic passed_over;
+    logic [2:0]      kind_waits;
+    logic [2:0]      kind_starved;
+    logic [2:0][4:0] kind_wait;
 
-    assign passed_over = (replay_valid[b] | fill_valid[b] | wake_waiting[b]) & take_request[b];
-    assign lane_starved[b] = passed_over & (lane_wait[b] == 5'd31);
+    assign kind_waits[0] = replay_valid[b] & !replay_taken[b];
+    assign kind_waits[1] = fill_valid[b] & !fill_grant[b];
+    assign kind_waits[2] = wake_waiting[b] & issue_valid[b];
+
+    for (genvar k = 0; k < 3; k++) begin : g_kind
+      assign kind_starved[k] = kind_waits[k] & (kind_wait[k] == 5'd31);
+
+      always_ff @(posedge clk) begin
+        if (!reset_n) begin
+          kind_wait[k] <= '0;
+        end
+        else if (kind_waits[k]) begin
+          kind_wait[k] <= kind_wait[k] + 5'd1;
+        end
+        else begin
+          kind_wait[k] <= '0;
+        end
+      end
+    end
+
+    assign lane_starved[b] = kind_starved != 3'd0;
+
+    // the kind that starved first is served first: lookups yield the next free lane cycle to a starved fill or
+    // wake-up, which can share it, unless a replay starved before or with them
+    logic replay_owed;
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        lane_wait[b] <= '0;
-      end
-      else if (passed_over) begin
-        lane_wait[b] <= lane_wait[b] + 5'd1;
+        replay_owed <= 1'b0;
+        lookup_yield[b] <= 1'b0;
       end
       else begin
-        lane_wait[b] <= '0;
+        replay_owed <= (replay_owed | (kind_starved[0] & !lookup_yield[b])) & !replay_taken[b];
+        lookup_yield[b] <= (lookup_yield[b] | ((kind_starved[1] | kind_starved[2]) & !kind_starved[0] & !replay_owed))
+                         & !(lane_free[b] & (wants[b] == 2'd0));
       end
     end
   end
 
+  // the release unit's request also pauses two cycles, since the cycle after a same-bank pair takes no request anyway
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       pause <= 1'b0;
     end
     else begin
-      pause <= lane_starved != 2'd0;
+      pause <= (lane_starved != 2'd0) | release_starved;
     end
   end
 

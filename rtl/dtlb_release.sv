@@ -471,6 +471,7 @@ module dtlb_release (
     assign r2_busy[b] = r2_valid;
 
     // the row comes from registered state alone, the response port's ready only enables the read
+    logic       normal_first;
     logic       candidate_select;
     logic       candidate_normal;
     logic       candidate_replay;
@@ -485,7 +486,7 @@ module dtlb_release (
       if (!selection_stall & urgent_found) begin
         candidate_select = 1'b1;
       end
-      else if (replay_found & !replay_buffer_valid & !replay_data) begin
+      else if (replay_found & !replay_buffer_valid & !replay_data & !normal_first) begin
         candidate_replay = 1'b1;
         candidate_row = replay_candidate;
       end
@@ -511,25 +512,38 @@ module dtlb_release (
       end
     end
 
-    // starvation: a non-urgent position or a replay passed over for 32 cycles
-    logic [4:0] starve_count;
-    logic       passed_over;
+    // starvation: a non-urgent position or a replay passed over for 32 cycles, each counted alone. The kind that
+    // starved first is served first: a starved non-urgent position takes the next free read before replays, unless a
+    // replay starved before or with it, and except while selection is stalled, when the invalidation needs the
+    // replays
+    logic [4:0] normal_wait;
+    logic [4:0] replay_wait;
+    logic       normal_passed;
+    logic       replay_passed;
+    logic       normal_starved;
+    logic       replay_starved;
+    logic       replay_owed_read;
 
-    assign passed_over = (normal_found | replay_found) & !select_normal & !replay_read;
+    assign normal_passed = normal_found & !select_normal;
+    assign replay_passed = replay_found & !replay_read;
+    assign normal_starved = normal_passed & (normal_wait == 5'd31);
+    assign replay_starved = replay_passed & (replay_wait == 5'd31);
 
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        starve_count <= '0;
+        normal_wait <= '0;
+        replay_wait <= '0;
+        normal_first <= 1'b0;
+        replay_owed_read <= 1'b0;
         starved_bank[b] <= 1'b0;
       end
       else begin
-        starved_bank[b] <= passed_over & (starve_count == 5'd31);
-        if (passed_over) begin
-          starve_count <= starve_count + 5'd1;
-        end
-        else begin
-          starve_count <= '0;
-        end
+        starved_bank[b] <= normal_starved | replay_starved;
+        normal_first <= (normal_first | (normal_starved & !replay_starved & !replay_owed_read)) & normal_passed
+                      & !selection_stall;
+        replay_owed_read <= (replay_owed_read | (replay_starved & !normal_first)) & replay_passed;
+        normal_wait <= normal_passed ? normal_wait + 5'd1 : 5'd0;
+        replay_wait <= replay_passed ? replay_wait + 5'd1 : 5'd0;
       end
     end
 
