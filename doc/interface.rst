@@ -225,12 +225,14 @@ cycle        stage      bound on waiting
 
 An accepted request takes the lookup lane of its bank before fills, replays and wake-ups, which use only cycles that
 requests leave free. One that has waited 32 cycles takes a lane cycle by force, and ingress takes no request in the
-two cycles before, so an accepted request still waits at most one cycle for its lane. Ingress also takes no request
-while either payload bank has fewer than two free positions. When both ports present requests of one bank, ingress lowers both
+two cycles before, so an accepted request still waits at most one cycle for its lane. A fill and a wake-up share a
+forced cycle. When a replay and a fill or wake-up both wait 32 cycles, the one that reached 32 first, or the replay in
+a tie, takes the forced cycle and the other the next. Ingress also takes no request while either payload bank has
+fewer than two free positions. When both ports present requests of one bank, ingress lowers both
 ready outputs for one cycle after the conflict, so same-bank traffic runs at one request per cycle. A hit that no write
 holds wins release selection over every other response of its bank. Responses that became ready otherwise (woken
 waiters, requests whose hold ended, replays) are selected round robin, and if one of them has waited 32 cycles, ingress
-takes no request for one cycle. A replay that waits for its payload read counts in that valve too. Hits to
+takes no request for two cycles. A replay that waits for its payload read counts in that valve too. Hits to
 alternating banks from both ports are accepted at two a cycle.
 
 Ordered writes of one stream that hit and leave on one port are selected one a cycle, each in the cycle after the write

@@ -90,14 +90,34 @@ ports allocate in one bank, the second link waits one cycle in an overflow regis
 leaves free.
 
 Lane arbitration runs in I1 for each bank. Candidates are the two buffer heads whose ``va[12]`` selects the bank, then
-the bank's replay buffer, then its fill. Between two heads the older wins, by a three-bit acceptance stamp that counts
-cycles with an acceptance; port 0 wins a tie. At most four requests are buffered, so the stamps never alias. A head
-that waits blocks its own port's second request, which was accepted at least one cycle later.
+the bank's replay buffer, then its fill, which comes before the replay when lookups yield (below). Between two heads
+the older wins, by a three-bit acceptance stamp that counts cycles with an acceptance; port 0 wins a tie. At most four
+requests are buffered, so the stamps never alias. A head that waits blocks its own port's second request, which was
+accepted at least one cycle later.
 
-A pause clears both ready outputs. The release unit asks for one cycle of pause when a non-urgent position or a replay
-has been passed over for 32 cycles. Ingress asks for two cycles when a replay, a fill or a wake-up has waited 32 cycles
-for a lane cycle that requests kept busy, because one cycle without acceptances does not always free the lane: a
-request accepted two cycles earlier may still be waiting.
+A pause clears both ready outputs for two cycles, because one cycle without acceptances does not always free the lane:
+a request accepted two cycles earlier may still be waiting, and the cycle after a same-bank pair takes no request
+anyway. Ingress asks for a pause when a replay, a fill or a wake-up of a bank has waited 32 cycles, and the release
+unit when a non-urgent position or a replay has been passed over for 32 cycles.
+
+Each kind has its own wait counter, which counts the cycles in which the kind waits and clears in any other cycle:
+
+============= ============== ================================================================================
+unit          kind           waits while
+============= ============== ================================================================================
+ingress       replay         the replay buffer is valid and the lane does not take it
+ingress       fill           the active record requests a fill and the lane does not grant it
+ingress       wake-up        a waiter is chosen and the lane issues a lookup, whose L2 cycle then writes the
+                             payload row
+release       non-urgent     an eligible non-urgent position is found and none is selected
+release       replay         a replay position is found and none is read
+============= ============== ================================================================================
+
+The kind that starved first takes the free cycle that the pause makes. In ingress, lookups yield the next free lane
+cycle when a fill or a wake-up starves, so the fill takes it and the wake-up its L2 cycle, unless a replay starved
+before or with them; that replay takes the cycle, and the fill or wake-up starves again and takes the next. In the
+release unit, a starved non-urgent position takes the next free read before replays on the same terms, except while
+selection is stalled, when the invalidation needs the replays.
 
 Lookup lane
 -----------
@@ -292,7 +312,8 @@ the record. A stale record sends its waiters to replay without a payload write. 
 chosen waiter is registered for the miss file as the record's waiter flag.
 
 Selection in R1 takes, for each payload bank, the lowest urgent eligible position, else a replay read when the replay
-buffer is free, else a non-urgent eligible position round robin from a pointer. A position is eligible when it is
+buffer is free and no starved non-urgent position comes first (Ingress), else a non-urgent eligible position round
+robin from a pointer. A position is eligible when it is
 ready and not held, and held when its link is valid, it is not a relaxed write and it is not being passed. The row is
 chosen from registered state. The row read is registered, and in R2 the position's stream, tag, write bit and link are read by it through
 AND-OR trees. The link is resolved against the releases of the cycle by the position's own comparisons, which the
