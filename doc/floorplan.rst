@@ -400,8 +400,6 @@ target                what it checks
 ``ci-install``        installs the Debian packages that CI uses and the machine lacks, and nothing when all are there
 ``ci-function``       sign-off's lock, design, bench, coverage and mutants checks
 ``ci-final-function`` the same on the final revision, its patch applied (``make final-tree``)
-``ci-eco-function``   the same on the base's ECO level, its ECO patch applied (``make eco-tree``), and
-                      ``ci-final-eco-function`` on the final revision's (``make final-eco-tree``)
 ``ci-bench-other``    the bench runs outside the sign-off list, compiled without optimisation: ``way_choice`` and
                       ``protocol`` in both revisions, and ``prefetch``, ``prefetch_invalidate``, ``prefetch_reset``,
                       ``prefetch_workload`` and ``prefetch_random`` at seeds 1 and 2 in the final; an unknown run,
@@ -456,9 +454,7 @@ Bounding the functional inputs in shift by exceptions instead of case analysis a
 traces each excepted input alone and took 23 minutes instead of 7.
 
 A run of ``.ci/run`` at commit 27c2d1e, in a fresh clone with an empty home folder on a machine of 15 cores with
-nothing else running, passed in 567 s, against CI's 20 minutes. With both ECO levels' function lists beside the
-others, a run at commit 83fa07d passed in 1,107 s, the function step taking 825 s of it, while two sign-off runs
-shared the machine; it was not timed on an idle machine.
+nothing else running, passed in 567 s, against CI's 20 minutes.
 
 ======================================================== ========== ==============================================
 step                                                     time (s)   result
