@@ -225,20 +225,18 @@ routing. Each finding below has its failing case, the fix that the change took a
 ==== ========= ====================================================== ================================================== ==========================================
 id   severity  failing case                                           fix                                                test or run
 ==== ========= ====================================================== ================================================== ==========================================
-E1   serious   a completion taken after the acceptance waited in the  the settle state waits for an empty skid buffer    pipeline model ``pipeline_size`` (two
-               skid buffer behind its bank's busy record while the    (``skid_old`` out of its condition), in the same   entries, one record busy); no bench case
-               settle state ended, and was stored after               ECO                                                holds a record busy there
-               ``inv_cpl`` with its 2 MB size
-E2   serious   a completion that the host sent before its change and  the interface specification (Invalidation) states  pipeline model: ``pipeline_size`` passes
-               that arrived after ``inv_cpl`` was stored with its     that such a completion arrives at least two        with the deadline, the finding
-               size; the block does not wait for answers to requests  cycles before ``inv_cpl_valid`` rises; marking     ``pipeline_size_late`` fails one cycle
-               outstanding at the acceptance                          every entry of the PASID stale at the mark state   later; open in the README
-                                                                      would close it without the assumption, and was
-                                                                      not made
-E3   moderate  a miss of a page in the range, fetched while the       accepted: the interface specification says that    pipeline model (every invalidation
-               invalidation runs, is fetched again once per round     such misses repeat until ``inv_cpl``; each         completes, every replay ends); a count of
-               trip, so with ``inv_cpl_ready`` held low 57 ATS        invalidation still completes once the link takes   ATS requests with ``inv_cpl_ready`` low
-               requests went out in 3,000 cycles against 2 before     ``inv_cpl``                                        was not added to the bench
+E1   serious   a completion taken after the acceptance waited in the  every entry of the PASID is stale from the         pipeline model ``pipeline_size``; bench
+               skid buffer behind its bank's busy record while the    marking on, so such a completion is discarded      case early completion
+               settle state ended, and was stored after               whenever it arrives; the settle state waits for
+               ``inv_cpl`` with its 2 MB size                         no completion
+E2   serious   a completion that the host sent before its change and  every miss of the PASID outstanding at the         pipeline model ``pipeline_size``, with no
+               that arrived after ``inv_cpl`` was stored with its     acceptance is marked stale, whatever its page;     host deadline; bench 2 MB case, a
+               size; the block does not wait for answers to requests  the interface specification no longer asks the     completion taken 3 cycles after the
+               outstanding at the acceptance                          host for a deadline                                ``inv_cpl`` handshake
+E3   moderate  a miss of a page in the range, fetched while the       no compare runs after the marking, so a miss       bench case invalidation bound; a count of
+               invalidation runs, is fetched again once per round     allocated after it is fetched once                 ATS requests with ``inv_cpl_ready`` low
+               trip, so with ``inv_cpl_ready`` held low 57 ATS                                                           was not added to the bench
+               requests went out in 3,000 cycles against 2 before
 E4   minor     the microarchitecture and the interface specification  both documents describe the settled rule, the      reading of both documents against the
                still described old records and did not state the      settle state's wait and the host's deadline        patched RTL
                window or the host's deadline
