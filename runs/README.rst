@@ -47,6 +47,8 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 32 same-port rule, final       45948bc GDS          +24.5 (7) 0 (7)     +12.3 (7) 0        0          28,920 (72%) 0 (7)
 33 hold by cause, base         eb05e03 GDS          +22.2 (8) 0 (8)     +9.5 (8)  0        0          27,513 (69%) 0 (8)
 33 hold by cause, final        eb05e03 GDS          +30.2 (8) 0 (8)     +6.7 (8)  0        0          28,602 (71%) 0 (8)
+34 repaired RTL, base          43a3797 GDS          +47.4 (9) 0 (9)     +3.9 (9)  0        0          --           --
+34 repaired RTL, final         43a3797 GDS          +25.6     0         +4.1      0        0          --           --
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
@@ -64,7 +66,9 @@ and outline passing against release 1.1's floorplan; the flow's own figures afte
 figures after its hold trim and repair round were +19.4 and +9.6 ps (base) and +27.9 and +8.1 ps (final). Runs 16 to 21 ran with four threads, on flow changes not yet committed when they
 ran, which landed later with run 22's flow: runs 16, 17, 19 and 20 the port registers, the scan order and the shared
 timing report, run 21 the power grid; run 18's early input clocks were not kept, and run 22 keeps only the output
-registers beside their pins. Runs 19 and 20 took sign-off's ``--only slack,electrical``.
+registers beside their pins. Runs 19 and 20 took sign-off's ``--only slack,electrical``. (9) Sign-off 16, the record
+run, which failed ``electrical`` on one unbuffered port; the flow's own figures after its repair round were +27.9 and
++7.0 ps; run 34's final figures are the flow's own, its sign-off's are in the sign-off 16 record.
 
 Runs 01 to 03 ran the RTL of commit 9e996eb with the flow as it stood before commit 7da8941, and run 04 the same RTL
 with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in run
@@ -131,8 +135,9 @@ Sign-off runs
 - Sign-off 12: release 1.2, both revisions' release runs from one ``make signoff``, on the layouts of run 32
 - Sign-off 13: release 1.3's figures recorded, both revisions, on the layouts of run 33
 - Sign-off 14: release 1.3, both revisions' release runs from one ``make signoff``, on the layouts of run 33
+- Sign-off 16: the repaired RTL's figures recorded, both revisions, on the layouts of run 34; both fail ``electrical``
 
-``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 13 for both revisions, each by
+``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 16 (release 1.3's were sign-off 13's, which its commit c3bdefb keeps), each by
 ``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs; release 1.2's were sign-off 11's, which its commit 7afd444 keeps,
 release 1.1's sign-off 09's, which its commit 330f59a keeps,
 and release 1.0's sign-offs 03 (``dtlb``) and 06 (``dtlb_final``), which its commit ba11613 keeps.

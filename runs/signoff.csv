@@ -2,20 +2,22 @@ name,figure,value
 dtlb,bench_bus_latency_cycles,2
 dtlb,bench_hit_lookups_per_cycle,2
 dtlb,bench_max_hit_latency_cycles,6
+dtlb,bench_max_invalidation_cycles,615
 dtlb,bench_ordered_writes_per_cycle,1
-dtlb,cell_area_um2,14920.7
+dtlb,bench_stale_hits_after_invalidation,0
+dtlb,cell_area_um2,14727.9
 dtlb,core_area_um2,40058.8
 dtlb,die_area_um2,41822.4
 dtlb,excepted_endpoints,1892
 dtlb,exceptions,26
-dtlb,hold_slack_ns,0.009456
+dtlb,hold_slack_ns,0.003896
 dtlb,max_delays_ns,11
 dtlb,period_ns,1
-dtlb,power_mw,114.549
-dtlb,setup_slack_ns,0.022174
-dtlb,synth_cells,91291
-dtlb,timed_endpoints,76581
-dtlb,wire_length_um,1.24718e+06
+dtlb,power_mw,113.676
+dtlb,setup_slack_ns,0.047419
+dtlb,synth_cells,89149
+dtlb,timed_endpoints,76089
+dtlb,wire_length_um,1.20684e+06
 dtlb_final,bench_bus_latency_cycles,2
 dtlb_final,bench_hit_lookups_per_cycle,2
 dtlb_final,bench_max_hit_latency_cycles,6
