@@ -6,9 +6,9 @@ in ASAP7 at 1.0 GHz. It translates the accelerator's requests through a 2,048-en
 the responses in PCIe producer-consumer order for sixteen streams from 256 positions, whose payload lies in four
 `fakeregfile_128x64` macros. It also carries the link layer's 512-bit read-data bus from the west edge to the east
 edge through two register stages. The final revision `dtlb_final` adds sequential prefetch in the same outline and
-pins; it is built from the base by the patch in `eco/`. The ECO levels `dtlb_eco1` and `dtlb_final_eco1` are each
-revision's routed layout of release 1.3 changed in metal only, on its spare cells, for the settled invalidation rule;
-their databases are the hand-off.
+pins; it is built from the base by the patch in `eco/`. ECO 1's patches, scripts and sign-off configurations for
+release 1.3's routed layouts (`dtlb_eco1`, `dtlb_final_eco1`) stay in `eco/`, `flow/` and `signoff/` and run at commit
+6720713; its RTL change is now part of both revisions' sources.
 
 ![base revision, routed](doc/images/dtlb_route_run33.png)
 ![final revision, routed](doc/images/dtlb_final_route_run33.png)
@@ -30,42 +30,41 @@ and the layout runs describe them.
 
 ## Status
 
-ECO 1 fixes the late 2 MB completion in both revisions as a change in metal only on release 1.3's routed layouts. The
-rule, in the interface specification (Invalidation): from the acceptance until `inv_cpl` every completion is compared
-with the range at the larger of its own size and the range's, whenever it was taken, and one that overlaps is
-discarded and its waiting requests replayed; `inv_cpl` waits until no completion waits in the skid buffer; and the
-host must deliver a completion that it sent before its change at least two cycles before `inv_cpl_valid` rises.
-Release 1.3 compared only completions taken before the acceptance, so a 2 MB translation of a page outside the range
-whose region met it was stored with its size and hit after `inv_cpl`. The pipeline model now has translation sizes:
-release 1.3's rule fails there and the ECO's passes (Protocol models). The RTL change (`eco/dtlb_eco1.patch`,
-`eco/dtlb_final_eco1.patch`) takes the old flags out of the comparison and the settle condition; `make eco` derives the
-gate change from its synthesis and makes it on the routed databases. It moves 5 pins in the base and 4 in the final
-onto the tie-low nets of the west spare clusters beside the miss file (`spare_west_2` and `_4`, `spare_west_5`); no
-cell is added, removed, moved or resized, and only the changed nets (6 and 5) were routed again. Masks changed: M1,
-V1, M2, V2 and M3 in the final revision; M1 to M6 with V1 to V5 in the base, where the nets that lost a pin lose
-branches up to M6. The flag registers stay, read only by their own next-state logic and the scan chains. The ECO
-record (runs) gives the derivation, the nets, the masks and the timing, and the design review document the review's
-five findings. Release 1.3's RTL, scripts and databases are unchanged, and `make` still rebuilds them as the ECO's
-start.
+Both revisions carry repairs of three functional faults and were laid out again from the frozen floorplan with the
+same outline and pins (layout run 34, commit e7bedad's RTL, built at commit 43a3797) and signed off at the same limits
+(sign-off 16, `make signoff SIGNOFF_FLAGS=--record`). They are not signed off: each fails one item of `electrical`,
+listed in `signoff/pending`.
 
-Sign-off 15 ran both ECO levels in this repository (not a release run): each passed 29 checks and failed only
-`record`, which has no row for a new level until a run with `--record` writes one, and every own check passed.
+- Invalidation: every miss of the invalidation's PASID outstanding at the acceptance is marked stale, whatever its
+  page, and each active record of that PASID until the marking has passed; the settle state waits for no completion,
+  and the host no longer needs a deadline (interface specification, Invalidation). This ends the loop in which
+  refetched misses kept the completion buffer busy and `inv_cpl` never came, and a failure or denial taken in an
+  invalidation's first cycles no longer reaches the waiters of such a miss. `inv_cpl_valid` rises within 1,000 cycles
+  of the acceptance; the bench's longest was 615 cycles in the base.
+- Lane starvation: ingress counts the wait of each kind (replay, fill, wake-up) apart, and the kind that starved
+  first takes the forced lane cycle; the release unit's valve counts non-urgent positions and replays apart and
+  pauses acceptance for two cycles (interface specification, Latency and throughput).
+- Bench cases for each fault fail on the RTL before the repair and pass after (Fretsaw-DTLB testbench). The pipeline
+  model's size configuration now models the rule (Protocol models); it does not show the livelock, which the bench's
+  invalidation bound case does.
 
-| figure | `dtlb_eco1` | `dtlb_final_eco1` |
+Sign-off 16, base (the final revision's run had not ended when this was written; see runs/signoff_16_record.rst):
+
+| figure | `dtlb`, run 34 | `dtlb`, release 1.3 |
 |---|---|---|
-| cells added, removed, moved, resized (goals: none) | 0, 0, 0, 0 | 0, 0, 0, 0 |
-| nets rerouted | 6 | 5 |
-| masks changed | M1 to M6, V1 to V5 | M1 to M3, V1, V2 |
-| stale hits after invalidation (goal: none) | 0 | 0 |
-| setup at SS, hold at FF | +22.2 ps, +9.5 ps | +30.2 ps, +6.7 ps |
-| power at the workload | 114.55 mW | 116.11 mW |
-| `rtl` check | every register proved | every register proved |
+| verdict | SIGNOFF FAIL: 28 checks pass, `electrical` fails on `port_buffers` (`inv_req_valid`) | SIGNOFF PASS |
+| setup at SS, hold at FF | +47.4 ps, +3.9 ps | +22.2 ps, +9.5 ps |
+| power at the workload | 113.68 mW | 114.55 mW |
+| cells synthesised, cell area | 89,149, 14,727.9 um2 | 91,291, 14,920.7 um2 |
+| stale hits after invalidation, longest invalidation | 0, 615 cycles | --, -- |
+| mutants caught | 2 of 2 items pass; survivors: `FAULTS` bit 23, the main-ready reset register, bank 0's release valve compare | 93%, 100% |
+| bench list time | 44 s, over the 40 s asked | 26.9 s |
 
-Every timing, power and area figure equals release 1.3's. Release 1.4 is not yet made: the release run
-(`make signoff SIGNOFF_FLAGS=--release` of all four levels from a clean clone) needs the ECO levels' rows in
-`runs/signoff.csv` first, and takes about three hours with two levels' sign-off at a time. CI applies both ECO patches
-and runs their sign-off function lists; a whole CI run at commit 83fa07d passed in
-1,107 s while two sign-off runs shared the machine.
+The final revision's layout run 34 ended at +25.6 ps setup and +4.1 ps hold by the flow's own figures; its sign-off
+fails `electrical` on `port_buffers` too (`inv_req_ready`). The cause is the flow's: ports are buffered at global
+routing only where a load or the driver is not already a buffer, and the hold trim and the route repair later remove
+or change those cells, so a port can end up meeting logic. Buffering the ports again after the trim is the fix; it
+was not run.
 
 Release 1.3 cuts the hold buffers at their cause and adds spare cells, with the RTL, the bench, the limits, the
 outline and the pins of release 1.2. Nine in ten of the base's hold buffers served ports: a port's budget counts from a
@@ -116,6 +115,12 @@ release 1.1's run needed more than release 1.2's, and gives the fixes tried at g
 
 Open items:
 
+- Sign-off 16's `electrical` check fails on one unbuffered port in each revision (above); the flow's fix is not made.
+- The bench list takes 44 s in the base's sign-off, over the 40 s asked; the new cases added about 2 s.
+- Bank 0's release valve compared with 27 instead of 31 survives the mutant draw: no run times how early a pause
+  comes.
+- The pipeline model, with two miss entries, does not show an invalidation that never completes; the bench does.
+
 - The hold trim counts no delay for a buffer whose only load is a port: 96 hold buffers of the base and 25 of the
   final drove a port at global routing. Their ends held the margin on the extracted wires read after the trim, and
   sign-off's hold passed, but not by the trim's own estimate.
@@ -140,27 +145,16 @@ Open items:
 - The final revision's bench folds its prefetch phases into its twelve runs, so its mutant figure at a release counts
   them; to stay within 40 seconds the random traffic with prefetch and parts of some sweeps were left out of that
   list, and run in CI instead.
-- ECO 1 relies on the host to deliver every completion that it sent before its change at least two cycles before
-  `inv_cpl_valid` rises; one taken later, or in the cycles around the `inv_cpl` handshake, is stored with its size.
-  The block does not wait for the answers to requests outstanding at the acceptance; marking every entry of the
-  PASID stale at the mark state would close this without the assumption, and was not made (design review E2).
-- While an invalidation runs, a miss of a page in its range is fetched again once per round trip until `inv_cpl`
-  (design review E3); the bench does not count those requests.
-- No bench case holds a record busy so that a completion waits in the skid buffer through the settle state (design
-  review E1); the pipeline model covers it.
 - The final revision's bench keeps `read_prefetch_counters`: it reads three counters back to back where
   `read_counters` reads all ten one round trip at a time, so it is not a copy, and replacing it would shift every
   later stimulus.
-- The gate change was derived for registers that the patched RTL removes; a change that adds a register or a new
-  input to a cone would need the spare gates, which this derivation does not use.
 - The miss file at depth 48 closes its loop at placement but not the rest of the design (run 29); neither revision
   uses it.
 
 Releases 1.2 (commit 7afd444, sign-off 12), 1.1 (commit 330f59a, sign-off 10) and 1.0 (commit ba11613, sign-off 08)
 stay buildable from their commits, and their records stay in `runs/`.
 
-`signoff/pending` holds one row for each ECO level: its `record` check fails until a run with `--record` writes
-the level's row in `runs/signoff.csv`.
+`signoff/pending` holds one row for each revision: its `electrical` check fails on `port_buffers` (above).
 
 ## Targets and results
 
@@ -202,9 +196,7 @@ workload's own window, since its workload run goes on with the prefetch phases. 
 | command | what it does |
 |---|---|
 | `make synth floorplan place cts global-route route gds` | the layout, each stage from the saved database of the one before, into `build/dtlb/` |
-| `make signoff` | both revisions' layouts side by side, the ECO on each, then for all four levels side by side their hand-off views, the sign-off command's whole run of each configuration and the project's own checks on each layout; fails unless all pass (`SIGNOFF_REVISIONS=dtlb_final_eco1` takes some) |
-| `make eco` | the ECO trees' synthesis, the gate-level edits that `flow/eco_rectify.py` derives from it, the edits and routing on release 1.3's routed databases, the nets and masks check and the GDS, into `build/dtlb_eco1/build/dtlb/` and `build/dtlb_final_eco1/build/dtlb/` (`make eco-level ECO_LEVEL=...` takes one; `make eco-bad` must fail on bad inputs) |
-| `make eco-edit ECO_LEVEL=...`, `make eco-patch ECO_LEVEL=...` | an ECO level's start and patched sources side by side in `build/LEVEL/edit`, and its patch in `eco/` written again from them |
+| `make signoff` | both revisions' layouts side by side, then for each, two at a time, its hand-off views, the sign-off command's whole run of its configuration and the project's own checks on its layout; fails unless all pass (`SIGNOFF_REVISIONS=dtlb_final` takes one) |
 | `make check-floorplan check-scan check-four-state check-vt report-clocks` | the project's own checks, each with a `-bad` twin that must fail |
 | `make equivalence EQUIVALENCE_NETLIST=build/dtlb/final/dtlb.v EQUIVALENCE=build/equivalence/routed` | the equivalence proof of a netlist of the same synthesis against the RTL (the netlist after global placement by default, as CI runs it) |
 | `make handoff check-views` | the hand-off views (GDS, LEF, Liberty at SS, TT and FF corrected against the block's own timing, netlist, SPEF, SDC) and their check |
@@ -218,7 +210,7 @@ workload's own window, since its workload run goes on with the prefetch phases. 
 | `bash .ci/run` | continuous integration, which is this repository's test command |
 
 The machine's `signoff` command is the project's sign-off, and only its SIGNOFF PASS signs the design off.
-`signoff/dtlb.toml`, `signoff/dtlb_final.toml`, `signoff/dtlb_eco1.toml` and `signoff/dtlb_final_eco1.toml` configure it, and `signoff/pending` is the one list of open
+`signoff/dtlb.toml` and `signoff/dtlb_final.toml` configure it (the ECO levels' configurations run at commit 6720713), and `signoff/pending` is the one list of open
 sign-off items. Synthesis, layout, simulation and equivalence run on the tools that `tools/README.rst` names with
 their versions, and nothing outside `tools/` names them. `build/` is made by the build.
 
