@@ -31,16 +31,16 @@ Clocks and resets
 
 ``clk`` (1.0 GHz) clocks every port except the ring, which runs on ``ring_clk`` (200 MHz, asynchronous to ``clk``).
 Each clock has its own tree inside the block from its north pin. The timing models carry each tree's insertion delay
-(``min_clock_tree_path``, ``max_clock_tree_path``), which the top's tree is balanced against; at the smallest input
-slew, on layout run 32 (release 1.2):
+(``min_clock_tree_path``, ``max_clock_tree_path``), which the top's tree is balanced against. The table gives the
+rising edge's figures at the smallest input slew, 0 ps, from the timing models of layout run 34:
 
 ======================= ============= ============= =============
 clock                   SS (ps)       TT (ps)       FF (ps)
 ======================= ============= ============= =============
-``clk``, base           262 to 314    197 to 235    160 to 193
-``clk``, final          281 to 344    210 to 256    169 to 206
-``ring_clk``, base      55 to 60      42 to 45      34 to 37
-``ring_clk``, final     60 to 65      46 to 50      37 to 40
+``clk``, base           303 to 350    227 to 261    183 to 211
+``clk``, final          314 to 383    235 to 286    189 to 232
+``ring_clk``, base      56 to 62      43 to 47      35 to 38
+``ring_clk``, final     60 to 66      46 to 50      37 to 40
 ======================= ============= ============= =============
 
 Both resets are active low, asserted asynchronously and released through a synchronizer of their own in the block,
@@ -92,16 +92,31 @@ layer's bus crosses the block straight on M6.
 Scan
 ----
 
-Every flip-flop but the reset synchronizers is on one of eight chains, stitched by placement. In the functional mode
-``scan_en`` and ``test_mode`` are held low and ``scan_in`` is ignored.
+Eight chains are stitched by placement, seven on ``clk`` and one on ``ring_clk``. The stitch leaves out the spare
+flip-flops (one ``SDFHx1`` in each east, west and compare-channel cluster of spare cells), the first stage of each
+two-stage crossing synchronizer (``u_config_sync``: configuration request and snapshot request; ``u_ring_node``:
+configuration acknowledge, configuration loaded, main ready and snapshot acknowledge), and both stages of each reset
+synchronizer, which are not scan flip-flops. Flip-flops of the routed netlist, layout run 34:
+
+===================================== ================== ==================
+flip-flops                            base               final
+===================================== ================== ==================
+each of chains 0 to 6, ``clk``        2,507 or 2,508     2,752 or 2,753
+chain 7, ``ring_clk``                 64                 97
+spare                                 36                 36
+crossing synchronizers' first stages  6                  6
+reset synchronizers                   4                  4
+all                                   17,661             19,412
+===================================== ================== ==================
+
+In the functional mode ``scan_en`` and ``test_mode`` are held low and ``scan_in`` is ignored.
 
 ============== ===================================================================================
 port           use
 ============== ===================================================================================
 ``scan_en``    shift enable
 ``test_mode``  test mode, bypasses the reset synchronizers
-``scan_in``    chain inputs; chains 0 to 6 on ``clk`` (2,487 or 2,488 flip-flops), chain 7 on
-               ``ring_clk`` (64 flip-flops)
+``scan_in``    chain inputs, one for each chain
 ``scan_out``   chain outputs
 ============== ===================================================================================
 
@@ -117,24 +132,33 @@ Supply
 231.13 um: eight pairs at a pitch of 21.6 um from the west edge, VSS 3.2 um west of VDD, and one pair over the payload
 column (VSS at 165.36 um, VDD at 168.56 um). The top connects its M9 grid or bumps to every strap.
 
-At the sustained workload of the testbench the base revision takes 112.6 mW and the final revision 115.0 mW. Fed at
-its M9 pins, the block's own grid drops at most 1.41% (base) and 1.40% (final) of the supply on either rail, against
-2% each in the specification, so the top's grid up to the pins has the rest of its budget. These are sign-off 09's
-figures, on layout run 31 (release 1.1); they rest on the memories' typical views and the specification's fixed
-memory power, and are estimates.
+The figures below are sign-off 16's, on layout run 34. They rest on the memories' typical views and the
+specification's fixed memory power, and on activity from a run without cell delays, which leaves out glitch power;
+they are estimates.
 
-=================== =================== =================== =================== ===================
-power (mW)          base, release 1.0   base, release 1.1   final, release 1.0  final, release 1.1
-=================== =================== =================== =================== ===================
-macros              79.2                79.3                79.3                79.3
-clock               7.3                 7.3                 8.5                 7.4
-logic               24.8                24.4                26.9                26.6
-leakage             1.6                 1.6                 1.6                 1.6
-all                 112.9               112.6               116.3               115.0
-=================== =================== =================== =================== ===================
+The power is taken at the sustained workload of the testbench, in the functional mode at TT. Leakage, 1.6 mW in each
+revision, is counted in the rows below.
 
-Logic is what the other rows leave. The final revision's clock power fell by 1.1 mW, and each revision's logic by
-0.3 to 0.4 mW, with thin cells and more hold buffers together; what each change moved was not measured apart.
+=================== =================== ===================
+power (mW)          base                final
+=================== =================== ===================
+macros              79.4                79.3
+clock               8.2                 7.9
+sequential          12.7                13.4
+combinational       13.4                14.4
+all                 113.7               114.9
+=================== =================== ===================
+
+The static IR drop is taken with ideal supplies at the nine M9 pin shapes of each rail. The Fretsaw-DTLB
+specification, section Targets, allows 2% of the supply on each rail; what the block's own grid does not take is the
+top's share, for its grid up to the pins:
+
+=========== ==================== ==================== ==================== ====================
+rail        block, base (%)      block, final (%)     top, base (%)        top, final (%)
+=========== ==================== ==================== ==================== ====================
+``VDD``     1.40                 1.41                 0.60                 0.59
+``VSS``     1.29                 1.36                 0.71                 0.64
+=========== ==================== ==================== ==================== ====================
 
 Views
 -----

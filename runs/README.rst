@@ -48,7 +48,7 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 33 hold by cause, base         eb05e03 GDS          +22.2 (8) 0 (8)     +9.5 (8)  0        0          27,513 (69%) 0 (8)
 33 hold by cause, final        eb05e03 GDS          +30.2 (8) 0 (8)     +6.7 (8)  0        0          28,602 (71%) 0 (8)
 34 repaired RTL, base          43a3797 GDS          +47.4 (9) 0 (9)     +3.9 (9)  0        0          --           --
-34 repaired RTL, final         43a3797 GDS          +25.6     0         +4.1      0        0          --           --
+34 repaired RTL, final         43a3797 GDS          +38.3 (9) 0 (9)     +2.5 (9)  0        0          --           --
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
@@ -68,7 +68,7 @@ ran, which landed later with run 22's flow: runs 16, 17, 19 and 20 the port regi
 timing report, run 21 the power grid; run 18's early input clocks were not kept, and run 22 keeps only the output
 registers beside their pins. Runs 19 and 20 took sign-off's ``--only slack,electrical``. (9) Sign-off 16, the record
 run, which failed ``electrical`` on one unbuffered port; the flow's own figures after its repair round were +27.9 and
-+7.0 ps; run 34's final figures are the flow's own, its sign-off's are in the sign-off 16 record.
++7.0 ps (base) and +25.6 and +4.1 ps (final).
 
 Runs 01 to 03 ran the RTL of commit 9e996eb with the flow as it stood before commit 7da8941, and run 04 the same RTL
 with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in run

@@ -51,8 +51,7 @@ stale hits after invalidation            --                 0
 Not done or unchecked
 ---------------------
 
-- The final revision's sign-off had passed every check that had ended but ``electrical`` when this record was
-  written; its verdict and recorded figures are in its log only if it ended before the commit (``runs/signoff.csv``
-  holds what ``--record`` wrote).
+- The final revision: ``SIGNOFF FAIL dtlb_final (not signed off): 28 passed; failed: electrical``; setup +38.3 ps,
+  hold +2.5 ps, 114.91 mW, bench list 54 s; ``runs/signoff.csv`` holds both revisions' rows.
 - The port fix, a new layout and a passing sign-off; no release run.
 - No layout picture of run 34 was made.

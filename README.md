@@ -48,20 +48,20 @@ listed in `signoff/pending`.
   model's size configuration now models the rule (Protocol models); it does not show the livelock, which the bench's
   invalidation bound case does.
 
-Sign-off 16, base (the final revision's run had not ended when this was written; see runs/signoff_16_record.rst):
+Sign-off 16, against release 1.3 (sign-off 13):
 
-| figure | `dtlb`, run 34 | `dtlb`, release 1.3 |
-|---|---|---|
-| verdict | SIGNOFF FAIL: 28 checks pass, `electrical` fails on `port_buffers` (`inv_req_valid`) | SIGNOFF PASS |
-| setup at SS, hold at FF | +47.4 ps, +3.9 ps | +22.2 ps, +9.5 ps |
-| power at the workload | 113.68 mW | 114.55 mW |
-| cells synthesised, cell area | 89,149, 14,727.9 um2 | 91,291, 14,920.7 um2 |
-| stale hits after invalidation, longest invalidation | 0, 615 cycles | --, -- |
-| mutants caught | 2 of 2 items pass; survivors: `FAULTS` bit 23, the main-ready reset register, bank 0's release valve compare | 93%, 100% |
-| bench list time | 44 s, over the 40 s asked | 26.9 s |
+| figure | `dtlb` 34 | `dtlb` 1.3 | `dtlb_final` 34 | `dtlb_final` 1.3 |
+|---|---|---|---|---|
+| verdict | FAIL: 28 checks pass, `electrical` fails on `port_buffers` (`inv_req_valid`) | PASS | FAIL: 28 checks pass, `electrical` fails on `port_buffers` (`inv_req_ready`) | PASS |
+| setup at SS, hold at FF | +47.4 ps, +3.9 ps | +22.2 ps, +9.5 ps | +38.3 ps, +2.5 ps | +30.2 ps, +6.7 ps |
+| power at the workload | 113.68 mW | 114.55 mW | 114.91 mW | 116.11 mW |
+| cells synthesised, cell area | 89,149, 14,727.9 um2 | 91,291, 14,920.7 um2 | 96,765, 15,905 um2 | 97,316, 16,009.9 um2 |
+| stale hits after invalidation, longest invalidation | 0, 615 cycles | -- | 0, 615 cycles | -- |
+| mutants: survivors | `FAULTS` bit 23, the main-ready reset register, bank 0's release valve compare | the first two | the same three | the first two |
+| bench list time | 44 s, over the 40 s asked | 26.9 s | 54 s | 33.3 s |
 
-The final revision's layout run 34 ended at +25.6 ps setup and +4.1 ps hold by the flow's own figures; its sign-off
-fails `electrical` on `port_buffers` too (`inv_req_ready`). The cause is the flow's: ports are buffered at global
+The project's own checks (scan shift, four-state reset, Vt share, clock report, floorplan) pass on both layouts.
+The cause is the flow's: ports are buffered at global
 routing only where a load or the driver is not already a buffer, and the hold trim and the route repair later remove
 or change those cells, so a port can end up meeting logic. Buffering the ports again after the trim is the fix; it
 was not run.
@@ -116,7 +116,8 @@ release 1.1's run needed more than release 1.2's, and gives the fixes tried at g
 Open items:
 
 - Sign-off 16's `electrical` check fails on one unbuffered port in each revision (above); the flow's fix is not made.
-- The bench list takes 44 s in the base's sign-off, over the 40 s asked; the new cases added about 2 s.
+- The bench list takes 44 s (base) and 54 s (final) in sign-off 16, over the 40 s asked; the new cases added about
+  3 s to the base's list on this machine, where the list before them took 48 s run alone.
 - Bank 0's release valve compared with 27 instead of 31 survives the mutant draw: no run times how early a pause
   comes.
 - The pipeline model, with two miss entries, does not show an invalidation that never completes; the bench does.
