@@ -454,7 +454,8 @@ Bounding the functional inputs in shift by exceptions instead of case analysis a
 traces each excepted input alone and took 23 minutes instead of 7.
 
 A run of ``.ci/run`` at commit 27c2d1e, in a fresh clone with an empty home folder on a machine of 15 cores with
-nothing else running, passed in 567 s, against CI's 20 minutes.
+nothing else running, passed in 567 s, against CI's 20 minutes. A run at commit 43a3797, beside a sign-off run, passed
+in 1,269 s, over the 20 minutes, the function step taking 809 s; it was not timed on an idle machine.
 
 ======================================================== ========== ==============================================
 step                                                     time (s)   result
