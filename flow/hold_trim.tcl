@@ -64,8 +64,14 @@ foreach chain $chains {
         if {![dict exists $budget $name]} { dict set budget $name [expr {[get_property $end slack_min] - $margin}] }
         set spare [expr {min($spare, [dict get $budget $name])}]
     }
+    # a chain that a port feeds or that drives a port keeps its head, or the port meets logic unbuffered: the port
+    # buffer stage skips a port whose loads or driver were hold buffers
+    set input [[[lindex $chain 0] findITerm A] getNet]
+    set output [[[lindex $chain end] findITerm Y] getNet]
+    set port [expr {[llength [$input getBTerms]] + [llength [$output getBTerms]]}]
     set gone 0.0
     foreach inst [lreverse $chain] {
+        if {$port && $inst eq [lindex $chain 0]} break
         set delay [delay_min $inst]
         if {$gone + $delay > $spare} break
         set gone [expr {$gone + $delay}]
