@@ -340,7 +340,9 @@ extraction and takes each chain of hold buffers apart from its last buffer back,
 the chain's fan-out keeps 8 ps at FF without them. Each end has one budget, its slack less the margin, and every chain
 in its fan-in spends from it, so that a path through several chains with logic between them keeps the margin; a
 buffer counts its own delay and its output wire's, since the joined net runs straight. The joined nets are routed
-again with the route stage's pin blockages, and the trim stops where a net is left without wires. Of the margin,
+again with the route stage's pin blockages, and the trim stops where a net is left without wires. A chain that a
+port feeds, or that drives a port, keeps its head: global routing buffers no port whose loads or driver are hold
+cells, so without it the trim could leave a port meeting logic (sign-off 16, layout run 35). Of the margin,
 1.4 ps is the difference from sign-off; the rest covers the joined nets' new wires and the first estimate's error,
 which without the budget per end reached 13.6 ps in a trial of the final revision (two chains on one path). The route
 stage's repair round then mends any end under zero, and any setup or slew that the trim spoiled.
@@ -454,8 +456,9 @@ Bounding the functional inputs in shift by exceptions instead of case analysis a
 traces each excepted input alone and took 23 minutes instead of 7.
 
 A run of ``.ci/run`` at commit 27c2d1e, in a fresh clone with an empty home folder on a machine of 15 cores with
-nothing else running, passed in 567 s, against CI's 20 minutes. A run at commit 43a3797, beside a sign-off run, passed
-in 1,269 s, over the 20 minutes, the function step taking 809 s; it was not timed on an idle machine.
+nothing else running, passed in 567 s, against CI's 20 minutes. A run at commit 7fc485b, beside a whole sign-off of
+both revisions, passed in 1,410 s, over the 20 minutes, the function step taking 773 s; it was not timed on an idle
+machine.
 
 ======================================================== ========== ==============================================
 step                                                     time (s)   result

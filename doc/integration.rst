@@ -32,7 +32,7 @@ Clocks and resets
 ``clk`` (1.0 GHz) clocks every port except the ring, which runs on ``ring_clk`` (200 MHz, asynchronous to ``clk``).
 Each clock has its own tree inside the block from its north pin. The timing models carry each tree's insertion delay
 (``min_clock_tree_path``, ``max_clock_tree_path``), which the top's tree is balanced against. The table gives the
-rising edge's figures at the smallest input slew, 0 ps, from the timing models of layout run 34:
+rising edge's figures at the smallest input slew, 0 ps, from the timing models of layout run 35:
 
 ======================= ============= ============= =============
 clock                   SS (ps)       TT (ps)       FF (ps)
@@ -96,7 +96,7 @@ Eight chains are stitched by placement, seven on ``clk`` and one on ``ring_clk``
 flip-flops (one ``SDFHx1`` in each east, west and compare-channel cluster of spare cells), the first stage of each
 two-stage crossing synchronizer (``u_config_sync``: configuration request and snapshot request; ``u_ring_node``:
 configuration acknowledge, configuration loaded, main ready and snapshot acknowledge), and both stages of each reset
-synchronizer, which are not scan flip-flops. Flip-flops of the routed netlist, layout run 34:
+synchronizer, which are not scan flip-flops. Flip-flops of the routed netlist, layout run 35:
 
 ===================================== ================== ==================
 flip-flops                            base               final
@@ -132,7 +132,7 @@ Supply
 231.13 um: eight pairs at a pitch of 21.6 um from the west edge, VSS 3.2 um west of VDD, and one pair over the payload
 column (VSS at 165.36 um, VDD at 168.56 um). The top connects its M9 grid or bumps to every strap.
 
-The figures below are sign-off 16's, on layout run 34. They rest on the memories' typical views and the
+The figures below are sign-off 17's, on layout run 35. They rest on the memories' typical views and the
 specification's fixed memory power, and on activity from a run without cell delays, which leaves out glitch power;
 they are estimates.
 

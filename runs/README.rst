@@ -49,6 +49,8 @@ run                            commit  stage        WNS (ps)  TNS (ns)  hold (ps
 33 hold by cause, final        eb05e03 GDS          +30.2 (8) 0 (8)     +6.7 (8)  0        0          28,602 (71%) 0 (8)
 34 repaired RTL, base          43a3797 GDS          +47.4 (9) 0 (9)     +3.9 (9)  0        0          --           --
 34 repaired RTL, final         43a3797 GDS          +38.3 (9) 0 (9)     +2.5 (9)  0        0          --           --
+35 port heads kept, base       02d3e7f GDS          +44.4(10) 0 (10)    +5.9 (10) 0        0          --           0(10)
+35 port heads kept, final      02d3e7f GDS          +38.3(10) 0 (10)    +2.1 (10) 0        0          --           0(10)
 ============================== ======= ============ ========= ========= ========= ======== ========== ============ =====
 
 (1) sign-off, ``--only slack,electrical,clocks`` (run 14 without clocks), setup in the functional mode at SS; hold met
@@ -68,7 +70,10 @@ ran, which landed later with run 22's flow: runs 16, 17, 19 and 20 the port regi
 timing report, run 21 the power grid; run 18's early input clocks were not kept, and run 22 keeps only the output
 registers beside their pins. Runs 19 and 20 took sign-off's ``--only slack,electrical``. (9) Sign-off 16, the record
 run, which failed ``electrical`` on one unbuffered port; the flow's own figures after its repair round were +27.9 and
-+7.0 ps (base) and +25.6 and +4.1 ps (final).
++7.0 ps (base) and +25.6 and +4.1 ps (final). (10) Sign-off 17, the record run, from a clean clone of commit 7fc485b,
+which passes in both revisions; run 35 took run 34's database up to global routing and routed it again with the
+hold trim of 02d3e7f, and the clean clone's rebuild from synthesis gave the same DEF byte for byte. The flow's own
+figures after its repair round were +27.9 and +8.6 ps (base) and +25.6 and +8.6 ps (final).
 
 Runs 01 to 03 ran the RTL of commit 9e996eb with the flow as it stood before commit 7da8941, and run 04 the same RTL
 with the flow of 7da8941. The later runs took the RTL of their commits from synthesis: 3fca2bd's retimed core in run
@@ -116,6 +121,7 @@ Records
   1.2's layouts, and the plain flow's record for the next derivative)
 - Run 33: hold repair by cause, the hold trim and the spare cells, both revisions laid out again (release 1.3's
   layouts)
+- Run 35: the hold trim keeps a port's buffer (layouts of the repaired RTL)
 
 Sign-off runs
 -------------
@@ -136,8 +142,10 @@ Sign-off runs
 - Sign-off 13: release 1.3's figures recorded, both revisions, on the layouts of run 33
 - Sign-off 14: release 1.3, both revisions' release runs from one ``make signoff``, on the layouts of run 33
 - Sign-off 16: the repaired RTL's figures recorded, both revisions, on the layouts of run 34; both fail ``electrical``
+- Sign-off 17: the repaired RTL signed off and its figures recorded, both revisions, on the layouts of run 35, from
+  a clean clone
 
-``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 16 (release 1.3's were sign-off 13's, which its commit c3bdefb keeps), each by
+``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 17 (release 1.3's were sign-off 13's, which its commit c3bdefb keeps), each by
 ``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs; release 1.2's were sign-off 11's, which its commit 7afd444 keeps,
 release 1.1's sign-off 09's, which its commit 330f59a keeps,
 and release 1.0's sign-offs 03 (``dtlb``) and 06 (``dtlb_final``), which its commit ba11613 keeps.

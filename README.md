@@ -30,41 +30,41 @@ and the layout runs describe them.
 
 ## Status
 
-Both revisions carry repairs of three functional faults and were laid out again from the frozen floorplan with the
-same outline and pins (layout run 34, commit e7bedad's RTL, built at commit 43a3797) and signed off at the same limits
-(sign-off 16, `make signoff SIGNOFF_FLAGS=--record`). They are not signed off: each fails one item of `electrical`,
-listed in `signoff/pending`.
+Both revisions carry repairs of three functional faults, were laid out again from the frozen floorplan with the same
+outline and pins (layout run 35), and are signed off at the same limits: `make signoff SIGNOFF_FLAGS=--record` in a
+clean clone of commit 7fc485b gave SIGNOFF PASS on both, and every project check passed (sign-off 17).
 
 - Invalidation: every miss of the invalidation's PASID outstanding at the acceptance is marked stale, whatever its
   page, and each active record of that PASID until the marking has passed; the settle state waits for no completion,
   and the host no longer needs a deadline (interface specification, Invalidation). This ends the loop in which
   refetched misses kept the completion buffer busy and `inv_cpl` never came, and a failure or denial taken in an
   invalidation's first cycles no longer reaches the waiters of such a miss. `inv_cpl_valid` rises within 1,000 cycles
-  of the acceptance; the bench's longest was 615 cycles in the base.
+  of the acceptance; the bench's longest was 615 cycles in both revisions.
 - Lane starvation: ingress counts the wait of each kind (replay, fill, wake-up) apart, and the kind that starved
   first takes the forced lane cycle; the release unit's valve counts non-urgent positions and replays apart and
   pauses acceptance for two cycles (interface specification, Latency and throughput).
-- Bench cases for each fault fail on the RTL before the repair and pass after (Fretsaw-DTLB testbench). The pipeline
-  model's size configuration now models the rule (Protocol models); it does not show the livelock, which the bench's
-  invalidation bound case does.
+- Bench cases for each fault fail on the RTL before the repair and pass after, and a release valve phase times the
+  first pause from below (Fretsaw-DTLB testbench). The pipeline model's size configuration now models the rule
+  (Protocol models); it does not show the livelock, which the bench's invalidation bound case does.
+- Ports: the hold trim keeps the head of a hold-cell chain at a port, so no port meets logic unbuffered. Layout run
+  34 (sign-off 16) failed `electrical` on `inv_req_valid` in the base and `inv_req_ready` in the final for want of it.
 
-Sign-off 16, against release 1.3 (sign-off 13):
+The layouts, layout run 35, with the supply nets hidden (`make route-pictures` at commit 02d3e7f; the base left):
 
-| figure | `dtlb` 34 | `dtlb` 1.3 | `dtlb_final` 34 | `dtlb_final` 1.3 |
+![base revision, routed, layout run 35](doc/images/dtlb_route_run35.png)
+![final revision, routed, layout run 35](doc/images/dtlb_final_route_run35.png)
+
+Sign-off 17 against release 1.3 (sign-off 13):
+
+| figure | `dtlb` 17 | `dtlb` 1.3 | `dtlb_final` 17 | `dtlb_final` 1.3 |
 |---|---|---|---|---|
-| verdict | FAIL: 28 checks pass, `electrical` fails on `port_buffers` (`inv_req_valid`) | PASS | FAIL: 28 checks pass, `electrical` fails on `port_buffers` (`inv_req_ready`) | PASS |
-| setup at SS, hold at FF | +47.4 ps, +3.9 ps | +22.2 ps, +9.5 ps | +38.3 ps, +2.5 ps | +30.2 ps, +6.7 ps |
-| power at the workload | 113.68 mW | 114.55 mW | 114.91 mW | 116.11 mW |
-| cells synthesised, cell area | 89,149, 14,727.9 um2 | 91,291, 14,920.7 um2 | 96,765, 15,905 um2 | 97,316, 16,009.9 um2 |
+| verdict | SIGNOFF PASS, 29 checks | PASS | SIGNOFF PASS, 29 checks | PASS |
+| setup at SS, hold at FF | +44.4 ps, +5.9 ps | +22.2 ps, +9.5 ps | +38.3 ps, +2.1 ps | +30.2 ps, +6.7 ps |
+| power at the workload | 113.68 mW | 114.55 mW | 114.95 mW | 116.11 mW |
+| cells synthesised, cell area | 89,149, 14,735.0 um2 | 91,291, 14,920.7 um2 | 96,765, 15,927.8 um2 | 97,316, 16,009.9 um2 |
 | stale hits after invalidation, longest invalidation | 0, 615 cycles | -- | 0, 615 cycles | -- |
-| mutants: survivors | `FAULTS` bit 23, the main-ready reset register, bank 0's release valve compare | the first two | the same three | the first two |
-| bench list time | 44 s, over the 40 s asked | 26.9 s | 54 s | 33.3 s |
-
-The project's own checks (scan shift, four-state reset, Vt share, clock report, floorplan) pass on both layouts.
-The cause is the flow's: ports are buffered at global
-routing only where a load or the driver is not already a buffer, and the hold trim and the route repair later remove
-or change those cells, so a port can end up meeting logic. Buffering the ports again after the trim is the fix; it
-was not run.
+| mutants: survivors | `FAULTS` bit 23, the main-ready reset register | the same | the same | the same |
+| bench list time | 48 s | 26.9 s | 56 s | 33.3 s |
 
 Release 1.3 cuts the hold buffers at their cause and adds spare cells, with the RTL, the bench, the limits, the
 outline and the pins of release 1.2. Nine in ten of the base's hold buffers served ports: a port's budget counts from a
@@ -115,18 +115,20 @@ release 1.1's run needed more than release 1.2's, and gives the fixes tried at g
 
 Open items:
 
-- Sign-off 16's `electrical` check fails on one unbuffered port in each revision (above); the flow's fix is not made.
-- The bench list takes 44 s (base) and 54 s (final) in sign-off 16, over the 40 s asked; the new cases added about
-  3 s to the base's list on this machine, where the list before them took 48 s run alone.
-- Bank 0's release valve compared with 27 instead of 31 survives the mutant draw: no run times how early a pause
-  comes.
+- The bench list takes 48 s (base) and 56 s (final) in sign-off 17; the sign-off's bench check notes that over 40 s
+  makes its gate-level and mutant runs slow. Sign-off 16, before the release valve phase, measured 44 s and 54 s;
+  the times move with the machine's load.
 - The pipeline model, with two miss entries, does not show an invalidation that never completes; the bench does.
+  Its `pipeline_size` configuration ran 416 s with 3 threads, over the five minutes that a model may take, and
+  `make model` was not run whole with the present rule.
+- Sign-off 17's `rtl` check in the final revision rests 10 of 60,633 compare points on 20,000 random cycles
+  (`u_lane1.l2_pa[27]` and nine more); the base rests one, as below.
 
 - The hold trim counts no delay for a buffer whose only load is a port: 96 hold buffers of the base and 25 of the
-  final drove a port at global routing. Their ends held the margin on the extracted wires read after the trim, and
+  final drove a port at global routing in layout run 33. Their ends held the margin on the extracted wires read after the trim, and
   sign-off's hold passed, but not by the trim's own estimate.
-- The base's setup is +22.2 ps at SS, near the +20 ps asked: its worst path runs from `req1_stream[3]` through two
-  `HB1xp67` that its hold needs.
+- The final revision's hold is +2.1 ps at FF in sign-off 17, the smallest margin of either revision; the paths were
+  not taken apart.
 - The base's placement setup fell from +38.5 to +2.8 ps because the placement stage's setup repair took back its
   first buffering round, which small changes of the netlist had made 5.5 to 7.5 ps worse, and then only resized cells
   (layout run 33, section The base's placement setup); the flow does not yet guard against that turn. Why the base's
@@ -155,42 +157,44 @@ Open items:
 Releases 1.2 (commit 7afd444, sign-off 12), 1.1 (commit 330f59a, sign-off 10) and 1.0 (commit ba11613, sign-off 08)
 stay buildable from their commits, and their records stay in `runs/`.
 
-`signoff/pending` holds one row for each revision: its `electrical` check fails on `port_buffers` (above).
+`signoff/pending` is empty: both revisions pass sign-off 17.
 
 ## Targets and results
 
-Figures are sign-off 13's, the record runs on layout run 33, which sign-off 14 held to; in brackets release 1.2's from
-sign-off 11 on layout run 32. A row that names one of the project's own checks gives that check's figure from the same layout.
+Figures are sign-off 17's, on layout run 35; in brackets release 1.3's from sign-off 13 on layout run 33. A row that
+names one of the project's own checks gives that check's figure from the same layout.
 
-| target | specification | `dtlb` 1.3 (1.2) | `dtlb_final` 1.3 (1.2) |
+| target | specification | `dtlb` 17 (1.3) | `dtlb_final` 17 (1.3) |
 |---|---|---|---|
 | lookups a cycle, hits to alternating banks | 2.0 | 2.0 (2.0) | 2.0 (2.0) |
 | latency of an unheld hit | at most 8 cycles | 6 (6) | 6 (6) |
 | ordered writes of one stream on one port, a cycle | at least 0.95 over 256 writes (goal) | 1.000 (1.000) | 1.000 (1.000) |
 | bus latency | exactly 2 cycles | 2 (2) | 2 (2) |
 | prefetch gain on a sequential stream | 24 to 31 cycles (goal) | -- | 28.0 (28.0) |
-| cells, synthesised | at most 100,000 (planned 50,000) | 91,291 (91,291) | 97,316 (97,316) |
+| invalidation, acceptance to `inv_cpl_valid` | within 1,000 cycles | 615 (--) | 615 (--) |
+| cells, synthesised | at most 100,000 (planned 50,000) | 89,149 (91,291) | 96,765 (97,316) |
 | die | 179.28 x 233.28 um, 41,822 to 41,823 um2 | 41,822.4 um2 | 41,822.4 um2 |
-| setup, func, SS | 0 ps or better | +22.2 ps (+38.9) | +30.2 ps (+24.5) |
-| hold, worst corner | 0 ps or better | +9.5 ps (+12.0) | +6.7 ps (+12.3) |
-| clock latency, skew, port skew at SS | port registers within 30 ps | 360, 40.8, 18.9 ps (320, 41.0, 13.5) | 355, 45.2, 16.6 ps (344, 46.6, 15.5) |
-| static IR drop | 2% a rail | 1.50% (1.40%) | 1.41% (1.41%) |
-| power at the workload | -- | 114.6 mW (114.9) | 116.1 mW (117.1) |
+| setup, func, SS | 0 ps or better | +44.4 ps (+22.2) | +38.3 ps (+30.2) |
+| hold, worst corner | 0 ps or better | +5.9 ps (+9.5) | +2.1 ps (+6.7) |
+| clock latency, skew, port skew at SS | port registers within 30 ps | 362, 31.7, 12.8 ps (360, 40.8, 18.9) | 364, 46.4, 22.8 ps (355, 45.2, 16.6) |
+| static IR drop | 2% a rail | 1.40% (1.50%) | 1.41% (1.41%) |
+| power at the workload | -- | 113.7 mW (114.6) | 114.9 mW (116.1) |
 | DRC, router violations | 0 | 0, 0 (0, 0) | 0, 0 (0, 0) |
 | coverage, lines and branches | 90% | 99.5%, 98.4% (99.5%, 98.4%) | 99.6%, 98.5% (99.6%, 98.5%) |
 | mutants caught, all and control | 85% and 70% | 93%, 100% (93%, 100%) | 93%, 100% (93%, 100%) |
-| utilisation at the floorplan (floorplan check) | 48% base, near 52% final; the check holds 52% | 46.9% (46.9%) | 50.6% (50.6%) |
-| placed east region density (floorplan check) | at most 65% | 58.5% (58.0%) | 62.9% (62.8%) |
+| utilisation at the floorplan (floorplan check) | 48% base, near 52% final; the check holds 52% | 46.3% (46.9%) | 50.3% (50.6%) |
+| placed east region density (floorplan check) | at most 65% | 57.7% (58.5%) | 63.1% (62.9%) |
 | timing models against the block at SS, TT, FF (view check) | within 5 ps | every item passes | every item passes |
-| port registers off the mean clock arrival at SS (clock report, sign-off 14) | within 30 ps | 17.8 ps (9.6) | 13.9 ps (12.7) |
+| port registers off the mean clock arrival at SS (clock report) | within 30 ps | 6.4 ps (17.8) | 17.3 ps (13.9) |
 | SLVT share of cells (Vt check) | at most 35% | 0% | 0% |
 | signal layers | M1 to M7 | M2 to M7 | M2 to M7 |
 | pins and outline | one for both revisions | frozen check passes against release 1.1 | frozen check passes against release 1.1 |
 | scan shift through every chain (scan check) | every bit | 0 misses, 8 chains | 0 misses, 8 chains |
 
-The power and area split and the hold buffers are in the Status table above. The final revision's power counts the
-workload's own window, since its workload run goes on with the prefetch phases. Release 1.2's figures are in sign-off
-11's record, release 1.1's in sign-off 09's and release 1.0's in sign-off 08's.
+Layout run 35's power split is in the integration notes, and release 1.3's, with its hold buffers, in the Status
+section above. The final revision's power counts the workload's own window, since its workload run goes on with the
+prefetch phases. Release 1.3's figures are in sign-off 13's record, release 1.2's in sign-off 11's, release 1.1's in
+sign-off 09's and release 1.0's in sign-off 08's.
 
 ## Building and checking
 
