@@ -457,8 +457,9 @@ traces each excepted input alone and took 23 minutes instead of 7.
 
 A run of ``.ci/run`` at commit 27c2d1e, in a fresh clone with an empty home folder on a machine of 15 cores with
 nothing else running, passed in 567 s, against CI's 20 minutes. A run at commit 7fc485b, beside a whole sign-off of
-both revisions, passed in 1,410 s, over the 20 minutes, the function step taking 773 s; it was not timed on an idle
-machine.
+both revisions, passed in 1,410 s, the function step taking 773 s. A run at commit fc86da1, with nothing else
+running, passed in 1,186 s, just within the 20 minutes: function 727 s, flow to global placement 79 s, equivalence
+61 s, early sign-off 266 s, floorplan check 53 s.
 
 ======================================================== ========== ==============================================
 step                                                     time (s)   result
