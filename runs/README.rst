@@ -121,6 +121,7 @@ Records
   1.2's layouts, and the plain flow's record for the next derivative)
 - Run 33: hold repair by cause, the hold trim and the spare cells, both revisions laid out again (release 1.3's
   layouts)
+- Run 34: the repaired RTL laid out again; its record is sign-off 16's, which failed ``electrical`` on one port
 - Run 35: the hold trim keeps a port's buffer (layouts of the repaired RTL)
 
 Sign-off runs
