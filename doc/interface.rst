@@ -454,11 +454,11 @@ the requests that merged into its entry, with the outcomes of the completion tab
 is freed as any other: only after its fill has written the array, or its completion was discarded, and no waiter
 refers to it, so a lookup of its key in between merges into it.
 
-An invalidation treats a prefetch's entry as any other: the entry becomes stale when its PASID and page meet the range,
-its completion is discarded, and the requests merged into it are replayed. A probe in lookup at the invalidation's
+An invalidation treats a prefetch's entry as any other miss (section Invalidation): when the entry is stale, its
+completion is discarded and the requests merged into it are replayed. A probe in lookup at the invalidation's
 acceptance finishes its lookup. Probes waiting at the acceptance are dropped, and none is made until ``inv_cpl`` has
 been taken. For a miss decided within three cycles before the acceptance, whether its probe is made, dropped or
-allocates is free; an entry it allocates becomes stale if its key meets the range.
+allocates is free; an entry it allocates is treated as any miss of its PASID (section Invalidation).
 
 ``rst_n`` loses every stream's last miss, every probe and every prefetch's entry with the rest of the main domain, so
 the first miss of a stream after the reset is never consecutive. PREFETCH_ENABLE reaches the main domain again as all
