@@ -12,7 +12,7 @@ RTL_FILES := $(shell python3 -c 'import json, sys; print(" ".join(json.load(open
 FLOW_COMMON := flow/libraries.tcl flow/timing_setup.tcl constraints/dtlb_func.sdc
 FLOORPLAN_SCRIPTS := flow/floorplan.tcl flow/scan_swap.tcl flow/pins.tcl flow/power.tcl flow/guides.tcl
 
-.PHONY: hold-picture synth floorplan place check-floorplan check-floorplan-bad check-unloaded check-unloaded-bad pictures unit-picture model model-same-port test report-inputs FORCE
+.PHONY: hold-picture synth floorplan place check-floorplan check-floorplan-bad check-unloaded check-unloaded-bad check-unbuffered check-unbuffered-bad pictures unit-picture model model-same-port test report-inputs FORCE
 
 # a stamp holds the checksum of its file and changes only with the content, so stages rerun on content alone
 $(STAMPS)/%.sha256: FORCE
@@ -73,6 +73,24 @@ check-unloaded-bad: $(BUILD)/global_place/dtlb.odb
 	grep -q "^  $$(sed -n 's/^edit: scan_out\[3\] taken off //p' $(LOGS)/unloaded_bad.log) " $(LOGS)/unloaded_bad.log
 	! grep -q "^  spare_" $(LOGS)/unloaded_bad.log
 
+# ports that meet logic unbuffered, on a stage's database from global routing on; those stages make the same check
+# before they write
+UNBUFFERED_STAGE ?= final
+check-unbuffered: $(BUILD)/$(UNBUFFERED_STAGE)/dtlb.odb
+	@mkdir -p $(LOGS)
+	UNBUFFERED_DATABASE=$< $(PNR) flow/unbuffered.tcl > $(LOGS)/unbuffered_$(UNBUFFERED_STAGE).log 2>&1; \
+	    status=$$?; grep -E "^  |unbuffered$$" $(LOGS)/unbuffered_$(UNBUFFERED_STAGE).log; test $$status -eq 0
+
+# the check must fail on the global route with inv_req_valid and inv_req_ready taken off their buffers, naming both
+check-unbuffered-bad: $(BUILD)/global_route/dtlb.odb
+	@mkdir -p $(LOGS)
+	UNBUFFERED_DATABASE=$< UNBUFFERED_EDIT=tests/cases/port_unbuffered.tcl $(PNR) flow/unbuffered.tcl \
+	    > $(LOGS)/unbuffered_bad.log 2>&1; status=$$?; grep -E "^edit|^  |unbuffered$$" $(LOGS)/unbuffered_bad.log; \
+	    test $$status -eq 1
+	grep -qx "unbuffered check: 2 ports that meet logic unbuffered" $(LOGS)/unbuffered_bad.log
+	grep -qx "  inv_req_valid" $(LOGS)/unbuffered_bad.log
+	grep -qx "  inv_req_ready" $(LOGS)/unbuffered_bad.log
+
 # layout pictures for the documents, written only on request
 pictures: $(BUILD)/place/dtlb.odb
 	QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$USER PICTURE_STAGE=place PICTURE_FOLDER=doc/images \
@@ -111,7 +129,7 @@ $(BUILD)/cts/dtlb.odb: $(call stamps,$(BUILD)/place/dtlb.odb $(LAYOUT_COMMON) fl
 	@grep -E "CTS-0901|^clock tree: u_|^worst slack|^tns|drive nothing$$" $(LOGS)/cts.log
 
 global-route: $(BUILD)/global_route/dtlb.odb
-$(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/global_route.tcl flow/port_buffers.tcl flow/congestion.tcl flow/unloaded.tcl tools/layout_settings.tcl)
+$(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/global_route.tcl flow/port_buffers.tcl flow/congestion.tcl flow/unloaded.tcl flow/unbuffered.tcl tools/layout_settings.tcl)
 	@mkdir -p $(LOGS)
 	LAYOUT_SETTINGS=tools/layout_settings.tcl $(TIME) $(PNR) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1; \
 	    status=$$?; grep -E "^(congestion|M6 over|worst slack|tns|global route)|GRT-9011|drive nothing$$" $(LOGS)/global_route.log; \
@@ -120,7 +138,7 @@ $(BUILD)/global_route/dtlb.odb: $(call stamps,$(BUILD)/cts/dtlb.odb $(LAYOUT_COM
 
 route: $(BUILD)/final/dtlb.def
 # the routed layout's last slew and setup misses are repaired on its extracted wires, where there are any
-$(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/routed.tcl flow/route.tcl flow/hold_trim.tcl flow/route_eco.tcl flow/unloaded.tcl)
+$(BUILD)/final/dtlb.def: $(call stamps,$(BUILD)/global_route/dtlb.odb $(LAYOUT_COMMON) flow/session.tcl flow/routed.tcl flow/route.tcl flow/hold_trim.tcl flow/route_eco.tcl flow/unloaded.tcl flow/unbuffered.tcl)
 	@mkdir -p $(LOGS)
 	$(TIME) $(PNR) flow/route.tcl > $(LOGS)/route.log 2>&1 || (tail -20 $(LOGS)/route.log; exit 1)
 	@grep -E "DRT-0199|^route|^worst slack|^tns" $(LOGS)/route.log | tail -9

@@ -79,6 +79,18 @@ a load or a port. One used output of a cell with several is enough, fill, tap an
 cells whose names start with ``spare_`` are left out. ``make check-unloaded`` runs it on a stage's database
 (``UNLOADED_STAGE``, ``final`` by default).
 
+Unbuffered ports
+----------------
+
+The global route stage buffers each port that switches and meets logic (Fretsaw-DTLB floorplan, section Routing). That
+stage and the later ones that write a database (the route stage, the hold trim and the repair round) run
+``flow/unbuffered.tcl`` before they write, and stop, naming the ports, where an input has a load that is not a buffer,
+an inverter or a hold cell, or an output has a driver that is none of these. The clocks, ``scan_en`` and ``test_mode``
+are left out. ``make check-unbuffered`` runs it on a stage's database (``UNBUFFERED_STAGE``, ``final`` by default).
+
+Layout run 35 built again from its clock tree databases with the check in place reported no such port at any stage in
+either revision, and its routed DEF files and netlists came out byte for byte as before.
+
 Views
 -----
 
@@ -158,6 +170,10 @@ bad input                                change                             fail
                                          on ``scan_en`` that drives         buffer ``_08595_``, 2 cells; the
                                          nothing, ``scan_out[3]`` off its   spare buffer not named
                                          buffer, and a ``spare_`` buffer
+``port_unbuffered.tcl``                  on the global route,               ``inv_req_valid`` and              2 s
+                                         ``inv_req_valid``'s loads and      ``inv_req_ready``, 2 ports
+                                         ``inv_req_ready``'s driver brought
+                                         to the ports past their buffers
 ``view_lef_pin_moved.sed``               ``rsp0_valid`` moved 180 um south  LEF pin shapes, ``rsp0_valid``     16 s
                                          in a copy of the LEF abstract      differs from the DEF
 ``view_liberty_pin_renamed.sed``         ``rsp0_valid`` renamed in a copy   SS Liberty pins, ``rsp0_valid``

@@ -360,7 +360,8 @@ Routing
 
 ``flow/global_route.tcl`` routes M2 to M7 globally without holding tracks back, repairs slew and load with a fifth of
 each limit in hand for the detailed router's detours, then setup and hold on the global routes, and after the last
-repair puts a buffer at each switching port that still meets logic. It writes the
+repair puts a buffer at each switching port that still meets logic. This stage and each later one stop before they
+write where a port meets logic unbuffered (Fretsaw-DTLB project checks, section Unbuffered ports). It writes the
 congestion of its guides, routing demand over the free tracks of M2 to M7 in bins of 4.32 um with the macros and
 straps taken off, and counts the M6 tracks that cross each array row. Where tracks overflow it stops without a
 database, so detailed routing starts only from a global route without overflow.

@@ -33,6 +33,7 @@ global_route -end_incremental -allow_congestion -verbose -congestion_report_file
 check_placement -verbose
 source flow/unloaded.tcl
 check_unloaded "global route"
+check_unbuffered "global route"
 
 write_def build/dtlb/global_route/dtlb.def
 write_guides build/dtlb/global_route/dtlb.guide

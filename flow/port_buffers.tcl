@@ -1,25 +1,16 @@
-# a buffer at each port that switches and meets logic: inputs whose loads are not all buffers or inverters, and
-# outputs driven by logic; the clocks have their trees, and scan_en and test_mode stay constant in every mode. The
-# buffers come after the last repair, so they are of the fast threshold: a regular one took 61 ps on the worst path
-# of run 13
+# a buffer at each port that meets logic. The buffers come after the last repair, so they are of the fast threshold:
+# a regular one took 61 ps on the worst path of run 13
+source flow/unbuffered.tcl
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 set core [$block getCoreArea]
 set buffered {}
 
-proc is_buffer {inst} { regexp {^(BUF|INV|HB)} [[$inst getMaster] getName] }
-
 foreach bterm [$block getBTerms] {
+    if {![port_unbuffered $bterm]} continue
     set name [$bterm getName]
     set net [$bterm getNet]
-    if {$net eq "NULL" || $name in {clk ring_clk scan_en test_mode} || [$bterm getSigType] in {POWER GROUND}} continue
     set loads [lmap iterm [$net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
-    if {[$bterm getIoType] eq "INPUT"} {
-        if {![llength $loads] || ![llength [lmap iterm $loads { if {[is_buffer [$iterm getInst]]} continue else { set iterm } }]]} continue
-    } else {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [is_buffer [$driver getInst]]} continue
-    }
     # beside the pin, inside the core; placement moves it to a legal site
     set box [[lindex [$bterm getBPins] 0] getBBox]
     set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]

@@ -1,5 +1,6 @@
 # the routed stages' writes and reports, for the route stage and its repair round
 source flow/unloaded.tcl
+source flow/unbuffered.tcl
 
 proc violations {} {
     set channel [open build/dtlb/route/violations.rpt]
@@ -35,6 +36,7 @@ proc write_routed {stage} {
     global_connect
     check_placement -verbose
     check_unloaded $stage
+    check_unbuffered $stage
 
     write_db build/dtlb/route/dtlb.odb
     write_def build/dtlb/route/dtlb.def

@@ -210,6 +210,7 @@ sign-off 09's and release 1.0's in sign-off 08's.
 | `make pictures unit-picture route-pictures` | the placed layout and its density map, the placed cells by unit over the regions with each unit's area by region, and the routed layout with its congestion map |
 | `make report-hold`, `make hold-picture` | the FF hold paths by unit and class, each group's worst path taken apart, and the hold buffers by the ends that they serve (before the clock tree stage's hold repair unless `HOLD_DATABASE` names another database); and the routed layout's hold buffers over the floorplan |
 | `make check-unloaded` | the check that each layout stage makes before it writes: no cell whose outputs drive nothing, spare cells aside (with a `-bad` twin) |
+| `make check-unbuffered` | the check that each stage from global routing on makes before it writes: no switching port meets logic without a buffer, inverter or hold cell (with a `-bad` twin) |
 | `make model`, `make model-same-port` | the protocol models, outside CI; the second runs the same-port rule alone and the rule as first written, which must fail |
 | `make release-start`, `make eco-cones` | release 1.1 rebuilt from its commit, the start of `[frozen]`; and the size of a functional patch on its netlists (`make eco-cones-same` must find none on one netlist) |
 | `bash .ci/run` | continuous integration, which is this repository's test command |
