@@ -21,7 +21,7 @@ Running
 
 ``make model`` runs ``protocol/run.sh``, which takes the build folder as its argument (``build/model`` by default). For
 each configuration it generates the verifier with 8 threads (``MODEL_THREADS`` sets another count) and stuttering
-deadlock detection, compiles it with ``cc -O2 -mcx16``, runs it for at most 600 s and prints the state count and the
+deadlock detection, compiles it with ``cc -O2 -mcx16``, runs it for at most 300 s and prints the state count and the
 verdict. The script fails when a model reports an error, when a cover is not hit, when a run does not finish, or when
 a log has no verdict. It installs nothing, so the ``rumur`` package and a C compiler must be present.
 
@@ -417,51 +417,45 @@ Results
 -------
 
 Measured with ``protocol/run.sh`` as ``make model`` runs it (8 threads) on the 15-core build machine, with no other
-job running, with ``rumur`` 2025.02.02, after the sizes were added. Times are the checker's own. ``make model``, with
-the generating and compiling of the seven verifiers and the failing run of ``SIZE_OLD_RECORD_BUG``, took 10 min 46 s.
+job running, with ``rumur`` 2025.02.02, on the models of commit 2cb6083, which carry the RTL's invalidation rule.
+Times are the checker's own. Every cover of every configuration is hit.
 
 ========================== ============ ============ ========== ======= ==========
 configuration              states       rules fired  state bits time    verdict
 ========================== ============ ============ ========== ======= ==========
-``messages``               3,075,543    13,867,569   173        21 s    no error
-``messages_r5``            152,146      477,525      117        1 s     no error
-``pipeline``               4,798,565    12,245,380   565        92 s    no error
-``pipeline_capture_wake``  1,248,357    3,007,540    543        16 s    no error
-``pipeline_prefetch``      9,902,798    27,551,740   581        216 s   no error
+``messages``               3,075,543    13,867,569   173        31 s    no error
+``messages_r5``            152,146      477,525      117        0 s     no error
+``pipeline``               4,798,565    12,245,380   576        121 s   no error
+``pipeline_capture_wake``  1,248,357    3,007,540    554        22 s    no error
+``pipeline_prefetch``      9,902,798    27,551,740   595        295 s   no error
+``pipeline_size``          6,711,049    14,839,608   554        128 s   no error
+``pipeline_size_bound``    1,146,662    1,697,990    560        19 s    no error
 ========================== ============ ============ ========== ======= ==========
 
-The size configurations were measured after the RTL's invalidation rule was modelled, with 3 threads
-(``MODEL_THREADS=3``) while other jobs used the machine:
-
-========================== ============ ============ ========== ======= ==========
-configuration              states       rules fired  state bits time    verdict
-========================== ============ ============ ========== ======= ==========
-``pipeline_size``          6,711,049    14,839,608   554        416 s   no error
-``pipeline_size_bound``    1,146,662    1,697,990    560        57 s    no error
-========================== ============ ============ ========== ======= ==========
-
-The size part of ``make model`` (these two and the two variants that must fail, with the generating and compiling of
-four verifiers) took 855 s with 3 threads, so ``make model`` as a whole now takes longer than before; it was not run
-whole with the RTL's rule. ``pipeline_size_bound`` with a bound of 16 fails after 116,534 states. With 3 threads on
-a shared machine, ``pipeline_size`` comes nearest to the script's limit of 600 s.
+The variants that must fail, ``SIZE_ECO_BUG`` and ``SIZE_OLD_RECORD_BUG``, fail after 10,008 and 9,293 states at the
+``before_change`` assertion. ``make model`` as a whole, with the generating and compiling of nine verifiers, took
+1,413 s. The script stops a configuration that runs past 300 s, the five minutes that a model may take.
+``pipeline_prefetch`` is 5 s inside that limit, so with fewer threads or other jobs on the machine it runs past it and
+the script fails: with 4 threads beside a sign-off run it was stopped unfinished at 417 s. The build machine of the
+earlier measurements ran the same states in about three quarters of these times (``pipeline`` 92 s,
+``pipeline_prefetch`` 216 s). ``pipeline_size_bound`` with a bound of 16 fails after 116,534 states.
 
 ``SIZES=0`` leaves the model's behaviour as it was: the three pipeline configurations reach the same states and fire
 the same rules as before the sizes were added. Only their state grew by the size fields, from 502, 480 and 505 bits,
 and ``pipeline`` and ``pipeline_prefetch`` took 74 s and 160 s before, measured then while other jobs used the
 machine. Each broken variant of the pipeline model was run again after the sizes were added and fails at the check
 that its table names. With the RTL's invalidation rule, ``pipeline`` again reached 4,798,565 states and fired
-12,245,380 rules, with its state grown to 576 bits, in 261 s with 4 threads; the other configurations without sizes
-and their variants were not run again.
+12,245,380 rules, with its state grown to 576 bits; the variants of the configurations without sizes were not run
+again.
 
-Every cover of every configuration is hit. With the plan's hold, before the design's same-port rule, ``pipeline`` took
+With the plan's hold, before the design's same-port rule, ``pipeline`` took
 4,622,683 states, and the base configurations reached the same states and fired the same rules as before the prefetch
 was added to the model, which showed that ``PREFETCH=0`` leaves the base model's behaviour as it was; only their state
 grew by the prefetch's fields. While the models were built, a message model with two streams
 took 8,399,435 states and 110 s to 220 s depending on the machine's load, and a pipeline model with four requests took
 12,891,455 states and 250 s, so both were cut to the sizes above. A first prefetch configuration with relaxed writes,
 whose probe took one cycle more, was stopped unfinished after 19,340,000 states and 410 s, which is why the
-configuration leaves them out. Its time is the nearest to the limit,
-which is why the script allows 600 s.
+configuration leaves them out.
 
 Broken variants
 ---------------

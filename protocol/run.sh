@@ -26,7 +26,7 @@ if [ -n "$2" ] && [ -z "$3" ]; then
 fi
 
 threads=${MODEL_THREADS:-8}
-limit_seconds=600
+limit_seconds=300
 
 for tool in rumur cc timeout; do
     if ! command -v $tool > /dev/null; then
