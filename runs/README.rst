@@ -142,9 +142,12 @@ Sign-off runs
 - Sign-off 12: release 1.2, both revisions' release runs from one ``make signoff``, on the layouts of run 32
 - Sign-off 13: release 1.3's figures recorded, both revisions, on the layouts of run 33
 - Sign-off 14: release 1.3, both revisions' release runs from one ``make signoff``, on the layouts of run 33
+- Sign-off 15: ECO 1's levels in this repository, on release 1.3's layouts, not a release run
 - Sign-off 16: the repaired RTL's figures recorded, both revisions, on the layouts of run 34; both fail ``electrical``
 - Sign-off 17: the repaired RTL signed off and its figures recorded, both revisions, on the layouts of run 35, from
   a clean clone
+- Sign-off 18: release run at commit a641e3c, stopped when a layout run beside it took the memory of its router
+- Sign-off 19: release 1.4, both revisions' release runs from one ``make signoff``, on the layouts of run 35
 
 ``signoff.csv`` holds the figures that sign-off's ``--record`` wrote in sign-off 17 (release 1.3's were sign-off 13's, which its commit c3bdefb keeps), each by
 ``make signoff SIGNOFF_FLAGS=--record``, against which its record check holds later runs; release 1.2's were sign-off 11's, which its commit 7afd444 keeps,
