@@ -334,18 +334,19 @@ stages repair hold to a margin of 5 ps on estimated wires. Sign-off's uncertaint
 timing, so the margin covers only what the estimate misses: in layout run 32 the worst hold end lost 1.8 ps from
 global routing to the routed extraction, and the flow's routed slack stood 1.4 ps above sign-off's (sign-off 11).
 
-The repairs overshoot all the same, since their buffers land beside full rows and their wires run long; after run
-32's routing the repaired ends kept 20 to 48 ps. ``flow/hold_trim.tcl`` therefore reads the routed layout with its
-extraction and takes each chain of hold buffers apart from its last buffer back, removing buffers while every end in
-the chain's fan-out keeps 8 ps at FF without them. Each end has one budget, its slack less the margin, and every chain
-in its fan-in spends from it, so that a path through several chains with logic between them keeps the margin; a
-buffer counts its own delay and its output wire's, since the joined net runs straight. The joined nets are routed
-again with the route stage's pin blockages, and the trim stops where a net is left without wires. A chain that a
-port feeds, or that drives a port, keeps its head: global routing buffers no port whose loads or driver are hold
-cells, so without it the trim could leave a port meeting logic (sign-off 16, layout run 35). Of the margin,
-1.4 ps is the difference from sign-off; the rest covers the joined nets' new wires and the first estimate's error,
-which without the budget per end reached 13.6 ps in a trial of the final revision (two chains on one path). The route
-stage's repair round then mends any end under zero, and any setup or slew that the trim spoiled.
+The repairs overshoot all the same, since their buffers land beside full rows and their wires run long; after run 32's
+routing the repaired ends kept 20 to 48 ps. ``flow/hold_trim.tcl`` therefore reads the routed layout with its extraction
+and takes each chain of hold buffers apart from its last buffer back, removing buffers while every end in the chain's
+fan-out keeps 8 ps at FF without them. Each end has one budget, its slack less the margin, and every chain in its fan-in
+spends from it, so that a path through several chains with logic between them keeps the margin; a buffer counts its own
+delay and its output wire's, since the joined net runs straight. The joined nets are routed again with the route stage's
+pin blockages, and the trim stops where a net is left without wires. A chain that a port feeds, or that drives a port,
+keeps its head: global routing buffers no port whose loads or driver are hold cells, so without it the trim could leave
+a port meeting logic (sign-off 16, layout run 35). Of the margin, 1.4 ps is the difference from sign-off measured when
+the margin was set (an input port's end differed by 6.5 ps in layout run 35, see sign-off 19's record); the rest covers
+the joined nets' new wires and the first estimate's error, which without the budget per end reached 13.6 ps in a trial
+of the final revision (two chains on one path). The route stage's repair round then mends any end under zero, and any
+setup or slew that the trim spoiled.
 
 ``make report-clocks`` reads one stage's database (``CLOCK_STAGE``, the clock tree by default) and gives for each
 clock and corner the registers' insertion delay and skew, how far the registers at the ports lie from the mean

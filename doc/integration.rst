@@ -132,9 +132,9 @@ Supply
 231.13 um: eight pairs at a pitch of 21.6 um from the west edge, VSS 3.2 um west of VDD, and one pair over the payload
 column (VSS at 165.36 um, VDD at 168.56 um). The top connects its M9 grid or bumps to every strap.
 
-The figures below are sign-off 17's, on layout run 35. They rest on the memories' typical views and the
-specification's fixed memory power, and on activity from a run without cell delays, which leaves out glitch power;
-they are estimates.
+The figures below are sign-off 17's, on layout run 35, which release 1.4's run (sign-off 19) held to. They rest on the
+memories' typical views and the specification's fixed memory power, and on activity from a run without cell delays,
+which leaves out glitch power; they are estimates.
 
 The power is taken at the sustained workload of the testbench, in the functional mode at TT. Leakage, 1.6 mW in each
 revision, is counted in the rows below.

@@ -10,8 +10,8 @@ pins; it is built from the base by the patch in `eco/`. ECO 1's patches, scripts
 release 1.3's routed layouts (`dtlb_eco1`, `dtlb_final_eco1`) stay in `eco/`, `flow/` and `signoff/` and run at commit
 6720713; its RTL change is now part of both revisions' sources.
 
-![base revision, routed](doc/images/dtlb_route_run33.png)
-![final revision, routed](doc/images/dtlb_final_route_run33.png)
+![base revision, routed, release 1.4](doc/images/dtlb_route_run35.png)
+![final revision, routed, release 1.4](doc/images/dtlb_final_route_run35.png)
 
 ![base revision, hold buffers, release 1.2](doc/images/dtlb_hold_buffers_run32.png)
 ![base revision, hold buffers, release 1.3](doc/images/dtlb_hold_buffers_run33.png)
@@ -19,8 +19,10 @@ release 1.3's routed layouts (`dtlb_eco1`, `dtlb_final_eco1`) stay in `eco/`, `f
 ![final revision, hold buffers, release 1.2](doc/images/dtlb_final_hold_buffers_run32.png)
 ![final revision, hold buffers, release 1.3](doc/images/dtlb_final_hold_buffers_run33.png)
 
-The first pair is release 1.3's routed layouts, layout run 33 at commit eb05e03, on the frozen outline of 174.96 x
-228.96 um: the base revision left and the final revision right, with the supply nets hidden (`make route-pictures`).
+The first pair is release 1.4's routed layouts, layout run 35 (`make route-pictures` at commit 02d3e7f), on the
+frozen outline of 174.96 x 228.96 um: the base revision left and the final revision right, with the supply nets
+hidden. Release 1.3's, layout run 33 at commit eb05e03, are `doc/images/dtlb_route_run33.png` and
+`doc/images/dtlb_final_route_run33.png`.
 The next two pairs draw each revision's hold buffers in red over the floorplan's regions, dashed, release 1.2's
 (layout run 32, commit 45948bc) left and release 1.3's right (`make hold-picture`): most stand in the bus stage 1
 column along the west edge of the array field. Each file is kept under its run's name. Run 32's record shows release
@@ -30,9 +32,14 @@ and the layout runs describe them.
 
 ## Status
 
-Both revisions carry repairs of three functional faults, were laid out again from the frozen floorplan with the same
-outline and pins (layout run 35), and are signed off at the same limits: `make signoff SIGNOFF_FLAGS=--record` in a
-clean clone of commit 7fc485b gave SIGNOFF PASS on both, and every project check passed (sign-off 17).
+Release 1.4 is commit 2cb6083. Both revisions carry repairs of three functional faults, were laid out again from the
+frozen floorplan with the same outline and pins (layout run 35), and are signed off at the same limits. `make signoff
+SIGNOFF_FLAGS=--record` in a clean clone of commit 7fc485b gave SIGNOFF PASS on both and recorded their figures
+(sign-off 17). `make signoff SIGNOFF_FLAGS=--release` in a clean clone of release 1.4, beside the locked limits and with
+an empty home folder, rebuilt both layouts byte for byte as layout run 35, gave SIGNOFF PASS on both, 30 checks each
+with the record check holding every figure to sign-off 17's, and every project check passed (sign-off 19). The commits
+after 2cb6083 change documents and the protocol models' time limit only. Sign-off 18, the same run at commit a641e3c,
+was stopped when a layout run beside it took the memory that its router needed.
 
 - Invalidation: every miss of the invalidation's PASID outstanding at the acceptance is marked stale, whatever its
   page, and each active record of that PASID until the marking has passed; the settle state waits for no completion,
@@ -48,13 +55,10 @@ clean clone of commit 7fc485b gave SIGNOFF PASS on both, and every project check
   (Protocol models); it does not show the livelock, which the bench's invalidation bound case does.
 - Ports: the hold trim keeps the head of a hold-cell chain at a port, so no port meets logic unbuffered. Layout run
   34 (sign-off 16) failed `electrical` on `inv_req_valid` in the base and `inv_req_ready` in the final for want of it.
+  Each layout stage from global routing on now stops before it writes where a port meets logic unbuffered
+  (`make check-unbuffered`), so the route stage's repair round cannot take a port's buffer out unseen either.
 
-The layouts, layout run 35, with the supply nets hidden (`make route-pictures` at commit 02d3e7f; the base left):
-
-![base revision, routed, layout run 35](doc/images/dtlb_route_run35.png)
-![final revision, routed, layout run 35](doc/images/dtlb_final_route_run35.png)
-
-Sign-off 17 against release 1.3 (sign-off 13):
+Release 1.4 (sign-off 17, whose record sign-off 19 held to) against release 1.3 (sign-off 13):
 
 | figure | `dtlb` 17 | `dtlb` 1.3 | `dtlb_final` 17 | `dtlb_final` 1.3 |
 |---|---|---|---|---|
@@ -82,12 +86,13 @@ both revisions; a whole CI run took 567 s.
 Release 1.3 is commit c3bdefb. `make signoff SIGNOFF_FLAGS=--release` from a clean clone of it, with the locked
 limits beside the clone and an empty home folder, rebuilt both layouts with every flow figure equal to layout run
 33's, their hand-off views and view checks, and ran `signoff run --release` on both configurations and the project's
-own checks on both layouts in 7,692 s (sign-off 14), which held every figure to sign-off 13's record:
+own checks on both layouts in 7,692 s (sign-off 14), which held every figure to sign-off 13's record. Release 1.4's
+run is in the Status section above, and every release's run below:
 
-| revision | sign-off (release run, sign-off 14) | own checks | release 1.3 | release 1.2 (commit 7afd444, sign-off 12) | release 1.1 (commit 330f59a, sign-off 10) | release 1.0 (commit ba11613, sign-off 08) |
-|---|---|---|---|---|---|---|
-| `dtlb` | SIGNOFF PASS, 30 checks, `[frozen]` pins and outline and the record among them | every one passes | signed off | signed off | signed off | signed off |
-| `dtlb_final` | SIGNOFF PASS, 30 checks, `[frozen]` pins and outline and the record among them | every one passes | signed off | signed off | signed off | not signed off: floorplan check missed |
+| revision | release 1.4 (commit 2cb6083, sign-off 19) | release 1.3 (commit c3bdefb, sign-off 14) | release 1.2 (commit 7afd444, sign-off 12) | release 1.1 (commit 330f59a, sign-off 10) | release 1.0 (commit ba11613, sign-off 08) |
+|---|---|---|---|---|---|
+| `dtlb` | signed off: SIGNOFF PASS, 30 checks, `[frozen]` pins and outline and the record among them; every own check passes | signed off | signed off | signed off | signed off |
+| `dtlb_final` | signed off: SIGNOFF PASS, 30 checks, `[frozen]` pins and outline and the record among them; every own check passes | signed off | signed off | signed off | not signed off: floorplan check missed |
 
 Hold buffers, by `make report-hold` on the routed layouts (macro inputs by the clock report), and sign-off's power at
 the workload, release 1.2 (layout run 32, sign-off 11) against release 1.3 (layout run 33, sign-off 13):
@@ -115,20 +120,26 @@ release 1.1's run needed more than release 1.2's, and gives the fixes tried at g
 
 Open items:
 
-- The bench list takes 48 s (base) and 56 s (final) in sign-off 17; the sign-off's bench check notes that over 40 s
-  makes its gate-level and mutant runs slow. Sign-off 16, before the release valve phase, measured 44 s and 54 s;
-  the times move with the machine's load.
+- The bench list takes 48 s (base) and 56 s (final) in sign-off 17, and 64 s and 70 s in sign-off 19, with two
+  sign-off runs side by side on this machine; the sign-off's bench check notes that over 40 s makes its gate-level
+  and mutant runs slow.
 - The pipeline model, with two miss entries, does not show an invalidation that never completes; the bench does.
-  Its `pipeline_size` configuration ran 416 s with 3 threads, over the five minutes that a model may take, and
-  `make model` was not run whole with the present rule.
+  `make model` ran whole at 8 threads on the idle machine in 1,413 s, every configuration within the five minutes
+  that a model may take, but `pipeline_prefetch` took 295 s: with fewer threads or other jobs it runs past the
+  script's 300 s and fails. It was not cut down (Protocol models, section Results).
 - Sign-off 17's `rtl` check in the final revision rests 10 of 60,633 compare points on 20,000 random cycles
   (`u_lane1.l2_pa[27]` and nine more); the base rests one, as below.
 
 - The hold trim counts no delay for a buffer whose only load is a port: 96 hold buffers of the base and 25 of the
   final drove a port at global routing in layout run 33. Their ends held the margin on the extracted wires read after the trim, and
   sign-off's hold passed, but not by the trim's own estimate.
-- The final revision's hold is +2.1 ps at FF in sign-off 17, the smallest margin of either revision; the paths were
-  not taken apart.
+- The final revision's hold is +2.1 ps at FF in sign-offs 17 and 19, the smallest margin of either revision, where
+  the flow's own timing after the trim gives +8.6 ps. Every one of its 17 ends under 5 ps at FF starts at an input
+  port (11 `bus_in_data`, 3 `ats_cpl_pa`, 2 `bus_in_ctrl`, `rsp0_ready`). On the worst, `ats_cpl_pa[20]` through one
+  `HB3xp67` to `u_miss_file.skid_pa[8]`, 6.5 ps separate the two figures: the port's reference register, which each
+  timing run takes at its own mean clock arrival, comes 3.5 ps earlier in sign-off, and the capture clock 2.7 ps
+  later. The trim's 8 ps margin counts 1.4 ps for the difference from sign-off, as measured when the trim was set;
+  a larger margin for port ends has not been tried (sign-off 19's record).
 - The base's placement setup fell from +38.5 to +2.8 ps because the placement stage's setup repair took back its
   first buffering round, which small changes of the netlist had made 5.5 to 7.5 ps worse, and then only resized cells
   (layout run 33, section The base's placement setup); the flow does not yet guard against that turn. Why the base's
@@ -154,15 +165,15 @@ Open items:
 - The miss file at depth 48 closes its loop at placement but not the rest of the design (run 29); neither revision
   uses it.
 
-Releases 1.2 (commit 7afd444, sign-off 12), 1.1 (commit 330f59a, sign-off 10) and 1.0 (commit ba11613, sign-off 08)
-stay buildable from their commits, and their records stay in `runs/`.
+Releases 1.3 (commit c3bdefb, sign-off 14), 1.2 (commit 7afd444, sign-off 12), 1.1 (commit 330f59a, sign-off 10) and
+1.0 (commit ba11613, sign-off 08) stay buildable from their commits, and their records stay in `runs/`.
 
-`signoff/pending` is empty: both revisions pass sign-off 17.
+`signoff/pending` is empty: both revisions pass sign-off 19.
 
 ## Targets and results
 
-Figures are sign-off 17's, on layout run 35; in brackets release 1.3's from sign-off 13 on layout run 33. A row that
-names one of the project's own checks gives that check's figure from the same layout.
+Figures are sign-off 17's, on layout run 35, which release 1.4's run held to; in brackets release 1.3's from sign-off 13
+on layout run 33. A row that names one of the project's own checks gives that check's figure from the same layout.
 
 | target | specification | `dtlb` 17 (1.3) | `dtlb_final` 17 (1.3) |
 |---|---|---|---|
